@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and again later from
+the plan and the requirements alone. Each row below is a case that broke the plan as it stood,
+the fix that the specification now carries, and the test or run that shows the fix. Rows 1 to 13
+come from the first review and rows 14 to 19 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The strip figure could not reach 1.0, because each strip or fan start sends three
+       vertices. A 100-triangle strip and a 100-triangle fan give 200 triangles in 201 cycles.
+     - high
+     - The figure counts only continuation triangles, over each strip's or fan's own span.
+     - Workload run, ``strip_triangles_per_cycle``, and the restart-heavy run
+   * - 2
+     - An edge shared by two strip triangles was cut from opposite ends, so the two cut vertices
+       differed by 15 ulps and one lay outside the plane.
+     - high
+     - Every cut interpolates from a fixed endpoint of the edge, chosen from the endpoints alone
+       (row 14 refines the choice).
+     - Bench run on shared strip edges, model test of shared edges
+   * - 3
+     - A commit that waited for an idle core with no valid slot never landed under back-to-back
+       draws, and holding both links until no slot was valid deadlocked on the list A B C C D A.
+     - high
+     - A pending commit holds both links, drains the units inside, applies, marks valid slots
+       stale and reopens. A stale vertex sends its triangle to the clipper.
+     - Bench commit runs, protocol models
+   * - 4
+     - The clip figure counted kept vertices, so a clipper at half rate passed on one-plane
+       triangles.
+     - medium
+     - The figure divides by interpolated vertices over a fixed mix, and kept vertices bypass
+       the lanes.
+     - Workload run, ``clip_lane_cycles_per_vertex``
+   * - 5
+     - The latency target had no margin with the last vertex one cycle ahead of its slot word.
+     - medium
+     - The intake forwards a vertex being written to a waiting assembler, and the reorder queue
+       has a bypass when empty.
+     - Workload run, ``accept_latency_cycles``
+   * - 6
+     - Large finite inputs overflowed intermediate results (gbx of 4 and x of 3e38), and an
+       infinite user distance gave Inf/Inf.
+     - medium
+     - Non-finite inputs reject the triangle. The intake and the lanes carry an 11-bit exponent
+       and round to binary32 once.
+     - Bench run on extreme values, model tests
+   * - 7
+     - A commit was not atomic. A shadow write after the commit could be taken, or torn in the
+       crossing window.
+     - medium
+     - The commit copies the shadow into a holding register that alone crosses. A second commit
+       sets a pending bit and waits.
+     - Bench run with a shadow write in each cycle of a commit
+   * - 8
+     - Registers behind a closed clock gate kept a random start value through reset.
+     - medium
+     - Every clock gate is forced on while its domain is in reset.
+     - Reset runs from a random state, gate-level runs from random starts
+   * - 9
+     - An RVT clock tree could not meet 350 ps of insertion delay.
+     - high
+     - Flops and clock buffers are LVT, and clock wires are estimated on M5.
+     - Clock report after the tree
+   * - 10
+     - The timing budget left out OCV and skew.
+     - medium
+     - Budgets restated with 5% derate and 80 ps skew, and the RTL is pipelined to them.
+     - Placed timing at the slow corner
+   * - 11
+     - Macro power was counted twice, from Liberty and from the 2 mW figure.
+     - medium
+     - Power and drop runs use copies of the macro views with internal power set to zero.
+     - Sign-off power and drop runs
+   * - 12
+     - Row stubs under 14 um between macros get no taps.
+     - low
+     - Channels carry routing only, under hard placement blockages.
+     - Early sign-off tap rule, floorplan check
+   * - 13
+     - The limits allow 150,000 cells and bind neither insertion delay nor skew.
+     - medium
+     - None in the limits. The design is sized by ``LANES``, and a project script reports
+       insertion and skew over flops and macro clock pins.
+     - Clock report, cell counts in the run records
+   * - 14
+     - With zero-to-one depth, an edge from (z, w) = (1048576, 1048576) inside to
+       (-1.0234375, -1.015625) outside, cut from the inside endpoint with an approximate
+       reciprocal, gave a cut vertex with w of -0.0156.
+     - high
+     - The cut interpolates from the endpoint whose distance has the smaller magnitude, the
+       inside one on a tie, so t is at most 0.5 and the error of t hardly moves the result.
+     - Model test and bench run on the near-plane case
+   * - 15
+     - Two fixed halves of the polygon buffer cannot keep the lanes busy, and with three
+       triangles in flight they deadlock once a younger triangle finishes first.
+     - high
+     - The clipper allocates buffer entries from a free list, admits a triangle only when its
+       worst case fits, and keeps the oldest triangle's space, as the specification's section
+       Clipping describes.
+     - Workload run, clip-heavy run
+   * - 16
+     - Setup could not tell an accepted fan from a clipped fan.
+     - medium
+     - Output flag bit 220 marks clipped vertices, whose weights refer to the first three handles
+       of their fan.
+     - Bench run comparing accepted and clipped fans
+   * - 17
+     - A NaN in the user distance of a disabled plane rejected a visible triangle.
+     - medium
+     - Only non-finite positions and distances of enabled planes reject. The cache entry keeps a
+       flag for each distance, and the classifier applies the current enables.
+     - Bench run on extreme values
+   * - 18
+     - After a commit, the assembler's retained strip vertices kept outcodes computed under the
+       old guard band, or, if counted as work, hung the commit.
+     - high
+     - Retained vertices are left out of the drain condition and marked stale when the new
+       values are applied.
+     - Bench runs with a commit after each word of a strip and a fan
+   * - 19
+     - A ring reset during a commit could clear the holding register while the core was
+       sampling it, and a core reset during a snapshot had the same fault.
+     - medium
+     - The holding registers and the handshake synchronizers are not reset, and a holding
+       register loads only in the idle state of its handshake.
+     - Bench runs with each reset in each cycle of a commit and a snapshot

@@ -1,0 +1,363 @@
+Paikauhale-PAC specification
+============================
+
+Paikauhale-PAC is the primitive assembly and clip unit of a desktop GPU, one instance for each of
+the eight geometry clusters. It is a flat hard macro in ASAP7 with a core clock of 850 MHz
+(1.176 ns). Vertices and slot words from shader export enter on the west edge, strips and clipped
+fans leave for setup on the east edge, and a 320-bit attribute bus of shader export crosses the
+block in two register stages. Ports, formats and registers are in the interface document. This
+document describes how the unit works inside.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Unit
+     - Module
+     - Function
+   * - Port registers
+     - ``pac_vtx_port``, ``pac_slot_port``, ``pac_setup_port``
+     - Two-entry skid buffers. Every port signal is driven by or captured in a flop.
+   * - Intake
+     - ``pac_intake``
+     - Plane distances, outcode and non-finite flags, vertex cache write
+   * - Vertex cache
+     - ``pac_vertex_cache``
+     - 128 entries of 320 bits in five ``fakeregfile_128x64`` macros
+   * - Assembler
+     - ``pac_assembler``
+     - Slot words to triangles, slot scoreboard, cache read
+   * - Classifier
+     - ``pac_classifier``
+     - Reject, accept or clip, reorder queue and clip queue writes
+   * - Clip queue
+     - ``pac_clip_queue``
+     - 64 entries of 320 bits in five ``fakeregfile_64x64`` macros
+   * - Clipper
+     - ``pac_clipper``, ``pac_clip_lane``
+     - Sutherland-Hodgman over up to ten planes, polygon buffer of seven ``fakeregfile_32x46``
+   * - Reorder queue
+     - ``pac_reorder``
+     - 128 entries of 256 bits in four ``fakeregfile_128x64`` macros
+   * - Output
+     - ``pac_output``
+     - Drains the reorder queue and the clipper's fans in order
+   * - Attribute pass-through
+     - ``pac_attr_pipe``
+     - Stage 1 at the west edge, stage 2 at the east edge
+   * - Registers
+     - ``pac_ring_node``, ``pac_regs``
+     - Ring node, shadow registers, commit and snapshot crossings, event counters
+   * - Wrappers
+     - ``pac_sram_128x64``, ``pac_sram_64x64``, ``pac_sram_32x46``, ``pac_clock_gate``,
+       ``pac_sync``
+     - Macros, clock gates and synchronizers
+
+``LANES`` in ``pac_pkg`` sets the number of clip lanes (1 to 3).
+
+Arithmetic
+----------
+
+Inputs and stored results are binary32. Inside the intake and the clipper, values are held in
+an internal format with the binary32 significand and a wider exponent, so no intermediate result
+overflows or underflows for any input. Rounding to binary32 happens once, at write-back.
+
+Internal format
+~~~~~~~~~~~~~~~
+
+An internal value is either zero or ``(-1)^s * M * 2^(E - 23)`` with an integer significand M,
+``2^23 <= M < 2^24``, and an integer exponent E. Zero has no sign. Every exponent that the unit
+can produce lies within -600 to +600, so an 11-bit two's-complement exponent suffices.
+
+Decoding binary32
+  A biased exponent of zero gives zero, so subnormal inputs are flushed and -0 becomes zero.
+  Otherwise ``E = e - 127`` and ``M = 2^23 + f``. An exponent field of 255 is decoded in the same
+  way (E = 128). It occurs only in vertices that the classifier rejects, or in a guard-band factor
+  that the host should not write.
+
+Addition and multiplication
+  The exact result is rounded to a 24-bit significand, to nearest with ties to even. An exact
+  zero result is zero. A product with a zero operand is zero. There is no fused operation:
+  ``a * b + c`` is a rounded product followed by a rounded sum. Subtraction ``a - b`` is the
+  addition of a and the negation of b.
+
+Encoding to binary32
+  Zero, and any value with E below -126, gives +0.0 (0x00000000). A value with E above 127 gives
+  an infinity of its sign. Otherwise the result is ``s, E + 127, M - 2^23``.
+
+Reciprocal
+  The reciprocal of a non-zero value ``(s, E, M)`` is a table look-up and one Newton step,
+  computed in integers as follows, where ``//`` and ``>>`` truncate.
+
+  1. ``i = (M >> 15) & 255``, the eight fraction bits below the hidden one.
+  2. ``T = (2^20 // (513 + 2i) + 1) // 2``, the reciprocal of the middle of interval i rounded
+     to 10 bits, 513 to 1022.
+  3. ``P = M * T`` and ``Q = (2^34 - P) >> 9``.
+  4. ``R = (T * Q) >> 10``, which approximates ``2^47 / M`` from below.
+  5. The result has sign s. If ``R >= 2^23``, it is ``(s, -E - 1, R)``. Otherwise it is
+     ``(s, -E - 2, 2R)``.
+
+  The relative error is below 2^-17, and the result is never above the exact reciprocal.
+
+Plane distances
+~~~~~~~~~~~~~~~
+
+The intake and the clipper compute the distance of a vertex to plane p with exactly these
+operations, so both always agree on which side a vertex lies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plane
+     - Distance
+   * - 0 near
+     - ``z + w``, or ``z`` when the zero-to-one depth bit is set
+   * - 1 far
+     - ``w - z``
+   * - 2 left
+     - ``gbx * w + x``
+   * - 3 right
+     - ``gbx * w - x``
+   * - 4 bottom
+     - ``gby * w + y``
+   * - 5 top
+     - ``gby * w - y``
+   * - 6 to 9 user
+     - ``d0`` to ``d3``, decoded
+
+A vertex is inside plane p when its distance is zero or positive. Outcode bit p is set when plane
+p is enabled and the vertex is not inside it.
+
+A vertex is non-finite in position when the exponent field of x, y, z or w is 255. It is
+non-finite in user distance k when that of dk is 255. The intake stores these five flags with
+the vertex.
+
+Classification
+--------------
+
+The classifier takes each triangle with its three cache entries and the plane enables of the
+current configuration, and decides in this order:
+
+1. Reject as non-finite, when any vertex is non-finite in position, or non-finite in the user
+   distance of an enabled user plane. A disabled plane never affects the result, whatever its
+   distance holds.
+2. Clip against every enabled plane, when any vertex is stale.
+3. Reject, when the AND of the three outcodes is non-zero.
+4. Accept, when their OR is zero.
+5. Otherwise clip against the planes set in the OR.
+
+The vertices of a clipped triangle go to the clip queue in API winding order, with the clip
+mask and the stale flag.
+
+Clipping
+--------
+
+The clipper processes clipped triangles and sends their fans to the output in the order in
+which it received them.
+
+Polygon
+  The first polygon holds the three source vertices in API winding order, with b1 and b2 of
+  (0, 0), (1, 0) and (0, 1), the edge flag set and the cut flag clear.
+
+Pass
+  The clipper runs one pass for each plane set in the clip mask, in plane order. A pass over a
+  polygon v(0) to v(n-1) computes each vertex's distance d(i) and walks the edges v(i) to
+  v(i+1), the last one back to v(0). For each edge, it emits v(i) when v(i) is inside, and then
+  a cut vertex when exactly one of v(i) and v(i+1) is inside. A pass emits at most n + 1
+  vertices. Any further vertex that it would emit is dropped, which can only happen when rounding
+  makes the polygon slightly non-convex.
+
+Cut vertex
+  Of the edge's two endpoints, P is the one whose distance has the smaller magnitude, or the
+  inside one when the magnitudes are equal, and Q is the other one. The choice depends on the
+  endpoints only, so two triangles that share an edge cut it at identical vertices. With internal
+  arithmetic, ``t = d(P) * recip(d(P) - d(Q))``, and each of the ten components c (x, y, z, w, d0
+  to d3, b1, b2) is ``P.c + t * (Q.c - P.c)``, encoded to binary32. t lies in 0 to 0.5, and the
+  denominator is never zero, because one distance is negative and the other is not. A cut vertex
+  has its cut flag set. Its edge flag is that of the edge's start v(i) when v(i) is outside, and
+  clear when v(i) is inside, because the edge that leaves it then lies on the clip plane.
+
+Kept vertices
+  A vertex that a pass keeps is passed on unchanged, with its original bits, flags and weights.
+
+Result
+  When a pass leaves fewer than three vertices, the triangle's fan is empty and the remaining
+  passes are skipped. Otherwise the last pass's polygon is the fan. A clip mask of zero, which a
+  stale triangle gets when no plane is enabled, gives the source triangle as a three-vertex fan.
+
+A polygon has at most 13 vertices.
+
+Internal interfaces
+-------------------
+
+Each unit is one module. The signals between the units are listed here, so that each unit can
+be built and tested on its own. ``core_reset`` is the synchronized, active-high core reset,
+and ``ring_reset`` the ring one. Valid/ready pairs follow the rules of the interface document.
+
+Vertex cache entry (320 bits)
+  Bits 255:0 position and user distances as in the vertex, 280:256 handle, 290:281 outcode,
+  291 non-finite position, 295:292 non-finite user distances 0 to 3, 319:296 zero.
+
+Clip queue entry (320 bits)
+  Bits 255:0 position and user distances, 280:256 handle, 290:281 clip mask, 291 stale, 319:292
+  zero. A triangle is three consecutive entries in API winding order.
+
+Reorder queue entry (256 bits)
+  Bits 223:0 an output vertex, bit 224 set for a clip token (then bits 223:0 are zero), 255:225
+  zero.
+
+.. list-table:: Unit boundaries
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Signals
+     - From, to
+     - Rules
+   * - ``config_plane_enable[9:0]``, ``config_depth_zero_one``, ``config_guard_x[31:0]``,
+       ``config_guard_y[31:0]``
+     - ``pac_regs`` to intake, classifier, clipper
+     - Core copy of the configuration. It changes only in the cycle after ``config_apply``.
+   * - ``config_apply``
+     - ``pac_regs`` to intake, assembler, clipper
+     - One-cycle pulse. The new values are visible from the next cycle. The assembler marks every
+       valid slot and its retained vertices stale in that cycle.
+   * - ``port_open``
+     - ``pac_regs`` to ``pac_vtx_port``, ``pac_slot_port``
+     - Low during core reset and while a commit holds the links. A port with ``port_open`` low
+       keeps ``vtx_ready`` or ``slot_ready`` low in the next cycle.
+   * - ``*_idle``
+     - each unit to ``pac_regs``
+     - High when the unit holds no work. The assembler's retained strip and fan vertices do not
+       count as work.
+   * - ``event_*``
+     - units to ``pac_regs``
+     - One-cycle pulses that increment the event counters: ``event_slot_word``,
+       ``event_vertex``, ``event_triangle``, ``event_accept``, ``event_reject``,
+       ``event_nonfinite``, ``event_clip``, ``event_output``, ``event_malformed``.
+   * - ``reorder_write_valid``, ``reorder_write_ready``, ``reorder_write_data[255:0]``
+     - classifier to reorder queue
+     - One entry a transfer
+   * - ``clip_write_valid``, ``clip_write_ready``, ``clip_write_data[319:0]``
+     - classifier to clip queue
+     - ``clip_write_ready`` is high when three entries are free. The classifier writes the three
+       entries of a triangle in three consecutive cycles with ``clip_write_valid`` high, starting
+       in a cycle where ``clip_write_ready`` is high, and the queue takes all three.
+   * - ``clip_read_*``
+     - clip queue to clipper
+     - Defined by the clipper
+   * - ``fan_valid``, ``fan_ready``, ``fan_data[223:0]``, ``fan_last``, ``fan_empty``
+     - clipper to output
+     - One beat a fan vertex, as a complete output vertex. ``fan_last`` marks the last vertex of a
+       fan. An empty fan is one beat with ``fan_empty`` and ``fan_last`` high and no vertex.
+   * - ``reorder_read_*``
+     - reorder queue to output
+     - Defined by the reorder queue
+
+Throughput and latency
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Target
+     - How it is met
+   * - Strips and fans, all accepted
+     - 1 triangle a cycle
+     - One slot word, one cache read, one reorder write and one output vertex a cycle
+   * - Lists
+     - 1 triangle in 3 cycles
+     - Three slot words and three cache reads a triangle
+   * - Clipping
+     - 5 lane-cycles an interpolated vertex
+     - Each lane interpolates two components a cycle. Kept vertices bypass the lanes, and
+       several triangles are in flight at once.
+   * - Latency
+     - 8 cycles
+     - Last slot word to first output vertex, with the last vertex one cycle ahead of the word
+
+The accepted path is short enough for the latency target. The intake writes a vertex to the cache
+five cycles after its handshake and forwards it to a waiting assembler in that cycle. The
+classifier decides in the next cycle, and an entry written into an empty reorder queue is
+available to the output in the cycle after its write, through a bypass around the macros. With
+the last vertex one cycle ahead of its word, the first output vertex is handshaken seven cycles
+after the last word.
+
+The floating-point adder and multiplier (``pac_fp_add``, ``pac_fp_mul``) have two pipeline stages
+each. Decoding and encoding binary32 are combinational.
+
+The workload run of the testbench measures each of these as the figures
+``strip_triangles_per_cycle``, ``list_triangles_per_cycle``, ``clip_lane_cycles_per_vertex`` and
+``accept_latency_cycles``, defined as in the plan of record and repeated in the testbench.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode func
+     - Mode shift
+     - Domain
+   * - ``clk``
+     - 1.176 ns
+     - 10 ns
+     - Everything except the ring side
+   * - ``ring_clk``
+     - 5.0 ns, asynchronous
+     - 10 ns, one tester clock with ``clk``
+     - Ring node, shadow registers, commit and snapshot state on the ring side
+
+Resets
+~~~~~~
+
+``rst_n`` and ``ring_rst_n`` are asynchronous inputs. Each passes a two-stage synchronizer
+(``pac_sync``) in its own domain, and the result resets that domain's registers synchronously.
+No ASAP7 scan flop has an asynchronous reset. Every clock gate is forced on while its domain is
+in reset, so registers behind a closed gate are reset too.
+
+The commit and snapshot holding registers are not reset and are not behind a forced-on clock
+gate. The synchronizer flops of the two handshakes are not reset either, so that after a reset
+each side sees the other's true state within two of its own cycles.
+
+The minimum reset length is 40 ns for either reset. That covers, in ``ring_clk`` cycles, two for
+the reset synchronizer, one to apply the reset, two for the handshake synchronizer to show the
+other side's state, and margin to eight. In ``clk`` cycles 40 ns is 34, which covers the core's
+synchronizer and its longest pipeline.
+
+Commit and snapshot crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both use a four-phase request and acknowledge, each synchronized by two flops.
+
+Commit, ring to core
+  The ring side loads the holding register only while its request and its synchronized
+  acknowledge are both low, raises the request, drops it once the synchronized acknowledge is
+  high, and counts the commit complete when the synchronized acknowledge falls. The core, on a
+  synchronized request with its acknowledge low, holds both links, waits for its units to be
+  idle, loads its configuration from the holding register, pulses ``config_apply`` and raises the
+  acknowledge. It drops the acknowledge when the synchronized request falls. The core counts its units idle
+only after seven idle cycles in a row, so a transfer accepted as the links close is still seen.
+When the synchronized request falls before the core has applied the commit (a ring reset
+during the drain), the core reopens the links and applies nothing, because the ring side may
+then load the holding register again. The holding register
+  is stable from before the request rises until after the core has seen it fall, so the core
+  never samples it while it changes.
+
+Snapshot, core to ring
+  The ring side raises the request. The core, on a synchronized request with its acknowledge
+  low, copies its counters into its holding register and raises the acknowledge in the next
+  cycle. The ring side copies the holding register in the first cycle in which it sees the
+  synchronized acknowledge, and drops the request. The core loads its holding register only in
+  that request state, so the copy is stable while the ring side reads it.
+
+Scan
+~~~~
+
+Full scan uses 16 chains balanced within one flop, with mux-D scan flops and a lockup latch where
+a chain changes clock. Clock gates take their test enable from ``scan_en``. In mode shift,
+``scan_en`` is held high and both clocks are one 10 ns tester clock.
