@@ -1,0 +1,769 @@
+// Clipper
+
+module pac_clipper
+  import pac_pkg::*;
+(
+  input  logic         clk,
+  input  logic         core_reset,
+  input  logic         scan_en,
+
+  // Configuration
+  input  logic         config_depth_zero_one,
+  input  logic [31:0]  config_guard_x,
+  input  logic [31:0]  config_guard_y,
+
+  // Clip queue read side
+  input  logic [6:0]   clip_read_count,
+  input  logic [5:0]   clip_read_head,
+  output logic         clip_read_enable,
+  output logic [5:0]   clip_read_address,
+  input  logic [319:0] clip_read_data,
+  output logic         clip_read_release,
+
+  // Fans to the output
+  output logic         fan_valid,
+  input  logic         fan_ready,
+  output logic [223:0] fan_data,
+  output logic         fan_last,
+  output logic         fan_empty,
+
+  output logic         clipper_idle
+);
+
+  localparam int CONTEXTS = 8;
+  localparam int CONTEXT_BITS = 3;
+  localparam int ENTRIES = 32;
+  localparam int LIST_LENGTH = 13;
+  localparam int CUT_DEPTH = 2;
+  localparam int FAN_DEPTH = 3;
+  localparam int JOB_BITS = 640 + 74 + 1 + 5 + CONTEXT_BITS;
+  localparam logic [3:0] PLANE_NONE = 4'd10;
+  localparam logic [31:0] ONE = 32'h3F80_0000;
+
+  // Buffer entries a triangle may hold at once, by plane count
+  function automatic logic [5:0] buffer_need(input logic [9:0] mask);
+    logic [3:0] planes;
+    planes = 4'd0;
+    for (int p = 0; p < 10; p++) begin
+      planes = planes + {3'd0, mask[p]};
+    end
+    case (planes)
+      4'd0: return 6'd3;
+      4'd1: return 6'd4;
+      4'd2: return 6'd6;
+      4'd3: return 6'd8;
+      4'd4: return 6'd9;
+      4'd5: return 6'd10;
+      4'd6: return 6'd12;
+      4'd7: return 6'd13;
+      4'd8: return 6'd14;
+      4'd9: return 6'd16;
+      default: return 6'd17;
+    endcase
+  endfunction
+
+  // Lowest plane left in a mask
+  function automatic logic [3:0] first_plane(input logic [9:0] mask);
+    logic [3:0] plane;
+    plane = PLANE_NONE;
+    for (int p = 9; p >= 0; p--) begin
+      if (mask[p]) begin
+        plane = 4'(p);
+      end
+    end
+    return plane;
+  endfunction
+
+  // Compare magnitudes of two internal values
+  function automatic logic magnitude_less(input pac_float_t a, input pac_float_t b);
+    if (a.zero) begin
+      return !b.zero;
+    end
+    if (b.zero) begin
+      return 1'b0;
+    end
+    return (a.exponent < b.exponent) || ((a.exponent == b.exponent) && (a.significand < b.significand));
+  endfunction
+
+  // Decode the guard-band factors
+  pac_float_t guard_x;
+  pac_float_t guard_y;
+
+  pac_fp_decode u_decode_guard_x (.value(config_guard_x), .result(guard_x));
+  pac_fp_decode u_decode_guard_y (.value(config_guard_y), .result(guard_y));
+
+  // Triangle contexts, allocated in order
+  logic [CONTEXTS-1:0] context_valid;
+  logic [CONTEXTS-1:0] context_first;
+  logic [CONTEXTS-1:0] context_busy;
+  logic [CONTEXTS-1:0] context_done;
+  logic [CONTEXTS-1:0] context_empty;
+  logic [CONTEXTS-1:0] context_stale;
+  logic [CONTEXTS-1:0] context_select;
+  logic [5:0] context_base [CONTEXTS];
+  logic [9:0] context_mask [CONTEXTS];
+  logic [3:0] context_outstanding [CONTEXTS];
+  logic [3:0] context_length [CONTEXTS];
+  logic [5:0] context_need [CONTEXTS];
+  logic [24:0] context_handle [CONTEXTS][3];
+  logic [4:0] context_list [CONTEXTS][2][LIST_LENGTH];
+  logic [CONTEXT_BITS-1:0] head_context;
+  logic [CONTEXT_BITS-1:0] tail_context;
+  logic [CONTEXT_BITS:0] context_count;
+  logic [5:0] reserved;
+
+  // Pipeline control shared by the pass engine
+  logic engine_enable;
+  logic [$clog2(CUT_DEPTH+1)-1:0] cut_count;
+
+  assign engine_enable = 32'(cut_count) < CUT_DEPTH;
+
+  // Pass issue state
+  logic issue_active;
+  logic [CONTEXT_BITS-1:0] issue_context;
+  logic [3:0] issue_index;
+  logic [3:0] issue_length;
+  logic issue_source_queue;
+  logic [3:0] issue_plane;
+  logic issue_select;
+  logic [5:0] issue_base;
+  logic issue_now;
+  logic issue_final;
+  logic issue_buffer;
+  logic issue_queue;
+
+  assign issue_now = engine_enable && issue_active;
+  assign issue_final = issue_index == issue_length - 4'd1;
+  assign issue_buffer = issue_now && !issue_source_queue;
+  assign issue_queue = issue_now && issue_source_queue;
+
+  // Read in flight
+  logic x_valid;
+  logic [CONTEXT_BITS-1:0] x_context;
+  logic [3:0] x_index;
+  logic x_first;
+  logic x_last;
+  logic x_source_queue;
+  logic [3:0] x_plane;
+  logic [4:0] x_entry;
+
+  // Peek at the next triangle's first entry
+  logic [5:0] fetch_address;
+  logic [5:0] ahead;
+  logic available;
+  logic queue_port_free;
+  logic peek_issue;
+  logic peek_waiting;
+  logic pending_valid;
+  logic [5:0] pending_base;
+  logic [9:0] pending_mask;
+  logic pending_stale;
+  logic [5:0] pending_need;
+  logic admit;
+
+  assign ahead = fetch_address - clip_read_head;
+  assign available = clip_read_count >= ({1'b0, ahead} + 7'd3);
+  assign queue_port_free = !issue_queue && !(x_valid && x_source_queue && !engine_enable);
+  assign peek_issue = !pending_valid && !peek_waiting && available && queue_port_free;
+  assign pending_need = buffer_need(pending_mask);
+  assign admit = pending_valid && (32'(context_count) < CONTEXTS) && ({1'b0, reserved} + {1'b0, pending_need} <= 7'd32);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      fetch_address <= 6'd0;
+      peek_waiting <= 1'b0;
+      pending_valid <= 1'b0;
+    end else begin
+      peek_waiting <= peek_issue;
+      if (peek_waiting) begin
+        pending_valid <= 1'b1;
+      end else if (admit) begin
+        pending_valid <= 1'b0;
+      end
+      if (admit) begin
+        fetch_address <= fetch_address + 6'd3;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (peek_waiting) begin
+      pending_base <= fetch_address;
+      pending_mask <= clip_read_data[290:281];
+      pending_stale <= clip_read_data[291];
+    end
+  end
+
+  // Clip queue port
+  assign clip_read_enable = issue_queue || peek_issue;
+  assign clip_read_address = issue_queue ? (issue_base + {2'd0, issue_index}) : fetch_address;
+  assign clip_read_release = issue_queue && issue_final;
+
+  // Pick the oldest context ready for a pass
+  logic [CONTEXTS-1:0] context_ready;
+  logic pick_valid;
+  logic [CONTEXT_BITS-1:0] pick_context;
+  logic start_pass;
+
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      context_ready[i] = context_valid[i] && !context_busy[i] && !context_done[i] && (context_outstanding[i] == 4'd0);
+    end
+    pick_valid = 1'b0;
+    pick_context = '0;
+    for (int d = CONTEXTS - 1; d >= 0; d--) begin
+      if (context_ready[CONTEXT_BITS'(head_context + CONTEXT_BITS'(d))]) begin
+        pick_valid = 1'b1;
+        pick_context = CONTEXT_BITS'(head_context + CONTEXT_BITS'(d));
+      end
+    end
+  end
+
+  assign start_pass = engine_enable && pick_valid && (!issue_active || issue_final);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      issue_active <= 1'b0;
+    end else if (engine_enable) begin
+      if (start_pass) begin
+        issue_active <= 1'b1;
+      end else if (issue_active && issue_final) begin
+        issue_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_pass) begin
+      issue_context <= pick_context;
+      issue_index <= 4'd0;
+      issue_length <= context_length[pick_context];
+      issue_source_queue <= context_first[pick_context];
+      issue_plane <= first_plane(context_mask[pick_context]);
+      issue_select <= context_select[pick_context];
+      issue_base <= context_base[pick_context];
+    end else if (issue_now) begin
+      issue_index <= issue_index + 4'd1;
+    end
+  end
+
+  // Polygon buffer ports
+  logic buffer_read_enable;
+  logic [4:0] buffer_read_address;
+  logic [321:0] buffer_read_data;
+  logic buffer_write_enable;
+  logic [4:0] buffer_write_address;
+  logic [321:0] buffer_write_data;
+  logic fan_read;
+  logic [4:0] fan_read_entry;
+
+  assign buffer_read_enable = issue_buffer || fan_read;
+  assign buffer_read_address = issue_buffer ? context_list[issue_context][issue_select][issue_index] : fan_read_entry;
+
+  pac_clip_buffer u_polygon_buffer (
+    .clk           (clk),
+    .read_enable   (buffer_read_enable),
+    .read_address  (buffer_read_address),
+    .read_data     (buffer_read_data),
+    .write_enable  (buffer_write_enable),
+    .write_address (buffer_write_address),
+    .write_data    (buffer_write_data)
+  );
+
+  // Gate the pass engine datapath clock
+  logic r_valid;
+  logic [3:0] delay_valid;
+  logic engine_gate_enable;
+  logic engine_clk;
+
+  assign engine_gate_enable = engine_enable && (issue_active || x_valid || r_valid || (|delay_valid));
+
+  pac_clock_gate u_engine_clock_gate (
+    .clk         (clk),
+    .enable      (engine_gate_enable),
+    .test_enable (scan_en),
+    .force_on    (core_reset),
+    .gated_clk   (engine_clk)
+  );
+
+  // Register the read tags
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      x_valid <= 1'b0;
+    end else if (engine_enable) begin
+      x_valid <= issue_now;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (engine_enable) begin
+      x_context <= issue_context;
+      x_index <= issue_index;
+      x_first <= issue_index == 4'd0;
+      x_last <= issue_final;
+      x_source_queue <= issue_source_queue;
+      x_plane <= issue_plane;
+      x_entry <= context_list[issue_context][issue_select][issue_index];
+    end
+  end
+
+  // Capture the vertex, with corner weights from the queue
+  logic [31:0] corner_b1;
+  logic [31:0] corner_b2;
+  logic [CONTEXT_BITS-1:0] r_context;
+  logic r_first;
+  logic r_last;
+  logic r_source_queue;
+  logic [3:0] r_plane;
+  logic [4:0] r_entry;
+  logic [321:0] r_data;
+
+  assign corner_b1 = (x_index == 4'd1) ? ONE : 32'd0;
+  assign corner_b2 = (x_index == 4'd2) ? ONE : 32'd0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      r_valid <= 1'b0;
+    end else if (engine_enable) begin
+      r_valid <= x_valid;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (engine_enable) begin
+      r_context <= x_context;
+      r_first <= x_first;
+      r_last <= x_last;
+      r_source_queue <= x_source_queue;
+      r_plane <= x_plane;
+      r_entry <= x_entry;
+      r_data <= x_source_queue ? {1'b1, 1'b0, corner_b2, corner_b1, clip_read_data[255:0]} : buffer_read_data;
+    end
+  end
+
+  // Compute the plane distance
+  pac_float_t w_distance;
+
+  pac_clip_distance u_distance (
+    .clk            (engine_clk),
+    .enable         (engine_enable),
+    .vertex         (r_data[255:0]),
+    .plane          (r_plane),
+    .depth_zero_one (config_depth_zero_one),
+    .guard_x        (guard_x),
+    .guard_y        (guard_y),
+    .distance       (w_distance)
+  );
+
+  // Delay the vertex to meet its distance
+  logic [CONTEXT_BITS-1:0] delay_context [4];
+  logic delay_first [4];
+  logic delay_last [4];
+  logic delay_source_queue [4];
+  logic [3:0] delay_plane [4];
+  logic [4:0] delay_entry [4];
+  logic [321:0] delay_data [4];
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      delay_valid <= 4'd0;
+    end else if (engine_enable) begin
+      delay_valid <= {delay_valid[2:0], r_valid};
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (engine_enable) begin
+      delay_context[0] <= r_context;
+      delay_first[0] <= r_first;
+      delay_last[0] <= r_last;
+      delay_source_queue[0] <= r_source_queue;
+      delay_plane[0] <= r_plane;
+      delay_entry[0] <= r_entry;
+      delay_data[0] <= r_data;
+      for (int k = 1; k < 4; k++) begin
+        delay_context[k] <= delay_context[k-1];
+        delay_first[k] <= delay_first[k-1];
+        delay_last[k] <= delay_last[k-1];
+        delay_source_queue[k] <= delay_source_queue[k-1];
+        delay_plane[k] <= delay_plane[k-1];
+        delay_entry[k] <= delay_entry[k-1];
+        delay_data[k] <= delay_data[k-1];
+      end
+    end
+  end
+
+  // Walker input
+  logic w_valid;
+  logic w_inside;
+
+  assign w_valid = delay_valid[3];
+  assign w_inside = w_distance.zero || !w_distance.sign;
+
+  // Walker state, the previous and the first vertex of the pass
+  logic [321:0] previous_data;
+  pac_float_t previous_distance;
+  logic previous_inside;
+  logic [4:0] previous_entry;
+  logic [321:0] first_data;
+  pac_float_t first_distance;
+  logic first_inside;
+  logic closing_pending;
+  logic [CONTEXT_BITS-1:0] pass_context;
+  logic pass_source_queue;
+  logic pass_select;
+  logic [3:0] pass_plane;
+  logic [3:0] pass_count;
+  logic [3:0] pass_limit;
+
+  // Walk one edge a cycle
+  logic edge_valid;
+  logic [321:0] end_data;
+  pac_float_t end_distance;
+  logic end_inside;
+  logic keep;
+  logic [3:0] count_kept;
+  logic cut;
+  logic [3:0] count_after;
+  logic near_is_end;
+
+  assign edge_valid = engine_enable && (closing_pending || (w_valid && !delay_first[3]));
+  assign end_data = closing_pending ? first_data : delay_data[3];
+  assign end_distance = closing_pending ? first_distance : w_distance;
+  assign end_inside = closing_pending ? first_inside : w_inside;
+  assign keep = edge_valid && previous_inside && (pass_count < pass_limit);
+  assign count_kept = pass_count + {3'd0, keep};
+  assign cut = edge_valid && (previous_inside != end_inside) && (count_kept < pass_limit);
+  assign count_after = count_kept + {3'd0, cut};
+  assign near_is_end = magnitude_less(end_distance, previous_distance) || (!magnitude_less(previous_distance, end_distance) && !previous_inside);
+
+  // Allocate buffer entries
+  logic [ENTRIES-1:0] entry_free;
+  logic [4:0] allocate_first;
+  logic [4:0] allocate_second;
+  logic keep_write;
+  logic [4:0] keep_entry;
+  logic [4:0] cut_entry;
+  logic walker_free;
+  logic fan_free;
+  logic [4:0] fan_free_entry;
+
+  always_comb begin
+    allocate_first = 5'd0;
+    allocate_second = 5'd0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (entry_free[e]) begin
+        allocate_first = 5'(e);
+      end
+    end
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (entry_free[e] && (5'(e) != allocate_first)) begin
+        allocate_second = 5'(e);
+      end
+    end
+  end
+
+  assign keep_write = keep && pass_source_queue;
+  assign keep_entry = pass_source_queue ? allocate_first : previous_entry;
+  assign cut_entry = keep_write ? allocate_second : allocate_first;
+  assign walker_free = edge_valid && !keep && !pass_source_queue;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      entry_free <= '1;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if ((keep_write && (keep_entry == 5'(e))) || (cut && (cut_entry == 5'(e)))) begin
+          entry_free[e] <= 1'b0;
+        end
+        if ((walker_free && (previous_entry == 5'(e))) || (fan_free && (fan_free_entry == 5'(e)))) begin
+          entry_free[e] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Update the walker state
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      closing_pending <= 1'b0;
+    end else if (engine_enable) begin
+      closing_pending <= w_valid && delay_last[3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_enable && w_valid) begin
+      previous_data <= delay_data[3];
+      previous_distance <= w_distance;
+      previous_inside <= w_inside;
+      previous_entry <= delay_entry[3];
+    end
+    if (engine_enable && w_valid && delay_first[3]) begin
+      first_data <= delay_data[3];
+      first_distance <= w_distance;
+      first_inside <= w_inside;
+      pass_context <= delay_context[3];
+      pass_source_queue <= delay_source_queue[3];
+      pass_select <= context_select[delay_context[3]];
+      pass_plane <= delay_plane[3];
+      pass_count <= 4'd0;
+      pass_limit <= context_length[delay_context[3]] + 4'd1;
+    end else if (edge_valid) begin
+      pass_count <= count_after;
+    end
+  end
+
+  // Queue cut jobs for the lanes
+  logic [JOB_BITS-1:0] job_push_data;
+  logic [JOB_BITS-1:0] job_head;
+  logic job_pop;
+  pac_float_t job_near_distance;
+  pac_float_t job_far_distance;
+
+  assign job_near_distance = near_is_end ? end_distance : previous_distance;
+  assign job_far_distance = near_is_end ? previous_distance : end_distance;
+  assign job_push_data = {pass_context, cut_entry, previous_data[321] && !previous_inside, job_far_distance, job_near_distance,
+                          near_is_end ? previous_data[319:0] : end_data[319:0],
+                          near_is_end ? end_data[319:0] : previous_data[319:0]};
+
+  pac_clip_fifo #(.WIDTH(JOB_BITS), .DEPTH(CUT_DEPTH)) u_cut_queue (
+    .clk        (clk),
+    .core_reset (core_reset),
+    .push       (cut),
+    .push_data  (job_push_data),
+    .pop        (job_pop),
+    .head_data  (job_head),
+    .count      (cut_count)
+  );
+
+  // Interpolation lanes
+  logic [LANES-1:0] lane_job_valid;
+  logic [LANES-1:0] lane_job_ready;
+  logic [LANES-1:0] lane_result_valid;
+  logic [LANES-1:0] lane_result_grant;
+  logic [321:0] lane_result_data [LANES];
+  logic [4:0] lane_result_entry [LANES];
+  logic [CONTEXT_BITS-1:0] lane_result_context [LANES];
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      lane_job_valid[i] = (cut_count != '0);
+      for (int j = 0; j < i; j++) begin
+        if (lane_job_ready[j]) begin
+          lane_job_valid[i] = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign job_pop = (cut_count != '0) && (|lane_job_ready);
+
+  for (genvar i = 0; i < LANES; i++) begin : gen_lane
+    pac_clip_lane #(.CONTEXT_BITS(CONTEXT_BITS)) u_lane (
+      .clk               (clk),
+      .core_reset        (core_reset),
+      .scan_en           (scan_en),
+      .job_valid         (lane_job_valid[i]),
+      .job_ready         (lane_job_ready[i]),
+      .job_near          (job_head[319:0]),
+      .job_far           (job_head[639:320]),
+      .job_near_distance (job_head[676:640]),
+      .job_far_distance  (job_head[713:677]),
+      .job_edge          (job_head[714]),
+      .job_entry         (job_head[719:715]),
+      .job_context       (job_head[JOB_BITS-1:720]),
+      .result_valid      (lane_result_valid[i]),
+      .result_grant      (lane_result_grant[i]),
+      .result_data       (lane_result_data[i]),
+      .result_entry      (lane_result_entry[i]),
+      .result_context    (lane_result_context[i])
+    );
+  end
+
+  // Write kept queue vertices first, then one lane result
+  logic lane_write;
+  logic [CONTEXT_BITS-1:0] lane_write_context;
+
+  always_comb begin
+    lane_result_grant = '0;
+    lane_write = 1'b0;
+    lane_write_context = '0;
+    buffer_write_enable = keep_write;
+    buffer_write_address = keep_entry;
+    buffer_write_data = previous_data;
+    for (int i = LANES - 1; i >= 0; i--) begin
+      if (lane_result_valid[i] && !keep_write) begin
+        lane_result_grant = '0;
+        lane_result_grant[i] = 1'b1;
+        lane_write = 1'b1;
+        lane_write_context = lane_result_context[i];
+        buffer_write_enable = 1'b1;
+        buffer_write_address = lane_result_entry[i];
+        buffer_write_data = lane_result_data[i];
+      end
+    end
+  end
+
+  // Output fans in triangle order
+  logic fan_active;
+  logic [3:0] fan_index;
+  logic fan_start;
+  logic fan_credit;
+  logic fan_finish;
+  logic fan_empty_push;
+  logic fan_read_allowed;
+  logic fx_valid;
+  logic fx_last;
+  logic fx_first;
+  logic [24:0] fx_handle;
+  logic fx_stale;
+  logic [1:0] fan_count;
+  logic fan_push;
+  logic [225:0] fan_push_data;
+  logic [225:0] fan_head;
+  logic [CONTEXT_BITS-1:0] fan_context;
+  logic fan_is_empty;
+  logic [3:0] fan_length;
+
+  assign fan_context = head_context;
+  assign fan_is_empty = context_empty[fan_context];
+  assign fan_length = context_length[fan_context];
+  assign fan_start = !fan_active && context_valid[fan_context] && context_done[fan_context]
+                     && (context_outstanding[fan_context] == 4'd0);
+  assign fan_credit = ({1'b0, fan_count} + {1'b0, fx_valid}) < 3'(FAN_DEPTH);
+  assign fan_read_allowed = !issue_buffer && !(x_valid && !x_source_queue && !engine_enable);
+  assign fan_read = fan_active && !fan_is_empty && (fan_index < fan_length) && fan_credit && fan_read_allowed;
+  assign fan_read_entry = context_list[fan_context][context_select[fan_context]][fan_index];
+  assign fan_free = fan_read || (fan_active && fan_is_empty && (fan_index < fan_length));
+  assign fan_free_entry = fan_read_entry;
+  assign fan_empty_push = fan_active && fan_is_empty && (fan_index == fan_length) && fan_credit && !fx_valid;
+  assign fan_finish = fan_active && (fan_index == fan_length) && (!fan_is_empty || fan_empty_push);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      fan_active <= 1'b0;
+      fx_valid <= 1'b0;
+    end else begin
+      if (fan_start) begin
+        fan_active <= 1'b1;
+      end else if (fan_finish) begin
+        fan_active <= 1'b0;
+      end
+      fx_valid <= fan_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fan_start) begin
+      fan_index <= 4'd0;
+    end else if (fan_free) begin
+      fan_index <= fan_index + 4'd1;
+    end
+    if (fan_read) begin
+      fx_first <= fan_index == 4'd0;
+      fx_last <= fan_index == fan_length - 4'd1;
+      fx_handle <= context_handle[fan_context][(fan_index > 4'd2) ? 2 : fan_index[1:0]];
+      fx_stale <= context_stale[fan_context];
+    end
+  end
+
+  // Assemble the output vertex
+  assign fan_push = fx_valid || fan_empty_push;
+  assign fan_push_data = fx_valid ? {1'b0, fx_last, fx_stale, buffer_read_data[321], buffer_read_data[320], 1'b1,
+                                     fx_first ? CODE_FAN_START : CODE_FAN_CONTINUE, fx_handle,
+                                     buffer_read_data[319:256], buffer_read_data[127:0]}
+                                  : {1'b1, 1'b1, 224'd0};
+
+  pac_clip_fifo #(.WIDTH(226), .DEPTH(FAN_DEPTH)) u_fan_queue (
+    .clk        (clk),
+    .core_reset (core_reset),
+    .push       (fan_push),
+    .push_data  (fan_push_data),
+    .pop        (fan_valid && fan_ready),
+    .head_data  (fan_head),
+    .count      (fan_count)
+  );
+
+  assign fan_valid = fan_count != 2'd0;
+  assign fan_data = fan_head[223:0];
+  assign fan_last = fan_head[224];
+  assign fan_empty = fan_head[225];
+
+  // Context bookkeeping
+  logic pass_end;
+  logic [9:0] mask_after;
+
+  assign pass_end = edge_valid && closing_pending;
+  assign mask_after = (pass_plane == PLANE_NONE) ? 10'd0 : (context_mask[pass_context] & ~(10'd1 << pass_plane));
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      context_valid <= '0;
+      context_busy <= '0;
+      head_context <= '0;
+      tail_context <= '0;
+      context_count <= '0;
+      reserved <= 6'd0;
+      for (int i = 0; i < CONTEXTS; i++) begin
+        context_outstanding[i] <= 4'd0;
+      end
+    end else begin
+      if (admit) begin
+        context_valid[tail_context] <= 1'b1;
+        tail_context <= tail_context + 1'b1;
+      end
+      if (fan_finish) begin
+        context_valid[head_context] <= 1'b0;
+        head_context <= head_context + 1'b1;
+      end
+      context_count <= context_count + {{CONTEXT_BITS{1'b0}}, admit} - {{CONTEXT_BITS{1'b0}}, fan_finish};
+      reserved <= reserved + (admit ? pending_need : 6'd0) - (fan_finish ? context_need[head_context] : 6'd0);
+      if (start_pass) begin
+        context_busy[pick_context] <= 1'b1;
+      end
+      if (pass_end) begin
+        context_busy[pass_context] <= 1'b0;
+      end
+      for (int i = 0; i < CONTEXTS; i++) begin
+        context_outstanding[i] <= context_outstanding[i] + {3'd0, cut && (pass_context == CONTEXT_BITS'(i))}
+                                  - {3'd0, lane_write && (lane_write_context == CONTEXT_BITS'(i))};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (admit) begin
+      context_first[tail_context] <= 1'b1;
+      context_done[tail_context] <= 1'b0;
+      context_empty[tail_context] <= 1'b0;
+      context_stale[tail_context] <= pending_stale;
+      context_select[tail_context] <= 1'b0;
+      context_base[tail_context] <= pending_base;
+      context_mask[tail_context] <= pending_mask;
+      context_length[tail_context] <= 4'd3;
+      context_need[tail_context] <= pending_need;
+    end
+    if (engine_enable && x_valid && x_source_queue) begin
+      context_handle[x_context][x_index[1:0]] <= clip_read_data[280:256];
+    end
+    if (keep) begin
+      context_list[pass_context][!pass_select][pass_count] <= keep_entry;
+    end
+    if (cut) begin
+      context_list[pass_context][!pass_select][count_kept] <= cut_entry;
+    end
+    if (pass_end) begin
+      context_first[pass_context] <= 1'b0;
+      context_select[pass_context] <= !pass_select;
+      context_length[pass_context] <= count_after;
+      context_mask[pass_context] <= mask_after;
+      context_done[pass_context] <= (count_after < 4'd3) || (mask_after == 10'd0);
+      context_empty[pass_context] <= count_after < 4'd3;
+    end
+  end
+
+  assign clipper_idle = (clip_read_count == 7'd0) && (context_count == '0) && !pending_valid && !peek_waiting
+                        && (fan_count == 2'd0) && !fx_valid;
+
+endmodule

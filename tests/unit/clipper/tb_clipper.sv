@@ -1,0 +1,162 @@
+// Clipper unit testbench
+
+module tb_clipper;
+  import pac_pkg::*;
+
+  logic clk = 0;
+  always #5 clk = ~clk;
+
+  logic core_reset;
+  logic clip_write_valid;
+  logic clip_write_ready;
+  logic [319:0] clip_write_data;
+  logic [6:0] clip_read_count;
+  logic [5:0] clip_read_head;
+  logic clip_read_enable;
+  logic [5:0] clip_read_address;
+  logic [319:0] clip_read_data;
+  logic clip_read_release;
+  logic fan_valid;
+  logic fan_ready;
+  logic [223:0] fan_data;
+  logic fan_last;
+  logic fan_empty;
+  logic clipper_idle;
+  logic config_depth_zero_one;
+  logic [31:0] config_guard_x;
+  logic [31:0] config_guard_y;
+
+  pac_clip_queue u_clip_queue (.*);
+
+  pac_clipper u_clipper (
+    .clk                   (clk),
+    .core_reset            (core_reset),
+    .scan_en               (1'b0),
+    .config_depth_zero_one (config_depth_zero_one),
+    .config_guard_x        (config_guard_x),
+    .config_guard_y        (config_guard_y),
+    .clip_read_count       (clip_read_count),
+    .clip_read_head        (clip_read_head),
+    .clip_read_enable      (clip_read_enable),
+    .clip_read_address     (clip_read_address),
+    .clip_read_data        (clip_read_data),
+    .clip_read_release     (clip_read_release),
+    .fan_valid             (fan_valid),
+    .fan_ready             (fan_ready),
+    .fan_data              (fan_data),
+    .fan_last              (fan_last),
+    .fan_empty             (fan_empty),
+    .clipper_idle          (clipper_idle)
+  );
+
+  logic [319:0] entries [$];
+  int triangles;
+  int stall_percent;
+  int output_file;
+  longint cycle;
+  int fans_seen;
+
+  // Load the cases
+  initial begin
+    int handle;
+    logic [319:0] value;
+    int depth;
+    if (!$value$plusargs("stall=%d", stall_percent)) begin
+      stall_percent = 0;
+    end
+    handle = $fopen("config.txt", "r");
+    if (handle == 0) begin
+      $error("cannot open config.txt");
+      $finish;
+    end
+    void'($fscanf(handle, "%d %h %h %d", depth, config_guard_x, config_guard_y, triangles));
+    config_depth_zero_one = depth[0];
+    $fclose(handle);
+    handle = $fopen("entries.hex", "r");
+    while ($fscanf(handle, "%h\n", value) == 1) begin
+      entries.push_back(value);
+    end
+    $fclose(handle);
+    $display("tb_clipper: %0d triangles, stall %0d%%", triangles, stall_percent);
+    output_file = $fopen("fans.txt", "w");
+  end
+
+  // Count cycles
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Write triangles like the classifier, three entries in consecutive cycles
+  initial begin
+    int next;
+    cycle = 0;
+    next = 0;
+    core_reset = 1;
+    clip_write_valid = 0;
+    clip_write_data = '0;
+    repeat (5) @(posedge clk);
+    #1 core_reset = 0;
+    while (next < entries.size()) begin
+      @(negedge clk);
+      if (clip_write_ready && ($urandom_range(0, 99) >= stall_percent)) begin
+        for (int k = 0; k < 3; k++) begin
+          clip_write_valid = 1;
+          clip_write_data = entries[next];
+          next++;
+          @(negedge clk);
+        end
+        clip_write_valid = 0;
+        clip_write_data = 'x;
+      end
+    end
+  end
+
+  // Take fans, with random back-pressure
+  initial begin
+    fans_seen = 0;
+    fan_ready = 0;
+    forever begin
+      @(negedge clk);
+      fan_ready = ($urandom_range(0, 99) >= stall_percent);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!core_reset && fan_valid && fan_ready) begin
+      $fwrite(output_file, "%0d %056h %0d %0d\n", cycle, fan_data, fan_last, fan_empty);
+      if (fan_last) begin
+        fans_seen <= fans_seen + 1;
+        if ((fans_seen + 1) % 200 == 0) begin
+          $display("tb_clipper: %0d fans at cycle %0d", fans_seen + 1, cycle);
+        end
+      end
+    end
+  end
+
+  // Finish once every fan is out and the clipper is idle
+  initial begin
+    wait (triangles > 0);
+    fork
+      begin
+        wait (fans_seen == triangles);
+        repeat (20) @(posedge clk);
+        if (!clipper_idle) begin
+          $display("tb_clipper: ERROR clipper not idle after the last fan");
+          $fwrite(output_file, "0 0 0 0\n");
+        end
+        if (fan_valid) begin
+          $display("tb_clipper: ERROR extra fan beat");
+          $fwrite(output_file, "0 0 1 1\n");
+        end
+      end
+      begin
+        repeat (200 * triangles + 2000) @(posedge clk);
+        $display("tb_clipper: ERROR timeout with %0d of %0d fans", fans_seen, triangles);
+      end
+    join_any
+    $fclose(output_file);
+    $display("tb_clipper: done at cycle %0d", cycle);
+    $finish;
+  end
+
+endmodule
