@@ -190,6 +190,142 @@ Result
 
 A polygon has at most 13 vertices.
 
+Clipper structure
+~~~~~~~~~~~~~~~~~
+
+The clipper keeps up to eight clipped triangles in flight, each in a context, and runs their
+passes through one pass engine that takes one polygon vertex a cycle. Cut vertices are computed
+by the interpolation lanes, and kept vertices never enter a lane. Fans leave strictly in the
+order in which the triangles left the clip queue.
+
+Polygon buffer
+  The 32 entries of the polygon buffer are allocated from a free list. An entry holds one
+  polygon vertex: the ten components x, y, z, w, d0 to d3, b1 and b2 in bits 319:0, the cut flag
+  in bit 320 and the edge flag in bit 321. A context holds its polygon as an ordered list of
+  entry numbers, with a second list for the polygon that the running pass builds.
+
+Pass engine
+  A pass reads the vertices of its polygon in consecutive cycles, from the clip queue for the
+  first pass and from the polygon buffer for later ones. The plane distance takes four cycles, a
+  multiply and then an add, with exactly the operations of the intake. The walker then takes one
+  edge a cycle. The closing edge back to the first vertex is taken in the cycle after the last
+  vertex, which is also the cycle in which the next pass's first vertex arrives, so passes follow
+  each other without a gap. A kept vertex of a later pass moves its entry number from the input
+  list to the output list and costs no buffer write. A kept vertex of the first pass is written
+  to a newly allocated entry, with the corner weights and the edge flag set. A dropped vertex
+  frees its entry. A cut vertex gets a new entry at once, so the output list is in polygon order
+  before the lanes have finished, and the job goes straight to the first lane with a free job
+  slot. The whole engine stops while no lane has a free slot.
+
+Scheduling
+  A context is ready for its next pass when no pass of it is running and all its cut vertices
+  have been written. The oldest ready context starts next. The first passes therefore run in the
+  order of the clip queue, which frees each triangle's three entries when its third read is
+  issued. The fan of the oldest context is read out once its last pass has ended and its cut
+  vertices are written.
+
+Admission
+  A triangle enters a context only when the buffer entries reserved by all contexts, plus its
+  own reservation, stay within 32. The reservation is the most entries that the triangle can
+  hold at any time, including the moment within a pass when a cut entry has been allocated and
+  a dropped entry is not yet free. When the last pass of a triangle ends, its reservation
+  shrinks to the length of its output list, because from then on it allocates nothing and its
+  fan readout only frees entries.
+
+  The buffer cannot deadlock. The reservations are disjoint and sum to at most 32, and every
+  context holds at most its own reservation at any time, so a context that needs an entry
+  always finds one free. Its passes need nothing else that a younger context can hold: a job
+  slot frees itself within a few cycles, the write port serves every lane result, and the
+  engine picks the oldest ready context first. The oldest context therefore always completes,
+  whatever the younger ones do, and its fan readout then frees its entries and its reservation.
+  Fixed shares of the buffer, such as halves, do not have this property, because a younger
+  triangle can fill the share that the oldest one needs.
+
+.. list-table:: Buffer reservation by the number of planes in the clip mask
+   :header-rows: 1
+
+   * - Planes
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - Entries
+     - 3
+     - 4
+     - 6
+     - 8
+     - 9
+     - 10
+     - 12
+     - 13
+     - 14
+     - 16
+     - 17
+
+Lanes
+  A lane holds up to three cut jobs in slots, each slot behind its own clock gate, and starts
+  the oldest one when the previous job's last component pair has entered the interpolator. It
+  forms ``d(P) - d(Q)`` in two cycles, the reciprocal in three and t in two, and holds t in a
+  register. It then interpolates two components a cycle, each a subtract, a multiply and an add
+  of two cycles. The component pair is read from the slot into a register one cycle ahead of
+  the subtract, so no select logic sits in front of the arithmetic.
+
+  A job normally takes five cycles of the interpolator. When no user plane is left in the clip
+  mask after the running pass, the lane skips d0 to d3 and the job takes three cycles (pairs x
+  and y, z and w, b1 and b2). No later pass and no output vertex reads those four words, so the
+  buffer entry keeps whatever they held. A lane writes its cut vertex to the buffer 17 cycles
+  after the job starts, or 15 for a short job.
+
+  Lane results have priority on the buffer write port. A kept vertex of a first pass that meets
+  a lane result stops the pass engine for that cycle, which costs nothing while the lanes are
+  busy. With two or three lanes, a lane whose result waits for the port stops. Each lane, each
+  job slot and the pass engine run on their own clock gate, open only while they hold work.
+
+.. list-table:: Clip queue read side
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``clip_read_count[6:0]``
+     - queue to clipper
+     - Entries written and not yet released
+   * - ``clip_read_head[5:0]``
+     - queue to clipper
+     - Address of the oldest entry
+   * - ``clip_read_enable``, ``clip_read_address[5:0]``
+     - clipper to queue
+     - Read of one entry. The data is valid in the next cycle and held until the next read.
+   * - ``clip_read_data[319:0]``
+     - queue to clipper
+     - Entry as written by the classifier
+   * - ``clip_read_release``
+     - clipper to queue
+     - One-cycle pulse that frees the three oldest entries
+
+.. list-table:: Latencies
+   :header-rows: 1
+
+   * - Path
+     - Cycles
+   * - ``pac_fp_add``, ``pac_fp_mul``
+     - 2
+   * - ``pac_fp_recip``
+     - 3
+   * - Plane distance
+     - 4
+   * - Pass read to walker
+     - 7
+   * - Lane, job start to cut vertex written
+     - 17, or 15 without d0 to d3
+
 Internal interfaces
 -------------------
 
@@ -273,8 +409,9 @@ Throughput and latency
      - Three slot words and three cache reads a triangle
    * - Clipping
      - 5 lane-cycles an interpolated vertex
-     - Each lane interpolates two components a cycle. Kept vertices bypass the lanes, and
-       several triangles are in flight at once.
+     - Each lane interpolates two components a cycle, so a cut vertex takes at most five
+       cycles, and three when no user plane is left. Kept vertices bypass the lanes, and several
+       triangles are in flight at once.
    * - Latency
      - 8 cycles
      - Last slot word to first output vertex, with the last vertex one cycle ahead of the word

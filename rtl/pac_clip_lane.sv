@@ -17,6 +17,7 @@ module pac_clip_lane
   input  pac_float_t              job_near_distance,
   input  pac_float_t              job_far_distance,
   input  logic                    job_edge,
+  input  logic                    job_short,
   input  logic [4:0]              job_entry,
   input  logic [CONTEXT_BITS-1:0] job_context,
 
@@ -28,6 +29,9 @@ module pac_clip_lane
   output logic [CONTEXT_BITS-1:0] result_context
 );
 
+  localparam int SLOTS = 3;
+  localparam int TAG_BITS = 1 + 5 + CONTEXT_BITS;
+
   // Negate an internal value
   function automatic pac_float_t negate(input pac_float_t value);
     pac_float_t flipped;
@@ -36,49 +40,70 @@ module pac_clip_lane
     return flipped;
   endfunction
 
-  // Find the pair index of a one-hot window
-  function automatic logic [2:0] window_index(input logic [4:0] window);
-    logic [2:0] index;
-    index = 3'd0;
-    for (int j = 0; j < 5; j++) begin
-      if (window[j]) begin
-        index = 3'(j);
-      end
-    end
-    return index;
+  // Advance a slot number around the ring
+  function automatic logic [1:0] next_slot(input logic [1:0] slot);
+    return (slot == 2'(SLOTS - 1)) ? 2'd0 : slot + 2'd1;
   endfunction
 
   // Stall while a finished vertex waits for the write port
   logic lane_enable;
-  logic accept;
-  logic [15:0] start_shift;
-  logic [15:0] slot_shift;
-  logic slot_pointer;
+  logic push;
 
   assign lane_enable = !(result_valid && !result_grant);
-  assign job_ready = lane_enable && !(|start_shift[3:0]);
-  assign accept = job_valid && job_ready;
+  assign push = job_valid && job_ready;
 
-  // Track each job's offset from its start
+  // Track the job slots
+  logic [319:0] slot_near [SLOTS];
+  logic [319:0] slot_far [SLOTS];
+  pac_float_t slot_near_distance [SLOTS];
+  pac_float_t slot_far_distance [SLOTS];
+  logic [TAG_BITS-1:0] slot_tag [SLOTS];
+  logic slot_short [SLOTS];
+  logic [1:0] write_slot;
+  logic [1:0] start_slot;
+  logic [1:0] held;
+  logic [1:0] waiting;
+  logic [2:0] spacing;
+  logic start;
+  logic start_short;
+  logic release_slot;
+
+  assign job_ready = held != 2'(SLOTS);
+  assign start_short = slot_short[start_slot];
+  assign start = lane_enable && (waiting != 2'd0) && (spacing == 3'd0);
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      start_shift <= 16'd0;
-      slot_shift <= 16'd0;
-      slot_pointer <= 1'b0;
-    end else if (lane_enable) begin
-      start_shift <= {start_shift[14:0], accept};
-      slot_shift <= {slot_shift[14:0], slot_pointer};
-      if (accept) begin
-        slot_pointer <= !slot_pointer;
+      write_slot <= 2'd0;
+      start_slot <= 2'd0;
+      held <= 2'd0;
+      waiting <= 2'd0;
+      spacing <= 3'd0;
+    end else begin
+      if (push) begin
+        write_slot <= next_slot(write_slot);
+      end
+      if (start) begin
+        start_slot <= next_slot(start_slot);
+      end
+      held <= held + {1'b0, push} - {1'b0, release_slot};
+      waiting <= waiting + {1'b0, push} - {1'b0, start};
+      if (start) begin
+        spacing <= start_short ? 3'd2 : 3'd4;
+      end else if (lane_enable && (spacing != 3'd0)) begin
+        spacing <= spacing - 3'd1;
       end
     end
   end
 
   // Gate the datapath clock while idle
+  logic [6:0] start_shift;
+  logic [6:0] pipe_valid;
+  logic read_active;
   logic gate_enable;
   logic lane_clk;
 
-  assign gate_enable = accept || (|start_shift);
+  assign gate_enable = push || (held != 2'd0) || (|start_shift) || read_active || (|pipe_valid) || result_valid;
 
   pac_clock_gate u_clock_gate (
     .clk         (clk),
@@ -88,24 +113,64 @@ module pac_clip_lane
     .gated_clk   (lane_clk)
   );
 
-  // Job slots, alternating between jobs
-  logic [319:0] slot_near [2];
-  logic [319:0] slot_far [2];
-  pac_float_t slot_near_distance [2];
-  pac_float_t slot_far_distance [2];
-  logic slot_edge [2];
-  logic [4:0] slot_entry [2];
-  logic [CONTEXT_BITS-1:0] slot_context [2];
+  // Store each job behind its own clock gate, since a slot holds for many cycles
+
+  for (genvar s = 0; s < SLOTS; s++) begin : gen_slot
+    logic slot_clk;
+    logic [319:0] near;
+    logic [319:0] far;
+    pac_float_t near_distance;
+    pac_float_t far_distance;
+    logic [TAG_BITS-1:0] tag;
+    logic short_job;
+
+    pac_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (push && (write_slot == 2'(s))),
+      .test_enable (scan_en),
+      .force_on    (core_reset),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      near <= job_near;
+      far <= job_far;
+      near_distance <= job_near_distance;
+      far_distance <= job_far_distance;
+      tag <= {job_edge, job_entry, job_context};
+      short_job <= job_short;
+    end
+
+    assign slot_near[s] = near;
+    assign slot_far[s] = far;
+    assign slot_near_distance[s] = near_distance;
+    assign slot_far_distance[s] = far_distance;
+    assign slot_tag[s] = tag;
+    assign slot_short[s] = short_job;
+  end
+
+  // Follow each started job through the front end
+  logic [1:0] start_slot_shift [5];
+  logic start_short_shift [4];
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      start_shift <= 7'd0;
+    end else if (lane_enable) begin
+      start_shift <= {start_shift[5:0], start};
+    end
+  end
 
   always_ff @(posedge lane_clk) begin
-    if (accept) begin
-      slot_near[slot_pointer] <= job_near;
-      slot_far[slot_pointer] <= job_far;
-      slot_near_distance[slot_pointer] <= job_near_distance;
-      slot_far_distance[slot_pointer] <= job_far_distance;
-      slot_edge[slot_pointer] <= job_edge;
-      slot_entry[slot_pointer] <= job_entry;
-      slot_context[slot_pointer] <= job_context;
+    if (lane_enable) begin
+      start_slot_shift[0] <= start_slot;
+      start_short_shift[0] <= start_short;
+      for (int k = 1; k < 5; k++) begin
+        start_slot_shift[k] <= start_slot_shift[k-1];
+      end
+      for (int k = 1; k < 4; k++) begin
+        start_short_shift[k] <= start_short_shift[k-1];
+      end
     end
   end
 
@@ -115,8 +180,8 @@ module pac_clip_lane
   pac_fp_add u_denominator (
     .clk    (lane_clk),
     .enable (lane_enable),
-    .a      (slot_near_distance[slot_shift[0]]),
-    .b      (negate(slot_far_distance[slot_shift[0]])),
+    .a      (slot_near_distance[start_slot]),
+    .b      (negate(slot_far_distance[start_slot])),
     .result (denominator)
   );
 
@@ -130,34 +195,88 @@ module pac_clip_lane
     .result (reciprocal)
   );
 
-  // Form t at offset 5
+  // Form t at offset 5 and hold it from offset 8
   pac_float_t parameter_t;
   pac_float_t parameter_held;
 
   pac_fp_mul u_parameter (
     .clk    (lane_clk),
     .enable (lane_enable),
-    .a      (slot_near_distance[slot_shift[5]]),
+    .a      (slot_near_distance[start_slot_shift[4]]),
     .b      (reciprocal),
     .result (parameter_t)
   );
 
   always_ff @(posedge lane_clk) begin
-    if (lane_enable && start_shift[7]) begin
+    if (lane_enable && start_shift[6]) begin
       parameter_held <= parameter_t;
     end
   end
 
-  // Select the component pair of each stage
-  logic [2:0] subtract_pair;
-  logic subtract_slot;
+  // Read component pairs from offset 5, skipping d0 to d3 on a short job
+  logic [1:0] read_slot;
+  logic [2:0] read_pair;
+  logic read_short;
+  logic read_last;
+
+  assign read_last = read_pair == 3'd4;
+  assign release_slot = lane_enable && read_active && read_last;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      read_active <= 1'b0;
+    end else if (lane_enable) begin
+      if (start_shift[3]) begin
+        read_active <= 1'b1;
+      end else if (read_last) begin
+        read_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (lane_enable) begin
+      if (start_shift[3]) begin
+        read_slot <= start_slot_shift[3];
+        read_short <= start_short_shift[3];
+        read_pair <= 3'd0;
+      end else if (read_short && (read_pair == 3'd1)) begin
+        read_pair <= 3'd4;
+      end else begin
+        read_pair <= read_pair + 3'd1;
+      end
+    end
+  end
+
+  // Register the pair ahead of the arithmetic
   logic [63:0] pair_near;
   logic [63:0] pair_far;
+  logic [2:0] pipe_pair [7];
+  logic pipe_last [7];
+  logic [TAG_BITS-1:0] pipe_tag [7];
 
-  assign subtract_pair = window_index(start_shift[9:5]);
-  assign subtract_slot = slot_shift[5 + 32'(subtract_pair)];
-  assign pair_near = slot_near[subtract_slot][64*subtract_pair +: 64];
-  assign pair_far = slot_far[subtract_slot][64*subtract_pair +: 64];
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      pipe_valid <= 6'd0;
+    end else if (lane_enable) begin
+      pipe_valid <= {pipe_valid[5:0], read_active};
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (lane_enable) begin
+      pair_near <= slot_near[read_slot][64*read_pair +: 64];
+      pair_far <= slot_far[read_slot][64*read_pair +: 64];
+      pipe_pair[0] <= read_pair;
+      pipe_last[0] <= read_last;
+      pipe_tag[0] <= slot_tag[read_slot];
+      for (int k = 1; k < 7; k++) begin
+        pipe_pair[k] <= pipe_pair[k-1];
+        pipe_last[k] <= pipe_last[k-1];
+        pipe_tag[k] <= pipe_tag[k-1];
+      end
+    end
+  end
 
   // Delay the near components to the final add
   logic [63:0] near_delay [4];
@@ -196,7 +315,7 @@ module pac_clip_lane
     pac_fp_mul u_scale (
       .clk    (lane_clk),
       .enable (lane_enable),
-      .a      (start_shift[7] ? parameter_t : parameter_held),
+      .a      (parameter_held),
       .b      (difference),
       .result (scaled)
     );
@@ -212,42 +331,24 @@ module pac_clip_lane
     pac_fp_encode u_encode (.value(interpolated), .result(encoded));
   end
 
-  // Carry the job tags past the slot reuse
-  logic tag_edge;
-  logic [4:0] tag_entry;
-  logic [CONTEXT_BITS-1:0] tag_context;
-
-  always_ff @(posedge lane_clk) begin
-    if (lane_enable && start_shift[9]) begin
-      tag_edge <= slot_edge[slot_shift[9]];
-      tag_entry <= slot_entry[slot_shift[9]];
-      tag_context <= slot_context[slot_shift[9]];
-    end
-  end
-
   // Collect the cut vertex
-  logic [2:0] result_pair;
   logic [319:0] result_words;
   logic result_edge;
 
-  assign result_pair = window_index(start_shift[15:11]);
-
   always_ff @(posedge lane_clk) begin
-    if (lane_enable && (|start_shift[15:11])) begin
-      result_words[64*result_pair +: 32] <= gen_component[0].encoded;
-      result_words[64*result_pair + 32 +: 32] <= gen_component[1].encoded;
+    if (lane_enable && pipe_valid[6]) begin
+      result_words[64*pipe_pair[6] +: 32] <= gen_component[0].encoded;
+      result_words[64*pipe_pair[6] + 32 +: 32] <= gen_component[1].encoded;
     end
-    if (lane_enable && start_shift[11]) begin
-      result_edge <= tag_edge;
-      result_entry <= tag_entry;
-      result_context <= tag_context;
+    if (lane_enable && pipe_valid[6] && pipe_last[6]) begin
+      {result_edge, result_entry, result_context} <= pipe_tag[6];
     end
   end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       result_valid <= 1'b0;
-    end else if (lane_enable && start_shift[15]) begin
+    end else if (lane_enable && pipe_valid[6] && pipe_last[6]) begin
       result_valid <= 1'b1;
     end else if (result_grant) begin
       result_valid <= 1'b0;

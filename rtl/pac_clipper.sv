@@ -34,9 +34,7 @@ module pac_clipper
   localparam int CONTEXT_BITS = 3;
   localparam int ENTRIES = 32;
   localparam int LIST_LENGTH = 13;
-  localparam int CUT_DEPTH = 2;
   localparam int FAN_DEPTH = 3;
-  localparam int JOB_BITS = 640 + 74 + 1 + 5 + CONTEXT_BITS;
   localparam logic [3:0] PLANE_NONE = 4'd10;
   localparam logic [31:0] ONE = 32'h3F80_0000;
 
@@ -114,9 +112,6 @@ module pac_clipper
 
   // Pipeline control shared by the pass engine
   logic engine_enable;
-  logic [$clog2(CUT_DEPTH+1)-1:0] cut_count;
-
-  assign engine_enable = 32'(cut_count) < CUT_DEPTH;
 
   // Pass issue state
   logic issue_active;
@@ -417,6 +412,8 @@ module pac_clipper
   logic [3:0] pass_limit;
 
   // Walk one edge a cycle
+  logic [9:0] mask_after;
+  logic edge_candidate;
   logic edge_valid;
   logic [321:0] end_data;
   pac_float_t end_distance;
@@ -427,7 +424,8 @@ module pac_clipper
   logic [3:0] count_after;
   logic near_is_end;
 
-  assign edge_valid = engine_enable && (closing_pending || (w_valid && !delay_first[3]));
+  assign edge_candidate = closing_pending || (w_valid && !delay_first[3]);
+  assign edge_valid = engine_enable && edge_candidate;
   assign end_data = closing_pending ? first_data : delay_data[3];
   assign end_distance = closing_pending ? first_distance : w_distance;
   assign end_inside = closing_pending ? first_inside : w_inside;
@@ -514,30 +512,13 @@ module pac_clipper
     end
   end
 
-  // Queue cut jobs for the lanes
-  logic [JOB_BITS-1:0] job_push_data;
-  logic [JOB_BITS-1:0] job_head;
-  logic job_pop;
+  // Hand cut jobs to the first lane with a free slot
   pac_float_t job_near_distance;
   pac_float_t job_far_distance;
-
-  assign job_near_distance = near_is_end ? end_distance : previous_distance;
-  assign job_far_distance = near_is_end ? previous_distance : end_distance;
-  assign job_push_data = {pass_context, cut_entry, previous_data[321] && !previous_inside, job_far_distance, job_near_distance,
-                          near_is_end ? previous_data[319:0] : end_data[319:0],
-                          near_is_end ? end_data[319:0] : previous_data[319:0]};
-
-  pac_clip_fifo #(.WIDTH(JOB_BITS), .DEPTH(CUT_DEPTH)) u_cut_queue (
-    .clk        (clk),
-    .core_reset (core_reset),
-    .push       (cut),
-    .push_data  (job_push_data),
-    .pop        (job_pop),
-    .head_data  (job_head),
-    .count      (cut_count)
-  );
-
-  // Interpolation lanes
+  logic [319:0] job_near;
+  logic [319:0] job_far;
+  logic job_edge;
+  logic job_short;
   logic [LANES-1:0] lane_job_valid;
   logic [LANES-1:0] lane_job_ready;
   logic [LANES-1:0] lane_result_valid;
@@ -546,9 +527,16 @@ module pac_clipper
   logic [4:0] lane_result_entry [LANES];
   logic [CONTEXT_BITS-1:0] lane_result_context [LANES];
 
+  assign job_near_distance = near_is_end ? end_distance : previous_distance;
+  assign job_far_distance = near_is_end ? previous_distance : end_distance;
+  assign job_near = near_is_end ? end_data[319:0] : previous_data[319:0];
+  assign job_far = near_is_end ? previous_data[319:0] : end_data[319:0];
+  assign job_edge = previous_data[321] && !previous_inside;
+  assign job_short = !(|mask_after[9:6]);
+
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      lane_job_valid[i] = (cut_count != '0);
+      lane_job_valid[i] = cut && lane_job_ready[i];
       for (int j = 0; j < i; j++) begin
         if (lane_job_ready[j]) begin
           lane_job_valid[i] = 1'b0;
@@ -557,8 +545,7 @@ module pac_clipper
     end
   end
 
-  assign job_pop = (cut_count != '0) && (|lane_job_ready);
-
+  // Interpolation lanes
   for (genvar i = 0; i < LANES; i++) begin : gen_lane
     pac_clip_lane #(.CONTEXT_BITS(CONTEXT_BITS)) u_lane (
       .clk               (clk),
@@ -566,13 +553,14 @@ module pac_clipper
       .scan_en           (scan_en),
       .job_valid         (lane_job_valid[i]),
       .job_ready         (lane_job_ready[i]),
-      .job_near          (job_head[319:0]),
-      .job_far           (job_head[639:320]),
-      .job_near_distance (job_head[676:640]),
-      .job_far_distance  (job_head[713:677]),
-      .job_edge          (job_head[714]),
-      .job_entry         (job_head[719:715]),
-      .job_context       (job_head[JOB_BITS-1:720]),
+      .job_near          (job_near),
+      .job_far           (job_far),
+      .job_near_distance (job_near_distance),
+      .job_far_distance  (job_far_distance),
+      .job_edge          (job_edge),
+      .job_short         (job_short),
+      .job_entry         (cut_entry),
+      .job_context       (pass_context),
       .result_valid      (lane_result_valid[i]),
       .result_grant      (lane_result_grant[i]),
       .result_data       (lane_result_data[i]),
@@ -581,7 +569,13 @@ module pac_clipper
     );
   end
 
-  // Write kept queue vertices first, then one lane result
+  // Stop the engine when a kept queue vertex meets a lane result at the write port
+  logic keep_candidate;
+
+  assign keep_candidate = edge_candidate && previous_inside && pass_source_queue;
+  assign engine_enable = (|lane_job_ready) && !(keep_candidate && (|lane_result_valid));
+
+  // Write one lane result, else a kept queue vertex
   logic lane_write;
   logic [CONTEXT_BITS-1:0] lane_write_context;
 
@@ -593,7 +587,7 @@ module pac_clipper
     buffer_write_address = keep_entry;
     buffer_write_data = previous_data;
     for (int i = LANES - 1; i >= 0; i--) begin
-      if (lane_result_valid[i] && !keep_write) begin
+      if (lane_result_valid[i]) begin
         lane_result_grant = '0;
         lane_result_grant[i] = 1'b1;
         lane_write = 1'b1;
@@ -692,9 +686,12 @@ module pac_clipper
 
   // Context bookkeeping
   logic pass_end;
-  logic [9:0] mask_after;
+  logic pass_final;
+  logic [5:0] need_drop;
 
   assign pass_end = edge_valid && closing_pending;
+  assign pass_final = (count_after < 4'd3) || (mask_after == 10'd0);
+  assign need_drop = (pass_end && pass_final) ? (context_need[pass_context] - {2'd0, count_after}) : 6'd0;
   assign mask_after = (pass_plane == PLANE_NONE) ? 10'd0 : (context_mask[pass_context] & ~(10'd1 << pass_plane));
 
   always_ff @(posedge clk) begin
@@ -718,7 +715,7 @@ module pac_clipper
         head_context <= head_context + 1'b1;
       end
       context_count <= context_count + {{CONTEXT_BITS{1'b0}}, admit} - {{CONTEXT_BITS{1'b0}}, fan_finish};
-      reserved <= reserved + (admit ? pending_need : 6'd0) - (fan_finish ? context_need[head_context] : 6'd0);
+      reserved <= reserved + (admit ? pending_need : 6'd0) - (fan_finish ? context_need[head_context] : 6'd0) - need_drop;
       if (start_pass) begin
         context_busy[pick_context] <= 1'b1;
       end
@@ -758,7 +755,10 @@ module pac_clipper
       context_select[pass_context] <= !pass_select;
       context_length[pass_context] <= count_after;
       context_mask[pass_context] <= mask_after;
-      context_done[pass_context] <= (count_after < 4'd3) || (mask_after == 10'd0);
+      context_done[pass_context] <= pass_final;
+      if (pass_final) begin
+        context_need[pass_context] <= {2'd0, count_after};
+      end
       context_empty[pass_context] <= count_after < 4'd3;
     end
   end

@@ -7,8 +7,9 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
 work=${CLIPPER_TEST_DIR:-$root/build/unit/clipper}
-lanes=${LANES:-2}
+lanes=${LANES:-$(sed -n 's/.*parameter int LANES = \([0-9]*\);.*/\1/p' "$rtl/pac_pkg.sv")}
 mkdir -p "$work"
+work=$(cd "$work" && pwd)
 
 # Build with the requested lane count
 echo "clipper: building testbench with LANES $lanes"
@@ -28,7 +29,7 @@ run_case() {
   cd "$work/$name"
   python3 "$here/clip_cases.py" write . "$case_seed" "$count" "$mix" "$config"
   "$work/obj/Vtb_clipper" +stall=$stall > sim.log 2>&1 || true
-  grep "tb_clipper" sim.log | tail -3
+  grep "tb_clipper" sim.log | tail -7
   LANES=$lanes python3 "$here/clip_cases.py" check . "$case_seed" "$count" "$mix" "$config" | tee check.log
   grep -q "CLIPPER UNIT TEST PASS" check.log || status=1
   if grep -q "ERROR" sim.log; then status=1; fi

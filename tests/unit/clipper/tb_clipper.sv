@@ -133,6 +133,89 @@ module tb_clipper;
     end
   end
 
+
+  // Count where the lane cycles go, over the span of fan output
+  longint probe_cycles;
+  longint probe_accepts;
+  longint probe_lane_starved;
+  longint probe_lane_stalled;
+  longint probe_cut_empty;
+  longint probe_engine_stopped;
+  longint probe_engine_idle;
+  longint probe_no_ready_context;
+  longint probe_pending_blocked;
+  longint probe_blocked_contexts;
+  longint probe_blocked_reserve;
+  longint probe_no_pending;
+  longint probe_fan_waiting;
+  longint probe_fan_active;
+  logic probe_on;
+
+  initial begin
+    probe_on = 0;
+    probe_cycles = 0;
+    probe_accepts = 0;
+    probe_lane_starved = 0;
+    probe_lane_stalled = 0;
+    probe_cut_empty = 0;
+    probe_engine_stopped = 0;
+    probe_engine_idle = 0;
+    probe_no_ready_context = 0;
+    probe_pending_blocked = 0;
+    probe_blocked_contexts = 0;
+    probe_blocked_reserve = 0;
+    probe_no_pending = 0;
+    probe_fan_waiting = 0;
+    probe_fan_active = 0;
+  end
+
+  always @(posedge clk) begin
+    if (!core_reset && fan_valid && fan_ready && !fan_empty) begin
+      probe_on <= 1;
+    end
+    if (probe_on && fans_seen < triangles) begin
+      probe_cycles <= probe_cycles + 1;
+      probe_accepts <= probe_accepts + lane_starts;
+      probe_lane_starved <= probe_lane_starved + lane_starved;
+      probe_lane_stalled <= probe_lane_stalled + $countones(u_clipper.lane_result_valid & ~u_clipper.lane_result_grant);
+      probe_cut_empty <= probe_cut_empty + (u_clipper.keep_candidate && (|u_clipper.lane_result_valid));
+      probe_engine_stopped <= probe_engine_stopped + !u_clipper.engine_enable;
+      probe_engine_idle <= probe_engine_idle + (!u_clipper.issue_active);
+      probe_no_ready_context <= probe_no_ready_context + (!u_clipper.issue_active && !u_clipper.pick_valid);
+      probe_pending_blocked <= probe_pending_blocked + (u_clipper.pending_valid && !u_clipper.admit);
+      probe_blocked_contexts <= probe_blocked_contexts + (u_clipper.pending_valid && (u_clipper.context_count == 8));
+      probe_blocked_reserve <= probe_blocked_reserve + (u_clipper.pending_valid && (u_clipper.context_count != 8) && !u_clipper.admit);
+      probe_no_pending <= probe_no_pending + !u_clipper.pending_valid;
+      probe_fan_active <= probe_fan_active + u_clipper.fan_active;
+      probe_fan_waiting <= probe_fan_waiting + (!u_clipper.fan_active && u_clipper.context_valid[u_clipper.head_context]);
+    end
+  end
+
+  // Sum lane starts and cycles where a lane could start but has no job
+  int lane_starts;
+  int lane_starved;
+  logic [LANES-1:0] lane_start_bits;
+  logic [LANES-1:0] lane_starved_bits;
+
+  for (genvar i = 0; i < LANES; i++) begin : gen_probe
+    assign lane_start_bits[i] = u_clipper.gen_lane[i].u_lane.start;
+    assign lane_starved_bits[i] = u_clipper.gen_lane[i].u_lane.lane_enable && (u_clipper.gen_lane[i].u_lane.spacing == 0)
+                                  && (u_clipper.gen_lane[i].u_lane.waiting == 0);
+  end
+
+  assign lane_starts = $countones(lane_start_bits);
+  assign lane_starved = $countones(lane_starved_bits);
+
+  final begin
+    $display("tb_clipper: probe over %0d cycles: lane starts %0d, lane free without a job %0d, lane stopped at write port %0d",
+             probe_cycles, probe_accepts, probe_lane_starved, probe_lane_stalled);
+    $display("tb_clipper: probe engine stopped for the write port %0d, engine stopped %0d, engine not issuing %0d, of which no context ready %0d",
+             probe_cut_empty, probe_engine_stopped, probe_engine_idle, probe_no_ready_context);
+    $display("tb_clipper: probe admission blocked %0d (contexts full %0d, reservation %0d), nothing pending %0d",
+             probe_pending_blocked, probe_blocked_contexts, probe_blocked_reserve, probe_no_pending);
+    $display("tb_clipper: probe fan reading %0d, oldest context not finished %0d", probe_fan_active, probe_fan_waiting);
+  end
+
   // Finish once every fan is out and the clipper is idle
   initial begin
     wait (triangles > 0);
