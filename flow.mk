@@ -1,0 +1,133 @@
+# Synthesis and layout flow
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(PROJECT_ROOT)/tools/tools.mk
+
+FLOW_THREADS ?= 8
+PAC_BUILD ?= build/pac
+PYTHON ?= python3
+
+# Design sources in compile order; the register files come from the kit's views, not their models
+DESIGN_JSON ?= design.json
+RTL_LIST ?= rtl/files.f
+RTL_FILES ?= $(if $(wildcard $(DESIGN_JSON)),$(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("$(DESIGN_JSON)"))["files"] if "macro_models" not in f))'),$(shell grep -v -e '^\s*\#' -e macro_models $(RTL_LIST)))
+FUNC_SDC = constraints/pac_func.sdc
+
+# Kit views at the slow corner: flops in LVT, logic in all three thresholds
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+KIT_LIBS = $(PLATFORM_DIR)/lib/NLDM
+MACROS = fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46
+SLOW_CELL_LIBS = $(foreach vt,LVT RVT SLVT,\
+    $(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+    $(KIT_LIBS)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+MACRO_LIBS = $(foreach name,$(MACROS),$(KIT_LIBS)/$(name).lib)
+CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS = $(foreach name,$(MACROS),$(PLATFORM_DIR)/lef/$(name).lef)
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+# Cells kept out. Flops are LVT rising-edge cells with a scan twin, DFFHQx4 has none, and the
+# kit bars its smallest sizes. Synthesis also leaves scan flops to the swap after the floorplan.
+FLOP_DONT_USE = DFFHQx4_* DFFL* DFFASRHQN* SDFL* DHL* \
+    $(foreach kind,DFF SDF DLL ICG,$(kind)*_ASAP7_75t_R $(kind)*_ASAP7_75t_SL)
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* $(FLOP_DONT_USE)
+SYNTH_DONT_USE = $(LAYOUT_DONT_USE) SDF* DLL*
+
+# Synthesis
+SYNTH_NETLIST = $(PAC_BUILD)/synth.v
+SYNTH_ENV = SYNTH_TOP=pac SYNTH_OUT_DIR=$(PAC_BUILD) SYNTH_THREADS=$(FLOW_THREADS) \
+    SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
+    SYNTH_CELL_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+    SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" SYNTH_WIRE_RC=$(PLATFORM_DIR)/setRC.tcl \
+    SYNTH_DONT_USE="$(SYNTH_DONT_USE)"
+
+.PHONY: synth
+synth: $(PAC_BUILD)/reports/unit_cells.txt
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(SYNTHESIS_SCRIPT)
+	mkdir -p $(PAC_BUILD)/reports
+	$(SYNTH_ENV) $(SYNTHESIS_TOOL) $(SYNTHESIS_SCRIPT) > $(PAC_BUILD)/synth.log 2>&1 \
+	    || { tail -30 $(PAC_BUILD)/synth.log; exit 1; }
+	tail -12 $(PAC_BUILD)/synth.log
+
+$(PAC_BUILD)/reports/unit_cells.txt: $(SYNTH_NETLIST) flow/unit_cells.py
+	$(PYTHON) flow/unit_cells.py $< --liberty $(SLOW_CELL_LIBS) > $@
+	cat $@
+
+# Outline: 53% of a 1.6:1 core filled by the synthesized cells, as scan flops, and the macros
+OUTLINE_MK ?= $(PAC_BUILD)/outline.mk
+
+$(PAC_BUILD)/outline.mk: $(SYNTH_NETLIST) flow/outline.py
+	$(PYTHON) flow/outline.py $< --lef $(CELL_LEFS) $(MACRO_LEFS) --output $@
+
+# Layout stages, each kept as a database and a DEF in $(PAC_BUILD)
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk PROJECT_ROOT=$(PROJECT_ROOT) \
+    OUTLINE_MK=$(abspath $(OUTLINE_MK)) \
+    RESULTS_DIR=$(abspath $(PAC_BUILD)) LOG_DIR=$(abspath $(PAC_BUILD))/logs \
+    REPORTS_DIR=$(abspath $(PAC_BUILD))/reports OBJECTS_DIR=$(abspath $(PAC_BUILD))/objects \
+    OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(FLOW_THREADS) \
+    SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+WRITE_DEF = ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $@) $(LAYOUT_TOOL) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $@.log 2>&1
+
+$(PAC_BUILD)/1_synth.odb: $(SYNTH_NETLIST) $(FUNC_SDC) $(OUTLINE_MK)
+	$(ORFS) do-yosys do-1_synth
+
+$(PAC_BUILD)/2_floorplan.odb: $(PAC_BUILD)/1_synth.odb $(OUTLINE_MK) flow/config.mk \
+    flow/floorplan_setup.tcl flow/rows.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+	$(ORFS) do-floorplan
+
+$(PAC_BUILD)/3_3_place_gp.odb: $(PAC_BUILD)/2_floorplan.odb flow/scan_stitch.tcl
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(PAC_BUILD)/3_place.odb: $(PAC_BUILD)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(PAC_BUILD)/4_cts.odb: $(PAC_BUILD)/3_place.odb flow/cts_repair.tcl
+	$(ORFS) do-cts
+
+$(PAC_BUILD)/%.def: $(PAC_BUILD)/%.odb
+	$(WRITE_DEF)
+
+.PHONY: floorplan place place-global cts
+floorplan: $(PAC_BUILD)/1_synth.def $(PAC_BUILD)/2_floorplan.def
+place-global: $(PAC_BUILD)/3_3_place_gp.def
+place: $(PAC_BUILD)/3_place.def
+cts: $(PAC_BUILD)/4_cts.def
+
+# Floorplan and scan targets on the placed design; cells clear of the keep-outs only once legalized
+CHECK_ENV = CHECK_FLOORPLAN_DEF=$(PAC_BUILD)/2_floorplan.def CHECK_CONFIG=flow/config.mk \
+    CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)"
+
+.PHONY: check-floorplan check-placed
+check-floorplan: $(PAC_BUILD)/3_3_place_gp.def $(PAC_BUILD)/2_floorplan.def
+	$(CHECK_ENV) CHECK_DEF=$< CHECK_LEGALIZED=0 openroad -python -no_init -exit flow/check_floorplan.py
+
+check-placed: $(PAC_BUILD)/3_place.def $(PAC_BUILD)/2_floorplan.def
+	$(CHECK_ENV) CHECK_DEF=$< openroad -python -no_init -exit flow/check_floorplan.py
+
+# Constraints and taps on the placed design, in both modes
+SIGNOFF_CONFIG ?= signoff/pac.toml
+
+.PHONY: early
+early: $(PAC_BUILD)/3_3_place_gp.def
+	signoff run $(SIGNOFF_CONFIG) --early $<
+
+# The flow that CI runs: through global placement, then the checks
+.PHONY: flow-ci
+flow-ci: synth check-floorplan early
+
+# Placed timing at the slow corner, failing endpoints by unit
+TIMING_STAGE ?= 3_place
+TIMING_SLACK_LIMIT ?= 0
+TIMING_LIBS = $(SLOW_CELL_LIBS) $(foreach vt,RVT SLVT,$(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(MACRO_LIBS)
+
+.PHONY: timing
+timing: $(PAC_BUILD)/$(TIMING_STAGE).odb
+	TIMING_LIBS="$(TIMING_LIBS)" TIMING_ODB=$< TIMING_SDC=$(FUNC_SDC) TIMING_SLACK_LIMIT=$(TIMING_SLACK_LIMIT) TIMING_WIRE_RC=flow/wire_rc.tcl \
+	    TIMING_CLOCKS_BUILT=$(if $(filter 1_% 2_% 3_%,$(TIMING_STAGE)),0,1) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/report_timing.tcl \
+	    > $(PAC_BUILD)/reports/timing_$(TIMING_STAGE).txt 2>&1
+	grep -A40 "^report_timing:" $(PAC_BUILD)/reports/timing_$(TIMING_STAGE).txt | head -40
