@@ -57,7 +57,33 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "pac_tb",
+    "files": [
+      "tb/pac_tb_pkg.sv",
+      "tb/pac_tb_reset_window.sv",
+      "tb/pac_tb_attr_check.sv",
+      "tb/pac_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=topology +seed=2",
+      "+test=stalls +seed=3",
+      "+test=clip +seed=4",
+      "+test=extremes +seed=5",
+      "+test=commit +seed=6",
+      "+test=reset +seed=7",
+      "+test=protocol +seed=8",
+      "+test=random +seed=9",
+      "+test=stalls +seed=10"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/pac_model.py",
   "macros": [

@@ -248,7 +248,8 @@ Slot protocol
 
 Shader export owns the 128 slots. It must complete the handshake of a vertex at least one cycle
 before the handshake of any slot word that references it, and it may send a new vertex for a slot
-only after it has sent the slot word that releases the slot's previous vertex. The unit then
+only once it has sent the slot word that releases the slot's previous vertex. The new vertex's
+handshake may fall in the same cycle as that word's handshake, but not earlier. The unit then
 guarantees that every slot word reads the vertex that shader export last sent for that slot before
 the word.
 

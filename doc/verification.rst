@@ -1,0 +1,216 @@
+Paikauhale-PAC verification
+===========================
+
+The top-level testbench ``pac_tb`` treats the unit as a black box. It drives the vertex link,
+the slot stream, the setup link, the register ring and the attribute bus from generated
+stimulus, and compares everything that leaves the unit with the reference model. It was
+written from the interface document and the specification, without the RTL's internals, and
+it reads no signal below the top's ports.
+
+Stimulus and expected results
+-----------------------------
+
+``tests/gen_cases.py`` builds each run's traffic as one ordered list of vertices, slot words
+and commits, feeds the same list to the reference model, and writes the result to
+``tests/cases/RUN/`` as ``$readmemh`` files. Every generated file begins with a comment line
+that names the generator. Regenerate the cases after any change to the generator or the model:
+
+.. code-block:: sh
+
+   python3 tests/gen_cases.py            # every run
+   python3 tests/gen_cases.py clip reset # some runs
+
+Each vertex carries the number of slot words that must be handshaken before it, and each slot
+word the number of vertices. The testbench keeps to these counts, so the unit sees the slot
+protocol exactly as shader export must drive it. A word is handshaken at least one cycle after
+the vertex that it names. A vertex that rewrites a slot is handshaken no earlier than the cycle
+of the word that releases the slot, which is the tightest timing that the protocol allows.
+Within these rules the links run with random gaps, and ``setup_ready`` toggles at random or
+falls for long stretches that fill the reorder and clip queues.
+
+Commits, counter checks and resets happen at fixed points of the list. The testbench stops both
+links after the given numbers of vertices and words, performs the ring accesses, waits until
+the COMMIT or SNAPSHOT status bits clear, and lets the links run on. The model applies the
+commit at the same point, so the stale marks match. A core reset starts a new model, and the
+testbench then jumps to that segment of the list.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - How
+   * - Output vertices
+     - Every handshake on the setup link is compared, in order, with the model's list, all 224
+       bits. A mismatch prints the output's index and its fields, expected and actual. Missing
+       or extra vertices are reported.
+   * - Event counters
+     - At each check point the testbench writes SNAPSHOT (twice, so the second write meets a
+       snapshot in progress), polls it until bit 0 clears and bit 1 is set, reads COUNT0 to
+       COUNT9 and compares them with the model.
+   * - Ring packets
+     - Every ``ring_clk`` cycle is checked against the packet table: forwarding with the hop
+       count decremented, responses to writes and reads at hop count zero, unchanged no-operation
+       and response packets, and no packet after a cycle without ``ring_in_valid``. Read data is
+       compared with a copy of the registers (CONTROL masked to its 11 bits, unmapped addresses
+       zero, COUNT registers unchanged by writes).
+   * - Commit status
+     - COMMIT reads in progress right after a commit write, in progress and pending after a
+       second write, and zero once the commit has been applied.
+   * - Attribute bus
+     - ``attr_in_data`` takes a new random value every cycle, and ``attr_out_data`` must equal the
+       value sampled two rising edges earlier in every cycle, resets included.
+   * - Ports in reset
+     - ``vtx_ready``, ``slot_ready`` and ``setup_valid`` are low, and ``ring_out_valid`` is low, from
+       the fourth rising edge after the reset falls to the second after it rises. Ring packets
+       sent inside that window must produce nothing. Valid is kept high on both core links
+       throughout.
+   * - Unknown values
+     - Outside the reset windows the control outputs must never be unknown (four-state
+       simulation only).
+   * - Shared edges
+     - Where two adjacent strip triangles cut their shared edge, the two output positions
+       are compared with each other, apart from the model.
+   * - Hangs
+     - A run fails when no link moves for 20,000 cycles while work is pending, when a ring
+       access gets no answer, or when its watchdog expires.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it covers
+   * - ``+test=workload +seed=1``
+     - The sustained workload. Phases at full speed measure the four figures (see below), with
+       a restart-heavy phase of two-triangle strips and fans measured apart as
+       ``restart_triangles_per_cycle``. Mixed traffic with commits, rejects, clipping and
+       malformed words follows, so every unit is active for the power run.
+   * - ``+test=topology +seed=2``
+     - Lists, strips and fans with restarts at random places, incomplete list triangles,
+       odd-triangle strip restarts, reserved topology and reserved bits, and a first word
+       without a restart after reset.
+   * - ``+test=stalls +seed=3`` and ``+test=stalls +seed=10``
+     - Random traffic with half of all cycles idle on both input links, ``setup_ready`` low in
+       two of three cycles and in long stretches, and slots reused as soon as they are released.
+   * - ``+test=clip +seed=4``
+     - The near-plane precision edge (a vertex at 1048576 against one just behind the plane),
+       equal, zero and tiny distances, shared strip edges, accepted fans beside clipped fans,
+       vanishing polygons, two triangles whose rounding makes a pass drop a vertex, heavy and
+       light clip triangles mixed at full speed so that younger ones finish first, and clipping
+       against up to ten planes under four configurations.
+   * - ``+test=extremes +seed=5``
+     - Largest finite values, subnormals, both zeros, infinities and NaNs in every position
+       component and in every user distance with its plane enabled and disabled, guard
+       bands from 1e-30 to the largest finite value, and the guard-band products that
+       overflow binary32 on one edge.
+   * - ``+test=commit +seed=6``
+     - Register access rules, commits between draws, a commit after each word of a strip, a fan
+       and a list, vertices cached across a commit, a commit with every plane disabled, the
+       indexed list A B C C D A with a commit while A is cached, a shadow write in each of 16
+       ring cycles after a commit write, and three commit writes while the first commit waits.
+   * - ``+test=reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7``
+     - From a random start state, both resets for 40 ns and a clip triangle as the first work.
+       Each reset alone and both together in mid-traffic, in each of 44 ``clk`` cycles
+       (core reset) or 12 ``ring_clk`` cycles (ring or both) after a commit write and after a
+       snapshot write, and after scrambling traffic that breaks every rule. After each reset the
+       vertex link and the ring are accessed in the first cycle in which they may accept.
+   * - ``+test=protocol +seed=8``
+     - Slots released and rewritten in one cycle, words right behind their vertices, shared
+       vertices named many times before their release, and every protocol counterexample in
+       ``tests/cases/protocol/*.txt``, replayed at full speed.
+   * - ``+test=random +seed=9``
+     - Long random traffic under random configurations, with commits and counter checks.
+
+The signoff command appends ``+period_ns=1.176``, which sets the ``clk`` period. ``ring_clk``
+runs at 5.0 ns with a phase that depends on the seed. The seed also sets the random gaps,
+stalls and ring traffic, but not the generated cases. All runs together take about 6 s in
+Verilator.
+
+Figures
+-------
+
+The workload run prints the four throughput and latency figures of the specification as
+``FIGURE NAME VALUE`` lines, whatever their value. Each phase starts with the unit empty, and
+within it both input links are always valid, as far as the slot protocol allows, and
+``setup_ready`` is high. A figure that misses its bound does not fail the run. A triangle
+completes when its last output vertex is handshaken on the setup link.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Figure
+     - Phase
+     - Value
+   * - ``strip_triangles_per_cycle``
+     - Two strips and two fans of 60 accepted triangles
+     - Continuation triangles (all but the first of each strip or fan), over the cycles from
+       each one's first triangle completing to its last, summed over the phase
+   * - ``list_triangles_per_cycle``
+     - A list of 100 accepted triangles
+     - Triangles after the first, over the cycles from the first's completion to the last's
+   * - ``clip_lane_cycles_per_vertex``
+     - 200 list triangles, 100 crossing the near plane alone and 100 crossing it and one guard
+       band or user plane, in random order
+     - Cycles from the phase's first fan vertex to its last, times ``LANES``, over the vertices
+       that the model interpolates for all triangles but the first
+   * - ``accept_latency_cycles``
+     - 12 isolated accepted triangles, each vertex handshaken one cycle before its slot word
+     - The most cycles from the handshake of a triangle's last slot word to that of its first
+       output vertex
+   * - ``restart_triangles_per_cycle``
+     - 40 strips and fans of two triangles each
+     - Triangles after the first, over the cycles from the first's completion to the last's
+
+Running the testbench
+---------------------
+
+Build once, then run from the repository's root:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module pac_tb \
+     -Mdir build/tb/obj -o pac_tb $(cat rtl/files.f) rtl/macro_models/*.sv \
+     tb/pac_tb_pkg.sv tb/pac_tb_reset_window.sv tb/pac_tb_attr_check.sv tb/pac_tb.sv
+   build/tb/obj/pac_tb +test=clip +seed=4 +period_ns=1.176
+
+A kit cell that the RTL instantiates, such as the clock gate, needs its model on the command
+line. The command for the simulator is kept with the other tool settings in ``tools/``.
+``+cases=DIR`` reads the cases from another folder.
+
+Each run prints its progress at every counter check, phase and reset, then a summary, and
+ends with ``BENCH PASS`` or ``BENCH FAIL``. Errors are raised with ``$error``, except in
+Verilator, which stops at the first ``$error``. There they are printed as ``ERROR`` lines, so
+that the run still reaches its summary.
+
+Where the interface leaves a choice
+-----------------------------------
+
+* The attribute bus is checked for exactly two register stages, a two-cycle crossing: the value
+  sampled at rising edge n leaves after edge n + 1. The interface document's sentence on the
+  pass-through counts one edge more.
+* The reset window is checked from the fourth rising edge after the reset falls, one edge later
+  than the interface states, because a registered port can show the synchronized reset only
+  there. The first accesses are offered from the third rising edge after the reset rises.
+* A vertex that rewrites a slot may be handshaken in the same cycle as the word that releases
+  the slot, as the protocol model allows.
+* The figure phases of the clip and list figures also run with inputs always valid and
+  ``setup_ready`` high.
+
+Not covered
+-----------
+
+* Scan: ``scan_en`` stays low and ``scan_out`` is not checked. The scan shift simulation covers
+  the chains.
+* The 32-bit wrap of the event counters.
+* The exact outcome of a reset during a transfer. The testbench accepts either outcome that
+  the interface allows (the commit applied or dropped) and checks that the unit recovers, but
+  it does not predict which one occurs.
+* A commit under moving traffic, whose split point depends on timing.
