@@ -265,8 +265,12 @@ module pac_clip_lane
 
   always_ff @(posedge lane_clk) begin
     if (lane_enable) begin
-      pair_near <= slot_near[read_slot][64*read_pair +: 64];
-      pair_far <= slot_far[read_slot][64*read_pair +: 64];
+      for (int p = 0; p < 5; p++) begin
+        if (read_pair == 3'(p)) begin
+          pair_near <= slot_near[read_slot][64*p +: 64];
+          pair_far <= slot_far[read_slot][64*p +: 64];
+        end
+      end
       pipe_pair[0] <= read_pair;
       pipe_last[0] <= read_last;
       pipe_tag[0] <= slot_tag[read_slot];
@@ -337,8 +341,12 @@ module pac_clip_lane
 
   always_ff @(posedge lane_clk) begin
     if (lane_enable && pipe_valid[6]) begin
-      result_words[64*pipe_pair[6] +: 32] <= gen_component[0].encoded;
-      result_words[64*pipe_pair[6] + 32 +: 32] <= gen_component[1].encoded;
+      for (int p = 0; p < 5; p++) begin
+        if (pipe_pair[6] == 3'(p)) begin
+          result_words[64*p +: 32] <= gen_component[0].encoded;
+          result_words[64*p + 32 +: 32] <= gen_component[1].encoded;
+        end
+      end
     end
     if (lane_enable && pipe_valid[6] && pipe_last[6]) begin
       {result_edge, result_entry, result_context} <= pipe_tag[6];

@@ -1,0 +1,52 @@
+# Primitive assembly and clip unit
+
+.DEFAULT_GOAL := all
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG ?= signoff/pac.toml
+
+include flow.mk
+
+.PHONY: all test model-test unit-test cases bench mutants coverage ci signoff
+
+# Every result, from synthesis to the hand-off views
+all: handoff
+
+# Reference model and unit tests
+model-test:
+	PYTHONPATH=model $(PYTHON) -m pytest -q model/test_pac_model.py
+
+unit-test:
+	sh tests/unit/fp/run.sh
+	sh tests/unit/front/run.sh 1
+	sh tests/unit/clipper/run.sh
+	sh tests/unit/back/run.sh
+
+test: model-test unit-test
+
+# Testbench cases from the reference model
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model model
+
+# Testbench, mutants and coverage by the sign-off command, each in its own folder
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+
+coverage:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
+
+# What CI runs on every landing
+ci:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	$(MAKE) flow-ci
+
+# Whole sign-off from a clean build
+signoff: handoff
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)
