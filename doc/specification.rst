@@ -56,7 +56,18 @@ Data flow
        ``pac_sync``
      - Macros, clock gates and synchronizers
 
-``LANES`` in ``pac_pkg`` sets the number of clip lanes (1 to 3).
+``LANES`` in ``pac_pkg`` sets the number of clip lanes (1 to 3). It is 1.
+
+Size
+~~~~
+
+The plan estimated 50,000 cells at two lanes. The first synthesis counted 98,525 cells at two
+lanes, and 69,080 at one, so ``LANES`` is 1, the count nearest the estimate, and the planned
+size of this specification is about 69,000 cells. Each lane takes about 19,000 cells against the
+12,000 planned, the clipper's pass engine, buffer lists and fan path about 20,000 against 3,000,
+and the intake about 9,000 against 6,000, mostly in its two multipliers and six adders of the
+wider-exponent arithmetic. The design was neither padded nor cut to reach a count. The
+per-unit counts are in the run records.
 
 Arithmetic
 ----------

@@ -60,6 +60,23 @@ Checks
    * - Commit status
      - COMMIT reads in progress right after a commit write, in progress and pending after a
        second write, and zero once the commit has been applied.
+   * - Commit drain
+     - With ``setup_ready`` held low on the last one, two or three vertices of the traffic,
+       a commit must wait for them. COMMIT reads in progress right after the commit write and
+       in 20 reads after that, and ``vtx_ready`` and ``slot_ready`` are low in every cycle from
+       16 cycles after the first read until the last. ``setup_ready`` then rises and the commit
+       completes.
+   * - Setup link rule
+     - A vertex offered on the setup link and not taken is offered again in the next cycle, with
+       the same 224 bits, outside the core reset window.
+   * - Queue fill
+     - ``setup_ready`` is held low over 90 clipped and accepted list triangles, and again over a
+       strip of 238 accepted triangles. The slot stream must stop, 400 cycles without a
+       transfer, before it has taken all the words. The outputs are then compared as usual.
+   * - Clip lane rate
+     - In the workload run's second clip phase, most cuts are full-length lane jobs. Its figure
+       ``long_clip_lane_cycles_per_vertex`` must not exceed the specification's 5 lane-cycles an
+       interpolated vertex. This is the one figure whose bound fails the run.
    * - Attribute bus
      - ``attr_in_data`` takes a new random value every cycle, and ``attr_out_data`` must equal the
        value sampled two rising edges earlier in every cycle, resets included.
@@ -90,8 +107,8 @@ Runs
    * - ``+test=workload +seed=1``
      - The sustained workload. Phases at full speed measure the four figures (see below), with
        a restart-heavy phase of two-triangle strips and fans measured apart as
-       ``restart_triangles_per_cycle``. Mixed traffic with commits, rejects, clipping and
-       malformed words follows, so every unit is active for the power run.
+       ``restart_triangles_per_cycle``, and the clip lane rate. Mixed traffic with commits,
+       rejects, clipping and malformed words follows, so every unit is active for the power run.
    * - ``+test=topology +seed=2``
      - Lists, strips and fans with restarts at random places, incomplete list triangles,
        odd-triangle strip restarts, reserved topology and reserved bits, and a first word
@@ -103,8 +120,8 @@ Runs
      - The near-plane precision edge (a vertex at 1048576 against one just behind the plane),
        equal, zero and tiny distances, shared strip edges, accepted fans beside clipped fans,
        vanishing polygons, two triangles whose rounding makes a pass drop a vertex, heavy and
-       light clip triangles mixed at full speed so that younger ones finish first, and clipping
-       against up to ten planes under four configurations.
+       light clip triangles mixed at full speed so that younger ones finish first, both queue
+       fills, and clipping against up to ten planes under four configurations.
    * - ``+test=extremes +seed=5``
      - Largest finite values, subnormals, both zeros, infinities and NaNs in every position
        component and in every user distance with its plane enabled and disabled, guard
@@ -114,9 +131,12 @@ Runs
      - Register access rules, commits between draws, a commit after each word of a strip, a fan
        and a list, vertices cached across a commit, a commit with every plane disabled, the
        indexed list A B C C D A with a commit while A is cached, a shadow write in each of 16
-       ring cycles after a commit write, and three commit writes while the first commit waits.
-   * - ``+test=reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7``
-     - From a random start state, both resets for 40 ns and a clip triangle as the first work.
+       ring cycles after a commit write, three commit writes while the first commit waits, and
+       commits drained behind vertices held at the setup link.
+   * - ``+test=reset +seed=7``
+     - From a random start state (the simulator's random initial values, which sign-off's gate
+       runs also use; add ``+verilator+rand+reset+2`` to a Verilator build made with
+       ``--x-initial unique``), both resets for 40 ns and a clip triangle as the first work.
        Each reset alone and both together in mid-traffic, in each of 44 ``clk`` cycles
        (core reset) or 12 ``ring_clk`` cycles (ring or both) after a commit write and after a
        snapshot write, and after scrambling traffic that breaks every rule. After each reset the
@@ -139,8 +159,8 @@ Figures
 The workload run prints the four throughput and latency figures of the specification as
 ``FIGURE NAME VALUE`` lines, whatever their value. Each phase starts with the unit empty, and
 within it both input links are always valid, as far as the slot protocol allows, and
-``setup_ready`` is high. A figure that misses its bound does not fail the run. A triangle
-completes when its last output vertex is handshaken on the setup link.
+``setup_ready`` is high. Apart from the clip lane rate, a figure that misses its bound does not
+fail the run. A triangle completes when its last output vertex is handshaken on the setup link.
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +188,10 @@ completes when its last output vertex is handshaken on the setup link.
    * - ``restart_triangles_per_cycle``
      - 40 strips and fans of two triangles each
      - Triangles after the first, over the cycles from the first's completion to the last's
+   * - ``long_clip_lane_cycles_per_vertex``
+     - 200 list triangles crossing the near plane and user plane 0, so that the near-plane cuts
+       still carry d0 to d3
+     - As ``clip_lane_cycles_per_vertex``. The run fails above 5.0 (see Checks).
 
 Running the testbench
 ---------------------
@@ -203,6 +227,9 @@ Where the interface leaves a choice
   the slot, as the protocol model allows.
 * The figure phases of the clip and list figures also run with inputs always valid and
   ``setup_ready`` high.
+* The clipping rate of 5 lane-cycles an interpolated vertex is held as a failing check on a
+  phase where most cuts carry d0 to d3, because each such cut may take at most five lane
+  cycles. On the mix of ``clip_lane_cycles_per_vertex`` it is only reported.
 
 Not covered
 -----------

@@ -226,6 +226,11 @@ module pac_tb;
   logic word_fire = 1'b0;
   logic setup_fire = 1'b0;
   logic hold_setup = 1'b0;
+  int hold_output = 32'h7FFF_FFFF;
+  logic links_held = 1'b0;
+  logic links_held_reported = 1'b0;
+  logic setup_offered = 1'b0;
+  logic [OUTPUT_BITS-1:0] setup_offered_data = '0;
   logic junk_mode = 1'b0;
   logic started = 1'b0;
   logic jump_pending = 1'b0;
@@ -302,6 +307,21 @@ module pac_tb;
       end
     end
 
+    // A vertex offered on the setup link stays offered, unchanged, until it is taken
+    if (setup_offered && !core_busy && !junk_mode) begin
+      if (setup_valid !== 1'b1 || setup_data !== setup_offered_data) begin
+        report($sformatf("setup link withdrew or changed an offered vertex: setup_valid %b\n  offered %s\n  now     %s",
+                         setup_valid, describe(setup_offered_data), describe(setup_data)));
+      end
+    end
+
+    // Both input links stay closed while a commit waits for the unit to drain
+    if (links_held && !links_held_reported && (vtx_ready !== 1'b0 || slot_ready !== 1'b0)) begin
+      links_held_reported = 1'b1;
+      report($sformatf("input link open while a commit waits for a vertex in the setup port: vtx_ready %b slot_ready %b",
+                       vtx_ready, slot_ready));
+    end
+
     // Jump to the next segment
     if (jump_pending && core_closed) begin
       vertex_index = jump_vertex;
@@ -328,6 +348,8 @@ module pac_tb;
       drive_word();
       drive_vertex();
     end
+    setup_offered = started && setup_valid === 1'b1 && setup_ready !== 1'b1;
+    setup_offered_data = setup_data;
   end
 
   task automatic drive_junk();
@@ -344,7 +366,7 @@ module pac_tb;
   endtask
 
   task automatic drive_setup();
-    if (hold_setup) begin
+    if (hold_setup || output_index >= hold_output) begin
       setup_ready = 1'b0;
     end else if (output_index < ready_high_until) begin
       setup_ready = 1'b1;
@@ -689,6 +711,7 @@ module pac_tb;
   int phase_kind [16];
   int phase_start [16];
   int phase_end [16];
+  int phase_interpolated [16];
   int phase_count = 0;
   int latency_word [64];
   int latency_output [64];
@@ -711,7 +734,7 @@ module pac_tb;
       return field(index, 5) != MID_TRAFFIC;
     end
     return kind == EVENT_COMMIT || kind == EVENT_CHECK || kind == EVENT_IDLE || kind == EVENT_RACE
-           || kind == EVENT_PAIR || kind == EVENT_JUNK;
+           || kind == EVENT_PAIR || kind == EVENT_JUNK || kind == EVENT_HELD || kind == EVENT_FILL;
   endfunction
 
   function automatic logic clears_core(input int index);
@@ -919,6 +942,57 @@ module pac_tb;
     sequencer_ring_busy = 1'b0;
   endtask
 
+  // Commit while setup_ready holds the last vertices in the unit. The core must keep both links
+  // closed and the commit in progress until those vertices have left.
+  task automatic commit_held(input int index);
+    int id;
+    logic [31:0] value;
+    hold_output = field(index, 3) - field(index, 7);
+    wait_links(field(index, 1), field(index, 2), hold_output, "held commit");
+    wait_cycles(64);
+    if (setup_valid !== 1'b1) begin
+      report("no vertex waits at the setup link before the held commit");
+    end
+    sequencer_ring_busy = 1'b1;
+    ring_queue(RING_WRITE, ADDRESS_CONTROL, field(index, 4), 0, id);
+    ring_queue(RING_WRITE, ADDRESS_GUARD_X, field(index, 5), 0, id);
+    ring_queue(RING_WRITE, ADDRESS_GUARD_Y, field(index, 6), 0, id);
+    ring_queue(RING_WRITE, ADDRESS_COMMIT, 32'h1, 0, id);
+    ring_queue(RING_READ, ADDRESS_COMMIT, 32'h0, 0, id);
+    ring_wait(id, value);
+    wait_cycles(16);
+    links_held_reported = 1'b0;
+    links_held = 1'b1;
+    for (int i = 0; i < 20 && value[0] === 1'b1; i++) begin
+      ring_read(ADDRESS_COMMIT, value);
+    end
+    if (value[0] !== 1'b1) begin
+      report($sformatf("COMMIT reads %h while %0d vertices wait at the setup link, expected in progress",
+                       value, field(index, 7)));
+    end
+    links_held = 1'b0;
+    hold_output = 32'h7FFF_FFFF;
+    wait_status_clear(ADDRESS_COMMIT, 32'h3);
+    sequencer_ring_busy = 1'b0;
+  endtask
+
+  // Hold setup_ready low over the next traffic until the full queues stop both links
+  task automatic fill_queues(input int index);
+    wait_links(field(index, 1), field(index, 2), field(index, 3), "queue fill");
+    hold_setup = 1'b1;
+    set_limits(index + 1);
+    last_progress = cycle;
+    while (cycle - last_progress < 400 && word_index < field(index, 4)) begin
+      @(posedge clk);
+    end
+    if (word_index >= field(index, 4)) begin
+      report($sformatf("queue fill: all %0d words taken while setup_ready was low", field(index, 4) - field(index, 2)));
+    end
+    $display("[%0t] %s: event %0d of %0d, links stopped after %0d of %0d fill words with setup_ready low",
+             $time, test_name, index + 1, event_total, word_index - field(index, 2), field(index, 4) - field(index, 2));
+    hold_setup = 1'b0;
+  endtask
+
   // Minimum-length reset pulse
   task automatic pulse_resets(input logic core, input logic ring);
     real start;
@@ -1079,6 +1153,7 @@ module pac_tb;
           phase_kind[phase_count] = field(event_index, 4);
           phase_start[phase_count] = field(event_index, 3);
           phase_end[phase_count] = field(event_index, 5);
+          phase_interpolated[phase_count] = field(event_index, 6);
           ready_high_until = field(event_index, 5);
           phase_count = phase_count + 1;
           $display("[%0t] %s: figure phase %0d from output %0d to %0d", $time, test_name,
@@ -1117,6 +1192,14 @@ module pac_tb;
         EVENT_REGISTERS: begin
           check_registers();
         end
+        EVENT_HELD: begin
+          commit_held(event_index);
+          $display("[%0t] %s: event %0d of %0d, commit held by %0d vertices at the setup link done", $time,
+                   test_name, event_index + 1, event_total, field(event_index, 7));
+        end
+        EVENT_FILL: begin
+          fill_queues(event_index);
+        end
         default: begin
           report($sformatf("unknown event kind %0d at event %0d", kind, event_index));
         end
@@ -1134,6 +1217,7 @@ module pac_tb;
     int worst;
     int run;
     int restarts;
+    real rate;
     logic [2:0] code;
     for (int p = 0; p < phase_count; p++) begin
       triangles = 0;
@@ -1180,6 +1264,15 @@ module pac_tb;
           cycles = output_cycle[phase_end[p] - 1] - output_cycle[phase_start[p]];
           $display("FIGURE clip_lane_cycles_per_vertex %0.4f",
                    real'(cycles * LANES) / real'(header[HEADER_INTERPOLATED]));
+        end
+        FIGURE_LONG_CLIP: begin
+          cycles = output_cycle[phase_end[p] - 1] - output_cycle[phase_start[p]];
+          rate = real'(cycles * LANES) / real'(phase_interpolated[p]);
+          $display("FIGURE long_clip_lane_cycles_per_vertex %0.4f", rate);
+          if (rate > CLIP_LANE_CYCLES_LIMIT) begin
+            report($sformatf("clipping takes %0.4f lane-cycles an interpolated vertex, above %0.1f", rate,
+                             CLIP_LANE_CYCLES_LIMIT));
+          end
         end
         FIGURE_LATENCY: begin
           worst = 0;

@@ -37,6 +37,8 @@ package pac_tb_pkg;
   parameter int EVENT_JUNK = 9;
   parameter int EVENT_SAME = 10;
   parameter int EVENT_REGISTERS = 11;
+  parameter int EVENT_HELD = 12;
+  parameter int EVENT_FILL = 13;
 
   // Figure phases
   parameter int FIGURE_STRIP = 1;
@@ -44,6 +46,10 @@ package pac_tb_pkg;
   parameter int FIGURE_CLIP = 3;
   parameter int FIGURE_LATENCY = 4;
   parameter int FIGURE_RESTART = 5;
+  parameter int FIGURE_LONG_CLIP = 6;
+
+  // Lane-cycles an interpolated vertex may take at most
+  parameter real CLIP_LANE_CYCLES_LIMIT = 5.0;
 
   // Reset selections and timings
   parameter int RESET_CORE = 1;

@@ -33,6 +33,8 @@ EVENT_RESET = 8
 EVENT_JUNK = 9
 EVENT_SAME = 10
 EVENT_REGISTERS = 11
+EVENT_HELD = 12
+EVENT_FILL = 13
 
 # Figure phases
 FIGURE_STRIP = 1
@@ -40,6 +42,7 @@ FIGURE_LIST = 2
 FIGURE_CLIP = 3
 FIGURE_LATENCY = 4
 FIGURE_RESTART = 5
+FIGURE_LONG_CLIP = 6
 
 # Reset selections and timings
 RESET_CORE = 1
@@ -427,6 +430,26 @@ def clip_phase(case, config, triangles=200):
     case.full_speed = False
 
 
+def long_clip_phase(case, config, triangles=200):
+    """Near-plane cuts with user plane 0 still to come, so most cuts are full-length lane jobs."""
+    rng = case.rng
+    case.idle(24)
+    case.full_speed = True
+    phase = case.event(EVENT_PHASE, FIGURE_LONG_CLIP)
+    before = None
+    for index in range(triangles):
+        vertices = crossing_triangle(rng, config, [0, 6])
+        for corner, bits in enumerate(vertices):
+            slot = case.vertex(bits)
+            case.word(slot, release=True, restart=index == 0 and corner == 0,
+                      topology=TOPOLOGY_LIST)
+        if index == 0:
+            before = case.unit.interpolated
+    phase[5] = len(case.outputs)
+    phase[6] = case.unit.interpolated - before
+    case.full_speed = False
+
+
 def latency_phase(case, config, triangles=12):
     case.idle(24)
     case.full_speed = True
@@ -750,6 +773,53 @@ def indexed_commit(case):
     case.check()
 
 
+def held_commits(case):
+    """Commits while setup_ready holds the last one to three vertices inside the unit."""
+    rng = case.rng
+    configs = [Config(plane_enable=0x3FF), Config(),
+               Config(plane_enable=0x7F, guard_x=float_bits(1.0), guard_y=float_bits(1.0))]
+    for held in (1, 2, 3):
+        for kind in range(3):
+            case.idle(16)
+            if kind == 0:
+                case.draw(TOPOLOGY_LIST, [inside_vertex(rng) for _ in range(3)])
+            elif kind == 1:
+                case.draw(TOPOLOGY_STRIP, [inside_vertex(rng) for _ in range(5)])
+            else:
+                clip_first(case)
+            config = configs[(held + kind) % len(configs)]
+            case.event(EVENT_HELD, *config_words(config), held)
+            case.unit.commit(config)
+            probe_triangles(case, config)
+    case.check()
+
+
+def queue_fill(case, triangles=90):
+    """Traffic while setup_ready is held low, until the full queues stop both links."""
+    rng = case.rng
+    config = Config(plane_enable=0x3FF, guard_x=float_bits(1.0), guard_y=float_bits(1.0))
+    case.commit(config)
+    case.idle(16)
+    fill = case.event(EVENT_FILL)
+    for index in range(triangles):
+        if index % 8 == 7:
+            vertices = [inside_vertex(rng, config) for _ in range(3)]
+        else:
+            vertices = crossing_triangle(rng, config, sorted(rng.sample(range(10), rng.randint(1, 4))))
+        for corner, bits in enumerate(vertices):
+            slot = case.vertex(bits)
+            case.word(slot, release=True, restart=corner == 0)
+    fill[4] = len(case.words)
+    case.check()
+
+    # Accepted strips fill the reorder queue instead
+    case.idle(16)
+    fill = case.event(EVENT_FILL)
+    case.draw(TOPOLOGY_STRIP, [inside_vertex(rng, config) for _ in range(240)])
+    fill[4] = len(case.words)
+    case.check()
+
+
 def race_and_pairs(case):
     """Shadow writes in each ring cycle of a commit transfer, and back-to-back commits."""
     rng = case.rng
@@ -807,7 +877,7 @@ def protocol_cases(case):
     for _ in range(100):
         keys = [rng.choice("ABCDEF") for _ in range(rng.randint(3, 18))]
         table = {key: inside_vertex(rng) if rng.random() < 0.8 else wild_vertex(rng)
-                 for key in set(keys)}
+                 for key in sorted(set(keys))}
         case.indexed(rng.choice((TOPOLOGY_LIST, TOPOLOGY_STRIP, TOPOLOGY_FAN)), keys, table)
     case.check()
 
@@ -960,6 +1030,7 @@ def build_workload():
     clip_config = Config(plane_enable=0x7F)
     case.commit(clip_config)
     clip_phase(case, clip_config)
+    long_clip_phase(case, clip_config)
     case.commit(config)
     latency_phase(case, config)
     case.check()
@@ -1013,6 +1084,7 @@ def build_clip():
     case.check()
     pass_limit(case)
     case.check()
+    queue_fill(case)
     clip_mix(case, 600)
     all_planes(case, 6000)
     return case
@@ -1039,6 +1111,7 @@ def build_commit():
     cached_across_commit(case)
     indexed_commit(case)
     race_and_pairs(case)
+    held_commits(case)
     case.event(EVENT_REGISTERS)
     random_commits(case, 10, 20)
     return case
