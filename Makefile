@@ -7,7 +7,7 @@ SIGNOFF_CONFIG ?= signoff/pac.toml
 
 include flow.mk
 
-.PHONY: all test model-test unit-test cases bench mutants coverage ci signoff
+.PHONY: all test model model-test unit-test cases bench mutants coverage ci ci-signoff signoff
 
 # Every result, from synthesis to the hand-off views
 all: handoff
@@ -43,9 +43,10 @@ coverage:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
 
 # What CI runs on every landing
-ci:
+ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
-	$(MAKE) flow-ci
+
+ci: model-test ci-signoff flow-ci equivalence
 
 # Whole sign-off from a clean build
 signoff: handoff

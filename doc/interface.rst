@@ -267,8 +267,11 @@ the word.
        cycle
      - The release clears the slot at the end of that cycle. The new vertex sees the slot valid,
        waits one cycle and is then accepted.
-   * - A slot word with the release bit names a slot that is not valid
-     - Impossible under the protocol. The word waits for a write, as above.
+   * - A vertex arrives for a slot whose previous vertex is still in the intake pipeline
+     - The vertex waits at the intake entry until the previous vertex has been written.
+   * - A slot word with the release bit takes its vertex from the cache write in the cycle of
+       the write
+     - The release wins over the write. The slot is invalid after that cycle.
 
 A vertex sent for a slot that is still referenced by a later slot word breaks the protocol. The
 unit does not detect it, and the later word may read either vertex.

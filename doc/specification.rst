@@ -370,15 +370,17 @@ Reorder queue entry (256 bits)
    * - ``config_apply``
      - ``pac_regs`` to intake, assembler, clipper
      - One-cycle pulse. The new values are visible from the next cycle. The assembler marks every
-       valid slot and its retained vertices stale in that cycle.
+       valid slot and its retained vertices, incomplete list triangles included, stale in that
+       cycle.
    * - ``port_open``
      - ``pac_regs`` to ``pac_vtx_port``, ``pac_slot_port``
      - Low during core reset and while a commit holds the links. A port with ``port_open`` low
        keeps ``vtx_ready`` or ``slot_ready`` low in the next cycle.
    * - ``*_idle``
      - each unit to ``pac_regs``
-     - High when the unit holds no work. The assembler's retained strip and fan vertices do not
-       count as work.
+     - High when the unit holds no work. The assembler's retained vertices (the last two of a
+       strip or fan, a fan's first vertex, and the first one or two vertices of an incomplete
+       list triangle) do not count as work.
    * - ``event_*``
      - units to ``pac_regs``
      - One-cycle pulses that increment the event counters: ``event_slot_word``,
