@@ -10,3 +10,8 @@ LAYOUT_TOOL ?= /usr/local/bin/laypnr
 # Simulation and equivalence
 SIMULATOR ?= poppy
 EQUIVALENCE_TOOL ?= eqcheck
+
+# Options of the layout tool's own tree builder. -max_skew bounds the skew that the builder may
+# spend on timing, and -latency_as_skew builds the latencies that the clock tree set-up asks of
+# registers as skew.
+LAYOUT_CTS_OPTIONS ?= -max_skew 40 -latency_as_skew
