@@ -24,6 +24,19 @@ SLOW_CELL_LIBS = $(foreach vt,LVT RVT SLVT,\
     $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
     $(KIT_LIBS)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 MACRO_LIBS = $(foreach name,$(MACROS),$(KIT_LIBS)/$(name).lib)
+
+# Views of one corner for the checks and the hand-off, every threshold; the register files have
+# one typical view, which serves every corner
+REPORT_CORNERS = slow typical fast
+CORNER_slow = SS
+CORNER_typical = TT
+CORNER_fast = FF
+corner_libs = $(foreach vt,LVT RVT SLVT,\
+    $(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+    $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) $(MACRO_LIBS)
 CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS = $(foreach name,$(MACROS),$(PLATFORM_DIR)/lef/$(name).lef)
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -69,7 +82,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     RESULTS_DIR=$(abspath $(PAC_BUILD)) LOG_DIR=$(abspath $(PAC_BUILD))/logs \
     REPORTS_DIR=$(abspath $(PAC_BUILD))/reports OBJECTS_DIR=$(abspath $(PAC_BUILD))/objects \
     OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(FLOW_THREADS) \
-    SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+    SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+    CTS_TOOL_OPTIONS="$(LAYOUT_CTS_OPTIONS)"
 WRITE_DEF = ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $@) $(LAYOUT_TOOL) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $@.log 2>&1
 
 $(PAC_BUILD)/1_synth.odb: $(SYNTH_NETLIST) $(FUNC_SDC) $(OUTLINE_MK)
@@ -85,17 +99,48 @@ $(PAC_BUILD)/3_3_place_gp.odb: $(PAC_BUILD)/2_floorplan.odb flow/scan_stitch.tcl
 $(PAC_BUILD)/3_place.odb: $(PAC_BUILD)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(PAC_BUILD)/4_cts.odb: $(PAC_BUILD)/3_place.odb flow/cts_repair.tcl
+$(PAC_BUILD)/4_cts.odb: $(PAC_BUILD)/3_place.odb flow/cts.mk flow/cts_setup.tcl flow/cts_repair.tcl tools/tools.mk
 	$(ORFS) do-cts
+
+$(PAC_BUILD)/5_1_grt.odb: $(PAC_BUILD)/4_cts.odb flow/route.mk
+	$(ORFS) do-5_1_grt
+
+$(PAC_BUILD)/5_3_fillcell.odb: $(PAC_BUILD)/5_1_grt.odb flow/route_setup.tcl
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# Repair on the routed database: the router's last violations, and timing at both corners on
+# extracted wires where it misses, then hold in mode shift
+$(PAC_BUILD)/5_4_eco.odb: $(PAC_BUILD)/5_3_fillcell.odb flow/route_eco.tcl
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	grep "route_eco.tcl:" $(PAC_BUILD)/logs/5_4_eco.log
+	test -f $@
+
+$(PAC_BUILD)/5_route.odb: $(PAC_BUILD)/5_4_eco.odb flow/shift_hold.tcl constraints/pac_shift.sdc
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=5_5_shift > /dev/null
+	grep "shift_hold.tcl:" $(PAC_BUILD)/logs/5_5_shift.log
+	test -f $@
+	cp $(PAC_BUILD)/5_4_eco.sdc $(PAC_BUILD)/5_route.sdc
+
+$(PAC_BUILD)/6_final.odb: $(PAC_BUILD)/5_route.odb flow/route.mk flow/final_setup.tcl
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(PAC_BUILD)/6_final.gds: $(PAC_BUILD)/6_final.odb flow/route.mk
+	$(ORFS) do-gds
 
 $(PAC_BUILD)/%.def: $(PAC_BUILD)/%.odb
 	$(WRITE_DEF)
 
-.PHONY: floorplan place place-global cts
+.PHONY: floorplan place place-global cts grt route final gds
 floorplan: $(PAC_BUILD)/1_synth.def $(PAC_BUILD)/2_floorplan.def
 place-global: $(PAC_BUILD)/3_3_place_gp.def
 place: $(PAC_BUILD)/3_place.def
 cts: $(PAC_BUILD)/4_cts.def
+grt: $(PAC_BUILD)/5_1_grt.def
+route: $(PAC_BUILD)/5_route.def
+final: $(PAC_BUILD)/6_final.odb
+gds: $(PAC_BUILD)/6_final.gds
 
 # Floorplan and scan targets on the placed design; cells clear of the keep-outs only once legalized
 CHECK_ENV = CHECK_FLOORPLAN_DEF=$(PAC_BUILD)/2_floorplan.def CHECK_CONFIG=flow/config.mk \
@@ -107,6 +152,20 @@ check-floorplan: $(PAC_BUILD)/3_3_place_gp.def $(PAC_BUILD)/2_floorplan.def
 
 check-placed: $(PAC_BUILD)/3_place.def $(PAC_BUILD)/2_floorplan.def
 	$(CHECK_ENV) CHECK_DEF=$< openroad -python -no_init -exit flow/check_floorplan.py
+
+# Hold buffer area and threshold mix of a stage's layout
+CELLS_STAGE ?= 6_final
+
+.PHONY: check-cells
+check-cells: $(PAC_BUILD)/$(CELLS_STAGE).def
+	$(PYTHON) flow/check_cells.py $< --lef $(CELL_LEFS) $(MACRO_LEFS)
+
+# The targets that sign-off does not measure, on the routed layout
+.PHONY: check-final
+check-final: $(PAC_BUILD)/6_final.odb $(PAC_BUILD)/2_floorplan.def
+	$(PYTHON) flow/check_cells.py $(PAC_BUILD)/6_final.def --lef $(CELL_LEFS) $(MACRO_LEFS)
+	$(CHECK_ENV) CHECK_DEF=$(PAC_BUILD)/6_final.def openroad -python -no_init -exit flow/check_floorplan.py
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-report CLOCK_STAGE=6_final
 
 # Constraints and taps on the placed design, in both modes
 SIGNOFF_CONFIG ?= signoff/pac.toml
@@ -131,3 +190,79 @@ timing: $(PAC_BUILD)/$(TIMING_STAGE).odb
 	    $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/report_timing.tcl \
 	    > $(PAC_BUILD)/reports/timing_$(TIMING_STAGE).txt 2>&1
 	grep -A40 "^report_timing:" $(PAC_BUILD)/reports/timing_$(TIMING_STAGE).txt | head -40
+
+# Clock arrivals at each corner, then latency by macro shape and flop group against the
+# specification's insertion, skew and port-register limits
+CLOCK_STAGE ?= 4_cts
+CLOCK_TABLES = $(foreach corner,$(REPORT_CORNERS),$(PAC_BUILD)/reports/clock_$(CLOCK_STAGE)_$(corner).tsv)
+
+$(PAC_BUILD)/reports/clock_$(CLOCK_STAGE)_%.tsv: $(PAC_BUILD)/$(CLOCK_STAGE).odb flow/clock_arrivals.tcl $(FUNC_SDC)
+	@CLOCK_LIBS="$(call corner_libs,$(CORNER_$*))" CLOCK_ODB=$< CLOCK_SDC=$(FUNC_SDC) CLOCK_CORNER=$* \
+	    CLOCK_WIRE_RC=flow/wire_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_ARRIVALS=$@ \
+	    CLOCK_SPEF=$(if $(filter 6_%,$(CLOCK_STAGE)),$(PAC_BUILD)/6_final.spef) \
+	    $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/clock_arrivals.tcl > $@.log 2>&1 \
+	    || { tail -20 $@.log; exit 1; }
+
+.PHONY: clock-report
+clock-report: $(CLOCK_TABLES) flow/clock_report.py
+	@$(PYTHON) flow/clock_report.py $(CLOCK_TABLES) > $(PAC_BUILD)/reports/clock_$(CLOCK_STAGE).txt; \
+	    status=$$?; cat $(PAC_BUILD)/reports/clock_$(CLOCK_STAGE).txt; exit $$status
+
+# Register file views for sign-off's power and drop runs, without internal or leakage power, so
+# that each macro counts the specification's 2 mW alone. Their timing is the kit's.
+POWER_VIEWS = $(foreach name,$(MACROS),$(PAC_BUILD)/power/$(name).lib)
+
+$(PAC_BUILD)/power/%.lib: $(KIT_LIBS)/%.lib flow/zero_macro_power.py
+	mkdir -p $(dir $@)
+	$(PYTHON) flow/zero_macro_power.py $< --output $@
+
+.PHONY: power-views
+power-views: $(POWER_VIEWS)
+
+# Hand-off views of the routed block
+VIEW_DIR = $(PAC_BUILD)/views
+FINAL_ODB = $(PAC_BUILD)/6_final.odb
+VIEW_CORNERS = SS TT FF
+VIEW_MODES = func shift
+VIEWS = $(VIEW_DIR)/pac.gds $(VIEW_DIR)/pac.v $(VIEW_DIR)/pac.lef $(VIEW_DIR)/pac.spef $(VIEW_DIR)/pac.pins \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/pac_$(corner).lib) \
+    $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/pac_$(mode).sdc)
+
+$(VIEW_DIR)/pac.gds: $(PAC_BUILD)/6_final.gds
+	mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/pac.v $(VIEW_DIR)/pac.lef $(VIEW_DIR)/pac.spef $(VIEW_DIR)/pac.pins &: $(FINAL_ODB) flow/write_views.tcl
+	mkdir -p $(VIEW_DIR)
+	VIEW_ODB=$(FINAL_ODB) VIEW_DIR=$(VIEW_DIR) VIEW_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/write_views.tcl > $(VIEW_DIR)/write_views.log 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/write_views.log; exit 1; }
+
+# The timing views' constraints leave the clock ports undriven, because a driving cell there
+# would be counted into every arc of the view
+$(PAC_BUILD)/views_undriven_clocks.sdc: $(FUNC_SDC)
+	sed 's/^\(set_driving_cell .*\) \[all_inputs\]$$/\1 [all_inputs -no_clocks]/' $< > $@
+	grep -q -- '-no_clocks' $@ || { echo "$@: no set_driving_cell on all inputs to change"; exit 1; }
+
+# Each corner's timing view, written in a session with that corner's views alone
+$(VIEW_DIR)/pac_%.lib: $(FINAL_ODB) $(VIEW_DIR)/pac.spef $(PAC_BUILD)/views_undriven_clocks.sdc flow/write_liberty.tcl
+	@VIEW_LIBS="$(call corner_libs,$*)" VIEW_ODB=$(FINAL_ODB) VIEW_SDC=$(PAC_BUILD)/views_undriven_clocks.sdc \
+	    VIEW_SPEF=$(VIEW_DIR)/pac.spef VIEW_CORNER=$* VIEW_LIBERTY=$@ \
+	    $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/write_liberty.tcl > $@.log 2>&1 \
+	    || { tail -20 $@.log; exit 1; }
+	@echo "wrote $@"
+
+# Each mode's constraints, resolved on the routed block so that they stand without the helper
+# that places port delays at the mean clock arrival
+$(VIEW_DIR)/pac_%.sdc: $(FINAL_ODB) $(VIEW_DIR)/pac.spef constraints/pac_%.sdc flow/write_constraints.tcl
+	@VIEW_LIBS="$(call corner_libs,TT)" VIEW_ODB=$(FINAL_ODB) VIEW_MODE_SDC=constraints/pac_$*.sdc \
+	    VIEW_SPEF=$(VIEW_DIR)/pac.spef VIEW_SDC_OUT=$@ \
+	    $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/write_constraints.tcl > $@.log 2>&1 \
+	    || { tail -20 $@.log; exit 1; }
+	@echo "wrote $@"
+
+.PHONY: views handoff
+views: $(VIEWS)
+
+# Everything that goes to chip integration, and the views that sign-off's power run reads
+handoff: views power-views

@@ -12,9 +12,11 @@ ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
 CHANNEL = 6.0
 CHANNEL_TOLERANCE = 0.5
+# Macros stand up to one M4 track from the core edge, so that their pins lie on tracks
+FLUSH_TOLERANCE = 0.048
 CHAINS = 16
 SIGNAL_LAYERS = ("M1", "M7")
-SUPPLY_LAYERS = {"M1", "M2", "M5", "M6", "M8", "M9"}
+SUPPLY_LAYERS = {"M1", "M2", "M5", "M6", "M7", "M8", "M9"}
 VIA_LANDING = 1.0
 SUPPLY_PIN_LAYER = "M9"
 EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "north": {"M5", "M7"}, "south": {"M5", "M7"}}
@@ -127,8 +129,9 @@ def check_macros(block):
 
     for group, (master, count, edge) in MACRO_ROWS.items():
         members = [inst for inst in macros if inst.getMaster().getName() == master and group in inst.getName()]
-        apart = [inst.getName() for inst in members
-                 if (inst.getBBox().yMax() != core.yMax() if edge == "north" else inst.getBBox().yMin() != core.yMin())]
+        gaps = {inst.getName(): microns(block, core.yMax() - inst.getBBox().yMax() if edge == "north"
+                                        else inst.getBBox().yMin() - core.yMin()) for inst in members}
+        apart = [name for name, gap in gaps.items() if not 0 <= gap <= FLUSH_TOLERANCE]
         check(len(members) == count and not apart,
               f"{group}: {len(members)} of {count} {master} in a row flush with the {edge} core edge {apart[:2]}")
     check(len(macros) == sum(count for _, count, _ in MACRO_ROWS.values()), f"{len(macros)} macros, all in groups")
@@ -282,18 +285,20 @@ def clock_domain(inst, cache):
 
 
 def scan_successor(net):
-    # Follow a scan net through buffers to the next scan input, lockup latch or scan output
+    # Follow a scan net through buffers and inverters to the next scan input, lockup latch or
+    # scan output. Repair may put a pair of inverters where the stitch left a plain net, so each
+    # find carries whether an odd number of inverters lies before it.
     found = []
-    pending = [net]
+    pending = [(net, False)]
     seen = set()
     while pending:
-        current = pending.pop()
+        current, inverted = pending.pop()
         if current is None or current.getName() in seen:
             continue
         seen.add(current.getName())
         for bterm in current.getBTerms():
             if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
-                found.append(("port", bterm))
+                found.append(("port", bterm, inverted))
         for iterm in current.getITerms():
             if not iterm.isInputSignal():
                 continue
@@ -301,11 +306,13 @@ def scan_successor(net):
             pin = iterm.getMTerm().getName()
             master = inst.getMaster().getName()
             if master.startswith("SDFH") and pin == "SI":
-                found.append(("flop", inst))
+                found.append(("flop", inst, inverted))
             elif master.startswith("DLL") and pin == "D" and inst.getName().startswith("scan_lockup"):
-                found.append(("lockup", inst))
+                found.append(("lockup", inst, inverted))
             elif master.startswith("BUF") and pin == "A":
-                pending.append(inst.findITerm("Y").getNet())
+                pending.append((inst.findITerm("Y").getNet(), inverted))
+            elif master.startswith("INV") and pin == "A":
+                pending.append((inst.findITerm("Y").getNet(), not inverted))
     return found
 
 
@@ -328,7 +335,10 @@ def check_scan(block):
             if len(successors) != 1:
                 problem = f"{len(successors)} scan successors after {last.getName() if last else 'the input'}"
                 break
-            kind, item = successors[0]
+            kind, item, inverted = successors[0]
+            if inverted:
+                problem = f"passes an odd number of inverters after {last.getName() if last else 'the input'}"
+                break
             if kind == "port":
                 if item.getName() != f"scan_out[{index}]":
                     problem = f"ends at {item.getName()}"

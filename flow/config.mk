@@ -21,7 +21,6 @@ export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(nam
 export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # Floorplan: outline (DIE_AREA, CORE_AREA) from the synthesized area, then pins, macros, taps, grid
 ifeq ($(wildcard $(OUTLINE_MK)),)
@@ -41,16 +40,12 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
-# Placement
+# Placement, with clock wires estimated on M5 from here on
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
-
-# Clock tree in LVT buffers, its wires estimated on M5. The port budgets follow the built tree,
-# so the constraints are read again before repair.
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/wire_rc.tcl
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
-export TNS_END_PERCENT = 100
+
+# Later stages
+include $(PROJECT_ROOT)/flow/cts.mk
+include $(PROJECT_ROOT)/flow/route.mk
+

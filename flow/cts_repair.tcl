@@ -1,11 +1,231 @@
-# Timing repair after the clock tree
+# Clock tree completion and timing repair after the tree
 
-# Read the constraints again, so that port budgets count from the built tree's mean arrival
+# Cells that carry a clock on through the tree, and whether a master is one
+proc is_tree_cell {master} {
+    return [regexp {^(BUF|INV|ICG)} [$master getName]]
+}
+
+# Leaf buffers of the tree below a net, found through buffers alone, so that no leaf lies behind
+# a clock gate. A leaf is a buffer that drives the clock pin of a flop.
+proc clock_leaves {net} {
+    set leaves {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            set drives_flop 0
+            foreach load [$output getITerms] {
+                set master [[$load getInst] getMaster]
+                if {[$load isInputSignal] && ![is_tree_cell $master] && ![$master isBlock]} {
+                    set drives_flop 1
+                }
+            }
+            if {$drives_flop} {
+                lappend leaves $inst
+            }
+            lappend pending $output
+        }
+    }
+    return $leaves
+}
+
+# Every net and cell of the clock networks, from the clock ports through buffers, inverters and
+# clock gates
+proc clock_network {} {
+    set block [ord::get_db_block]
+    set nets {}
+    set cells {}
+    set pending {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend pending [[$block findBTerm [get_full_name $source]] getNet]
+        }
+    }
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        lappend nets $current
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![is_tree_cell [$inst getMaster]] || [$iterm getSigType] eq "POWER"} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend cells $inst
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return [list [lsort -unique $nets] [lsort -unique $cells]]
+}
+
+# Center of an instance
+proc center_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Mean late arrival of the rising edge at the flops of a clock
+proc mean_flop_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+# Mean late arrival at a macro's clock pins
+proc macro_arrival {inst_name pin_names} {
+    set total 0.0
+    foreach pin_name $pin_names {
+        set total [expr {$total + [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pin_names]}]
+}
+
+# Read the constraints again with the clocks propagated. Port budgets then count from the built
+# tree's mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 estimate_parasitics -placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# Repair setup and hold, then legalize
+# Clock of each clock port's net
+array set clock_of_net {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set clock_of_net([[[$block findBTerm [get_full_name $source]] getNet] getName]) [get_name $clock]
+    }
+}
+
+# Hang each register file's clock pins on a leaf buffer of its own beside the macro. The leaf
+# takes its input from the branch of the nearest register leaf, at the level of that leaf or the
+# one above, whichever clocks the macro nearer the flops' mean arrival.
+set macro_leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+array set pins_of {}
+array set root_of {}
+foreach entry $::macro_clock_pins {
+    lassign $entry inst_name pin_name net_name
+    lappend pins_of($inst_name) $pin_name
+    set root_of($inst_name) $net_name
+}
+array set leaves_of {}
+array set target_of {}
+set index 0
+foreach inst_name [lsort -dictionary [array names pins_of]] {
+    set macro [$block findInst $inst_name]
+    set root $root_of($inst_name)
+    if {![info exists leaves_of($root)]} {
+        set leaves_of($root) [clock_leaves [$block findNet $root]]
+        if {![llength $leaves_of($root)] || ![info exists clock_of_net($root)]} {
+            error "cts_repair.tcl: the clock net $root has no register leaf or no clock"
+        }
+        set target_of($root) [mean_flop_arrival $clock_of_net($root)]
+    }
+
+    # Place the leaf just outside the macro, beside its clock pin, on the side of the center band
+    lassign [[$macro findITerm [lindex $pins_of($inst_name) 0]] getAvgXY] found pin_x pin_y
+    set box [$macro getBBox]
+    set x [expr {$pin_x - round(3.0 * $dbu)}]
+    if {$pin_y - [$box yMin] > [$box yMax] - $pin_y} {
+        set y [expr {[$box yMax] + round(0.3 * $dbu)}]
+    } else {
+        set y [expr {[$box yMin] - round(0.6 * $dbu)}]
+    }
+    set leaf [odb::dbInst_create $block $macro_leaf_master "macro_clock_leaf_$index"]
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "macro_clock_$index"]
+    $net setSigType CLOCK
+    [$leaf findITerm Y] connect $net
+    foreach pin_name $pins_of($inst_name) {
+        [$macro findITerm $pin_name] connect $net
+    }
+
+    # The nearest register leaf, and the nets that feed it and its driver
+    set nearest ""
+    foreach register_leaf $leaves_of($root) {
+        lassign [center_of $register_leaf] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $register_leaf
+            set best $distance
+        }
+    }
+    set feeds [list [[$nearest findITerm A] getNet]]
+    foreach driver [[lindex $feeds 0] getITerms] {
+        if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            lappend feeds [[[$driver getInst] findITerm A] getNet]
+        }
+    }
+
+    # Try each feed and keep the one nearest the mean
+    set chosen ""
+    foreach feed $feeds {
+        [$leaf findITerm A] connect $feed
+        estimate_parasitics -placement
+        set offset [expr {[macro_arrival $inst_name $pins_of($inst_name)] - $target_of($root)}]
+        [$leaf findITerm A] disconnect
+        if {$chosen eq "" || abs($offset) < abs($chosen_offset)} {
+            set chosen $feed
+            set chosen_offset $offset
+        }
+    }
+    [$leaf findITerm A] connect $chosen
+    puts "cts_repair.tcl: $inst_name [join $pins_of($inst_name) {, }] on [$leaf getName], fed by\
+        [$chosen getName] beside [$nearest getName], [format %+.1f $chosen_offset] ps from the mean"
+    incr index
+}
+global_connect
+estimate_parasitics -placement
+
+# Delay the ring tree at its root until its mean arrival meets the core tree's. Mode shift times
+# both clocks as one tester clock, so paths between the two then need hold cells only for the
+# skew inside each tree.
+set delay_cell BUFx4_ASAP7_75t_L
+set ring_root [[$block findBTerm ring_clk] getNet]
+lassign [[$block findBTerm ring_clk] getFirstPinLocation] found root_x root_y
+set gap [expr {[mean_flop_arrival clk] - [mean_flop_arrival ring_clk]}]
+set step $gap
+set delays 0
+while {$gap > $step / 2 && $delays < 12} {
+    insert_buffer -buffer_cell $delay_cell -net [$ring_root getName] \
+        -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu - 2.0 - $delays}]] \
+        -buffer_name ring_clock_delay -net_name ring_clock_delay
+    estimate_parasitics -placement
+    set before $gap
+    set gap [expr {[mean_flop_arrival clk] - [mean_flop_arrival ring_clk]}]
+    set step [expr {$before - $gap}]
+    incr delays
+}
+puts "cts_repair.tcl: [format %d $delays] delay buffers at the ring tree's root leave it [format %.1f $gap] ps ahead of the core tree"
+
+# Legalize the new cells and freeze the clock networks. Setup repair would otherwise move skew
+# into the tree for near misses, which the skew limit over flops and macros does not allow.
+detailed_placement
+lassign [clock_network] clock_nets clock_cells
+foreach net $clock_nets {
+    $net setDoNotTouch 1
+}
+foreach inst $clock_cells {
+    $inst setDoNotTouch 1
+}
+puts "cts_repair.tcl: [llength $clock_nets] clock nets and [llength $clock_cells] clock cells kept as built"
+
+# Repair setup and hold
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose

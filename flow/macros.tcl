@@ -2,8 +2,38 @@
 
 source [file join [file dirname [info script]] rows.tcl]
 
+# Shift a macro's origin, in database units, by less than a track so that the centers of its
+# pins lie on the tracks of their layer, and midway between two tracks of the layer above. Rows
+# and sites do not line up with those tracks, so a macro on the site grid leaves its pins
+# between tracks, where they have no access point. A via from the layer above then lands on the
+# track just outside the pin and overlaps it, because a via centered on the pin would reach the
+# macro's supply rails 24 nm behind it. The shift goes away from the core edge.
+proc snap_to_pin_tracks {master x y orientation upward} {
+    set block [ord::get_db_block]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+            set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+            break
+        }
+    }
+    set layer [$shape getTechLayer]
+    set pin_x [expr {$x + ([$shape xMin] + [$shape xMax]) / 2}]
+    if {$orientation eq "MX"} {
+        set pin_y [expr {$y + [$master getHeight] - ([$shape yMin] + [$shape yMax]) / 2}]
+    } else {
+        set pin_y [expr {$y + ([$shape yMin] + [$shape yMax]) / 2}]
+    }
+    lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
+    set off [expr {($pin_y - $origin) % $step}]
+    set y [expr {$upward ? $y + ($step - $off) % $step : $y - $off}]
+    set above [[$layer getUpperLayer] getUpperLayer]
+    lassign [[$block findTrackGrid $above] getGridPatternX 0] origin count step
+    set x [expr {$x - ($pin_x - $origin - $step / 2) % $step}]
+    return [list $x $y]
+}
+
 # Place a group in a row from the west edge of its first channel, each macro behind its pin
-# channel at the row's pitch, snapped down to the site grid, and block the channel for cells
+# channel at the row's pitch with its pins on tracks, and block the channel for cells
 proc place_group {row macros start} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -19,12 +49,15 @@ proc place_group {row macros start} {
 
         # North row hangs from the core's north edge, mirrored so that clock pins face the centre
         if {$row eq "north"} {
-            set y [expr {double([$core yMax]) / $dbu - $height}]
+            set y [expr {[$core yMax] - [$master getHeight]}]
             set orientation MX
         } else {
-            set y [expr {double([$core yMin]) / $dbu}]
+            set y [$core yMin]
             set orientation R0
         }
+        lassign [snap_to_pin_tracks $master [expr {round($x * $dbu)}] $y $orientation [expr {$row eq "south"}]] x y
+        set x [expr {double($x) / $dbu}]
+        set y [expr {double($y) / $dbu}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
         $inst setPlacementStatus FIRM
 

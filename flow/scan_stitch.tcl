@@ -143,13 +143,16 @@ proc scan::fix_end {order} {
     error "scan_stitch.tcl: a chain of first synchronizer stages only"
 }
 
-# The net that a scan input feeds, behind a port buffer
+# The net that a scan input feeds, behind a port buffer. The buffer is kept from repair, which
+# would otherwise take it out on a path that in mode func only a delay bound times, while every
+# port that switches needs one.
 proc scan::input_net {index} {
     set port [[ord::get_db_block] findBTerm "scan_in\[$index\]"]
     set net [$port getNet]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
             return [[$inst findITerm Y] getNet]
         }
     }
@@ -158,10 +161,12 @@ proc scan::input_net {index} {
     set inside [scan::new_net "scan_in_$index"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inside
+    $buffer setDoNotTouch 1
     return $inside
 }
 
-# Drive a scan output from the chain's last net through a port buffer, in place of its tie cell
+# Drive a scan output from the chain's last net through a port buffer, in place of its tie
+# cell, and keep the buffer from repair
 proc scan::connect_output {index chain_net} {
     set block [ord::get_db_block]
     set port [$block findBTerm "scan_out\[$index\]"]
@@ -185,6 +190,7 @@ proc scan::connect_output {index chain_net} {
     }
     if {$buffered} {
         [$buffer findITerm A] connect $chain_net
+        $buffer setDoNotTouch 1
         if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
             odb::dbNet_destroy $net
         }
@@ -194,6 +200,7 @@ proc scan::connect_output {index chain_net} {
     set buffer [scan::new_cell BUFx2_ASAP7_75t_L "scan_out_buffer_$index" $x $y]
     [$buffer findITerm A] connect $chain_net
     [$buffer findITerm Y] connect $net
+    $buffer setDoNotTouch 1
 }
 
 proc scan::stitch {} {

@@ -16,18 +16,23 @@ sdc = ["constraints/pac_func.sdc"]
 name = "shift"
 sdc = ["constraints/pac_shift.sdc"]
 
-# Register files, with the project's own models of the kit's pins
+# Register files, with the project's own models of the kit's pins. Their views (make -f flow.mk
+# power-views) have the kit's timing and no power of their own, so that each counts the
+# specification's 2 mW alone.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macro_models/fakeregfile_128x64.sv"]
+lib = "build/pac/power/fakeregfile_128x64.lib"
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macro_models/fakeregfile_64x64.sv"]
+lib = "build/pac/power/fakeregfile_64x64.lib"
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["rtl/macro_models/fakeregfile_32x46.sv"]
+lib = "build/pac/power/fakeregfile_32x46.lib"
 
 # Ports outside the interfaces in mode func: clocks, resets and scan
 [[timing.port]]
