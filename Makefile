@@ -6,6 +6,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/pac.toml
 
 include flow.mk
+include tools/tests.mk
 
 .PHONY: all test model model-test unit-test cases bench mutants coverage ci ci-signoff signoff
 
@@ -44,10 +45,13 @@ coverage:
 
 # What CI runs on every landing
 ci-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci: model-test ci-signoff flow-ci equivalence
 
-# Whole sign-off from a clean build
+# Whole sign-off from a clean build, then the project's own checks of the final layout
 signoff: handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	$(MAKE) check-final
+	$(MAKE) scan-sim reset-sim
+	$(MAKE) equivalence EQUIVALENCE_STAGE=6_final EQUIVALENCE_DIR=build/test/equivalence_final
