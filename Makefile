@@ -43,6 +43,9 @@ mutants:
 coverage:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
 
+# The early sign-off reads the macros' power views, as the whole run does
+early: power-views
+
 # What CI runs on every landing
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci

@@ -95,8 +95,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/pac_func.sdc",
-      "constraints/pac_shift.sdc"
+      "constraints/pac_func.sdc"
     ]
   },
   "goal": {
