@@ -69,8 +69,10 @@ $(PAC_BUILD)/reports/unit_cells.txt: $(SYNTH_NETLIST) flow/unit_cells.py
 	$(PYTHON) flow/unit_cells.py $< --liberty $(SLOW_CELL_LIBS) > $@
 	cat $@
 
-# Outline: 53% of a 1.6:1 core filled by the synthesized cells, as scan flops, and the macros
-OUTLINE_MK ?= $(PAC_BUILD)/outline.mk
+# Outline: 53% of a 1.6:1 core filled by the synthesized cells, as scan flops, and the macros.
+# The layout takes the outline frozen at RTL freeze, so that a new synthesis cannot move it.
+# The rule below still writes the outline of the current netlist, to compare with the frozen one.
+OUTLINE_MK ?= flow/outline.mk
 
 $(PAC_BUILD)/outline.mk: $(SYNTH_NETLIST) flow/outline.py
 	$(PYTHON) flow/outline.py $< --lef $(CELL_LEFS) $(MACRO_LEFS) --output $@

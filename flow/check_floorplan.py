@@ -284,21 +284,31 @@ def clock_domain(inst, cache):
         net = gate.findITerm("CLK").getNet()
 
 
+def gated_by_scan_enable(inst, pin):
+    # An AND whose other input comes from scan_en through buffers
+    if not inst.getMaster().getName().startswith("AND2") or pin not in ("A", "B"):
+        return False
+    other = inst.findITerm("B" if pin == "A" else "A").getNet()
+    source = driver_through_buffers(other)
+    return isinstance(source, odb.dbBTerm) and source.getName() == "scan_en"
+
+
 def scan_successor(net):
-    # Follow a scan net through buffers and inverters to the next scan input, lockup latch or
-    # scan output. Repair may put a pair of inverters where the stitch left a plain net, so each
-    # find carries whether an odd number of inverters lies before it.
+    # Follow a scan net through buffers, inverters and the scan_en gate to the next scan input,
+    # lockup latch or scan output. Repair may put a pair of inverters where the stitch left a
+    # plain net, so each find carries whether an odd number of inverters lies before it, and
+    # whether it lies behind the gate.
     found = []
-    pending = [(net, False)]
+    pending = [(net, False, False)]
     seen = set()
     while pending:
-        current, inverted = pending.pop()
+        current, inverted, gated = pending.pop()
         if current is None or current.getName() in seen:
             continue
         seen.add(current.getName())
         for bterm in current.getBTerms():
             if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
-                found.append(("port", bterm, inverted))
+                found.append(("port", bterm, inverted, gated))
         for iterm in current.getITerms():
             if not iterm.isInputSignal():
                 continue
@@ -306,13 +316,15 @@ def scan_successor(net):
             pin = iterm.getMTerm().getName()
             master = inst.getMaster().getName()
             if master.startswith("SDFH") and pin == "SI":
-                found.append(("flop", inst, inverted))
+                found.append(("flop", inst, inverted, gated))
             elif master.startswith("DLL") and pin == "D" and inst.getName().startswith("scan_lockup"):
-                found.append(("lockup", inst, inverted))
+                found.append(("lockup", inst, inverted, gated))
             elif master.startswith("BUF") and pin == "A":
-                pending.append((inst.findITerm("Y").getNet(), inverted))
+                pending.append((inst.findITerm("Y").getNet(), inverted, gated))
             elif master.startswith("INV") and pin == "A":
-                pending.append((inst.findITerm("Y").getNet(), not inverted))
+                pending.append((inst.findITerm("Y").getNet(), not inverted, gated))
+            elif gated_by_scan_enable(inst, pin):
+                pending.append((inst.findITerm("Y").getNet(), inverted, True))
     return found
 
 
@@ -335,9 +347,15 @@ def check_scan(block):
             if len(successors) != 1:
                 problem = f"{len(successors)} scan successors after {last.getName() if last else 'the input'}"
                 break
-            kind, item, inverted = successors[0]
+            kind, item, inverted, gated = successors[0]
             if inverted:
                 problem = f"passes an odd number of inverters after {last.getName() if last else 'the input'}"
+                break
+            if kind == "port" and not gated:
+                problem = f"reaches {item.getName()} without the scan_en gate"
+                break
+            if kind != "port" and gated:
+                problem = f"passes a scan_en gate before {item.getName()}"
                 break
             if kind == "port":
                 if item.getName() != f"scan_out[{index}]":

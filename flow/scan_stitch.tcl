@@ -165,18 +165,35 @@ proc scan::input_net {index} {
     return $inside
 }
 
-# Drive a scan output from the chain's last net through a port buffer, in place of its tie
-# cell, and keep the buffer from repair
-proc scan::connect_output {index chain_net} {
+# The scan enable as the flops' SE pins see it, behind its port buffer
+proc scan::enable_net {} {
+    set port [[ord::get_db_block] findBTerm scan_en]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        error "scan_stitch.tcl: the port scan_en is missing or unconnected"
+    }
+    set net [$port getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            return [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+    return $net
+}
+
+# Drive a scan output from the chain's last net through an AND with scan_en and then a port
+# buffer, in place of its tie cell. The last flops of most chains hold data that no reset
+# clears, so the gate keeps scan_out at 0 in mode func and passes the chain in shift. The gate
+# and the buffer are kept from repair, which could otherwise change the gate's threshold or
+# take the buffer out.
+proc scan::connect_output {index chain_net enable_net} {
     set block [ord::get_db_block]
     set port [$block findBTerm "scan_out\[$index\]"]
     set net [$port getNet]
-    set buffered 0
+    set buffer ""
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
             set buffer [$iterm getInst]
             set net [[$buffer findITerm A] getNet]
-            set buffered 1
         }
     }
     foreach iterm [$net getITerms] {
@@ -188,19 +205,23 @@ proc scan::connect_output {index chain_net} {
             odb::dbInst_destroy $tie
         }
     }
-    if {$buffered} {
-        [$buffer findITerm A] connect $chain_net
-        $buffer setDoNotTouch 1
-        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-            odb::dbNet_destroy $net
-        }
-        return
-    }
+
+    # Add the port buffer where placement left none
     lassign [$port getFirstPinLocation] found x y
-    set buffer [scan::new_cell BUFx2_ASAP7_75t_L "scan_out_buffer_$index" $x $y]
-    [$buffer findITerm A] connect $chain_net
-    [$buffer findITerm Y] connect $net
+    if {$buffer eq ""} {
+        set buffer [scan::new_cell BUFx2_ASAP7_75t_L "scan_out_buffer_$index" $x $y]
+        [$buffer findITerm Y] connect $net
+        set net [scan::new_net "scan_out_buffered_$index"]
+    }
+    [$buffer findITerm A] connect $net
     $buffer setDoNotTouch 1
+
+    # Gate the chain with scan_en ahead of the buffer
+    set gate [scan::new_cell AND2x2_ASAP7_75t_L "scan_out_gate_$index" $x $y]
+    [$gate findITerm A] connect $chain_net
+    [$gate findITerm B] connect $enable_net
+    [$gate findITerm Y] connect $net
+    $gate setDoNotTouch 1
 }
 
 proc scan::stitch {} {
@@ -228,6 +249,7 @@ proc scan::stitch {} {
     set extra [expr {$count % $chains}]
     set start 0
     set report {}
+    set enable [scan::enable_net]
     for {set strip 0} {$strip < $chains} {incr strip} {
         set size [expr {$base + ($strip < $extra ? 1 : 0)}]
         set members [lmap entry [lrange $by_x $start [expr {$start + $size - 1}]] { lindex $entry 0 }]
@@ -260,11 +282,11 @@ proc scan::stitch {} {
             }
             set previous $flop
         }
-        scan::connect_output $index $net
+        scan::connect_output $index $net $enable
         lappend report [list $index [llength $order] $lockups [[lindex $order 0] getName] [[lindex $order end] getName] $order]
     }
 
-    # Join the new buffers and latches to the supply
+    # Join the new buffers, gates and latches to the supply
     global_connect
 
     # Report the chains, and write their order for the shift test
