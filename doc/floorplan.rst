@@ -7,17 +7,20 @@ the clocks come in on the north edge. The 21 register files stand in two rows al
 and south core edges, and the logic fills the center band between them, where the 320-bit
 attribute bus also crosses the block on M6.
 
-Every figure in this document is printed by ``doc/scripts/plan_figures.py``. The script reads
-the kit's LEF, Liberty, ``setRC.tcl`` and extraction rules from ``$FLOW_HOME`` when you run it,
-and it exits with status 1 when a plan check fails (a row that does not fit, pins that overrun an
-edge, a budget below zero). Run it from the repository root::
+Plan figures are printed by ``doc/scripts/plan_figures.py``. The script reads the kit's LEF,
+Liberty, ``setRC.tcl`` and extraction rules from ``$FLOW_HOME`` when you run it, and it exits
+with status 1 when a plan check fails (a row that does not fit, pins that overrun an edge, a
+budget below zero). The outline is frozen, so run it from the repository root with the frozen
+netlist's cell area, scan flops included::
 
-    python3 doc/scripts/plan_figures.py
-    python3 doc/scripts/plan_figures.py --cell-area AREA --cell-power POWER
+    python3 doc/scripts/plan_figures.py --cell-area 11416.2
+    python3 doc/scripts/plan_figures.py --cell-area 11416.2 --cell-power POWER
 
 Figures that depend on the register files' timing rest on a typical-only view and are
-estimates. Figures that need a layout (final cell area, insertion delay, skew, drop) are plan
-values here. The measured values are in the README's target table.
+estimates. A figure measured on the layout names its run. Run F7 is the frozen layout with the
+scan outputs gated by ``scan_en``, built from the frozen outline through routing, GDS and the
+hand-off views. Its figures come from the flow's own reports, the project's final checks and
+the sign-off checks that the text names.
 
 Outline
 -------
@@ -27,37 +30,40 @@ it, at 1.6:1 with the long side west to east. Height is rounded up to whole rows
 width up to whole sites (0.054 um). The margin between core and die is four rows high, and its
 width keeps the die at 1.6:1 too.
 
+The outline was fixed at RTL freeze from the frozen netlist, 68,700 cells of 11,416.2 um2 with
+the scan flops counted. It is kept in ``flow/outline.mk``, which the layout reads by default
+(``OUTLINE_MK``), so a later synthesis cannot move it. ``make -f flow.mk build/pac/outline.mk``
+writes the outline of the current netlist, for you to compare with the frozen one.
+
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
-   * - Cell area, estimate before synthesis
-     - 7,000 um2
+   * - Cell area of the frozen netlist, scan flops included
+     - 11,416.2 um2
    * - Macro area from the LEF sizes (9 x 8.36 x 33.6, 5 x 8.36 x 28.0, 7 x 6.08 x 16.8)
      - 4,413.5 um2
    * - Core area needed at 53%
-     - 21,535 um2
+     - 29,867 um2
    * - Core, width x height
-     - 185.814 x 116.100 um (3441 sites x 430 rows)
+     - 219.078 x 136.890 um (4057 sites x 507 rows)
+   * - Core area
+     - 29,989.6 um2
    * - Utilization at that core
-     - 52.91%
+     - 52.78%
    * - Core to die margin, x and y
      - 1.728 um and 1.080 um
    * - Die, width x height
-     - 189.270 x 118.260 um (1.600:1)
+     - 222.534 x 139.050 um (1.600:1)
+   * - Die area
+     - 30,943.4 um2
 
-The outline is fixed at RTL freeze from the frozen netlist. Run the script with
-``--cell-area`` set to that netlist's cell area, scan flops included, and the outline that it
-prints joins the specification's limits. The placeable area is 13,800 um2 once the macros and
-their channels are taken out, so the cells sit at about 51% there before taps, hold buffers,
-repair and the clock tree are added.
-
-The north row only just fits. It needs a core at least 185.36 um wide, which at 53% and 1.6:1
-means at least 6,968 um2 of cells. If the frozen netlist comes out smaller, narrow the channels
-of the polygon buffer, which need only 2.4 um for their pins (see `Channels`_), in the script's
-plan inputs and run it again before the outline is frozen.
+The plan estimated 7,000 um2 of cells before synthesis, which gave a core of 185.814 x 116.100
+um (plan value). The frozen core is 18% wider and taller. The placeable area is 22,216 um2 once
+the macros and their channels are taken out, so the cells sit at about 51% there before taps,
+hold buffers, repair and the clock tree are added.
 
 Macro rows
 ----------
@@ -67,7 +73,7 @@ sits beside the logic that reads and writes it. The LEF puts every pin on the we
 the clock and enable pins at the top of that edge, so the south row is placed R0 and the
 north row MX, and both turn those pins toward the center band.
 
-.. list-table::
+.. list-table:: Plan positions in core coordinates
    :header-rows: 1
    :widths: 18 22 10 14 14 10 12
 
@@ -88,10 +94,10 @@ north row MX, and both turn those pins toward the center band.
    * - Reorder queue
      - 4 x ``fakeregfile_128x64``
      - R0
-     - 113.37
-     - 119.37
+     - 146.64
+     - 152.64
      - 14.36
-     - 170.81
+     - 204.08
    * - Clip queue
      - 5 x ``fakeregfile_64x64``
      - MX
@@ -102,23 +108,53 @@ north row MX, and both turn those pins toward the center band.
    * - Polygon buffer
      - 7 x ``fakeregfile_32x46``
      - MX
-     - 101.25
-     - 107.25
+     - 134.52
+     - 140.52
      - 12.08
-     - 185.81
+     - 219.08
 
-Coordinates are in the core, with the south row at y = 0 and the north row's top edge on the
-core's top edge (y = 88.10 um for the clip queue, 99.30 um for the polygon buffer). Snap each
-origin to the placement grid when you place the macros. The center band runs from y = 33.60 to
-88.10 um, 54.5 um high.
+The south row stands at y = 0, and the north row's top edge on the core's top edge (y = 108.89 um
+for the clip queue, 120.09 um for the polygon buffer). The center band runs from y = 33.60 to
+108.89 um, 75.3 um high.
+
+Rows and sites do not line up with the M4 and M5 tracks, so a macro on the site grid leaves its
+pins between tracks, where the router finds no access point. Each origin is therefore moved by
+less than one track, away from the core edge, until its pin centers lie on M4 tracks and midway
+between two M5 tracks. The macros then stand up to one M4 track (0.048 um) off their core edge,
+and the pitch within a group varies by one M5 track. The floorplan check accepts exactly that
+offset.
+
+.. list-table:: Built origins in die coordinates, run F7
+   :header-rows: 1
+
+   * - Group
+     - First origin (um)
+     - Last origin (um)
+     - Offset from the core edge
+   * - Vertex cache
+     - 22.680, 1.104
+     - 80.136, 1.104
+     - 0.024 um above the south edge
+   * - Reorder queue
+     - 154.296, 1.104
+     - 197.400, 1.104
+     - 0.024 um above the south edge
+   * - Clip queue
+     - 22.680, 109.928
+     - 80.136, 109.928
+     - 0.042 um below the north edge
+   * - Polygon buffer
+     - 142.200, 121.128
+     - 214.680, 121.128
+     - 0.042 um below the north edge, 0.046 um inside the east edge
 
 The west stubs of both rows and the east stub of the south row are 15 um, which is wider than the
 14 um below which a row beside a macro gets no tap cell, and wider than the 10 um port-register
-zone. The south row's gap between its groups is 26.6 um. The north row has no room for a 15 um
-east stub as well as a gap of at least 14 um, so the polygon buffer group ends flush with the
-east core edge and the gap between the two north groups is 14.45 um. That gap holds the north
-pins, the ring port registers and the clock root. The ring logic sits below it, in the north
-part of the center band, and not in a north-east corner.
+zone. The polygon buffer group ends at the east core edge. The gaps between the groups are
+59.84 um in the south row and 47.72 um in the north row. The north gap holds the north pins,
+the ring port registers and the clock root, and the ring logic sits below it, in the north part
+of the center band. The north row needs a core at least 185.36 um wide, so the frozen core
+leaves it 33.7 um to spare.
 
 Channels
 ~~~~~~~~
@@ -153,6 +189,12 @@ there would fail the tap rule. The macros obstruct M1 to M4 only, so M5 to M7 pa
 
 The channels take 3,360 um2 of the core.
 
+Every register file pin shares the one M5 track in front of its pin row. Where a neighbor's via
+has taken that track, the router falls back on the track behind the pins, and a via there reaches
+the macro's M4 supply rails with its enclosure. The detailed route set-up therefore blocks the M5
+track behind each macro's pins with a strip one track wide. Run F7 routed with no violation left
+by the router.
+
 Pins
 ----
 
@@ -173,34 +215,35 @@ on its own routing layer.
      - Span of the pins
    * - West
      - 644
-     - 118.26 um
-     - M4 2463, M6 1847
-     - 14.9%
+     - 139.05 um
+     - M4 2896, M6 2172
+     - 12.7%
      - 92.54 um
    * - East
      - 546
-     - 118.26 um
-     - M4 2463, M6 1847
-     - 12.7%
+     - 139.05 um
+     - M4 2896, M6 2172
+     - 10.8%
      - 83.14 um
    * - North
      - 102
-     - 189.27 um
-     - M5 3943, M7 2957
-     - 1.5%
+     - 222.53 um
+     - M5 4636, M7 3477
+     - 1.3%
      - 9.79 um
    * - South
      - 33
-     - 189.27 um
-     - M5 3943, M7 2957
-     - 0.5%
+     - 222.53 um
+     - M5 4636, M7 3477
+     - 0.4%
      - 3.17 um
 
 The pins stand in the order of the table below, north to south on the side edges and west to east
 on the north and south edges. Bit 319 of each attribute bus is at the north end and bit 0 at the
 south end, on both edges, so bit i enters and leaves at the same height. The attribute span is
 centered on the center band. North and south pins stand in the gaps between the macro groups,
-because their port registers must lie within 10 um of them and cannot sit on a macro.
+because their port registers must lie within 10 um of them and cannot sit on a macro. The spans
+below are the plan's, and the pin placement of run F7 put every group exactly there.
 
 .. list-table:: Pin spans in die coordinates
    :header-rows: 1
@@ -211,33 +254,33 @@ because their port registers must lie within 10 um of them and cannot sit on a m
      - To
    * - West
      - ``slot_valid``, ``slot_ready``, ``slot_data[31:0]``
-     - y 95.91 um
-     - y 92.65 um
+     - y 106.31 um
+     - y 103.05 um
    * - West
      - ``attr_in_data[319]`` to ``[0]``
-     - y 92.65 um
-     - y 31.21 um
+     - y 103.05 um
+     - y 41.61 um
    * - West
      - ``vtx_valid``, ``vtx_ready``, ``vtx_data[287:0]``
-     - y 31.21 um
-     - y 3.37 um
+     - y 41.61 um
+     - y 13.77 um
    * - East
      - ``attr_out_data[319]`` to ``[0]``
-     - y 92.65 um
-     - y 31.21 um
+     - y 103.05 um
+     - y 41.61 um
    * - East
      - ``setup_valid``, ``setup_ready``, ``setup_data[223:0]``
-     - y 31.21 um
-     - y 9.51 um
+     - y 41.61 um
+     - y 19.91 um
    * - North
      - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
        ``ring_in_data[47:0]``, ``ring_out_valid``, ``ring_out_data[47:0]``
-     - x 90.86 um
-     - x 100.65 um
+     - x 107.49 um
+     - x 117.28 um
    * - South
      - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - x 100.23 um
-     - x 103.40 um
+     - x 116.86 um
+     - x 120.03 um
 
 Attribute pass-through
 ----------------------
@@ -251,7 +294,8 @@ The delay is estimated by the RC-tree method of "Architecture of Programmable Lo
 section Passive switches, in which each series resistance contributes its value times all the
 capacitance that lies beyond it. The wire is cut into 50 segments, and a via stack from M1 to M6
 stands at each end. M6 resistance and capacitance come from the platform's ``setRC.tcl``. The
-extraction rules give 11.88 ohm/um for M6, within 0.2%.
+extraction rules give 11.88 ohm/um for M6, within 0.2%. Every figure here is a plan value for
+the frozen core.
 
 .. list-table::
    :header-rows: 1
@@ -264,13 +308,13 @@ extraction rules give 11.88 ohm/um for M6, within 0.2%.
    * - Via stack M1 to M6 (V1 to V5)
      - 75.2 ohm
    * - Wire length, stages 5 um in from their edges
-     - 175.8 um
+     - 209.1 um
    * - Wire length used for the budget (the core width)
-     - 185.8 um
+     - 219.1 um
    * - Wire resistance and capacitance
-     - 2,204 ohm, 32.7 fF
+     - 2,599 ohm, 38.6 fF
    * - Wire alone, rcL^2/2
-     - 36.1 ps
+     - 50.1 ps
 
 .. list-table:: Driver and repeaters at SS
    :header-rows: 1
@@ -283,29 +327,29 @@ extraction rules give 11.88 ohm/um for M6, within 0.2%.
    * - ``BUFx12f``
      - 0
      - 26.8 ps
-     - 39.8 ps
-     - 66.6 ps
+     - 54.5 ps
+     - 81.3 ps
    * - ``BUFx12f``
      - 1
      - 53.6 ps
-     - 24.0 ps
-     - 77.6 ps
+     - 32.0 ps
+     - 85.6 ps
    * - ``BUFx12f``
      - 2
      - 80.4 ps
-     - 19.0 ps
-     - 99.4 ps
+     - 24.7 ps
+     - 105.1 ps
    * - ``BUFx4f``
      - 0
      - 28.7 ps
-     - 39.8 ps
-     - 68.5 ps
+     - 54.5 ps
+     - 83.2 ps
 
 The same article, section Active switches, gives the rule for spacing repeaters on a long wire.
 A signal travels fastest when the delays of the wire segments add up to about the delays of the
 repeaters between them. One ``BUFx12f`` stage takes 26.8 ps at SS, and an M6 wire reaches that
-delay at 160 um, so the 186 um line is 1.16 spacings long and rounds to one segment. The bus
-therefore needs no repeater, and the table agrees. The stage takes about 67 ps.
+delay at 160 um, so the 219 um line is 1.37 spacings long and rounds to one segment. The bus
+therefore needs no repeater, and the table agrees. The stage takes about 81 ps.
 
 The bus takes one M6 track in three over its 61.4 um band. The M6 power straps take another 14%.
 
@@ -328,7 +372,7 @@ Power grid
    * - M5
      - Vertical straps, also over each macro's M4 rails
      - 0.12 um
-     - 5.4 um, 1.08 um over macros
+     - 2.7 um, 1.728 um over macros
      - 0.456 ohm/sq
    * - M6
      - Horizontal straps
@@ -353,22 +397,36 @@ Power grid
 
 Sheet resistances are the extraction rules' values times the layer's minimum width. M6 and M8
 both run horizontally in ASAP7, so M7 carries straps that join them. They take 14% of M7's
-tracks, as the M6 straps do of M6's, and the M5 straps take 7% of M5's.
+tracks, as the M6 straps do of M6's.
+
+The plan put the M5 straps 5.4 um apart, like M6. The block was built with them 2.7 um apart,
+because the 18 nm rails between two M5 straps carry most of the drop under the densest logic (the
+intake multipliers and the clip lane). A drop estimate on the routed layout of run F3, at the
+typical corner with an activity of 0.1 and fed at the M9 pins, fell from 21.2 mV with M5 at
+5.4 um to 13.0 mV with M5 at 2.7 um. The M5 straps now take 8 of 56 tracks a pitch, 14% of
+M5's tracks.
 
 The static drop limit is 2% of the supply on each rail, and it covers the chip and the block
-together, since their drops add. The block takes 0.5% (3.5 mV at the typical corner's 0.70 V) and
-leaves 1.5% (10.5 mV) to the chip. The chip's share is the larger because its path from the bumps
-to the block's M9 pins is long and its M9 straps are thin, while the block's own grid spans less
-than 190 um with dense straps. Sign-off feeds the block at its M9 pins, so its figure is the
-block's share alone and must stay within 0.5%.
+together, since their drops add. The plan gives the block 0.5% (3.5 mV at the typical corner's
+0.70 V) and leaves 1.5% (10.5 mV) to the chip. The chip's share is the larger because its path
+from the bumps to the block's M9 pins is long and its M9 straps are thin, while the block's own
+grid spans less than 225 um with dense straps. Sign-off feeds the block at its M9 pins, so its
+figure is the block's share alone.
+
+The measured drop is 4.17 mV, 0.60% of the supply (run F7, sign-off checks power and ir, at
+72.6 mW of workload power, of which the macros take 42.3 mW). That is above the block's share of
+0.5% by 0.10 points, so the chip must hold its own drop from the bumps to the block's pins within
+1.40% (9.8 mV), against the 1.5% that the plan left it. The 2% limit is met when it does.
 
 Each macro counts exactly 2 mW, which the power and drop runs get from copies of the three
-macro views with their internal power set to zero. The estimate treats each strap as a line
+macro views with their internal power set to zero. The plan estimate treats each strap as a line
 loaded evenly along its length and fed at both ends by the layer above, whose worst drop is
 IR/8, and adds the levels. It counts a single cut in each rail's via stack and leaves out the via
-arrays where wide straps cross, which the sign-off run includes.
+arrays where wide straps cross. It assumes the planned grid, with M5 at 5.4 um and 1.08 um over
+the macros, and it is optimistic. The measured drop passes the block's share at about 30 mW of
+cell power, where the estimate expects that only at 176 mW.
 
-.. list-table::
+.. list-table:: Plan estimate
    :header-rows: 1
    :widths: 60 40
 
@@ -377,13 +435,9 @@ arrays where wide straps cross, which the sign-off run includes.
    * - Worst macro, ``fakeregfile_32x46`` (2 mW over 102 um2, 19.6 W/mm2)
      - 1.43 mV, 0.21%
    * - Cell power in the logic area that uses up the block's 3.5 mV
-     - 109 mW
+     - 176 mW
    * - Macros, 21 x 2 mW
      - 42 mW
-
-The cell power is not known before the workload's power run. Run the script with
-``--cell-power`` set to that run's figure to check the estimate. The measured drop is in the
-README's target table.
 
 Clock plan
 ----------
@@ -394,20 +448,20 @@ are estimated on M5 (19.30 ohm/um, 0.1716 fF/um) with ``set_wire_rc -clock -laye
 Insertion delay is at most 350 ps, and skew is at most 80 ps over all flops and the 42 macro
 clock pins together.
 
-.. list-table:: Insertion budget at SS
+.. list-table:: Insertion budget at SS (plan values)
    :header-rows: 1
    :widths: 60 40
 
    * - Stage
      - Delay
-   * - Trunk from the pin to the farthest corner, 213 um on M5 with one ``BUFx12f`` repeater
-     - 100.4 ps
+   * - Trunk from the pin to the farthest corner, 250 um on M5 with one ``BUFx12f`` repeater
+     - 116.3 ps
    * - Clock gate ``ICGx1``, the wrapper's cell, driving one buffer
      - 46.3 ps
    * - Leaf ``BUFx12f`` driving 24 flops over 40 um
      - 35.0 ps
    * - Left for distribution levels
-     - 168.3 ps
+     - 152.3 ps
    * - One distribution level, ``BUFx12f`` driving eight buffers over 30 um
      - 37.3 ps
 
@@ -419,14 +473,43 @@ A macro clock pin loads 25.0 fF, 54 times a scan flop's 0.462 fF. Each macro's `
 ``wclk`` hang together on one ``BUFx12f`` leaf of the register tree (48.0 ps at 51.7 fF, against
 35.0 ps for a flop leaf), and no separate macro tree is built. Take the macro clock pins off the
 clock net before the tree is built and join them to their leaves after it, so the tree builder
-does not gather them on a tree of their own.
+does not gather them on a tree of their own. The leaf of each macro is fed from the branch of the
+nearest register leaf, at that leaf's level or the one above, whichever clocks the macro nearer
+the flops' mean arrival.
+
+The project's clock report measures every flop and macro clock pin on the extracted wires of the
+final layout, at the arrival midway between the early and late derated edges.
+
+.. list-table:: Core tree, run F7, clock report on the final layout
+   :header-rows: 1
+
+   * - Corner
+     - Mean flop arrival
+     - Insertion
+     - Skew
+     - Macros from the flop mean
+   * - SS
+     - 247.0 ps
+     - 289.2 ps
+     - 44.7 ps
+     - -1.5 to +10.8 ps
+   * - TT
+     - 183.6 ps
+     - 215.2 ps
+     - 32.5 ps
+     - -1.6 to +8.1 ps
+   * - FF
+     - 148.4 ps
+     - 174.4 ps
+     - 27.7 ps
+     - -1.6 to +6.7 ps
 
 Hold at the macro inputs sets how close a macro's clock must stay to the flops that drive it.
 Each macro input needs 50 ps of hold at every corner, and the hold buffer is ``BUFx2`` (18.2 ps at
 FF with derate). The write masks are tied high and need none, which leaves 1,516 timed macro
 inputs.
 
-.. list-table:: Hold buffers at the macro inputs, FF
+.. list-table:: Hold buffers at the macro inputs, FF (plan values)
    :header-rows: 1
 
    * - Skew between macro clock and driving flops
@@ -436,44 +519,88 @@ inputs.
    * - 0 to 10 ps
      - 2
      - 221 um2
-     - 3.2%
+     - 1.9%
    * - 30 ps
      - 4
      - 442 um2
-     - 6.3%
+     - 3.9%
    * - 80 ps
      - 6
      - 663 um2
-     - 9.5%
+     - 5.8%
 
-Keep that local skew within 30 ps, or the macro inputs alone take most of the 10% that hold
-buffers may use.
+Keep that local skew within 30 ps, or the macro inputs alone take a large part of the 10% that
+hold buffers may use. In run F7 all hold buffers together, at the macros, the ports and the
+shift paths, take 911.9 um2, 6.98% of the 13,055.7 um2 of cells.
 
 Port registers
 ~~~~~~~~~~~~~~
 
 Port delays count from the mean clock arrival at the registers. Port registers lie within 30 ps
 of that mean, the tighter of sign-off's two port-skew figures for ASAP7. Input-port registers are
-clocked early, between 30 ps before the mean and the mean, and output-port registers between the
-mean and 30 ps after it. "Architecture of Programmable Logic Devices", sections Fixed
-interconnect (clocks and other global signals) and Provisions for synchronous design, gives the
-reason. The clock's delay inside a block makes it sample an outside signal later than the clock
-edge at its pin, which turns into a negative setup and a long hold at the boundary. With a
-minimum input delay of zero, an input register clocked 30 ps late needs two ``BUFx2`` on each of
-the 643 clocked inputs (94 um2), and an early one needs none. An output register at or after the
-mean keeps hold at the neighbor, and its setup room is large.
+clocked early, between 30 ps before the mean and the mean. "Architecture of Programmable Logic
+Devices", sections Fixed interconnect (clocks and other global signals) and Provisions for
+synchronous design, gives the reason. The clock's delay inside a block makes it sample an outside
+signal later than the clock edge at its pin, which turns into a negative setup and a long hold at
+the boundary. With a minimum input delay of zero, an input register clocked 30 ps late needs two
+``BUFx2`` on each of the 643 clocked inputs (94 um2), and an early one needs none. The clock tree
+set-up asks the tree for every register that captures an input port 20 ps ahead of the mean,
+and the tree builds that as skew.
+
+The plan put output-port registers between the mean and 30 ps after it, so that they keep hold
+at the neighbor. Stage 2 of the attribute bus is the only group of registers that drives an output
+port and captures no input. The registers of ``setup_valid``, ``setup_data``, ``vtx_ready``,
+``slot_ready`` and the ring outputs also capture an input path (``setup_ready``, a link's valid
+or the ring input), so the tree clocks them early with the inputs.
+
+.. list-table:: Port registers from the mean arrival at SS, run F7, clock report
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Earliest
+     - Mean
+     - Latest
+   * - Input only, ``clk``
+     - 1,189
+     - -23.0 ps
+     - -16.3 ps
+     - -0.6 ps
+   * - Output only (stage 2 of the attribute bus)
+     - 320
+     - -2.2 ps
+     - +0.4 ps
+     - +6.3 ps
+   * - Output and input, ``clk``
+     - 227
+     - -20.4 ps
+     - -16.9 ps
+     - -12.8 ps
+   * - Input only, ``ring_clk``
+     - 153
+     - -12.6 ps
+     - -10.8 ps
+     - -9.6 ps
+   * - Output and input, ``ring_clk``
+     - 49
+     - -12.4 ps
+     - -11.3 ps
+     - -10.5 ps
+
+Every port register lies within 30 ps of its mean. The early output registers give up hold
+margin at the neighbor, which the block's own clock-to-output path covers: sign-off's hold
+check at every output, with a minimum output delay of zero, passes in run F7 at both corners.
 
 Ring tree
 ~~~~~~~~~
 
 ``ring_clk`` enters in the north gap beside ``clk`` and gets its own tree over the ring node, the
 shadow registers and the ring side of the crossings. Its insertion delay matches the core tree's
-within 80 ps. In mode ``shift`` both clocks are one tester clock and are timed together, so a
-matched ring tree keeps hold on the paths between the two domains within what the core tree
-already needs. Lockup latches cover the scan chains where they change clock.
-
-The measured insertion delay and skew for each macro shape and flop group are in the README's
-target table.
+within 80 ps. Delay buffers at its root bring its mean arrival to the core tree's. In mode
+``shift`` both clocks are one tester clock and are timed together, so a matched ring tree keeps
+hold on the paths between the two domains within what the core tree already needs. Lockup latches
+cover the scan chains where they change clock. In run F7 four delay buffers left the ring tree's
+mean 6.2 ps after the core tree's at SS, with 280.5 ps of insertion and 21.2 ps of skew.
 
 Timing budget
 -------------
@@ -545,8 +672,8 @@ and not the setup and hold checks.
      - 1176 - 590 - 35 - 30 - 26
      - 495 ps for the input path
    * - Stage 1 to stage 2
-     - 1176 - 35 - 80 - 35 - 88 x 1.05 - 26 - 67 x 1.05
-     - 838 ps of slack
+     - 1176 - 35 - 80 - 35 - 88 x 1.05 - 26 - 81 x 1.05
+     - 822 ps of slack
    * - Stage 2 to ``attr_out_data``
      - 1176 - 590 - 35 - 30 - 88 x 1.05
      - 429 ps for the output path
@@ -555,3 +682,31 @@ In the input row the 30 ps is the early clock of the input register, and in the 
 the late clock of the output register. The crossing takes exactly two cycles, and each of its
 three paths has several hundred picoseconds to spare, so the bus needs neither a repeater nor a
 third stage.
+
+Sign-off times the routed block in both modes at SS, TT and FF, on its own extraction of the
+final layout. Its checks slack, electrical, clocks and constrained pass on run F7.
+
+.. list-table:: Worst slack, run F7, sign-off checks slack and electrical
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - ``func``
+     - +24.6 ps
+     - +189.6 ps
+     - +257.3 ps
+     - +31.3 ps
+     - +18.4 ps
+     - +11.2 ps
+   * - ``shift``
+     - +1,103.0 ps
+     - +1,124.5 ps
+     - +1,139.8 ps
+     - +31.3 ps
+     - +18.4 ps
+     - +11.2 ps

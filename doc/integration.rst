@@ -2,11 +2,12 @@ Paikauhale-PAC integration notes
 ================================
 
 Paikauhale-PAC is delivered as one hard macro for each of the eight geometry clusters. The die is
-189.270 x 118.260 um, with vertex, slot and attribute inputs on the west edge, setup and
-attribute outputs on the east edge, clocks, resets and the register ring on the north edge and
-the scan ports on the south edge. Signals use M1 to M7, and the power pins are on M9. The
-floorplan and clocking document derives these figures with ``doc/scripts/plan_figures.py``, and
-the interface document states what is seen at each port.
+222.534 x 139.050 um (30,943 um2), fixed at RTL freeze, with vertex, slot and attribute inputs on
+the west edge, setup and attribute outputs on the east edge, clocks, resets and the register ring
+on the north edge and the scan ports on the south edge. Signals use M1 to M7, and the power pins
+are on M9. The floorplan and clocking document derives the outline and the plan figures, and the
+interface document states what is seen at each port. Figures measured on the layout name their
+run. Run F7 is the frozen layout with the scan outputs gated by ``scan_en``.
 
 Hand-off views
 --------------
@@ -33,12 +34,14 @@ netlists and parasitics are build products and are not kept in the repository.
    * - Netlist
      - The routed, scan-stitched Verilog netlist
    * - SPEF
-     - Parasitics of the routed block. ASAP7 has one set of extraction rules, so one SPEF serves
-       every corner.
+     - Parasitics of the routed block, in one file (``pac.spef``). The kit has one set of
+       extraction rules, with no separate minimum and maximum, so the one extraction serves
+       every corner. Read it once for each corner.
    * - SDC
      - The constraints of mode ``func`` and mode ``shift``
    * - Pin order
-     - Every pin by edge, in order, with its layer. The LEF's pin shapes follow it.
+     - Every signal pin by edge, in order, with its layer and position (``pac.pins``). The LEF's
+       pin shapes follow it.
 
 The register files' timing comes from a typical-only view, derated by 10% at every corner, so
 every path into or out of a macro is an estimate until a characterized view exists.
@@ -79,6 +82,37 @@ bit i of ``attr_out_data`` stand at the same height, so the attribute bus of sha
 up with the block on both sides. The floorplan and clocking document, section Pins, gives the
 span of each group.
 
+Pin order file
+~~~~~~~~~~~~~~
+
+``build/pac/views/pac.pins`` holds one line for each of the 1,325 signal pins, with the fields
+separated by tabs. Lines that begin with ``#`` are comments. Each edge is listed from its start,
+which is the north end of the west and east edges and the west end of the north and south edges,
+in the order west, east, north, south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Field
+     - Contents
+   * - ``edge``
+     - ``west``, ``east``, ``north`` or ``south``
+   * - ``order``
+     - Position on the edge, counted from 1 at the edge's start
+   * - ``pin``
+     - Port name, with the bit in brackets for a bus (``attr_in_data[319]``)
+   * - ``direction``
+     - ``input`` or ``output``
+   * - ``layer``
+     - Pin layer, M4 or M6 on the west and east edges, M5 or M7 on the north and south edges
+   * - ``x_um``, ``y_um``
+     - Center of the pin shape in die coordinates, in um with three decimals
+
+A pin's center lies 0.035 to 0.042 um inside the die edge, half the depth of its shape. The
+clock pin, for example, has the fields ``north``, ``1``, ``clk``, ``input``, ``M5``, ``107.532``
+and ``139.008``.
+
 Clocks
 ------
 
@@ -103,12 +137,33 @@ pin's arrival plus the block's insertion delay. The attribute bus, the vertex li
 stream and the setup link assume that this mean arrival and the mean arrival at the neighbor's
 registers coincide. Balance the chip's clock so that they do. A difference between the two comes
 off the setup budget on one side of a link and off the hold margin on the other. The Liberty views
-include the insertion delay in their arcs from ``clk``. The measured insertion delay is in the
-README's target table.
+include the insertion delay in their arcs from ``clk``.
 
-The block's input-port registers are clocked up to 30 ps before its mean arrival and its
-output-port registers up to 30 ps after it, so a neighbor that sends data at the earliest (a
-minimum delay of zero) meets hold without help from the chip.
+.. list-table:: Core tree at SS, run F7
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Mean arrival at the flops, from the ``clk`` pin
+     - 247.0 ps
+   * - Insertion delay, latest late arrival
+     - 289.2 ps
+   * - Skew over every flop and macro clock pin
+     - 44.7 ps
+   * - Ring tree's mean arrival from the core tree's
+     - +6.2 ps
+
+The table comes from the project's clock report on the extracted wires of the final layout.
+Sign-off's clocks check of run F7 measures 42.8 ps of skew, a mean arrival at SS of 247.0 ps for
+``clk`` and 252.1 ps for ``ring_clk``, and 22.6 ps of port skew.
+
+The block's input-port registers are clocked up to 30 ps before its mean arrival (23.0 ps at
+most in run F7), so a neighbor that sends data at the earliest (a minimum delay of zero) meets
+hold without help from the chip. The stage 2 registers of the attribute bus lie within 2.2 ps
+before and 6.3 ps after the mean. The registers that drive ``setup_valid``, ``setup_data``,
+``vtx_ready``, ``slot_ready`` and the ring outputs also capture an input, so they are clocked with
+the input registers, 12.8 to 20.4 ps before the mean in run F7. Their outputs still meet a
+minimum output delay of zero at both corners.
 
 Port budgets
 ------------
@@ -203,9 +258,39 @@ Scan
 Full scan uses 16 chains balanced within one flop, with mux-D scan flops. In mode ``shift``,
 ``scan_en`` is held at 1 and ``clk`` and ``ring_clk`` must be driven by one 10 ns tester clock in
 phase. In mode ``func``, ``scan_en`` is held at 0. A chain that changes clock passes a lockup
-latch. The kit's scan flops have only an inverted output, so a chain may invert its data. Each
-chain's length and inversion are known once the chains are stitched, and they go to the chip team
-with the netlist.
+latch, which adds no shift cycle.
+
+Each ``scan_out`` is the AND of its chain's last flop and ``scan_en``. Most chains end on data
+registers that no reset clears, so the gate keeps every ``scan_out`` at 0 in mode ``func``, also
+straight after reset, and passes the chain in mode ``shift``. Do not use ``scan_out`` for
+anything while ``scan_en`` is low.
+
+The kit's scan flops have only an inverted output, so each flop inverts, and a chain of an odd
+length returns its pattern inverted. The chain lengths follow from the flop count, so they stay
+the same when the block is placed again, while the lockup latches follow the placement.
+
+.. list-table:: Chains in run F7
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Data at ``scan_out``
+     - Lockup latches
+   * - 0 to 5
+     - 1,025 each
+     - Inverted
+     - None
+   * - 6, 7, 14, 15
+     - 1,026 each
+     - Not inverted
+     - None
+   * - 8 to 13
+     - 1,026 each
+     - Not inverted
+     - Two each
+
+A pattern takes 1,026 shift cycles to fill every chain. The order of the flops in each chain is
+written with the layout (``build/pac/scan_chains.txt``).
 
 Power
 -----
@@ -214,23 +299,22 @@ Power
 the block. Connect to them from the chip's M9 straps on the same tracks or from above. Nothing of
 the chip's may run on M1 to M8 over the block.
 
-The static drop limit of 2% a rail covers the chip and the block together. The block takes 0.5%
-(3.5 mV at 0.70 V) from its M9 pins to its cells and leaves 1.5% (10.5 mV) to the chip, from the
-bumps to the block's pins. The floorplan and clocking document, section Power grid, gives the
-reason and the estimate. Each register file counts 2 mW. The block's measured power and drop are
-in the README's target table.
+The static drop limit of 2% a rail covers the chip and the block together. The plan gave the
+block 0.5% (3.5 mV at 0.70 V) from its M9 pins to its cells and left 1.5% (10.5 mV) to the chip,
+from the bumps to the block's pins. The block measured 4.17 mV, 0.60% (run F7, at 72.6 mW of
+workload power), which is 0.10 points over that share. Keep the chip's own drop within 1.40%
+(9.8 mV), so that the two together stay within 2%. The floorplan and clocking document, section
+Power grid, gives the reason and the estimate. Each register file counts 2 mW.
 
 Not yet verified
 ----------------
 
-These figures rest on estimates and have not been measured on a layout.
+The outline is frozen, and run F7 measured the clock tree, the port-register offsets, the hold
+buffers (6.98% of cell area) and the routing (no violation left by the router). These figures
+still rest on estimates.
 
-* The cell area of 7,000 um2, and with it the outline, which is fixed at RTL freeze.
-* The insertion delay, the skew over flops and macro clock pins, and the port-register offsets
-  from the mean arrival.
-* The delay of the attribute bus on M6, estimated by an RC-tree method.
-* The static drop, estimated by hand without the via arrays between wide straps, and the block's
-  power.
-* Hold buffers at the register-file inputs against the limit of 10% of cell area.
-* Pin access on the planned tracks and routing through the 6 um channels.
 * Every register-file path, whose timing comes from a typical-only view.
+* The delay of the attribute bus on M6, estimated by an RC-tree method. Sign-off times the routed
+  bus with the rest of the block, but the estimate has not been compared with it.
+* The block's power, which sign-off takes from a simulated workload, not from the chip's own
+  traffic.

@@ -511,3 +511,32 @@ Scan
 Full scan uses 16 chains balanced within one flop, with mux-D scan flops and a lockup latch where
 a chain changes clock. Clock gates take their test enable from ``scan_en``. In mode shift,
 ``scan_en`` is held high and both clocks are one 10 ns tester clock.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that selects the clip lane's component pairs by constant slices
+(``e68b65c``), with ``LANES`` = 1. Synthesis of the frozen RTL gives 68,700 cells, of which
+16,410 are registers. The outline that 53% utilization at 1.6:1 gives for that netlist, with
+its scan flops and the 21 macros, is fixed in ``flow/outline.mk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width
+     - Height
+     - Area
+   * - Die
+     - 222.534 um
+     - 139.050 um
+     - 30,943 um2
+   * - Core
+     - 219.078 um
+     - 136.890 um
+     - 29,990 um2
+
+The sign-off configuration holds the die area to that value as a goal. From here on, an RTL
+change needs a reason from a report, a review or a failing test.
+
+The design is flat, so the level's own timing is its flat timing. No partition is hardened.
