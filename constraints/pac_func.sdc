@@ -91,5 +91,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # period so that the chain heads and tails stay short, and skip hold, which shift mode checks.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
-set_max_delay 1176 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-set_false_path -hold -to [get_ports {scan_out[*]}]
+
+# Each scan output is gated by scan_en, so with scan_en held low it is constant and has no path.
+# Bound it only where the layout flow leaves scan_en free, to keep the chain tails short there.
+if {[info exists ::env(SCAN_ENABLE_FREE)]} {
+    set_max_delay 1176 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+    set_false_path -hold -to [get_ports {scan_out[*]}]
+}

@@ -1,0 +1,116 @@
+Runs
+====
+
+Each row is a run that decided something. Setup slack is at the slow corner (SS, 0.63 V,
+100 C) and hold slack at the fast corner, both with 5% OCV, in mode func unless marked.
+Overflow counts global-route edges over the derated capacity (all had free tracks). Cell area
+is the standard cells' (macros add 4,413 um2). The records beside this file give the paths,
+the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 10 12 10 10 12 12
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area
+     - Record
+   * - S1
+     - placement, LANES = 2
+     - -46.7 ps
+     - -1.15 ns
+     - +16.9 ps
+     - not run
+     - not run
+     - 13,759 um2 (synthesis)
+     - ``synthesis.rst``
+   * - S2
+     - clock tree, LANES = 1
+     - +20.4 ps
+     - 0
+     - +10.0 ps
+     - not run
+     - not run
+     - 10,237 um2 (synthesis)
+     - ``synthesis.rst``, ``clock_tree.rst``
+   * - cts1 to cts3c
+     - clock tree
+     - +20.5 to +26.6 ps
+     - 0
+     - +10.0 ps
+     - not run
+     - not run
+     - not measured
+     - ``clock_tree.rst``
+   * - F1
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - stopped in pin access
+     - not run
+     - not measured
+     - ``routing.rst``
+   * - F2
+     - detailed route, not closed
+     - +18.5 ps (global route)
+     - 0
+     - met
+     - 25
+     - 2,960
+     - 17,292 um2
+     - ``routing.rst``
+   * - F3
+     - GDS
+     - +22.6 ps
+     - 0
+     - +6.1 ps
+     - 28
+     - 0 after the repair stage
+     - 17,281 um2
+     - ``routing.rst``
+   * - F4
+     - GDS
+     - +17.7 ps
+     - 0
+     - +8.6 ps
+     - 20
+     - 0
+     - 12,895 um2
+     - ``routing.rst``, ``signoff_layout.rst``
+   * - F5
+     - GDS and views
+     - +33.2 ps (sign-off)
+     - 0
+     - +9.3 ps (sign-off)
+     - 20
+     - 0
+     - 13,059 um2
+     - ``signoff_layout.rst``
+   * - F6
+     - whole sign-off
+     - +46.1 ps (sign-off)
+     - 0
+     - +9.2 ps (sign-off)
+     - 16
+     - 0
+     - 13,056 um2
+     - ``signoff_full.rst``
+
+   * - F7
+     - whole sign-off
+     - +24.6 ps (sign-off)
+     - 0
+     - +11.2 ps (sign-off)
+     - 24
+     - 0
+     - 13,056 um2
+     - ``scan_output_gate.rst``, ``signoff_full.rst``
+
+The cell areas of F2 and F3 are counted with the hold buffers and tap cells, and the later ones
+as sign-off counts them, without taps and fill.
