@@ -8,10 +8,15 @@ SIGNOFF_CONFIG ?= signoff/pac.toml
 include flow.mk
 include tools/tests.mk
 
-.PHONY: all test model model-test unit-test cases bench mutants coverage ci ci-signoff signoff
+.PHONY: all picture test model model-test unit-test cases bench mutants coverage ci ci-signoff signoff
 
 # Every result, from synthesis to the hand-off views
 all: handoff
+
+# Layout picture of the README, from the final DEF
+picture: $(PAC_BUILD)/6_final.def doc/scripts/layout_picture.tcl
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath doc/images/pac_layout.png) PICTURE_WIDTH=560 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit doc/scripts/layout_picture.tcl
 
 # Reference model and unit tests
 model-test:

@@ -490,13 +490,13 @@ Commit, ring to core
   high, and counts the commit complete when the synchronized acknowledge falls. The core, on a
   synchronized request with its acknowledge low, holds both links, waits for its units to be
   idle, loads its configuration from the holding register, pulses ``config_apply`` and raises the
-  acknowledge. It drops the acknowledge when the synchronized request falls. The core counts its units idle
-only after seven idle cycles in a row, so a transfer accepted as the links close is still seen.
-When the synchronized request falls before the core has applied the commit (a ring reset
-during the drain), the core reopens the links and applies nothing, because the ring side may
-then load the holding register again. The holding register
-  is stable from before the request rises until after the core has seen it fall, so the core
-  never samples it while it changes.
+  acknowledge. It drops the acknowledge when the synchronized request falls. The holding
+  register is stable from before the request rises until after the core has seen it fall, so
+  the core never samples it while it changes. The core counts its units idle only after seven
+  idle cycles in a row, so a transfer accepted as the links close is still seen. When the
+  synchronized request falls before the core has applied the commit (a ring reset during the
+  drain), the core reopens the links and applies nothing, because the ring side may then load
+  the holding register again.
 
 Snapshot, core to ring
   The ring side raises the request. The core, on a synchronized request with its acknowledge

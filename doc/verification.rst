@@ -218,11 +218,11 @@ Where the interface leaves a choice
 -----------------------------------
 
 * The attribute bus is checked for exactly two register stages, a two-cycle crossing: the value
-  sampled at rising edge n leaves after edge n + 1. The interface document's sentence on the
-  pass-through counts one edge more.
-* The reset window is checked from the fourth rising edge after the reset falls, one edge later
-  than the interface states, because a registered port can show the synchronized reset only
-  there. The first accesses are offered from the third rising edge after the reset rises.
+  sampled at rising edge n leaves after edge n + 1, which is the interface's statement.
+* The reset window is sampled from the fourth rising edge after the reset falls. The interface
+  has the ports low from the third edge on, and the fourth is the first edge at which a
+  sampling bench sees that. The first accesses are offered from the third rising edge after the
+  reset rises.
 * A vertex that rewrites a slot may be handshaken in the same cycle as the word that releases
   the slot, as the protocol model allows.
 * The figure phases of the clip and list figures also run with inputs always valid and
@@ -241,3 +241,19 @@ Not covered
   the interface allows (the commit applied or dropped) and checks that the unit recovers, but
   it does not predict which one occurs.
 * A commit under moving traffic, whose split point depends on timing.
+
+Mutants
+-------
+
+The sign-off command's mutant draw catches 29 of 30 mutants over all modules and 19 of 20 in
+control logic. Two survive, and neither changes anything at a port:
+
+* Bit 6 of the clip queue's count stuck at zero. The count rises by one a write and falls by
+  three a release, and the classifier starts a triangle only with at least three entries free,
+  so the count is a multiple of three at every start and never passes 63. Bit 6 is always zero.
+* The enable of the pass engine's registers stuck at one. Those registers are clocked by a gate
+  that opens only when that enable is already high, or in reset and in scan shift, and every
+  value loaded then is cleared or reloaded before use.
+
+The queue-fill phase of the clip run was added for the first of these, and it stays in.
+

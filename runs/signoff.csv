@@ -9,7 +9,7 @@ pac,cell_area_um2,13055.7
 pac,core_area_um2,29989.6
 pac,die_area_um2,30943.4
 pac,excepted_endpoints,862
-pac,exceptions,14
+pac,exceptions,12
 pac,hold_slack_ns,0.011196
 pac,max_delays_ns,1.176
 pac,period_ns,1.176
