@@ -20,21 +20,22 @@ come from the first review and rows 14 to 19 from the second.
        vertices. A 100-triangle strip and a 100-triangle fan give 200 triangles in 201 cycles.
      - high
      - The figure counts only continuation triangles, over each strip's or fan's own span.
-     - Workload run, ``strip_triangles_per_cycle``, and the restart-heavy run
+     - Workload run (``+test=workload``): ``strip_triangles_per_cycle``, and its restart-heavy
+       phase, ``restart_triangles_per_cycle``
    * - 2
      - An edge shared by two strip triangles was cut from opposite ends, so the two cut vertices
        differed by 15 ulps and one lay outside the plane.
      - high
      - Every cut interpolates from a fixed endpoint of the edge, chosen from the endpoints alone
        (row 14 refines the choice).
-     - Bench run on shared strip edges, model test of shared edges
+     - Clip run (``+test=clip``), shared strip edges, and the model's shared-edge test
    * - 3
      - A commit that waited for an idle core with no valid slot never landed under back-to-back
        draws, and holding both links until no slot was valid deadlocked on the list A B C C D A.
      - high
      - A pending commit holds both links, drains the units inside, applies, marks valid slots
        stale and reopens. A stale vertex sends its triangle to the clipper.
-     - Bench commit runs, protocol models
+     - Commit run (``+test=commit``), the indexed list A B C C D A, and both protocol models
    * - 4
      - The clip figure counted kept vertices, so a clipper at half rate passed on one-plane
        triangles.
@@ -54,45 +55,45 @@ come from the first review and rows 14 to 19 from the second.
      - medium
      - Non-finite inputs reject the triangle. The intake and the lanes carry an 11-bit exponent
        and round to binary32 once.
-     - Bench run on extreme values, model tests
+     - Extremes run (``+test=extremes``) and the model's tests
    * - 7
      - A commit was not atomic. A shadow write after the commit could be taken, or torn in the
        crossing window.
      - medium
      - The commit copies the shadow into a holding register that alone crosses. A second commit
        sets a pending bit and waits.
-     - Bench run with a shadow write in each cycle of a commit
+     - Commit run, a shadow write in each of 16 ring cycles after a commit write
    * - 8
      - Registers behind a closed clock gate kept a random start value through reset.
      - medium
      - Every clock gate is forced on while its domain is in reset.
-     - Reset runs from a random state, gate-level runs from random starts
+     - Reset run (``+test=reset``), and sign-off's gate-level runs from random starts
    * - 9
      - An RVT clock tree could not meet 350 ps of insertion delay.
      - high
      - Flops and clock buffers are LVT, and clock wires are estimated on M5.
-     - Clock report after the tree
+     - Clock report (``flow/clock_report.py``), run F7: 289.2 ps at SS
    * - 10
      - The timing budget left out OCV and skew.
      - medium
      - Budgets restated with 5% derate and 80 ps skew, and the RTL is pipelined to them.
-     - Placed timing at the slow corner
+     - Placed timing at SS, runs S1 and S2 (``runs/synthesis.rst``)
    * - 11
      - Macro power was counted twice, from Liberty and from the 2 mW figure.
      - medium
      - Power and drop runs use copies of the macro views with internal power set to zero.
-     - Sign-off power and drop runs
+     - Sign-off power and drop, run F7: 42.3 mW of macro power for 21 macros
    * - 12
      - Row stubs under 14 um between macros get no taps.
      - low
      - Channels carry routing only, under hard placement blockages.
-     - Early sign-off tap rule, floorplan check
+     - Early sign-off in CI (tap rule) and the floorplan check
    * - 13
      - The limits allow 150,000 cells and bind neither insertion delay nor skew.
      - medium
      - None in the limits. The design is sized by ``LANES``, and a project script reports
        insertion and skew over flops and macro clock pins.
-     - Clock report, cell counts in the run records
+     - Clock report, and the cell counts in ``runs/synthesis.rst``
    * - 14
      - With zero-to-one depth, an edge from (z, w) = (1048576, 1048576) inside to
        (-1.0234375, -1.015625) outside, cut from the inside endpoint with an approximate
@@ -100,7 +101,7 @@ come from the first review and rows 14 to 19 from the second.
      - high
      - The cut interpolates from the endpoint whose distance has the smaller magnitude, the
        inside one on a tie, so t is at most 0.5 and the error of t hardly moves the result.
-     - Model test and bench run on the near-plane case
+     - The model's near-plane test and the clip run's near-plane case
    * - 15
      - Two fixed halves of the polygon buffer cannot keep the lanes busy, and with three
        triangles in flight they deadlock once a younger triangle finishes first.
@@ -108,30 +109,31 @@ come from the first review and rows 14 to 19 from the second.
      - The clipper allocates buffer entries from a free list, admits a triangle only when its
        worst case fits, and keeps the oldest triangle's space, as the specification's section
        Clipping describes.
-     - Workload run, clip-heavy run
+     - Workload run (``clip_lane_cycles_per_vertex`` 4.165 at one lane) and the clip run,
+       with young triangles finishing first
    * - 16
      - Setup could not tell an accepted fan from a clipped fan.
      - medium
      - Output flag bit 220 marks clipped vertices, whose weights refer to the first three handles
        of their fan.
-     - Bench run comparing accepted and clipped fans
+     - Clip run, accepted fans beside clipped fans
    * - 17
      - A NaN in the user distance of a disabled plane rejected a visible triangle.
      - medium
      - Only non-finite positions and distances of enabled planes reject. The cache entry keeps a
        flag for each distance, and the classifier applies the current enables.
-     - Bench run on extreme values
+     - Extremes run, non-finite distances of disabled planes
    * - 18
      - After a commit, the assembler's retained strip vertices kept outcodes computed under the
        old guard band, or, if counted as work, hung the commit.
      - high
      - Retained vertices are left out of the drain condition and marked stale when the new
        values are applied.
-     - Bench runs with a commit after each word of a strip and a fan
+     - Commit run, a commit after each word of a strip, a fan and a list
    * - 19
      - A ring reset during a commit could clear the holding register while the core was
        sampling it, and a core reset during a snapshot had the same fault.
      - medium
      - The holding registers and the handshake synchronizers are not reset, and a holding
        register loads only in the idle state of its handshake.
-     - Bench runs with each reset in each cycle of a commit and a snapshot
+     - Reset run, each reset in each cycle after a commit write and a snapshot write
