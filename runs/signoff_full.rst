@@ -134,3 +134,7 @@ about 24 minutes and wrote ``runs/signoff.csv``:
 The record check had nothing to compare in this run, because the run wrote the record. The
 project's own checks of F7 (scan shift, four-state reset, final equivalence, clock report, hold
 buffers, thresholds, floorplan and chains) all pass, as ``scan_output_gate.rst`` gives.
+
+A third whole run on F7, ``signoff run signoff/pac.toml`` without ``--record`` at the commit
+that names the run covering each review finding, compared the figures with the record and
+ended ``SIGNOFF PASS pac: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
