@@ -105,3 +105,9 @@ max = 5.0
 [[goal]]
 figure = "bench_accept_latency_cycles"
 max = 8
+
+# Outline fixed at RTL freeze: die 222.534 x 139.050 um (1.6:1), core at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 30943.0
+max = 30943.7

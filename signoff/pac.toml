@@ -87,9 +87,3 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock"
-
-# Outline fixed at RTL freeze
-[[goal]]
-figure = "die_area_um2"
-min = 30943.0
-max = 30943.7
