@@ -67,8 +67,17 @@ module pac_clip_distance
         use_product = 1'b1;
         addend = negate(component[1]);
       end
-      4'd6, 4'd7, 4'd8, 4'd9: begin
-        direct = component[4 + 32'(plane) - 6];
+      4'd6: begin
+        direct = component[4];
+      end
+      4'd7: begin
+        direct = component[5];
+      end
+      4'd8: begin
+        direct = component[6];
+      end
+      4'd9: begin
+        direct = component[7];
       end
       default: begin
         direct = zero_value;

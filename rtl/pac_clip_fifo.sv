@@ -43,6 +43,18 @@ module pac_clip_fifo #(
     end
   end
 
-  assign head_data = storage[read_pointer];
+  // Read the head, clamping the pointer to the last entry where DEPTH is no power of two
+  logic [POINTER_BITS-1:0] head_pointer;
+
+  assign head_pointer = (32'(read_pointer) > DEPTH - 1) ? POINTER_BITS'(DEPTH - 1) : read_pointer;
+  assign head_data = storage[head_pointer];
+
+  // Check that both pointers stay inside the storage
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      assert (32'(read_pointer) < DEPTH) else $error("pac_clip_fifo: read pointer %0d past the end", read_pointer);
+      assert (32'(write_pointer) < DEPTH) else $error("pac_clip_fifo: write pointer %0d past the end", write_pointer);
+    end
+  end
 
 endmodule

@@ -45,6 +45,11 @@ module pac_clip_lane
     return (slot == 2'(SLOTS - 1)) ? 2'd0 : slot + 2'd1;
   endfunction
 
+  // Clamp a slot number to the last slot, so that no read can pass the end of the slots
+  function automatic logic [1:0] slot_index(input logic [1:0] slot);
+    return (slot > 2'(SLOTS - 1)) ? 2'(SLOTS - 1) : slot;
+  endfunction
+
   // Stall while a finished vertex waits for the write port
   logic lane_enable;
   logic push;
@@ -69,7 +74,7 @@ module pac_clip_lane
   logic release_slot;
 
   assign job_ready = held != 2'(SLOTS);
-  assign start_short = slot_short[start_slot];
+  assign start_short = slot_short[slot_index(start_slot)];
   assign start = lane_enable && (waiting != 2'd0) && (spacing == 3'd0);
 
   always_ff @(posedge clk) begin
@@ -180,8 +185,8 @@ module pac_clip_lane
   pac_fp_add u_denominator (
     .clk    (lane_clk),
     .enable (lane_enable),
-    .a      (slot_near_distance[start_slot]),
-    .b      (negate(slot_far_distance[start_slot])),
+    .a      (slot_near_distance[slot_index(start_slot)]),
+    .b      (negate(slot_far_distance[slot_index(start_slot)])),
     .result (denominator)
   );
 
@@ -202,7 +207,7 @@ module pac_clip_lane
   pac_fp_mul u_parameter (
     .clk    (lane_clk),
     .enable (lane_enable),
-    .a      (slot_near_distance[start_slot_shift[4]]),
+    .a      (slot_near_distance[slot_index(start_slot_shift[4])]),
     .b      (reciprocal),
     .result (parameter_t)
   );
@@ -267,13 +272,13 @@ module pac_clip_lane
     if (lane_enable) begin
       for (int p = 0; p < 5; p++) begin
         if (read_pair == 3'(p)) begin
-          pair_near <= slot_near[read_slot][64*p +: 64];
-          pair_far <= slot_far[read_slot][64*p +: 64];
+          pair_near <= slot_near[slot_index(read_slot)][64*p +: 64];
+          pair_far <= slot_far[slot_index(read_slot)][64*p +: 64];
         end
       end
       pipe_pair[0] <= read_pair;
       pipe_last[0] <= read_last;
-      pipe_tag[0] <= slot_tag[read_slot];
+      pipe_tag[0] <= slot_tag[slot_index(read_slot)];
       for (int k = 1; k < 7; k++) begin
         pipe_pair[k] <= pipe_pair[k-1];
         pipe_last[k] <= pipe_last[k-1];
@@ -364,5 +369,16 @@ module pac_clip_lane
   end
 
   assign result_data = {result_edge, 1'b1, result_words};
+
+  // Check that every slot number that selects a job names one of the three slots
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      assert (write_slot < 2'(SLOTS)) else $error("pac_clip_lane: write slot %0d past the end", write_slot);
+      assert (start_slot < 2'(SLOTS)) else $error("pac_clip_lane: start slot %0d past the end", start_slot);
+      assert (!start_shift[4] || (start_slot_shift[4] < 2'(SLOTS)))
+        else $error("pac_clip_lane: parameter slot %0d past the end", start_slot_shift[4]);
+      assert (!read_active || (read_slot < 2'(SLOTS))) else $error("pac_clip_lane: read slot %0d past the end", read_slot);
+    end
+  end
 
 endmodule

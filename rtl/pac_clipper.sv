@@ -38,6 +38,11 @@ module pac_clipper
   localparam logic [3:0] PLANE_NONE = 4'd10;
   localparam logic [31:0] ONE = 32'h3F80_0000;
 
+  // Clamp a polygon position to the last of the list, so that no read can pass its end
+  function automatic logic [3:0] list_index(input logic [3:0] index);
+    return (index > 4'(LIST_LENGTH - 1)) ? 4'(LIST_LENGTH - 1) : index;
+  endfunction
+
   // Buffer entries a triangle may hold at once, by plane count
   function automatic logic [5:0] buffer_need(input logic [9:0] mask);
     logic [3:0] planes;
@@ -253,7 +258,7 @@ module pac_clipper
   logic [4:0] fan_read_entry;
 
   assign buffer_read_enable = issue_buffer || fan_read;
-  assign buffer_read_address = issue_buffer ? context_list[issue_context][issue_select][issue_index] : fan_read_entry;
+  assign buffer_read_address = issue_buffer ? context_list[issue_context][issue_select][list_index(issue_index)] : fan_read_entry;
 
   pac_clip_buffer u_polygon_buffer (
     .clk           (clk),
@@ -298,7 +303,7 @@ module pac_clipper
       x_last <= issue_final;
       x_source_queue <= issue_source_queue;
       x_plane <= issue_plane;
-      x_entry <= context_list[issue_context][issue_select][issue_index];
+      x_entry <= context_list[issue_context][issue_select][list_index(issue_index)];
     end
   end
 
@@ -628,7 +633,7 @@ module pac_clipper
   assign fan_credit = ({1'b0, fan_count} + {1'b0, fx_valid}) < 3'(FAN_DEPTH);
   assign fan_read_allowed = !issue_buffer && !(x_valid && !x_source_queue && !engine_enable);
   assign fan_read = fan_active && !fan_is_empty && (fan_index < fan_length) && fan_credit && fan_read_allowed;
-  assign fan_read_entry = context_list[fan_context][context_select[fan_context]][fan_index];
+  assign fan_read_entry = context_list[fan_context][context_select[fan_context]][list_index(fan_index)];
   assign fan_free = fan_read || (fan_active && fan_is_empty && (fan_index < fan_length));
   assign fan_free_entry = fan_read_entry;
   assign fan_empty_push = fan_active && fan_is_empty && (fan_index == fan_length) && fan_credit && !fx_valid;
@@ -765,5 +770,15 @@ module pac_clipper
 
   assign clipper_idle = (clip_read_count == 7'd0) && (context_count == '0) && !pending_valid && !peek_waiting
                         && (fan_count == 2'd0) && !fx_valid;
+
+  // Check that every polygon position that is read lies inside the list
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      assert (!issue_now || (issue_index < 4'(LIST_LENGTH)))
+        else $error("pac_clipper: issue position %0d past the end", issue_index);
+      assert (!fan_free || (fan_index < 4'(LIST_LENGTH)))
+        else $error("pac_clipper: fan position %0d past the end", fan_index);
+    end
+  end
 
 endmodule

@@ -71,7 +71,6 @@ module pac_regs (
   logic                           write_guard_y;
   logic                           write_commit;
   logic                           write_snapshot;
-  logic                           count_address;
 
   // Core side state
   logic                           commit_request_seen;
@@ -192,8 +191,6 @@ module pac_regs (
   end
 
   // Read registers
-  assign count_address = (register_address[9:4] == 6'h01) & (register_address[3:0] < 4'd10);
-
   always_comb begin
     register_read_data = 32'd0;
     case (register_address)
@@ -204,8 +201,10 @@ module pac_regs (
       10'h004: register_read_data = {30'd0, snapshot_valid, snapshot_request | snapshot_ack_seen};
       default: register_read_data = 32'd0;
     endcase
-    if (count_address) begin
-      register_read_data = snapshot_count[register_address[3:0]];
+    for (int k = 0; k < COUNTERS; k++) begin
+      if (register_address == 10'h010 + 10'(k)) begin
+        register_read_data = snapshot_count[k];
+      end
     end
   end
 
