@@ -49,12 +49,19 @@ module pac_clip_fifo #(
   assign head_pointer = (32'(read_pointer) > DEPTH - 1) ? POINTER_BITS'(DEPTH - 1) : read_pointer;
   assign head_data = storage[head_pointer];
 
-  // Check that both pointers stay inside the storage
+`ifndef SYNTHESIS
+  // Check that both pointers stay inside the storage, once a reset has set them
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!core_reset) begin
+    if (core_reset) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && !core_reset) begin
       assert (32'(read_pointer) < DEPTH) else $error("pac_clip_fifo: read pointer %0d past the end", read_pointer);
       assert (32'(write_pointer) < DEPTH) else $error("pac_clip_fifo: write pointer %0d past the end", write_pointer);
     end
   end
+`endif
 
 endmodule

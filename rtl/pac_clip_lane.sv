@@ -370,9 +370,16 @@ module pac_clip_lane
 
   assign result_data = {result_edge, 1'b1, result_words};
 
-  // Check that every slot number that selects a job names one of the three slots
+`ifndef SYNTHESIS
+  // Check that every slot number that selects a job names one of the three slots, once a reset
+  // has set them
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!core_reset) begin
+    if (core_reset) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && !core_reset) begin
       assert (write_slot < 2'(SLOTS)) else $error("pac_clip_lane: write slot %0d past the end", write_slot);
       assert (start_slot < 2'(SLOTS)) else $error("pac_clip_lane: start slot %0d past the end", start_slot);
       assert (!start_shift[4] || (start_slot_shift[4] < 2'(SLOTS)))
@@ -380,5 +387,6 @@ module pac_clip_lane
       assert (!read_active || (read_slot < 2'(SLOTS))) else $error("pac_clip_lane: read slot %0d past the end", read_slot);
     end
   end
+`endif
 
 endmodule

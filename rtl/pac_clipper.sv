@@ -771,14 +771,22 @@ module pac_clipper
   assign clipper_idle = (clip_read_count == 7'd0) && (context_count == '0) && !pending_valid && !peek_waiting
                         && (fan_count == 2'd0) && !fx_valid;
 
-  // Check that every polygon position that is read lies inside the list
+`ifndef SYNTHESIS
+  // Check that every polygon position that is read lies inside the list, once a reset has set
+  // the state that guards the reads
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!core_reset) begin
+    if (core_reset) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && !core_reset) begin
       assert (!issue_now || (issue_index < 4'(LIST_LENGTH)))
         else $error("pac_clipper: issue position %0d past the end", issue_index);
       assert (!fan_free || (fan_index < 4'(LIST_LENGTH)))
         else $error("pac_clipper: fan position %0d past the end", fan_index);
     end
   end
+`endif
 
 endmodule
