@@ -81,7 +81,8 @@
       "+test=reset +seed=7",
       "+test=protocol +seed=8",
       "+test=random +seed=9",
-      "+test=stalls +seed=10"
+      "+test=stalls +seed=10",
+      "+test=clipfill +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

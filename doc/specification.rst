@@ -163,6 +163,12 @@ current configuration, and decides in this order:
 The vertices of a clipped triangle go to the clip queue in API winding order, with the clip
 mask and the stale flag.
 
+The clip queue holds whole triangles only. Its count rises by one for each of a triangle's three
+writes and falls by three at each release, and the classifier starts a triangle only while the
+count is 61 or less, so the count is a multiple of three at every start. The queue is therefore
+full at 63 entries (21 triangles), its 64th entry is never written, and bit 6 of
+``clip_read_count`` is always zero.
+
 Clipping
 --------
 

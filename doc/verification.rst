@@ -147,6 +147,14 @@ Runs
        ``tests/cases/protocol/*.txt``, replayed at full speed.
    * - ``+test=random +seed=9``
      - Long random traffic under random configurations, with commits and counter checks.
+   * - ``+test=clipfill +seed=11``
+     - Four fills of the clip queue with ``setup_ready`` low and every triangle clipped: 100
+       near-plane list triangles, a 150-triangle strip whose vertices alternate in front of and
+       behind the near plane, a 120-triangle fan around a vertex behind it, and, after a commit
+       with every plane enabled, 100 triangles of two to four planes. The slot stream must stop
+       before it has taken the words of the triangles that eight clipper contexts and a full
+       clip queue hold, and after each stop one output vertex in 13, 9 or 5 cycles is let
+       through for 1,000 to 1,500 cycles while the stream must keep going.
 
 The signoff command appends ``+period_ns=1.176``, which sets the ``clk`` period. ``ring_clk``
 runs at 5.0 ns with a phase that depends on the seed. The seed also sets the random gaps,
@@ -250,10 +258,15 @@ control logic. Two survive, and neither changes anything at a port:
 
 * Bit 6 of the clip queue's count stuck at zero. The count rises by one a write and falls by
   three a release, and the classifier starts a triangle only with at least three entries free,
-  so the count is a multiple of three at every start and never passes 63. Bit 6 is always zero.
+  so the count is a multiple of three at every start and never passes 63. Bit 6 is always zero,
+  as the specification's Clip queue section states. The ``clipfill`` run fills the queue as far
+  as the unit allows, with the clipper's eight contexts full, and its stream stops at 96 words
+  of list triangles against the 87 that a full queue needs. A probe outside the testbench, in a
+  simulation of that run, read the count at 63 for 7,789 cycles and never above it.
 * The enable of the pass engine's registers stuck at one. Those registers are clocked by a gate
   that opens only when that enable is already high, or in reset and in scan shift, and every
   value loaded then is cleared or reloaded before use.
 
-The queue-fill phase of the clip run was added for the first of these, and it stays in.
+The queue-fill phase of the clip run and the ``clipfill`` run were added for the first of
+these, and both stay in.
 

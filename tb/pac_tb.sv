@@ -246,6 +246,7 @@ module pac_tb;
   int setup_stall = 0;
   int setup_burst = 0;
   int stall_left = 0;
+  int trickle_period = 0;
   int last_progress = 0;
 
   function automatic logic chance(input int percent);
@@ -368,6 +369,8 @@ module pac_tb;
   task automatic drive_setup();
     if (hold_setup || output_index >= hold_output) begin
       setup_ready = 1'b0;
+    end else if (trickle_period > 0) begin
+      setup_ready = (cycle % trickle_period) == 0;
     end else if (output_index < ready_high_until) begin
       setup_ready = 1'b1;
     end else if (stall_left > 0) begin
@@ -734,7 +737,8 @@ module pac_tb;
       return field(index, 5) != MID_TRAFFIC;
     end
     return kind == EVENT_COMMIT || kind == EVENT_CHECK || kind == EVENT_IDLE || kind == EVENT_RACE
-           || kind == EVENT_PAIR || kind == EVENT_JUNK || kind == EVENT_HELD || kind == EVENT_FILL;
+           || kind == EVENT_PAIR || kind == EVENT_JUNK || kind == EVENT_HELD || kind == EVENT_FILL
+           || kind == EVENT_CLIP_FILL;
   endfunction
 
   function automatic logic clears_core(input int index);
@@ -993,6 +997,41 @@ module pac_tb;
     hold_setup = 1'b0;
   endtask
 
+  // Fill the clip queue with setup_ready low. The slot stream must not stop before it has given
+  // the words of the triangles that the clipper's contexts and a full clip queue hold.
+  task automatic fill_clip_queue(input int index);
+    int taken;
+    wait_links(field(index, 1), field(index, 2), field(index, 3), "clip queue fill");
+    hold_setup = 1'b1;
+    set_limits(index + 1);
+    last_progress = cycle;
+    while (cycle - last_progress < 400 && word_index < field(index, 4)) begin
+      @(posedge clk);
+    end
+    taken = word_index - field(index, 2);
+    if (word_index >= field(index, 4)) begin
+      report($sformatf("clip queue fill: all %0d words taken while setup_ready was low", taken));
+    end else if (taken < field(index, 5)) begin
+      report($sformatf("clip queue fill: slot stream stopped after %0d words, a full clip queue needs %0d",
+                       taken, field(index, 5)));
+    end
+    $display("[%0t] %s: event %0d of %0d, slot stream stopped after %0d of %0d clip fill words (at least %0d)",
+             $time, test_name, index + 1, event_total, taken, field(index, 4) - field(index, 2), field(index, 5));
+
+    // Let one output vertex through every few cycles, so the clipper frees entries while the
+    // classifier refills the queue, and the stream must last through it
+    trickle_period = field(index, 6);
+    hold_setup = 1'b0;
+    wait_cycles(field(index, 7));
+    trickle_period = 0;
+    if (word_index >= field(index, 4)) begin
+      report($sformatf("clip queue fill: the stream ran out within %0d cycles of trickled output", field(index, 7)));
+    end
+    $display("[%0t] %s: event %0d of %0d, %0d clip fill words taken after %0d cycles of one output in %0d",
+             $time, test_name, index + 1, event_total, word_index - field(index, 2), field(index, 7),
+             field(index, 6));
+  endtask
+
   // Minimum-length reset pulse
   task automatic pulse_resets(input logic core, input logic ring);
     real start;
@@ -1199,6 +1238,9 @@ module pac_tb;
         end
         EVENT_FILL: begin
           fill_queues(event_index);
+        end
+        EVENT_CLIP_FILL: begin
+          fill_clip_queue(event_index);
         end
         default: begin
           report($sformatf("unknown event kind %0d at event %0d", kind, event_index));

@@ -39,6 +39,7 @@ package pac_tb_pkg;
   parameter int EVENT_REGISTERS = 11;
   parameter int EVENT_HELD = 12;
   parameter int EVENT_FILL = 13;
+  parameter int EVENT_CLIP_FILL = 14;
 
   // Figure phases
   parameter int FIGURE_STRIP = 1;

@@ -35,6 +35,7 @@ EVENT_SAME = 10
 EVENT_REGISTERS = 11
 EVENT_HELD = 12
 EVENT_FILL = 13
+EVENT_CLIP_FILL = 14
 
 # Figure phases
 FIGURE_STRIP = 1
@@ -111,6 +112,7 @@ class Case:
         if self.unit is not None:
             self.tally()
         self.unit = Unit()
+        self.triangle_words = []
         self.taken = 0
         self.valid = {}
         self.free = deque(range(SLOTS))
@@ -172,6 +174,7 @@ class Case:
         need = self.valid[slot] | (FULL_SPEED if self.full_speed else 0)
         self.words.append((bits, need))
         self.unit.word(bits)
+        self.triangle_words.extend([len(self.words)] * (len(self.unit.triangles) - len(self.triangle_words)))
         if (bits >> 7) & 1:
             del self.valid[slot]
             self.free.append(slot)
@@ -820,6 +823,79 @@ def queue_fill(case, triangles=90):
     case.check()
 
 
+# Clip queue capacity in triangles and the clipper's contexts
+CLIP_QUEUE_TRIANGLES = 64 // 3
+CLIP_CONTEXTS = 8
+CLIP_BUFFER_ENTRIES = 32
+CLIP_RESERVATION = (3, 4, 6, 8, 9, 10, 12, 13, 14, 16, 17)
+
+
+def clip_fill(case, draws, trickle_period, trickle_cycles):
+    """Clip-only draws while setup_ready is low, then one output every trickle_period cycles."""
+    case.idle(24)
+    case.full_speed = True
+    fill = case.event(EVENT_CLIP_FILL)
+    first = len(case.unit.triangles)
+    for topology, vertices in draws:
+        for index, bits in enumerate(vertices):
+            slot = case.vertex(bits)
+            case.word(slot, release=True, restart=index == 0, topology=topology)
+    records = case.unit.triangles[first:]
+    assert all(record.kind == "clip" for record in records), "clip fill stream holds a triangle that does not clip"
+    case.full_speed = False
+
+    # Count the words that the clipper's contexts and a full clip queue hold at least. The
+    # contexts are admitted by the oldest triangles' buffer reservations, which may shrink later
+    # and let more in, so this is a lower bound.
+    reserved = 0
+    contexts = 0
+    for record in records:
+        need = CLIP_RESERVATION[bin(record.mask).count("1")]
+        if contexts == CLIP_CONTEXTS or reserved + need > CLIP_BUFFER_ENTRIES:
+            break
+        reserved += need
+        contexts += 1
+    held = contexts + CLIP_QUEUE_TRIANGLES
+    assert len(records) > held, "clip fill stream is too short to fill the clip queue"
+    fill[4] = len(case.words)
+    fill[5] = case.triangle_words[first + held - 1] - fill[2]
+    fill[6] = trickle_period
+    fill[7] = trickle_cycles
+    case.check()
+
+
+def near_triangles(rng, config, count):
+    return [(TOPOLOGY_LIST, crossing_triangle(rng, config, [0])) for _ in range(count)]
+
+
+def behind_near(rng, config):
+    """A vertex behind the near plane and inside every other plane."""
+    bits = inside_vertex(rng, config)
+    x, y, z, w = (float_of(bits, index) for index in range(4))
+    distances = [float_of(bits, 4 + k) for k in range(4)]
+    x, y, z, distances = push_outside(rng, 0, x, y, z, w, distances, config)
+    return make_vertex(x, y, z, w, distances)
+
+
+def clip_strip(rng, config, triangles):
+    """A strip whose vertices alternate in front of and behind the near plane."""
+    vertices = [behind_near(rng, config) if index % 2 else inside_vertex(rng, config)
+                for index in range(triangles + 2)]
+    return [(TOPOLOGY_STRIP, vertices)]
+
+
+def clip_fan(rng, config, triangles):
+    """A fan around a vertex behind the near plane."""
+    vertices = [behind_near(rng, config)] + [inside_vertex(rng, config) for _ in range(triangles + 1)]
+    return [(TOPOLOGY_FAN, vertices)]
+
+
+def heavy_triangles(rng, config, count):
+    planes = (1, 2, 3, 4, 5, 6, 7, 8, 9)
+    return [(TOPOLOGY_LIST, crossing_triangle(rng, config, [0] + sorted(rng.sample(planes, rng.randint(1, 3)))))
+            for _ in range(count)]
+
+
 def race_and_pairs(case):
     """Shadow writes in each ring cycle of a commit transfer, and back-to-back commits."""
     rng = case.rng
@@ -1140,6 +1216,24 @@ def build_random():
     return case
 
 
+def build_clipfill():
+    case = Case("clipfill", 111, dict(vertex_gap=10, slot_gap=10, setup_stall=20, ring_traffic=10,
+                                      timeout_us=100))
+    rng = case.rng
+    config = Config()
+
+    # Near-plane triangles, so the clipper admits all eight contexts
+    clip_fill(case, near_triangles(rng, config, 100), 9, 1000)
+    clip_fill(case, clip_strip(rng, config, 150), 5, 1000)
+    clip_fill(case, clip_fan(rng, config, 120), 13, 1500)
+
+    # Triangles of two to four planes keep the lanes busy while the queue fills
+    heavy = Config(plane_enable=0x3FF, guard_x=float_bits(1.0), guard_y=float_bits(1.0))
+    case.commit(heavy)
+    clip_fill(case, heavy_triangles(rng, heavy, 100), 9, 1500)
+    return case
+
+
 BUILDERS = {
     "workload": build_workload,
     "topology": build_topology,
@@ -1150,6 +1244,7 @@ BUILDERS = {
     "reset": build_reset,
     "protocol": build_protocol,
     "random": build_random,
+    "clipfill": build_clipfill,
 }
 
 
