@@ -4,6 +4,10 @@
 SYNTHESIS_TOOL ?= gatesyn
 SYNTHESIS_SCRIPT ?= $(PROJECT_ROOT)/tools/synth.tcl
 
+# Fail on a read that can pass the end of an array (SV-276), since the netlist may give any
+# value there and a proof against the RTL lets any value pass
+synthesis_log_check = ! grep -H '\[SV-276\]' $(1)
+
 # Place and route, which takes OpenROAD's commands and the flow's scripts
 LAYOUT_TOOL ?= /usr/local/bin/laypnr
 
