@@ -1,102 +1,75 @@
 # Pin placement
 
-source [file join [file dirname [info script]] rows.tcl]
-
-namespace eval pins {
-    # Pins stand in slots that alternate between the edge's two layers, so each layer's pins
-    # are 0.192 um apart. The attribute pins use M6 alone, one every 0.192 um.
-    variable slot 0.096
-    variable attribute_slot 0.192
-}
-
-# List a bus from its highest bit down
-proc pins::bus {name high} {
-    set bits {}
-    for {set i $high} {$i >= 0} {incr i -1} {
-        lappend bits "$name\[$i\]"
-    }
-    return $bits
-}
-
-# Place pins one slot apart along an edge, from a start position in the given direction
-proc pins::place {edge pins layers start direction slot} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set die [$block getDieArea]
-    set index 0
-    foreach pin $pins {
-        if {[$block findBTerm $pin] eq "NULL"} {
-            error "pins.tcl: the design has no port $pin"
-        }
-        set along [expr {$start + $direction * ($index + 0.5) * $slot}]
-        switch $edge {
-            west  { set location [list [expr {double([$die xMin]) / $dbu}] $along] }
-            east  { set location [list [expr {double([$die xMax]) / $dbu}] $along] }
-            north { set location [list $along [expr {double([$die yMax]) / $dbu}]] }
-            south { set location [list $along [expr {double([$die yMin]) / $dbu}]] }
-        }
-        set layer [lindex $layers [expr {$index % [llength $layers]}]]
-        place_pin -pin_name $pin -layer $layer -location $location -force_to_die_boundary
-        incr index
-    }
-    set end [expr {$start + $direction * $index * $slot}]
-    puts "pins.tcl: [llength $pins] pins on the $edge edge from [format %.3f $start] to [format %.3f $end] um on [join $layers {, }]"
-    return $end
-}
-
-# Center band between the macro rows, in die coordinates
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set plan [rows::plan]
-set band_bottom [expr {double([$core yMin]) / $dbu}]
-set band_top [expr {double([$core yMax]) / $dbu}]
-foreach group {vertex_cache reorder_queue clip_queue polygon_buffer} {
-    lassign [dict get $plan $group] row macros
-    foreach inst $macros {
-        set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-        if {$row eq "south"} {
-            set band_bottom [expr {max($band_bottom, double([$core yMin]) / $dbu + $height)}]
-        } else {
-            set band_top [expr {min($band_top, double([$core yMax]) / $dbu - $height)}]
-        }
+set die [$block getDieArea]
+set order_file [file join [file dirname [info script]] pac_pin_order.tsv]
+set columns {interface edge order pin direction layer x_um y_um}
+
+# Place each pin of the pin order file at its position
+set placed [dict create]
+set edge_count [dict create]
+set number 0
+set stream [open $order_file]
+while {[gets $stream line] >= 0} {
+    incr number
+    if {[regexp {^\s*(#|$)} $line]} {
+        continue
     }
+    set fields [split $line "\t"]
+    if {[llength $fields] != [llength $columns]} {
+        error "pins.tcl: $order_file line $number has [llength $fields] columns, not [llength $columns]"
+    }
+    lassign $fields interface edge order pin direction layer x y
+    set bterm [$block findBTerm $pin]
+    if {$bterm eq "NULL"} {
+        error "pins.tcl: $order_file line $number names $pin, which is no port of the design"
+    }
+    if {[dict exists $placed $pin]} {
+        error "pins.tcl: $order_file line $number places $pin again, after line [dict get $placed $pin]"
+    }
+    if {$direction ne [string tolower [$bterm getIoType]]} {
+        error "pins.tcl: $order_file line $number gives $pin as $direction, the design as [string tolower [$bterm getIoType]]"
+    }
+    if {![string is double -strict $x] || ![string is double -strict $y]} {
+        error "pins.tcl: $order_file line $number has no position in um for $pin: '$x' '$y'"
+    }
+    place_pin -pin_name $pin -layer $layer -location [list $x $y] -force_to_die_boundary
+
+    # Check that the pin stands exactly there, since place_pin moves a pin onto the nearest track
+    # and the nearest edge
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set center [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$center ne [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]} {
+        error "pins.tcl: $order_file line $number puts $pin at $x $y um, which place_pin moved to\
+            [lmap value $center { format %.3f [expr {double($value) / $dbu}] }] um"
+    }
+    switch $edge {
+        west { set on_edge [expr {[$box xMin] == [$die xMin]}] }
+        east { set on_edge [expr {[$box xMax] == [$die xMax]}] }
+        north { set on_edge [expr {[$box yMax] == [$die yMax]}] }
+        south { set on_edge [expr {[$box yMin] == [$die yMin]}] }
+        default { error "pins.tcl: $order_file line $number has the edge '$edge', none of west, east, north, south" }
+    }
+    if {!$on_edge} {
+        error "pins.tcl: $order_file line $number puts $pin at $x $y um, which is not on the $edge edge"
+    }
+    dict set placed $pin $number
+    dict incr edge_count $edge
+}
+close $stream
+dict for {edge count} $edge_count {
+    puts "pins.tcl: $count pins on the $edge edge"
 }
 
-# Both attribute buses span the same heights, centered on the band, bit 319 at the north end
-set attribute_high [expr {($band_bottom + $band_top + 320 * $pins::attribute_slot) / 2}]
-
-# West edge: slot stream above the attribute bus, vertex link below it
-pins::place west [concat slot_valid slot_ready [pins::bus slot_data 31]] {M4 M6} \
-    [expr {$attribute_high + 34 * $pins::slot}] -1 $pins::slot
-set low [pins::place west [pins::bus attr_in_data 319] M6 $attribute_high -1 $pins::attribute_slot]
-pins::place west [concat vtx_valid vtx_ready [pins::bus vtx_data 287]] {M4 M6} $low -1 $pins::slot
-
-# East edge: attribute bus, then the setup link below it
-set low [pins::place east [pins::bus attr_out_data 319] M6 $attribute_high -1 $pins::attribute_slot]
-pins::place east [concat setup_valid setup_ready [pins::bus setup_data 223]] {M4 M6} $low -1 $pins::slot
-
-# North edge: clock, resets and ring, centered in the gap between the north groups, where the
-# clock root and the ring's port registers sit
-set north_pins [concat clk rst_n ring_clk ring_rst_n ring_in_valid [pins::bus ring_in_data 47] \
-    ring_out_valid [pins::bus ring_out_data 47]]
-lassign [dict get $plan north_gap] gap_west gap_east
-pins::place north $north_pins {M5 M7} \
-    [expr {($gap_west + $gap_east - [llength $north_pins] * $pins::slot) / 2}] 1 $pins::slot
-
-# South edge: scan, centered in the gap between the south groups
-set south_pins [concat scan_en [pins::bus scan_in 15] [pins::bus scan_out 15]]
-lassign [dict get $plan south_gap] gap_west gap_east
-pins::place south $south_pins {M5 M7} \
-    [expr {($gap_west + $gap_east - [llength $south_pins] * $pins::slot) / 2}] 1 $pins::slot
-
-# Every port must have its place
-set unplaced {}
+# Check that every signal port has its line
+set missing {}
 foreach bterm [$block getBTerms] {
-    if {[$bterm getFirstPinPlacementStatus] in {NONE UNPLACED}} {
-        lappend unplaced [$bterm getName]
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $placed [$bterm getName]]} {
+        lappend missing [$bterm getName]
     }
 }
-if {[llength $unplaced]} {
-    error "pins.tcl: ports without a place: [lrange $unplaced 0 9]"
+if {[llength $missing]} {
+    error "pins.tcl: $order_file has no line for [llength $missing] of the design's ports: [lrange $missing 0 9]"
 }
+puts "pins.tcl: [dict size $placed] pins placed from $order_file"
