@@ -26,6 +26,16 @@ MACRO_ROWS = {
     "u_vertex_cache": ("fakeregfile_128x64", 5, "south"),
     "u_reorder": ("fakeregfile_128x64", 4, "south"),
 }
+# Registers of each port group and the die edge of their pins, which they must lie within
+PORT_REACH = 10.0
+PORT_GROUPS = {
+    "u_vtx_port.": "west",
+    "u_slot_port.": "west",
+    "u_attr_pipe.stage1": "west",
+    "u_setup_port.": "east",
+    "u_attr_pipe.stage2": "east",
+    "u_ring_node.": "north",
+}
 FIRST_STAGE = re.compile(r"(^|\.)stage1(\\?\[[0-9]+\\?\])?(\$.*)?$")
 
 failures = []
@@ -206,6 +216,20 @@ def check_pins(block):
         check(positions == sorted(positions), f"the {edge} edge's pins stand in the plan's order")
     placed = sum(len(names) for names in EDGES.values())
     check(placed == len(block.getBTerms()) - 2, f"the plan places {placed} signal pins of {len(block.getBTerms()) - 2} ports")
+
+
+def check_port_registers(block):
+    die = block.getDieArea()
+    for prefix, edge in PORT_GROUPS.items():
+        reach = []
+        for inst in block.getInsts():
+            if inst.getName().startswith(prefix) and inst.getMaster().isSequential():
+                box = inst.getBBox()
+                reach.append({"west": box.xMax() - die.xMin(), "east": die.xMax() - box.xMin(),
+                              "north": die.yMax() - box.yMin(), "south": box.yMax() - die.yMin()}[edge])
+        farthest = microns(block, max(reach)) if reach else float("inf")
+        check(bool(reach) and farthest <= PORT_REACH,
+              f"{len(reach)} registers of {prefix}* lie within {farthest:.2f} um of the {edge} edge, limit {PORT_REACH:.0f} um")
 
 
 def check_supply(block):
@@ -398,6 +422,7 @@ def main():
     check_macros(placed)
     check_cells_clear(placed)
     check_pins(placed)
+    check_port_registers(placed)
     check_supply(placed)
     check_signal_layers(placed, settings)
     check_scan(placed)
