@@ -7,6 +7,13 @@ FLOW_THREADS ?= 8
 PAC_BUILD ?= build/pac
 PYTHON ?= python3
 
+# Content stamps of the checkout's inputs. A stage depends on its inputs' stamps, and a stamp is
+# rewritten only when its file's content changes, so a new checkout over a kept build reruns
+# nothing. The stamps are brought up to date when make reads this file, at the end below.
+STAMP_DIR = $(PAC_BUILD)/stamps
+STAMPED_INPUTS :=
+stamp = $(eval STAMPED_INPUTS += $(1))$(addprefix $(STAMP_DIR)/,$(1))
+
 # Design sources in compile order; the register files come from the kit's views, not their models
 DESIGN_JSON ?= design.json
 RTL_LIST ?= rtl/files.f
@@ -59,13 +66,15 @@ SYNTH_ENV = SYNTH_TOP=pac SYNTH_OUT_DIR=$(PAC_BUILD) SYNTH_THREADS=$(FLOW_THREAD
 .PHONY: synth
 synth: $(PAC_BUILD)/reports/unit_cells.txt
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(SYNTHESIS_SCRIPT)
+$(SYNTH_NETLIST): $(call stamp,$(RTL_FILES) $(FUNC_SDC) $(patsubst $(PROJECT_ROOT)/%,%,$(SYNTHESIS_SCRIPT)) tools/tools.mk)
 	mkdir -p $(PAC_BUILD)/reports
 	$(SYNTH_ENV) $(SYNTHESIS_TOOL) $(SYNTHESIS_SCRIPT) > $(PAC_BUILD)/synth.log 2>&1 \
 	    || { tail -30 $(PAC_BUILD)/synth.log; exit 1; }
+	$(call synthesis_log_check,$(PAC_BUILD)/synth.log) \
+	    || { echo "flow.mk: synthesis found reads that can pass the end of an array"; rm -f $@; exit 1; }
 	tail -12 $(PAC_BUILD)/synth.log
 
-$(PAC_BUILD)/reports/unit_cells.txt: $(SYNTH_NETLIST) flow/unit_cells.py
+$(PAC_BUILD)/reports/unit_cells.txt: $(SYNTH_NETLIST) $(call stamp,flow/unit_cells.py)
 	$(PYTHON) flow/unit_cells.py $< --liberty $(SLOW_CELL_LIBS) > $@
 	cat $@
 
@@ -74,7 +83,7 @@ $(PAC_BUILD)/reports/unit_cells.txt: $(SYNTH_NETLIST) flow/unit_cells.py
 # The rule below still writes the outline of the current netlist, to compare with the frozen one.
 OUTLINE_MK ?= flow/outline.mk
 
-$(PAC_BUILD)/outline.mk: $(SYNTH_NETLIST) flow/outline.py
+$(PAC_BUILD)/outline.mk: $(SYNTH_NETLIST) $(call stamp,flow/outline.py)
 	$(PYTHON) flow/outline.py $< --lef $(CELL_LEFS) $(MACRO_LEFS) --output $@
 
 # Layout stages, each kept as a database and a DEF in $(PAC_BUILD)
@@ -88,47 +97,50 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     CTS_TOOL_OPTIONS="$(LAYOUT_CTS_OPTIONS)"
 WRITE_DEF = ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $@) $(LAYOUT_TOOL) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $@.log 2>&1
 
-$(PAC_BUILD)/1_synth.odb: $(SYNTH_NETLIST) $(FUNC_SDC) $(OUTLINE_MK)
+$(PAC_BUILD)/1_synth.odb: $(SYNTH_NETLIST) $(call stamp,$(FUNC_SDC) $(OUTLINE_MK))
 	$(ORFS) do-yosys do-1_synth
 
-$(PAC_BUILD)/2_floorplan.odb: $(PAC_BUILD)/1_synth.odb $(OUTLINE_MK) flow/config.mk \
-    flow/floorplan_setup.tcl flow/rows.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+# The pin order file is the block's pin order and the one source of the pin placement
+PIN_ORDER = flow/pac_pin_order.tsv
+
+$(PAC_BUILD)/2_floorplan.odb: $(PAC_BUILD)/1_synth.odb $(call stamp,$(OUTLINE_MK) flow/config.mk \
+    flow/floorplan_setup.tcl flow/rows.tcl flow/pins.tcl $(PIN_ORDER) flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl)
 	$(ORFS) do-floorplan
 
-$(PAC_BUILD)/3_3_place_gp.odb: $(PAC_BUILD)/2_floorplan.odb flow/scan_stitch.tcl
+$(PAC_BUILD)/3_3_place_gp.odb: $(PAC_BUILD)/2_floorplan.odb $(call stamp,flow/port_regions.tcl flow/scan_stitch.tcl flow/wire_rc.tcl)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(PAC_BUILD)/3_place.odb: $(PAC_BUILD)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(PAC_BUILD)/4_cts.odb: $(PAC_BUILD)/3_place.odb flow/cts.mk flow/cts_setup.tcl flow/cts_repair.tcl tools/tools.mk
+$(PAC_BUILD)/4_cts.odb: $(PAC_BUILD)/3_place.odb $(call stamp,flow/cts.mk flow/cts_setup.tcl flow/cts_repair.tcl tools/tools.mk)
 	$(ORFS) do-cts
 
-$(PAC_BUILD)/5_1_grt.odb: $(PAC_BUILD)/4_cts.odb flow/route.mk
+$(PAC_BUILD)/5_1_grt.odb: $(PAC_BUILD)/4_cts.odb $(call stamp,flow/route.mk)
 	$(ORFS) do-5_1_grt
 
-$(PAC_BUILD)/5_3_fillcell.odb: $(PAC_BUILD)/5_1_grt.odb flow/route_setup.tcl
+$(PAC_BUILD)/5_3_fillcell.odb: $(PAC_BUILD)/5_1_grt.odb $(call stamp,flow/route_setup.tcl)
 	$(ORFS) do-5_2_route do-5_3_fillcell
 
 # Repair on the routed database: the router's last violations, and timing at both corners on
 # extracted wires where it misses, then hold in mode shift
-$(PAC_BUILD)/5_4_eco.odb: $(PAC_BUILD)/5_3_fillcell.odb flow/route_eco.tcl
+$(PAC_BUILD)/5_4_eco.odb: $(PAC_BUILD)/5_3_fillcell.odb $(call stamp,flow/route_eco.tcl)
 	rm -f $@
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
 	grep "route_eco.tcl:" $(PAC_BUILD)/logs/5_4_eco.log
 	test -f $@
 
-$(PAC_BUILD)/5_route.odb: $(PAC_BUILD)/5_4_eco.odb flow/shift_hold.tcl constraints/pac_shift.sdc
+$(PAC_BUILD)/5_route.odb: $(PAC_BUILD)/5_4_eco.odb $(call stamp,flow/shift_hold.tcl constraints/pac_shift.sdc)
 	rm -f $@
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=5_5_shift > /dev/null
 	grep "shift_hold.tcl:" $(PAC_BUILD)/logs/5_5_shift.log
 	test -f $@
 	cp $(PAC_BUILD)/5_4_eco.sdc $(PAC_BUILD)/5_route.sdc
 
-$(PAC_BUILD)/6_final.odb: $(PAC_BUILD)/5_route.odb flow/route.mk flow/final_setup.tcl
+$(PAC_BUILD)/6_final.odb: $(PAC_BUILD)/5_route.odb $(call stamp,flow/route.mk flow/final_setup.tcl)
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-$(PAC_BUILD)/6_final.gds: $(PAC_BUILD)/6_final.odb flow/route.mk
+$(PAC_BUILD)/6_final.gds: $(PAC_BUILD)/6_final.odb $(call stamp,flow/route.mk)
 	$(ORFS) do-gds
 
 $(PAC_BUILD)/%.def: $(PAC_BUILD)/%.odb
@@ -168,6 +180,7 @@ check-final: $(PAC_BUILD)/6_final.odb $(PAC_BUILD)/2_floorplan.def
 	$(PYTHON) flow/check_cells.py $(PAC_BUILD)/6_final.def --lef $(CELL_LEFS) $(MACRO_LEFS)
 	$(CHECK_ENV) CHECK_DEF=$(PAC_BUILD)/6_final.def openroad -python -no_init -exit flow/check_floorplan.py
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-report CLOCK_STAGE=6_final
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-pins
 
 # Constraints and taps on the placed design, in both modes
 SIGNOFF_CONFIG ?= signoff/pac.toml
@@ -193,12 +206,28 @@ timing: $(PAC_BUILD)/$(TIMING_STAGE).odb
 	    > $(PAC_BUILD)/reports/timing_$(TIMING_STAGE).txt 2>&1
 	grep -A40 "^report_timing:" $(PAC_BUILD)/reports/timing_$(TIMING_STAGE).txt | head -40
 
+# Worst setup and hold paths of the core clock on the final layout at the slow corner, with wire
+# delays apart, and the endpoints near zero slack in sign-off's own table by unit
+PATHS_COUNT ?= 10
+PATHS_REPORT = $(PAC_BUILD)/reports/worst_paths_SS.txt
+SIGNOFF_TIMING ?= build/signoff/pac/timing
+
+.PHONY: worst-paths
+worst-paths: $(FINAL_ODB) $(VIEW_DIR)/pac.spef
+	PATHS_LIBS="$(call corner_libs,SS)" PATHS_ODB=$(FINAL_ODB) PATHS_SDC=$(FUNC_SDC) PATHS_SPEF=$(VIEW_DIR)/pac.spef \
+	    PATHS_CORNER=SS PATHS_COUNT=$(PATHS_COUNT) \
+	    $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/worst_paths.tcl > $(PATHS_REPORT) 2>&1 \
+	    || { tail -20 $(PATHS_REPORT); exit 1; }
+	$(PYTHON) flow/path_summary.py paths $(PATHS_REPORT) --type max --count $(PATHS_COUNT)
+	$(PYTHON) flow/path_summary.py paths $(PATHS_REPORT) --type min --count 5
+	$(PYTHON) flow/path_summary.py near $(SIGNOFF_TIMING)/func/SS/sta.tsv --within 0.050
+
 # Clock arrivals at each corner, then latency by macro shape and flop group against the
 # specification's insertion, skew and port-register limits
 CLOCK_STAGE ?= 4_cts
 CLOCK_TABLES = $(foreach corner,$(REPORT_CORNERS),$(PAC_BUILD)/reports/clock_$(CLOCK_STAGE)_$(corner).tsv)
 
-$(PAC_BUILD)/reports/clock_$(CLOCK_STAGE)_%.tsv: $(PAC_BUILD)/$(CLOCK_STAGE).odb flow/clock_arrivals.tcl $(FUNC_SDC)
+$(PAC_BUILD)/reports/clock_$(CLOCK_STAGE)_%.tsv: $(PAC_BUILD)/$(CLOCK_STAGE).odb $(call stamp,flow/clock_arrivals.tcl $(FUNC_SDC))
 	@CLOCK_LIBS="$(call corner_libs,$(CORNER_$*))" CLOCK_ODB=$< CLOCK_SDC=$(FUNC_SDC) CLOCK_CORNER=$* \
 	    CLOCK_WIRE_RC=flow/wire_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_ARRIVALS=$@ \
 	    CLOCK_SPEF=$(if $(filter 6_%,$(CLOCK_STAGE)),$(PAC_BUILD)/6_final.spef) \
@@ -207,14 +236,15 @@ $(PAC_BUILD)/reports/clock_$(CLOCK_STAGE)_%.tsv: $(PAC_BUILD)/$(CLOCK_STAGE).odb
 
 .PHONY: clock-report
 clock-report: $(CLOCK_TABLES) flow/clock_report.py
-	@$(PYTHON) flow/clock_report.py $(CLOCK_TABLES) > $(PAC_BUILD)/reports/clock_$(CLOCK_STAGE).txt; \
+	@$(PYTHON) flow/clock_report.py $(CLOCK_TABLES) $(if $(CLOCK_SOURCE),--source "$(CLOCK_SOURCE)") \
+	    > $(PAC_BUILD)/reports/clock_$(CLOCK_STAGE).txt; \
 	    status=$$?; cat $(PAC_BUILD)/reports/clock_$(CLOCK_STAGE).txt; exit $$status
 
 # Register file views for sign-off's power and drop runs, without internal or leakage power, so
 # that each macro counts the specification's 2 mW alone. Their timing is the kit's.
 POWER_VIEWS = $(foreach name,$(MACROS),$(PAC_BUILD)/power/$(name).lib)
 
-$(PAC_BUILD)/power/%.lib: $(KIT_LIBS)/%.lib flow/zero_macro_power.py
+$(PAC_BUILD)/power/%.lib: $(KIT_LIBS)/%.lib $(call stamp,flow/zero_macro_power.py)
 	mkdir -p $(dir $@)
 	$(PYTHON) flow/zero_macro_power.py $< --output $@
 
@@ -234,7 +264,7 @@ $(VIEW_DIR)/pac.gds: $(PAC_BUILD)/6_final.gds
 	mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-$(VIEW_DIR)/pac.v $(VIEW_DIR)/pac.lef $(VIEW_DIR)/pac.spef $(VIEW_DIR)/pac.pins &: $(FINAL_ODB) flow/write_views.tcl
+$(VIEW_DIR)/pac.v $(VIEW_DIR)/pac.lef $(VIEW_DIR)/pac.spef $(VIEW_DIR)/pac.pins &: $(FINAL_ODB) $(call stamp,flow/write_views.tcl)
 	mkdir -p $(VIEW_DIR)
 	VIEW_ODB=$(FINAL_ODB) VIEW_DIR=$(VIEW_DIR) VIEW_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	    $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/write_views.tcl > $(VIEW_DIR)/write_views.log 2>&1 \
@@ -242,12 +272,12 @@ $(VIEW_DIR)/pac.v $(VIEW_DIR)/pac.lef $(VIEW_DIR)/pac.spef $(VIEW_DIR)/pac.pins 
 
 # The timing views' constraints leave the clock ports undriven, because a driving cell there
 # would be counted into every arc of the view
-$(PAC_BUILD)/views_undriven_clocks.sdc: $(FUNC_SDC)
-	sed 's/^\(set_driving_cell .*\) \[all_inputs\]$$/\1 [all_inputs -no_clocks]/' $< > $@
-	grep -q -- '-no_clocks' $@ || { echo "$@: no set_driving_cell on all inputs to change"; exit 1; }
+$(PAC_BUILD)/views_undriven_clocks.sdc: $(call stamp,$(FUNC_SDC))
+	sed 's/^\(set_driving_cell .*\) \[all_inputs\]$$/\1 [all_inputs -no_clocks]/' $(FUNC_SDC) > $@
+	grep -q -- '-no_clocks' $@ || { echo "$@: no set_driving_cell on all inputs to change"; rm -f $@; exit 1; }
 
 # Each corner's timing view, written in a session with that corner's views alone
-$(VIEW_DIR)/pac_%.lib: $(FINAL_ODB) $(VIEW_DIR)/pac.spef $(PAC_BUILD)/views_undriven_clocks.sdc flow/write_liberty.tcl
+$(VIEW_DIR)/pac_%.lib: $(FINAL_ODB) $(VIEW_DIR)/pac.spef $(PAC_BUILD)/views_undriven_clocks.sdc $(call stamp,flow/write_liberty.tcl)
 	@VIEW_LIBS="$(call corner_libs,$*)" VIEW_ODB=$(FINAL_ODB) VIEW_SDC=$(PAC_BUILD)/views_undriven_clocks.sdc \
 	    VIEW_SPEF=$(VIEW_DIR)/pac.spef VIEW_CORNER=$* VIEW_LIBERTY=$@ \
 	    $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/write_liberty.tcl > $@.log 2>&1 \
@@ -256,15 +286,31 @@ $(VIEW_DIR)/pac_%.lib: $(FINAL_ODB) $(VIEW_DIR)/pac.spef $(PAC_BUILD)/views_undr
 
 # Each mode's constraints, resolved on the routed block so that they stand without the helper
 # that places port delays at the mean clock arrival
-$(VIEW_DIR)/pac_%.sdc: $(FINAL_ODB) $(VIEW_DIR)/pac.spef constraints/pac_%.sdc flow/write_constraints.tcl
+$(VIEW_DIR)/pac_%.sdc: $(FINAL_ODB) $(VIEW_DIR)/pac.spef $(STAMP_DIR)/constraints/pac_%.sdc $(call stamp,flow/write_constraints.tcl)
 	@VIEW_LIBS="$(call corner_libs,TT)" VIEW_ODB=$(FINAL_ODB) VIEW_MODE_SDC=constraints/pac_$*.sdc \
 	    VIEW_SPEF=$(VIEW_DIR)/pac.spef VIEW_SDC_OUT=$@ \
 	    $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/write_constraints.tcl > $@.log 2>&1 \
 	    || { tail -20 $@.log; exit 1; }
 	@echo "wrote $@"
 
-.PHONY: views handoff
+.PHONY: views handoff check-pins
 views: $(VIEWS)
+
+# Pins of the hand-off views against the pin order file
+check-pins: $(VIEW_DIR)/pac.pins $(VIEW_DIR)/pac.lef
+	$(PYTHON) flow/check_pins.py --order $(PIN_ORDER) --pins $(VIEW_DIR)/pac.pins --lef $(VIEW_DIR)/pac.lef
 
 # Everything that goes to chip integration, and the views that sign-off's power run reads
 handoff: views power-views
+
+# Bring the stamps up to date; the modes' constraints are named here, since a pattern rule reads them.
+# Under make -n no stamp is written, and the stamps of changed inputs count as out of date instead,
+# so that a dry run names the stages that a run would redo and leaves the build as it was.
+STAMPED_INPUTS += $(foreach mode,$(VIEW_MODES),constraints/pac_$(mode).sdc)
+STAMP_DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+STAMPS_CHANGED := $(shell $(PYTHON) $(PROJECT_ROOT)/flow/stamps.py --dir $(STAMP_DIR) \
+    $(if $(STAMP_DRY_RUN),--dry-run) $(sort $(STAMPED_INPUTS)))
+ifneq ($(.SHELLSTATUS),0)
+$(error flow.mk: the content stamps could not be brought up to date)
+endif
+.PHONY: $(STAMPS_CHANGED)

@@ -54,7 +54,7 @@ def unit_of(instance):
 def groups_of(row):
     found = []
     if row["kind"] == "macro":
-        found.append(f"macro {row['master']}")
+        found.append(f"macro {row['master']} {row['pin'].rpartition('/')[2]}")
         return found
     if row["kind"] != "flop":
         return found
@@ -150,7 +150,15 @@ def report_corner(corner, rows):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("arrivals", nargs="+", help="tables of clock arrivals, one for each corner")
+    parser.add_argument("--source", help="the layout that the tables come from, for the title")
     options = parser.parse_args()
+
+    # Title, with the layout and the tables it was made from
+    print("Paikauhale-PAC clock report")
+    print("Written by flow/clock_report.py from the clock arrival tables of flow/clock_arrivals.tcl"
+          + (f", {options.source}." if options.source else "."))
+    print("Arrivals are in ps from the clock port, midway between the early and late derated edges;")
+    print("'Late max' is the latest late edge, which the insertion limit bounds.\n")
 
     rows = read_arrivals(options.arrivals)
     by_corner = collections.defaultdict(list)
