@@ -13,10 +13,15 @@ include tools/tests.mk
 # Every result, from synthesis to the hand-off views
 all: handoff
 
-# Layout picture of the README, from the final DEF
-picture: $(PAC_BUILD)/6_final.def doc/scripts/layout_picture.tcl
-	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath doc/images/pac_layout.png) PICTURE_WIDTH=560 \
-	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit doc/scripts/layout_picture.tcl
+# Floorplan and routed pictures of the final layout, from its DEF
+PICTURE_DEF ?= $(PAC_BUILD)/6_final.def
+PICTURE_DIR ?= doc/images
+
+picture: $(PICTURE_DEF) doc/scripts/floorplan_picture.py doc/scripts/layout_picture.tcl
+	$(PYTHON) doc/scripts/floorplan_picture.py $< --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	    --output $(PICTURE_DIR)/pac_floorplan.png --width 1200
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $(PICTURE_DIR)/pac_routed.png) PICTURE_WIDTH=800 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 4 -exit doc/scripts/layout_picture.tcl
 
 # Reference model and unit tests
 model-test:
@@ -57,9 +62,10 @@ ci-signoff:
 
 ci: model-test ci-signoff flow-ci equivalence
 
-# Whole sign-off from a clean build, then the project's own checks of the final layout
+# The release: every view from a clean build, the project's own checks of the final layout and its
+# views, then the whole sign-off under the release bars
 signoff: handoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
 	$(MAKE) check-final
 	$(MAKE) scan-sim reset-sim
 	$(MAKE) equivalence EQUIVALENCE_STAGE=6_final EQUIVALENCE_DIR=build/test/equivalence_final
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release

@@ -1,4 +1,6 @@
-# Layout picture
+# Routed layout picture
+
+# Make's picture target runs this on the final DEF to draw doc/images/pac_routed.png.
 
 # Read the kit's views and the routed DEF
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -25,4 +27,11 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/Fill cell" visible false
 save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 }
+
+# Remove the old picture first, so that a viewer that saves nothing fails the run
+file delete -force $::env(PICTURE_PNG)
 gui::show $picture_commands false
+if {![file exists $::env(PICTURE_PNG)]} {
+    error "layout_picture.tcl: no picture written to $::env(PICTURE_PNG)"
+}
+puts "layout_picture.tcl: wrote $::env(PICTURE_PNG)"
