@@ -206,21 +206,32 @@ timing: $(PAC_BUILD)/$(TIMING_STAGE).odb
 	    > $(PAC_BUILD)/reports/timing_$(TIMING_STAGE).txt 2>&1
 	grep -A40 "^report_timing:" $(PAC_BUILD)/reports/timing_$(TIMING_STAGE).txt | head -40
 
-# Worst setup and hold paths of the core clock on the final layout at the slow corner, with wire
-# delays apart, and the endpoints near zero slack in sign-off's own table by unit
+# The ten worst setup endpoints of sign-off's own table (func, SS), each path timed again on the
+# final layout with its wire delays apart, and the endpoints near zero slack by unit
 PATHS_COUNT ?= 10
 PATHS_REPORT = $(PAC_BUILD)/reports/worst_paths_SS.txt
 SIGNOFF_TIMING ?= build/signoff/pac/timing
 
 .PHONY: worst-paths
-worst-paths: $(FINAL_ODB) $(VIEW_DIR)/pac.spef
-	PATHS_LIBS="$(call corner_libs,SS)" PATHS_ODB=$(FINAL_ODB) PATHS_SDC=$(FUNC_SDC) PATHS_SPEF=$(VIEW_DIR)/pac.spef \
-	    PATHS_CORNER=SS PATHS_COUNT=$(PATHS_COUNT) \
+worst-paths: $(PAC_BUILD)/6_final.odb $(PAC_BUILD)/views/pac.spef
+	$(PYTHON) flow/path_summary.py worst $(SIGNOFF_TIMING)/func/SS/sta.tsv --count $(PATHS_COUNT) --pins \
+	    > $(PAC_BUILD)/reports/worst_endpoints.txt
+	PATHS_LIBS="$(call corner_libs,SS)" PATHS_ODB=$< PATHS_SDC=$(FUNC_SDC) PATHS_SPEF=$(PAC_BUILD)/views/pac.spef \
+	    PATHS_CORNER=SS PATHS_ENDPOINTS=$(PAC_BUILD)/reports/worst_endpoints.txt \
 	    $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/worst_paths.tcl > $(PATHS_REPORT) 2>&1 \
 	    || { tail -20 $(PATHS_REPORT); exit 1; }
-	$(PYTHON) flow/path_summary.py paths $(PATHS_REPORT) --type max --count $(PATHS_COUNT)
-	$(PYTHON) flow/path_summary.py paths $(PATHS_REPORT) --type min --count 5
+	$(PYTHON) flow/path_summary.py worst $(SIGNOFF_TIMING)/func/SS/sta.tsv --count $(PATHS_COUNT)
+	$(PYTHON) flow/path_summary.py paths $(PATHS_REPORT) --type max --count $(PATHS_COUNT) --scale 1
 	$(PYTHON) flow/path_summary.py near $(SIGNOFF_TIMING)/func/SS/sta.tsv --within 0.050
+
+# Worst port slacks of each interface in sign-off's own tables (func, every corner), and the
+# window that they leave between the block's mean clock arrival and its neighbors'
+SIGNOFF_CORNERS = SS TT FF
+
+.PHONY: port-window
+port-window:
+	$(PYTHON) flow/path_summary.py ports --setup $(foreach corner,$(SIGNOFF_CORNERS),$(SIGNOFF_TIMING)/func/$(corner)/sta.tsv) \
+	    --hold $(foreach corner,$(SIGNOFF_CORNERS),$(SIGNOFF_TIMING)/func/$(corner)/sta.tsv)
 
 # Clock arrivals at each corner, then latency by macro shape and flop group against the
 # specification's insertion, skew and port-register limits

@@ -117,11 +117,37 @@ def endpoint_slacks(table, kind):
     with open(table) as source:
         for line in source:
             fields = line.rstrip("\n").split("\t")
-            if fields[0] == "slack" and fields[1] == kind and fields[2] in ("setup", "hold"):
+            if fields[0] == "slack" and fields[1] == kind and fields[2] in ("setup", "hold", "output setup", "output hold"):
                 rows.append((float(fields[4]), fields[5], fields[6] if len(fields) > 6 else ""))
     if not rows:
         raise ValueError(f"{table}: no {kind} endpoint slacks")
     return sorted(rows)
+
+
+INTERFACES = (("vertex link", "vtx_"), ("slot stream", "slot_"), ("setup link", "setup_"),
+              ("attribute bus", "attr_"), ("ring", "ring_"))
+
+
+def interface_of(name):
+    port = name.split("[")[0]
+    for interface, prefix in INTERFACES:
+        if port.startswith(prefix) and "/" not in name:
+            return interface
+    return None
+
+
+def port_slacks(setup_tables, hold_tables):
+    """Worst slack of paths that start at an input port or end at an output port, by interface."""
+    worst = {}
+    for kind, tables in (("max", setup_tables), ("min", hold_tables)):
+        for table in tables:
+            for slack, endpoint, startpoint in endpoint_slacks(table, kind):
+                for direction, name in (("in", startpoint), ("out", endpoint)):
+                    interface = interface_of(name)
+                    if interface:
+                        key = (interface, direction, kind)
+                        worst[key] = min(worst.get(key, slack), slack)
+    return worst
 
 
 def main():
@@ -136,6 +162,10 @@ def main():
     worst.add_argument("table")
     worst.add_argument("--kind", choices=["max", "min"], default="max")
     worst.add_argument("--count", type=int, default=10)
+    worst.add_argument("--pins", action="store_true", help="print the endpoint pins alone")
+    ports = commands.add_parser("ports", help="worst port slacks by interface, and the clock window they leave")
+    ports.add_argument("--setup", nargs="+", required=True, help="sign-off tables for setup")
+    ports.add_argument("--hold", nargs="+", required=True, help="sign-off tables for hold")
     near = commands.add_parser("near", help="endpoints near zero slack by unit")
     near.add_argument("table")
     near.add_argument("--kind", choices=["max", "min"], default="max")
@@ -151,7 +181,21 @@ def main():
             show_paths(sorted(found, key=lambda p: p["slack"]), args.count, args.scale)
         elif args.command == "worst":
             for slack, endpoint, startpoint in endpoint_slacks(args.table, args.kind)[:args.count]:
-                print(f"{slack * 1000:8.1f}  {startpoint} -> {endpoint}")
+                print(endpoint if args.pins else f"{slack * 1000:8.1f}  {startpoint} -> {endpoint}")
+        elif args.command == "ports":
+            worst = port_slacks(args.setup, args.hold)
+            print(f"{'Interface':14} {'In setup':>9} {'In hold':>8} {'Out setup':>10} {'Out hold':>9}   Block clock later / earlier")
+            for interface, _ in INTERFACES:
+                values = [worst.get((interface, direction, kind)) for direction, kind in
+                          (("in", "max"), ("in", "min"), ("out", "max"), ("out", "min"))]
+                if None in values:
+                    raise ValueError(f"no port path of the {interface} in every table")
+                in_setup, in_hold, out_setup, out_hold = (value * 1000 for value in values)
+                # A later block clock eats input hold and output setup; an earlier one the others
+                later = min(in_hold, out_setup)
+                earlier = min(in_setup, out_hold)
+                print(f"{interface:14} {in_setup:9.1f} {in_hold:8.1f} {out_setup:10.1f} {out_hold:9.1f}   "
+                      f"{later:7.1f} / {earlier:.1f}")
         else:
             rows = endpoint_slacks(args.table, args.kind)
             counts = collections.Counter(unit_of(instance_of(endpoint)) or "(top)"

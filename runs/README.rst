@@ -111,6 +111,24 @@ the diagnosis and the fix.
      - 0
      - 13,056 um2
      - ``scan_output_gate.rst``, ``signoff_full.rst``
+   * - F8
+     - GDS and views, RTL with every read in range
+     - +26.6 ps (flow)
+     - 0
+     - +4.8 ps (flow)
+     - not counted
+     - 0
+     - not counted
+     - ``closure_f9.rst``
+   * - F9
+     - whole sign-off, port registers fenced
+     - +29.3 ps (sign-off)
+     - 0
+     - +10.7 ps (sign-off)
+     - 400
+     - 0
+     - 13,062 um2
+     - ``closure_f9.rst``
 
 The cell areas of F2 and F3 are counted with the hold buffers and tap cells, and the later ones
 as sign-off counts them, without taps and fill.
