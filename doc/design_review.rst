@@ -72,7 +72,7 @@ come from the first review and rows 14 to 19 from the second.
      - An RVT clock tree could not meet 350 ps of insertion delay.
      - high
      - Flops and clock buffers are LVT, and clock wires are estimated on M5.
-     - Clock report (``flow/clock_report.py``), run F7: 289.2 ps at SS
+     - Clock report (``flow/clock_report.py``), run F9: 302.8 ps at SS
    * - 10
      - The timing budget left out OCV and skew.
      - medium
@@ -82,7 +82,7 @@ come from the first review and rows 14 to 19 from the second.
      - Macro power was counted twice, from Liberty and from the 2 mW figure.
      - medium
      - Power and drop runs use copies of the macro views with internal power set to zero.
-     - Sign-off power and drop, run F7: 42.3 mW of macro power for 21 macros
+     - Sign-off power and drop, run F9: 42.3 mW of macro power for 21 macros
    * - 12
      - Row stubs under 14 um between macros get no taps.
      - low

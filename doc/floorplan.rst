@@ -17,10 +17,10 @@ netlist's cell area, scan flops included::
     python3 doc/scripts/plan_figures.py --cell-area 11416.2 --cell-power POWER
 
 Figures that depend on the register files' timing rest on a typical-only view and are
-estimates. A figure measured on the layout names its run. Run F7 is the frozen layout with the
-scan outputs gated by ``scan_en``, built from the frozen outline through routing, GDS and the
-hand-off views. Its figures come from the flow's own reports, the project's final checks and
-the sign-off checks that the text names.
+estimates. A figure measured on the layout names its run. Run F9 is the released layout: the
+RTL with every array read in range, on the frozen outline, with the port registers fenced beside
+their pins, built through routing, GDS and the hand-off views. Its figures come from the flow's
+own reports, the project's final checks and the sign-off checks that the text names.
 
 Outline
 -------
@@ -192,8 +192,8 @@ The channels take 3,360 um2 of the core.
 Every register file pin shares the one M5 track in front of its pin row. Where a neighbor's via
 has taken that track, the router falls back on the track behind the pins, and a via there reaches
 the macro's M4 supply rails with its enclosure. The detailed route set-up therefore blocks the M5
-track behind each macro's pins with a strip one track wide. Run F7 routed with no violation left
-by the router.
+track behind each macro's pins with a strip one track wide. Runs F7 and F9 routed with no
+violation left by the router.
 
 Pins
 ----
@@ -243,7 +243,57 @@ on the north and south edges. Bit 319 of each attribute bus is at the north end 
 south end, on both edges, so bit i enters and leaves at the same height. The attribute span is
 centered on the center band. North and south pins stand in the gaps between the macro groups,
 because their port registers must lie within 10 um of them and cannot sit on a macro. The spans
-below are the plan's, and the pin placement of run F7 put every group exactly there.
+below are the plan's, and the pins stand exactly there.
+
+The pin order file ``flow/pac_pin_order.tsv`` is the source of the pin placement. It holds one
+line for each of the 1,325 signal pins, with its interface, edge, order along the edge,
+direction, layer and the center of its shape in die coordinates in um, and the pin placement
+script places every pin exactly at that position. The script stops with an error when a port has
+no line, a line names no port or names one twice, a direction differs from the netlist, or the
+placer would move a pin off its position or edge. To move a pin, change its line in the file and
+not the script. The file was written from the pin list of run F7, and the floorplan built from it
+is identical to that of run F7. ``make -f flow.mk check-pins`` compares the pin list and the LEF
+of the hand-off views with the file, and fails on any difference in pins, edges, order, layers
+or positions beyond 0.5 nm, a missing view or a line it cannot read.
+
+Each port group's registers stand in an exclusive placement fence, a strip along its pins' edge
+that ends 10 um from the die edge (``flow/port_regions.tcl``, before global placement). The
+fences hold the vertex, slot and setup port registers, the two pass-through stages and the ring
+node, and keep all other cells out of the strips. Without them, in run F7, the timing-driven
+placer pulled the pass-through stages up to 199 um into the block. The floorplan check measures
+each group's farthest register from its edge.
+
+.. list-table:: Port register fences in die coordinates
+   :header-rows: 1
+
+   * - Fence
+     - Registers
+     - x
+     - y
+   * - Vertex port
+     - 579
+     - 1.73 to 10.00 um
+     - 1.08 to 41.66 um
+   * - Pass-through stage 1
+     - 320
+     - 1.73 to 10.00 um
+     - 41.66 to 103.10 um
+   * - Slot port
+     - 67
+     - 1.73 to 10.00 um
+     - 103.10 to 116.30 um
+   * - Setup port
+     - 450
+     - 212.53 to 220.81 um
+     - 1.08 to 41.66 um
+   * - Pass-through stage 2
+     - 320
+     - 212.53 to 220.81 um
+     - 41.66 to 102.94 um
+   * - Ring node
+     - 49
+     - 97.71 to 127.28 um
+     - 129.05 to 137.97 um
 
 .. list-table:: Pin spans in die coordinates
    :header-rows: 1
@@ -286,9 +336,13 @@ Attribute pass-through
 ----------------------
 
 Stage 1 of the pass-through lies within 10 um of the west pins and stage 2 within 10 um of the
-east pins. Each bit runs straight on M6 at its pin's height, mostly over the center band and for
-the outer few bits over the edge of a macro row. Stage 1 drives the wire through one
-``BUFx12f_ASAP7_75t_L``, and the wire ends at the D pin of the stage 2 flop.
+east pins, each stage in an exclusive placement fence along its edge (see Port registers). The
+plan runs each bit straight on M6 at its pin's height, mostly over the center band, driven by
+one ``BUFx12f_ASAP7_75t_L``. The flow does not force that: its repair buffers each bit and the
+router chooses the layers. In run F9 each bit passes three inverters (two ``INVx1`` and one
+``INVx2`` in RVT) between the stages, one of them for the inversion of the scan flop's output.
+The estimate below is the plan's, and it has not been compared with the routed bus, which
+sign-off times with the rest of the block.
 
 The delay is estimated by the RC-tree method of "Architecture of Programmable Logic Devices",
 section Passive switches, in which each series resistance contributes its value times all the
@@ -351,7 +405,8 @@ repeaters between them. One ``BUFx12f`` stage takes 26.8 ps at SS, and an M6 wir
 delay at 160 um, so the 219 um line is 1.37 spacings long and rounds to one segment. The bus
 therefore needs no repeater, and the table agrees. The stage takes about 81 ps.
 
-The bus takes one M6 track in three over its 61.4 um band. The M6 power straps take another 14%.
+In the plan the bus takes one M6 track in three over its 61.4 um band, and the M6 power straps
+take another 14%.
 
 Power grid
 ----------
@@ -413,9 +468,9 @@ from the bumps to the block's M9 pins is long and its M9 straps are thin, while 
 grid spans less than 225 um with dense straps. Sign-off feeds the block at its M9 pins, so its
 figure is the block's share alone.
 
-The measured drop is 4.17 mV, 0.60% of the supply (run F7, sign-off checks power and ir, at
-72.6 mW of workload power, of which the macros take 42.3 mW). That is above the block's share of
-0.5% by 0.10 points, so the chip must hold its own drop from the bumps to the block's pins within
+The measured drop is 4.16 mV, 0.59% of the supply (run F9, sign-off checks power and ir, at
+70.6 mW of workload power, of which the macros take 42.3 mW). That is above the block's share of
+0.5% by 0.09 points, so the chip must hold its own drop from the bumps to the block's pins within
 1.40% (9.8 mV), against the 1.5% that the plan left it. The 2% limit is met when it does.
 
 Each macro counts exactly 2 mW, which the power and drop runs get from copies of the three
@@ -480,29 +535,29 @@ the flops' mean arrival.
 The project's clock report measures every flop and macro clock pin on the extracted wires of the
 final layout, at the arrival midway between the early and late derated edges.
 
-.. list-table:: Core tree, run F7, clock report on the final layout
+.. list-table:: Core tree, run F9, clock report on the final layout
    :header-rows: 1
 
    * - Corner
      - Mean flop arrival
      - Insertion
      - Skew
-     - Macros from the flop mean
+     - Macro shapes' means from the flop mean
    * - SS
-     - 247.0 ps
-     - 289.2 ps
-     - 44.7 ps
-     - -1.5 to +10.8 ps
+     - 261.2 ps
+     - 302.8 ps
+     - 45.2 ps
+     - -10.2 to +7.5 ps
    * - TT
-     - 183.6 ps
-     - 215.2 ps
-     - 32.5 ps
-     - -1.6 to +8.1 ps
+     - 193.9 ps
+     - 225.5 ps
+     - 33.9 ps
+     - -8.8 to +7.5 ps
    * - FF
-     - 148.4 ps
-     - 174.4 ps
-     - 27.7 ps
-     - -1.6 to +6.7 ps
+     - 156.1 ps
+     - 183.2 ps
+     - 29.2 ps
+     - -8.0 to +8.6 ps
 
 Hold at the macro inputs sets how close a macro's clock must stay to the flops that drive it.
 Each macro input needs 50 ps of hold at every corner, and the hold buffer is ``BUFx2`` (18.2 ps at
@@ -530,8 +585,8 @@ inputs.
      - 5.8%
 
 Keep that local skew within 30 ps, or the macro inputs alone take a large part of the 10% that
-hold buffers may use. In run F7 all hold buffers together, at the macros, the ports and the
-shift paths, take 911.9 um2, 6.98% of the 13,055.7 um2 of cells.
+hold buffers may use. In run F9 all hold buffers together, at the macros, the ports and the
+shift paths, take 975.5 um2, 7.47% of the 13,062.2 um2 of cells.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -553,7 +608,7 @@ port and captures no input. The registers of ``setup_valid``, ``setup_data``, ``
 ``slot_ready`` and the ring outputs also capture an input path (``setup_ready``, a link's valid
 or the ring input), so the tree clocks them early with the inputs.
 
-.. list-table:: Port registers from the mean arrival at SS, run F7, clock report
+.. list-table:: Port register groups from the mean arrival at SS, run F9, clock report
    :header-rows: 1
 
    * - Registers
@@ -561,35 +616,40 @@ or the ring input), so the tree clocks them early with the inputs.
      - Earliest
      - Mean
      - Latest
-   * - Input only, ``clk``
-     - 1,189
-     - -23.0 ps
-     - -16.3 ps
-     - -0.6 ps
-   * - Output only (stage 2 of the attribute bus)
-     - 320
-     - -2.2 ps
-     - +0.4 ps
-     - +6.3 ps
-   * - Output and input, ``clk``
-     - 227
+   * - Vertex port, ``clk``
+     - 579
+     - -21.4 ps
+     - -15.2 ps
+     - -9.8 ps
+   * - Slot port, ``clk``
+     - 67
+     - -22.0 ps
+     - -21.2 ps
      - -20.4 ps
-     - -16.9 ps
-     - -12.8 ps
-   * - Input only, ``ring_clk``
-     - 153
-     - -12.6 ps
-     - -10.8 ps
-     - -9.6 ps
-   * - Output and input, ``ring_clk``
+   * - Setup port, ``clk``
+     - 450
+     - -25.3 ps
+     - -22.9 ps
+     - -21.3 ps
+   * - Pass-through stage 1, ``clk``
+     - 320
+     - -23.1 ps
+     - -21.3 ps
+     - -19.7 ps
+   * - Pass-through stage 2 (output only), ``clk``
+     - 320
+     - +6.7 ps
+     - +11.4 ps
+     - +13.9 ps
+   * - Ring node, ``ring_clk``
      - 49
-     - -12.4 ps
-     - -11.3 ps
-     - -10.5 ps
+     - -15.7 ps
+     - -13.6 ps
+     - -11.4 ps
 
 Every port register lies within 30 ps of its mean. The early output registers give up hold
 margin at the neighbor, which the block's own clock-to-output path covers: sign-off's hold
-check at every output, with a minimum output delay of zero, passes in run F7 at both corners.
+check at every output, with a minimum output delay of zero, passes in run F9 at both corners.
 
 Ring tree
 ~~~~~~~~~
@@ -599,8 +659,9 @@ shadow registers and the ring side of the crossings. Its insertion delay matches
 within 80 ps. Delay buffers at its root bring its mean arrival to the core tree's. In mode
 ``shift`` both clocks are one tester clock and are timed together, so a matched ring tree keeps
 hold on the paths between the two domains within what the core tree already needs. Lockup latches
-cover the scan chains where they change clock. In run F7 four delay buffers left the ring tree's
-mean 6.2 ps after the core tree's at SS, with 280.5 ps of insertion and 21.2 ps of skew.
+cover the scan chains where they change clock. In run F9 the delay buffers at the root left the
+ring tree's mean 16.3 ps after the core tree's at SS, with 307.0 ps of insertion and 24.7 ps of
+skew.
 
 Timing budget
 -------------
@@ -684,9 +745,9 @@ three paths has several hundred picoseconds to spare, so the bus needs neither a
 third stage.
 
 Sign-off times the routed block in both modes at SS, TT and FF, on its own extraction of the
-final layout. Its checks slack, electrical, clocks and constrained pass on run F7.
+final layout. Its checks slack, electrical, clocks and constrained pass on run F9.
 
-.. list-table:: Worst slack, run F7, sign-off checks slack and electrical
+.. list-table:: Worst slack, run F9, sign-off checks slack and electrical
    :header-rows: 1
 
    * - Mode
@@ -697,16 +758,16 @@ final layout. Its checks slack, electrical, clocks and constrained pass on run F
      - Hold TT
      - Hold FF
    * - ``func``
-     - +24.6 ps
-     - +189.6 ps
-     - +257.3 ps
+     - +29.3 ps
+     - +219.4 ps
+     - +286.2 ps
      - +31.3 ps
-     - +18.4 ps
-     - +11.2 ps
+     - +18.5 ps
+     - +10.7 ps
    * - ``shift``
-     - +1,103.0 ps
-     - +1,124.5 ps
-     - +1,139.8 ps
+     - +1,094.4 ps
+     - +1,119.7 ps
+     - +1,134.9 ps
      - +31.3 ps
-     - +18.4 ps
-     - +11.2 ps
+     - +18.5 ps
+     - +10.7 ps

@@ -7,44 +7,58 @@ the west edge, setup and attribute outputs on the east edge, clocks, resets and 
 on the north edge and the scan ports on the south edge. Signals use M1 to M7, and the power pins
 are on M9. The floorplan and clocking document derives the outline and the plan figures, and the
 interface document states what is seen at each port. Figures measured on the layout name their
-run. Run F7 is the frozen layout with the scan outputs gated by ``scan_en``.
+run. Run F9 is the released layout: the frozen outline, the RTL with every array read in range,
+and the port registers fenced beside their pins.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the repository (see the README). Routed databases, GDS,
-netlists and parasitics are build products and are not kept in the repository.
+``make`` builds every view from the repository into ``build/pac/views/`` (see the README), and
+``make signoff`` checks them. Routed databases, GDS, netlists and parasitics are build products
+and are not kept in the repository. The pin order and the clock report are kept.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 18 22 60
 
    * - View
-     - Contents
+     - File
+     - Corner and mode
    * - GDS
-     - The routed block. The kit's register files have no layout, so the GDS holds them as empty
-       cells at their places.
+     - ``pac.gds``
+     - The routed block. The kit's register files have no layout, so the GDS holds them as
+       empty cells at their places.
    * - LEF
+     - ``pac.lef``
      - Outline, signal pins on M4 to M7, ``VDD`` and ``VSS`` pins on M9, obstructions on M1 to
-       M8 over the whole outline
+       M8 over the whole outline. No corner or mode.
    * - Liberty
-     - One file for each corner, SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each
-       written in a session with only that corner loaded, and without a driving cell on the
-       clock port
+     - ``pac_SS.lib``, ``pac_TT.lib``, ``pac_FF.lib``
+     - One file a corner, SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each
+       written in a session with only that corner loaded, in mode ``func``, without a driving
+       cell on the clock ports
    * - Netlist
-     - The routed, scan-stitched Verilog netlist
+     - ``pac.v``
+     - The routed, scan-stitched Verilog netlist, without tap and filler cells
    * - SPEF
-     - Parasitics of the routed block, in one file (``pac.spef``). The kit has one set of
-       extraction rules, with no separate minimum and maximum, so the one extraction serves
-       every corner. Read it once for each corner.
+     - ``pac.spef``
+     - Parasitics of the routed block. The kit has one set of extraction rules, so the one
+       extraction serves every corner. Read it once for each corner.
    * - SDC
-     - The constraints of mode ``func`` and mode ``shift``
+     - ``pac_func.sdc``, ``pac_shift.sdc``
+     - The constraints of mode ``func`` and mode ``shift``, resolved on the routed block
    * - Pin order
-     - Every signal pin by edge, in order, with its layer and position (``pac.pins``). The LEF's
-       pin shapes follow it.
+     - ``flow/pac_pin_order.tsv`` (source), ``pac.pins`` (built)
+     - Every signal pin with its interface, edge, order, layer and position
+   * - Clock report
+     - ``doc/clock_report.txt``
+     - Latency of each macro shape and flop group at SS, TT and FF, mode ``func``
 
-The register files' timing comes from a typical-only view, derated by 10% at every corner, so
-every path into or out of a macro is an estimate until a characterized view exists.
+The register files' timing comes from a typical-only view, derated by 10% at every corner. The
+block's Liberty inherits it, so every arc whose path passes a register file is an estimate until
+a characterized view of the register files exists, and the views cannot show how the register
+files behave at SS or FF. The views carry no noise, electromigration or power information
+beyond the cells' own Liberty power.
 
 Pins
 ----
@@ -85,10 +99,14 @@ span of each group.
 Pin order file
 ~~~~~~~~~~~~~~
 
-``build/pac/views/pac.pins`` holds one line for each of the 1,325 signal pins, with the fields
-separated by tabs. Lines that begin with ``#`` are comments. Each edge is listed from its start,
-which is the north end of the west and east edges and the west end of the north and south edges,
-in the order west, east, north, south.
+``flow/pac_pin_order.tsv`` is the block's pin order and the one source of the pin placement. It
+holds one line for each of the 1,325 signal pins, with the fields separated by tabs. Lines that
+begin with ``#`` are comments. Each edge is listed from its start, which is the north end of the
+west and east edges and the west end of the north and south edges, in the order west, east,
+north, south. The flow writes the placed pins to ``build/pac/views/pac.pins`` in the same
+fields without the interface, and ``make -f flow.mk check-pins`` compares that list and the
+LEF's pin shapes with the pin order file (same pins, edges, order, directions and layers, and
+positions within 0.5 nm).
 
 .. list-table::
    :header-rows: 1
@@ -96,6 +114,9 @@ in the order west, east, north, south.
 
    * - Field
      - Contents
+   * - ``interface``
+     - ``vertex_link``, ``slot_stream``, ``attribute_bus_in``, ``attribute_bus_out``,
+       ``setup_link``, ``ring``, ``clock_reset`` or ``scan``
    * - ``edge``
      - ``west``, ``east``, ``north`` or ``south``
    * - ``order``
@@ -139,31 +160,97 @@ registers coincide. Balance the chip's clock so that they do. A difference betwe
 off the setup budget on one side of a link and off the hold margin on the other. The Liberty views
 include the insertion delay in their arcs from ``clk``.
 
-.. list-table:: Core tree at SS, run F7
+.. list-table:: Insertion delay of run F9, from the ``clk`` and ``ring_clk`` pins
    :header-rows: 1
 
-   * - Figure
-     - Value
-   * - Mean arrival at the flops, from the ``clk`` pin
-     - 247.0 ps
-   * - Insertion delay, latest late arrival
-     - 289.2 ps
-   * - Skew over every flop and macro clock pin
-     - 44.7 ps
-   * - Ring tree's mean arrival from the core tree's
-     - +6.2 ps
+   * - Corner
+     - ``clk`` mean at the flops
+     - ``clk`` latest late arrival
+     - Skew over flops and macro clock pins
+     - ``ring_clk`` mean at the flops
+   * - SS
+     - 261.2 ps
+     - 302.8 ps
+     - 45.2 ps
+     - 277.5 ps
+   * - TT
+     - 193.9 ps
+     - 225.5 ps
+     - 33.9 ps
+     - 205.7 ps
+   * - FF
+     - 156.1 ps
+     - 183.2 ps
+     - 29.2 ps
+     - 163.8 ps
 
-The table comes from the project's clock report on the extracted wires of the final layout.
-Sign-off's clocks check of run F7 measures 42.8 ps of skew, a mean arrival at SS of 247.0 ps for
-``clk`` and 252.1 ps for ``ring_clk``, and 22.6 ps of port skew.
+The table comes from the Paikauhale-PAC clock report, sections "corner slow", "corner typical"
+and "corner fast", which also give every macro shape (``rclk`` and ``wclk`` apart) and every flop
+group, against the insertion limit of 350 ps and the skew limit of 80 ps.
 
-The block's input-port registers are clocked up to 30 ps before its mean arrival (23.0 ps at
-most in run F7), so a neighbor that sends data at the earliest (a minimum delay of zero) meets
-hold without help from the chip. The stage 2 registers of the attribute bus lie within 2.2 ps
-before and 6.3 ps after the mean. The registers that drive ``setup_valid``, ``setup_data``,
-``vtx_ready``, ``slot_ready`` and the ring outputs also capture an input, so they are clocked with
-the input registers, 12.8 to 20.4 ps before the mean in run F7. Their outputs still meet a
-minimum output delay of zero at both corners.
+The window below is what sign-off's port slacks of run F9 leave for a difference between the
+block's mean arrival and its neighbor's, after the specification's uncertainty of 35 ps (setup)
+and 8 ps (hold). A block clock later than the neighbor's eats the input hold and output setup
+slack, and an earlier one the input setup and output hold slack. ``make -f flow.mk port-window``
+prints it from sign-off's tables.
+
+.. list-table:: Clock window at the block's registers, run F9, worst of SS, TT and FF
+   :header-rows: 1
+
+   * - Interface
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+     - Block clock may be later by
+     - Block clock may be earlier by
+   * - Vertex link
+     - 92.6 ps
+     - 10.9 ps
+     - 376.2 ps
+     - 47.3 ps
+     - 10.9 ps
+     - 47.3 ps
+   * - Slot stream
+     - 201.5 ps
+     - 14.4 ps
+     - 480.3 ps
+     - 49.9 ps
+     - 14.4 ps
+     - 49.9 ps
+   * - Setup link
+     - 231.7 ps
+     - 19.6 ps
+     - 519.6 ps
+     - 41.0 ps
+     - 19.6 ps
+     - 41.0 ps
+   * - Attribute bus
+     - 372.3 ps
+     - 11.2 ps
+     - 414.7 ps
+     - 47.6 ps
+     - 11.2 ps
+     - 47.6 ps
+   * - Ring (``ring_clk``)
+     - 1,094.4 ps
+     - 12.9 ps
+     - 2,843.8 ps
+     - 38.3 ps
+     - 12.9 ps
+     - 38.3 ps
+
+So the neighbors' registers must see their mean ``clk`` arrival no more than 10.9 ps before and
+no more than 41.0 ps after the block's mean (261.2 ps after the ``clk`` pin at SS, 156.1 ps at
+FF), and the ring's neighbors within 12.9 ps before and 38.3 ps after the block's ``ring_clk``
+mean. The window is narrow on the early side because an input register of the block meets hold
+against a neighbor that sends at its earliest (a minimum delay of zero).
+
+The block's input-port registers are clocked before its mean arrival (up to 25.3 ps before at
+SS in run F9), so a neighbor that sends data at the earliest meets hold without help from the
+chip. The stage 2 registers of the attribute bus are clocked after the mean (6.7 to 13.9 ps at
+SS). The registers that drive ``setup_valid``, ``setup_data``, ``vtx_ready``, ``slot_ready`` and
+the ring outputs also capture an input, so they are clocked with the input registers.
 
 Port budgets
 ------------
@@ -223,7 +310,7 @@ split between the neighbor and the block.
      - The rest of the cycle, for an input buffer and stage 1
    * - Stage 1 to stage 2
      - None
-     - One cycle for the M6 wire across the block, without a repeater
+     - One cycle for the wire across the block, with the repeaters that the flow's repair gives
    * - ``attr_out_data``
      - The chip wire from the pin, the consumer's input path and its setup take at most 590 ps
        from the mean arrival.
@@ -238,9 +325,11 @@ Resets
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and asynchronous. Each enters a
 two-stage synchronizer in its own domain, and the block bounds the path from either pin to the
 synchronizers to one ``clk`` period, so the chip need not time their release against either
-clock. Hold each reset low for at least 40 ns (8 ``ring_clk`` cycles), alone or together, as the
-interface document states in its section Resets, which also says what each reset does at the
-ports. The specification, section Resets, derives that length. While a domain is in reset its
+clock. Hold each reset low for at least 40 ns (8 ``ring_clk`` cycles), alone or together, with
+both clocks running, as the interface document states in its section Resets, which also says
+what each reset does at the ports. The two resets need no order: either may be asserted or
+released first, or both together, and a reset of one domain alone returns that domain's half
+of each handshake to idle while the other recovers. At power-up, assert both for the 40 ns. The specification, section Resets, derives that length. While a domain is in reset its
 ports accept nothing. The attribute pass-through keeps running through either reset.
 
 Register ring
@@ -248,7 +337,10 @@ Register ring
 
 The block is one node of the register ring. ``ring_in_valid`` and ``ring_in_data`` come from the
 previous node and ``ring_out_valid`` and ``ring_out_data`` go to the next, registered, one
-``ring_clk`` cycle later. A node takes a packet whose hop count is zero and forwards any other
+``ring_clk`` cycle later. Every packet leaves one cycle after it arrives, in the order of arrival, and a
+write or read addressed to this node (hop count zero) leaves as a response in its own place. So
+the host sees the responses in the order of its requests, each one ``ring_clk`` cycle a node
+later. A node takes a packet whose hop count is zero and forwards any other
 with the count decremented, so the host addresses this block by its position on the ring. The
 interface document, section Register ring, gives the packet format and the registers.
 
@@ -256,9 +348,20 @@ Scan
 ----
 
 Full scan uses 16 chains balanced within one flop, with mux-D scan flops. In mode ``shift``,
-``scan_en`` is held at 1 and ``clk`` and ``ring_clk`` must be driven by one 10 ns tester clock in
-phase. In mode ``func``, ``scan_en`` is held at 0. A chain that changes clock passes a lockup
-latch, which adds no shift cycle.
+``scan_en`` is held at 1 and ``clk`` and ``ring_clk`` are driven from one 10 ns tester clock. In
+mode ``func``, ``scan_en`` is held at 0. A chain that changes clock passes a lockup latch, which
+adds no shift cycle.
+
+Sign-off times mode ``shift`` with both clocks as one tester clock. The only paths between the
+two clocks in that mode pass a lockup latch, and their smallest setup or hold slack in run F9 is
+4.82 ns (``scan_lockup_11_1`` to ``u_regs.hold_count[164]``, SS), so ``clk`` and ``ring_clk``
+may arrive at the block's pins up to 4.8 ns apart in either direction. Every other shift path
+stays within one clock.
+
+``scan_en`` is a constant in each mode (case analysis in both SDC files), so sign-off does not
+time its change. It fans out to every scan flop and clock gate through a buffer tree. Change it
+only while both tester clocks are stopped, and leave at least one tester period (10 ns) before
+the next edge; that interval is a rule of these notes, not a figure that a run has measured.
 
 Each ``scan_out`` is the AND of its chain's last flop and ``scan_en``. Most chains end on data
 registers that no reset clears, so the gate keeps every ``scan_out`` at 0 in mode ``func``, also
@@ -269,7 +372,7 @@ The kit's scan flops have only an inverted output, so each flop inverts, and a c
 length returns its pattern inverted. The chain lengths follow from the flop count, so they stay
 the same when the block is placed again, while the lockup latches follow the placement.
 
-.. list-table:: Chains in run F7
+.. list-table:: Chains in run F9
    :header-rows: 1
 
    * - Chains
@@ -280,11 +383,11 @@ the same when the block is placed again, while the lockup latches follow the pla
      - 1,025 each
      - Inverted
      - None
-   * - 6, 7, 14, 15
+   * - 6, 7, 10, 14, 15
      - 1,026 each
      - Not inverted
      - None
-   * - 8 to 13
+   * - 8, 9, 11, 12, 13
      - 1,026 each
      - Not inverted
      - Two each
@@ -301,20 +404,21 @@ the chip's may run on M1 to M8 over the block.
 
 The static drop limit of 2% a rail covers the chip and the block together. The plan gave the
 block 0.5% (3.5 mV at 0.70 V) from its M9 pins to its cells and left 1.5% (10.5 mV) to the chip,
-from the bumps to the block's pins. The block measured 4.17 mV, 0.60% (run F7, at 72.6 mW of
-workload power), which is 0.10 points over that share. Keep the chip's own drop within 1.40%
+from the bumps to the block's pins. The block measured 4.16 mV, 0.59% (run F9, at 70.6 mW of
+workload power), which is 0.09 points over that share. Keep the chip's own drop within 1.40%
 (9.8 mV), so that the two together stay within 2%. The floorplan and clocking document, section
 Power grid, gives the reason and the estimate. Each register file counts 2 mW.
 
 Not yet verified
 ----------------
 
-The outline is frozen, and run F7 measured the clock tree, the port-register offsets, the hold
-buffers (6.98% of cell area) and the routing (no violation left by the router). These figures
+The outline is frozen, and run F9 measured the clock tree, the port-register offsets, the hold
+buffers (7.47% of cell area) and the routing (no violation left by the router). These figures
 still rest on estimates.
 
 * Every register-file path, whose timing comes from a typical-only view.
-* The delay of the attribute bus on M6, estimated by an RC-tree method. Sign-off times the routed
+* The plan's delay of the attribute bus on M6, estimated by an RC-tree method. The flow buffers
+  and routes the bus its own way (three inverters a bit in run F9), and sign-off times the routed
   bus with the rest of the block, but the estimate has not been compared with it.
 * The block's power, which sign-off takes from a simulated workload, not from the chip's own
   traffic.
