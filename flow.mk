@@ -275,11 +275,21 @@ $(VIEW_DIR)/pac.gds: $(PAC_BUILD)/6_final.gds
 	mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-$(VIEW_DIR)/pac.v $(VIEW_DIR)/pac.lef $(VIEW_DIR)/pac.spef $(VIEW_DIR)/pac.pins &: $(FINAL_ODB) $(call stamp,flow/write_views.tcl)
+$(VIEW_DIR)/pac.v $(VIEW_DIR)/pac.lef $(VIEW_DIR)/pac.pins &: $(FINAL_ODB) $(call stamp,flow/write_views.tcl)
 	mkdir -p $(VIEW_DIR)
-	VIEW_ODB=$(FINAL_ODB) VIEW_DIR=$(VIEW_DIR) VIEW_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	VIEW_ODB=$(FINAL_ODB) VIEW_DIR=$(VIEW_DIR) \
 	    $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/write_views.tcl > $(VIEW_DIR)/write_views.log 2>&1 \
 	    || { tail -20 $(VIEW_DIR)/write_views.log; exit 1; }
+
+# Parasitics from the final DEF by the open extractor (tools/README.rst gives the reason), with
+# the kit's rules and the platform's via resistances
+$(VIEW_DIR)/pac.spef: $(PAC_BUILD)/6_final.def $(call stamp,flow/write_spef.tcl)
+	mkdir -p $(VIEW_DIR)
+	SPEF_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" SPEF_DEF=$< SPEF_LAYER_RC=$(PLATFORM_DIR)/setRC.tcl \
+	    SPEF_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF_OUT=$@ \
+	    $(SPEF_TOOL) -no_splash -no_init -threads $(FLOW_THREADS) -exit flow/write_spef.tcl > $@.log 2>&1 \
+	    || { tail -20 $@.log; rm -f $@; exit 1; }
+	tail -1 $@.log
 
 # The timing views' constraints leave the clock ports undriven, because a driving cell there
 # would be counted into every arc of the view

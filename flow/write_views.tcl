@@ -39,11 +39,6 @@ close $in
 close $lef
 file delete $out/pac.lef.full
 
-# Parasitics. The kit has one set of extraction rules, so the same extraction serves each corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
-write_spef $out/pac.spef
-
 # Pin order: each edge from its start (north end of the side edges, west end of the others)
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -75,4 +70,4 @@ foreach edge {west east north south} {
     }
 }
 close $pins
-puts "write_views.tcl: netlist, abstract, parasitics and [llength $rows] pins written to $out"
+puts "write_views.tcl: netlist, abstract and [llength $rows] pins written to $out"

@@ -156,22 +156,23 @@ Worst paths
 
 The ten worst setup endpoints in mode ``func`` at SS, from sign-off's own table
 (``build/signoff/pac/timing/func/SS/sta.tsv``), and the same endpoints timed again on the final
-layout by ``make -f flow.mk worst-paths``, which reads the hand-off SPEF and lists the wire
-delays apart. That extraction gives 8 to 9 ps less slack than sign-off's own, path by path.
+layout by ``make -f flow.mk worst-paths``, which reads the hand-off SPEF and lists the wire delays
+apart. That SPEF comes from the same extraction as sign-off's, and the layout tool's timer gives 0.2 to
+5.9 ps less slack than sign-off, path by path.
 
 .. code-block:: text
 
-   Sign-off    Again  Depth  Cell  Wire  Launch  Capture  Unit           Start -> end
-     29.3      20.6     28   99%    1%   276.7    236.4   clipper lane   u_sum.sum_q[22] -> u_sum.result[34] (component 0)
-     32.1      23.2     26   99%    1%   279.4    250.1   intake         stage_b_vertex[94] -> u_add_far.sum_q[25]
-     34.6      22.0     26   99%    1%   278.3    237.1   clipper lane   near_delay[3][60] -> u_sum.sum_q[19] (component 1)
-     36.4      23.8     29   99%    1%   279.4    239.5   clipper        u_distance.use_product_delay[1] -> u_distance.u_sum.sum_q[15]
-     37.6      27.5     27   99%    1%   279.4    251.6   intake         stage_b_vertex[94] -> u_add_far.sum_q[18]
-     38.4      26.5     26   99%    1%   278.3    236.9   clipper lane   near_delay[3][60] -> u_sum.sum_q[26] (component 1)
-     38.6      24.0     34   99%    1%   278.3    236.7   clipper lane   near_delay[3][55] -> u_sum.sum_q[15] (component 1)
-     38.8      26.8     24   99%    1%   279.4    238.5   clipper        u_distance.use_product_delay[1] -> u_distance.u_sum.sum_q[8]
-     38.8      26.5     27   99%    1%   277.0    247.7   intake         stage_b_vertex[24] -> u_add_right.sum_q[23]
-     38.9      24.9     29   99%    1%   279.4    239.4   clipper        u_distance.use_product_delay[1] -> u_distance.u_sum.sum_q[20]
+   Sign-off  Again  Depth  Cell  Wire  Launch  Capture  Unit           Start -> end
+     29.3     28.4    28   99%    1%   277.4    236.7   clipper lane   u_sum.sum_q[22] -> u_sum.result[34] (component 0)
+     32.1     31.9    26   99%    1%   280.2    250.5   intake         stage_b_vertex[94] -> u_add_far.sum_q[25]
+     34.6     33.5    26   99%    1%   278.7    237.5   clipper lane   near_delay[3][60] -> u_sum.sum_q[19] (component 1)
+     36.4     32.6    29   99%    1%   279.1    239.7   clipper        u_distance.use_product_delay[1] -> u_distance.u_sum.sum_q[15]
+     37.6     36.6    27   99%    1%   280.2    252.0   intake         stage_b_vertex[94] -> u_add_far.sum_q[18]
+     38.4     37.2    26   99%    1%   278.7    237.3   clipper lane   near_delay[3][60] -> u_sum.sum_q[26] (component 1)
+     38.6     32.7    34   99%    1%   278.7    237.1   clipper lane   near_delay[3][55] -> u_sum.sum_q[15] (component 1)
+     38.8     37.4    24   99%    1%   279.1    238.8   clipper        u_distance.use_product_delay[1] -> u_distance.u_sum.sum_q[8]
+     38.8     36.3    29  100%    0%   277.7    248.1   intake         stage_b_vertex[24] -> u_add_right.sum_q[23]
+     38.9     33.6    29   99%    1%   279.1    239.6   clipper        u_distance.use_product_delay[1] -> u_distance.u_sum.sum_q[20]
 
 Slack and clock arrivals are in ps, depth counts the gates between the registers, and the cell
 and wire columns are shares of the data path's delay. Each path stays inside one unit. Sign-off's
