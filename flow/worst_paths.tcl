@@ -10,10 +10,16 @@ read_sdc $::env(PATHS_SDC)
 read_spef $::env(PATHS_SPEF)
 puts "worst_paths.tcl: [llength [get_cells *]] cells timed at $::env(PATHS_CORNER)"
 
-# Report the worst setup and hold paths of the core clock, one an endpoint, with wire delays on
-# lines of their own and both clock paths in full
-set count $::env(PATHS_COUNT)
-report_checks -path_delay max -path_group clk -group_path_count $count -endpoint_path_count 1 \
-    -fields {input_pins fanout} -format full_clock_expanded -digits 4
-report_checks -path_delay min -path_group clk -group_path_count $count -endpoint_path_count 1 \
-    -fields {input_pins fanout} -format full_clock_expanded -digits 4
+# Report the worst setup path into each named endpoint, with wire delays on lines of their own and
+# both clock paths in full
+set stream [open $::env(PATHS_ENDPOINTS)]
+set endpoints [split [string trim [read $stream]] "\n"]
+close $stream
+foreach endpoint $endpoints {
+    set pins [get_pins -quiet $endpoint]
+    if {[llength $pins] != 1} {
+        error "worst_paths.tcl: no single pin $endpoint"
+    }
+    report_checks -path_delay max -to $pins -fields {input_pins fanout} -format full_clock_expanded -digits 4
+}
+puts "worst_paths.tcl: [llength $endpoints] endpoints reported"
