@@ -186,7 +186,9 @@ include the insertion delay in their arcs from ``clk``.
 
 The table comes from the Paikauhale-PAC clock report, sections "corner slow", "corner typical"
 and "corner fast", which also give every macro shape (``rclk`` and ``wclk`` apart) and every flop
-group, against the insertion limit of 350 ps and the skew limit of 80 ps.
+group, against the insertion limit of 350 ps and the skew limit of 80 ps. The report reads the
+flow's own extraction, and sign-off's clocks check of the same layout agrees with its mean
+arrivals within 0.6 ps (261.4, 194.4 and 156.7 ps for ``clk`` at SS, TT and FF).
 
 The window below is what sign-off's port slacks of run F9 leave for a difference between the
 block's mean arrival and its neighbor's, after the specification's uncertainty of 35 ps (setup)

@@ -4,7 +4,16 @@ Layout F9: array reads in range and port registers at their edges
 Run F9 is the layout of the RTL with every array read in range, placed on the frozen outline
 with the port registers fenced beside their pins. The whole sign-off run with ``--record``
 ended SIGNOFF PASS at commit ``3aff7b1`` (28 checks passed, 19 minutes), and wrote
-``runs/signoff.csv``. A second whole run without ``--record`` is recorded at the end.
+``runs/signoff.csv``. A second whole run without ``--record``, on the same layout at commit
+``e41f239``, ended SIGNOFF PASS too, with 29 checks passed in 20 minutes, the record check
+among them (21 figures within 2% of ``runs/signoff.csv``).
+
+Sign-off's notes say what its checks left out. Its DRC deck ran on 65 of the die's 322 windows,
+and its LVS traced the GDS's metal and vias to the cells' pins without extracting devices, since
+the kit has no LVS deck. Its proof of the final netlist against the RTL left 514 of 52,604
+compare points to 20,000 random cycles; the project's own equivalence job proves the whole final
+netlist against the RTL. Power comes from a run without cell delays, and the drop is static
+with ideal supplies at the M9 pins.
 
 Reads past the end of an array
 ------------------------------
