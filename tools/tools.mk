@@ -17,6 +17,12 @@ LAYOUT_TOOL ?= /usr/local/bin/laypnr
 # final DEF it gives sign-off's parasitics net for net.
 SPEF_TOOL ?= openroad
 
+# Resolution of the hand-off constraints at each corner. In laypnr the helper that places port
+# delays at the mean clock arrival leaves latches out and took the reference register at TT
+# without parasitics, so the ring's port delays of layout F9 counted from a register 9 ps later
+# than sign-off's. OpenROAD with the corner's views and the SPEF read first picks sign-off's.
+CONSTRAINTS_TOOL ?= openroad
+
 # Simulation and equivalence
 SIMULATOR ?= poppy
 EQUIVALENCE_TOOL ?= eqcheck
