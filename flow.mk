@@ -269,7 +269,7 @@ VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
 VIEWS = $(VIEW_DIR)/pac.gds $(VIEW_DIR)/pac.v $(VIEW_DIR)/pac.lef $(VIEW_DIR)/pac.spef $(VIEW_DIR)/pac.pins \
     $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/pac_$(corner).lib) \
-    $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/pac_$(mode).sdc)
+    $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/pac_$(mode)_$(corner).sdc))
 
 $(VIEW_DIR)/pac.gds: $(PAC_BUILD)/6_final.gds
 	mkdir -p $(VIEW_DIR)
@@ -305,14 +305,19 @@ $(VIEW_DIR)/pac_%.lib: $(FINAL_ODB) $(VIEW_DIR)/pac.spef $(PAC_BUILD)/views_undr
 	    || { tail -20 $@.log; exit 1; }
 	@echo "wrote $@"
 
-# Each mode's constraints, resolved on the routed block so that they stand without the helper
-# that places port delays at the mean clock arrival
-$(VIEW_DIR)/pac_%.sdc: $(FINAL_ODB) $(VIEW_DIR)/pac.spef $(STAMP_DIR)/constraints/pac_%.sdc $(call stamp,flow/write_constraints.tcl)
-	@VIEW_LIBS="$(call corner_libs,TT)" VIEW_ODB=$(FINAL_ODB) VIEW_MODE_SDC=constraints/pac_$*.sdc \
-	    VIEW_SPEF=$(VIEW_DIR)/pac.spef VIEW_SDC_OUT=$@ \
-	    $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/write_constraints.tcl > $@.log 2>&1 \
-	    || { tail -20 $@.log; exit 1; }
-	@echo "wrote $@"
+# Each mode's constraints at each corner, resolved on the routed block so that they stand without
+# the helper that places port delays at the mean clock arrival. That arrival, and with it the
+# register that the port delays count from, moves with the corner, so each corner gets its own
+# file, resolved by the open timer as sign-off resolves it (tools/README.rst gives the reason).
+define constraints_rule
+$$(VIEW_DIR)/pac_$(1)_$(2).sdc: $$(PAC_BUILD)/6_final.def $$(VIEW_DIR)/pac.spef $$(call stamp,constraints/pac_$(1).sdc flow/write_constraints.tcl)
+	@VIEW_LEFS="$$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS)" VIEW_LIBS="$$(call corner_libs,$(2))" \
+	    VIEW_DEF=$$(PAC_BUILD)/6_final.def VIEW_SPEF=$$(VIEW_DIR)/pac.spef VIEW_MODE_SDC=constraints/pac_$(1).sdc \
+	    VIEW_SDC_OUT=$$@ $$(CONSTRAINTS_TOOL) -no_splash -no_init -threads $$(FLOW_THREADS) -exit \
+	    flow/write_constraints.tcl > $$@.log 2>&1 || { tail -20 $$@.log; rm -f $$@; exit 1; }
+	@echo "wrote $$@"
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call constraints_rule,$(mode),$(corner)))))
 
 .PHONY: views handoff check-pins
 views: $(VIEWS)
@@ -324,10 +329,9 @@ check-pins: $(VIEW_DIR)/pac.pins $(VIEW_DIR)/pac.lef
 # Everything that goes to chip integration, and the views that sign-off's power run reads
 handoff: views power-views
 
-# Bring the stamps up to date; the modes' constraints are named here, since a pattern rule reads them.
+# Bring the stamps up to date.
 # Under make -n no stamp is written, and the stamps of changed inputs count as out of date instead,
 # so that a dry run names the stages that a run would redo and leaves the build as it was.
-STAMPED_INPUTS += $(foreach mode,$(VIEW_MODES),constraints/pac_$(mode).sdc)
 STAMP_DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 STAMPS_CHANGED := $(shell $(PYTHON) $(PROJECT_ROOT)/flow/stamps.py --dir $(STAMP_DIR) \
     $(if $(STAMP_DRY_RUN),--dry-run) $(sort $(STAMPED_INPUTS)))
