@@ -7,6 +7,7 @@ SIGNOFF_CONFIG ?= signoff/pac.toml
 
 include flow.mk
 include tools/tests.mk
+include tests/views/views.mk
 
 .PHONY: all picture test model model-test unit-test cases bench mutants coverage ci ci-signoff signoff
 
