@@ -45,8 +45,10 @@ and are not kept in the repository. The pin order and the clock report are kept.
      - Parasitics of the routed block. The kit has one set of extraction rules, so the one
        extraction serves every corner. Read it once for each corner.
    * - SDC
-     - ``pac_func.sdc``, ``pac_shift.sdc``
-     - The constraints of mode ``func`` and mode ``shift``, resolved on the routed block
+     - ``pac_func_SS.sdc`` to ``pac_shift_FF.sdc``
+     - The constraints of mode ``func`` and mode ``shift`` at SS, TT and FF, resolved on the
+       routed block with that corner's views and parasitics, so that the port delays count from
+       the register that sign-off takes at that corner
    * - Pin order
      - ``flow/pac_pin_order.tsv`` (source), ``pac.pins`` (built)
      - Every signal pin with its interface, edge, order, layer and position
@@ -54,11 +56,7 @@ and are not kept in the repository. The pin order and the clock report are kept.
      - ``doc/clock_report.txt``
      - Latency of each macro shape and flop group at SS, TT and FF, mode ``func``
 
-The register files' timing comes from a typical-only view, derated by 10% at every corner. The
-block's Liberty inherits it, so every arc whose path passes a register file is an estimate until
-a characterized view of the register files exists, and the views cannot show how the register
-files behave at SS or FF. The views carry no noise, electromigration or power information
-beyond the cells' own Liberty power.
+Section Checks of the views says how each view was checked and what the views cannot show.
 
 Pins
 ----
@@ -410,6 +408,162 @@ from the bumps to the block's pins. The block measured 4.16 mV, 0.59% (run F9, a
 workload power), which is 0.09 points over that share. Keep the chip's own drop within 1.40%
 (9.8 mV), so that the two together stay within 2%. The floorplan and clocking document, section
 Power grid, gives the reason and the estimate. Each register file counts 2 mW.
+
+Checks of the views
+-------------------
+
+``make check-views`` uses the hand-off views as you will at the chip and compares the results
+with sign-off's for the same layout. It reads the views in ``build/pac/views/`` and the tables
+of the last whole sign-off run in ``build/signoff/pac/``, so run it after ``make signoff``
+(``VIEW_DIR`` and ``VIEW_SIGNOFF_DIR`` name other folders). Times must agree within 5 ps and pin
+shapes within 0.005 um. Use ``make -k check-views`` to see all three checks when one fails. The
+figures below are those of layout F9 against sign-off's record of run F9, and all three checks
+pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Target
+     - What it checks
+   * - ``check-views-top``
+     - The LEF and the SS and FF Liberty in a small top with a neighbor register and a
+       ``BUFx2_ASAP7_75t_L`` driver on every link pin, timed with the specification's
+       uncertainty and the chip's 5% derate on cell delays. The setup margins at SS must meet
+       every budget, and the hold margins at SS and FF must agree with the netlist view and with
+       sign-off, for each interface and for each link pin.
+   * - ``check-views-reload``
+     - The netlist, the SPEF and each corner's SDC timed again at SS and FF in both modes, one
+       corner a session, against sign-off's worst setup, hold, output setup and output hold slack
+   * - ``check-views-gds``
+     - The top cell, outline, pin shapes and labels of the GDS against the LEF
+
+To see a check fail, give it a faulty copy of a view through ``VIEW_LIBERTY_SS``,
+``VIEW_FUNC_SDC``, ``VIEW_LEF`` or ``VIEW_GDS``. ``tests/views/faulty_view.py`` writes a copy
+with one arc shifted, a clock period changed, a pin moved or a label moved.
+
+A setup margin is the part of the period that the interface's budget and the block leave over,
+and a hold margin is the hold slack with a minimum external delay of zero. The model is the
+Liberty and LEF in the top, and the netlist view is the netlist with its SPEF.
+
+.. list-table:: Port margins of layout F9, in ps: setup at SS as model / netlist view, hold as model / netlist view / sign-off
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Setup, input
+     - Setup, output
+     - Hold SS, input
+     - Hold SS, output
+     - Hold FF, input
+     - Hold FF, output
+   * - Vertex link
+     - 640
+     - 89.9 / 92.6
+     - 374.8 / 376.2
+     - 39.3 / 39.0 / 39.0
+     - 97.6 / 96.9 / 96.9
+     - 11.4 / 10.9 / 10.9
+     - 48.5 / 47.3 / 47.3
+   * - Slot stream
+     - 530
+     - 201.1 / 201.5
+     - 478.9 / 480.3
+     - 44.9 / 48.3 / 48.3
+     - 104.9 / 104.2 / 104.2
+     - 11.9 / 14.4 / 14.4
+     - 51.1 / 49.9 / 49.9
+   * - Setup link
+     - 470
+     - 231.6 / 231.7
+     - 518.1 / 519.6
+     - 49.9 / 50.5 / 50.5
+     - 83.6 / 82.6 / 82.6
+     - 19.3 / 19.6 / 19.6
+     - 41.6 / 41.0 / 41.0
+   * - Attribute bus
+     - 590
+     - 372.2 / 372.3
+     - 413.1 / 414.7
+     - 44.4 / 44.8 / 44.8
+     - 95.7 / 94.9 / 94.9
+     - 11.0 / 11.2 / 11.2
+     - 48.7 / 47.6 / 47.6
+   * - Ring
+     - 2,000
+     - 1,841.3 / 1,842.1
+     - 2,842.4 / 2,843.8
+     - 46.5 / 46.8 / 46.8
+     - 78.7 / 78.1 / 78.1
+     - 12.7 / 13.0 / 12.9
+     - 39.1 / 38.3 / 38.3
+
+The model and the netlist view are at most 3.4 ps apart, and no link pin's margin in the model
+lies more than 3.1 ps above sign-off's own figure for that port.
+
+.. list-table:: Worst slack timed again on the views, layout F9, in ps, as views / sign-off
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+     - Output setup
+     - Output hold
+   * - ``func``
+     - SS
+     - 29.3 / 29.3
+     - 31.3 / 31.3
+     - 376.2 / 376.2
+     - 78.1 / 78.1
+   * - ``func``
+     - FF
+     - 286.2 / 286.2
+     - 10.7 / 10.7
+     - 436.3 / 436.2
+     - 38.3 / 38.3
+   * - ``shift``
+     - SS
+     - 1,094.4 / 1,094.4
+     - 31.3 / 31.3
+     - 5,673.1 / 5,671.7
+     - 80.7 / 78.1
+   * - ``shift``
+     - FF
+     - 1,134.9 / 1,134.9
+     - 6.0 / 10.7
+     - 5,814.0 / 5,813.3
+     - 40.2 / 38.3
+
+In mode ``func`` the views give sign-off's figures. In mode ``shift`` the released SDC counts
+the port delays from another register than sign-off's, because the kit's clock gates stop the
+clock under their ``when`` condition when ``scan_en`` is 1, and the hold from ``ring_in_valid``
+at FF reads 4.7 ps below sign-off's. The GDS has the one top cell ``pac`` and the LEF's outline
+(222.534 x 139.050 um), and each of the 1,327 LEF pins (the signal pins, ``VDD`` and ``VSS``)
+has its label on one of its own shapes.
+
+Note these points when you time with the views:
+
+* Derate the block's delay arcs as you derate every cell of the chip
+  (``set_timing_derate -early 0.95 -cell_delay``, ``set_timing_derate -late 1.05 -cell_delay``),
+  and leave its check arcs alone. The clock-to-output arcs carry no derate of their own, while
+  the setup and hold arcs already hold the block's own derated clock paths. Without the derate,
+  every output margin of the model was 18 to 19 ps better than the netlist view's at SS.
+* Propagate the clocks at the top. The Liberty carries the block's own clock tree path (on
+  ``clk`` at SS, 269.1 ps late and 214.2 ps early), and with ideal clocks the timer moves the
+  block's clock edge back by that much, which takes the insertion delay out of every arc.
+* The Liberty views are of mode ``func`` only. Time mode ``shift`` with the netlist, the SPEF and
+  the shift SDC of the corner.
+* With the kit's sequential Liberty, OpenSTA finds no path to a register behind a clock gate
+  once ``scan_en`` is held at 1, because of the gates' ``when`` condition. In mode ``shift``,
+  time with copies without that condition on the clock gates, as sign-off and
+  ``check-views-reload`` do.
+
+The register files have a typical-only view, which the block's constraints derate by 10% at
+every corner in place of 5%. The Liberty views inherit that derate in every arc whose path passes
+a register file, and no view can show how the register files behave at SS or FF. Those arcs are
+estimates until a characterized view of the register files exists. The views carry no noise or
+electromigration information and no power beyond the cells' own Liberty power.
 
 Not yet verified
 ----------------
