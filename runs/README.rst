@@ -129,6 +129,15 @@ the diagnosis and the fix.
      - 0
      - 13,062 um2
      - ``closure_f9.rst``
+   * - R1.0
+     - release: make signoff from a clean checkout, the same layout as F9
+     - +29.3 ps (sign-off)
+     - 0
+     - +10.7 ps (sign-off)
+     - 400
+     - 0
+     - 13,062 um2
+     - ``release_1_0.rst``
 
 The cell areas of F2 and F3 are counted with the hold buffers and tap cells, and the later ones
 as sign-off counts them, without taps and fill.
