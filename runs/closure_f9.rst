@@ -50,8 +50,8 @@ clamp taken out of a copy of the RTL:
    make: *** [flow.mk:65: build/sv276bad/synth.v] Error 1
 
 The equivalence job went back to the checker's default ``golden_x: free``, under which the
-netlist must agree whatever value an x of the reference holds; the final netlist of F9 passed
-in 17 s.
+netlist must agree whatever value an x of the reference holds. The final netlist of layout F8 (the
+same RTL before the port fences) passed in 17 s, and that of F9 in the release run in 18 s.
 
 .. list-table:: Synthesis before and after
    :header-rows: 1
