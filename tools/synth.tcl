@@ -47,6 +47,21 @@ puts "synth.tcl: [llength $gates] clock gates kept"
 # Constraints of the functional mode
 read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
 
+# Clock gates in place of the enable multiplexers of register banks. Gates hold 11 to 32
+# registers, so the tree builder puts a tree behind each, and none goes behind a gate of the
+# RTL. The listed registers keep their multiplexers. Each gate's test enable is tied low here
+# and joined to scan_en with the scan flops after the floorplan.
+set ungated {}
+set stream [open [setting SYNTH_UNGATED]]
+while {[gets $stream line] >= 0} {
+    if {![regexp {^\s*(#|$)} $line]} {
+        lappend ungated [string trim $line]
+    }
+}
+close $stream
+set_clock_gating -cells [setting SYNTH_CLOCK_GATE] -min_bits 11 -max_bits 32 -not_behind_gates -except $ungated
+puts "synth.tcl: [llength $ungated] register patterns kept off the inferred clock gates"
+
 # Build
 synthesize -stages $out/synth_stages
 report_results > $out/reports/synth_results.txt
