@@ -55,18 +55,19 @@ FLOP_DONT_USE = DFFHQx4_* DFFL* DFFASRHQN* SDFL* DHL* \
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* $(FLOP_DONT_USE)
 SYNTH_DONT_USE = $(LAYOUT_DONT_USE) SDF* DLL*
 
-# Synthesis
+# Synthesis, with the registers that get no inferred clock gate
 SYNTH_NETLIST = $(PAC_BUILD)/synth.v
+UNGATED_REGISTERS = flow/ungated_registers.txt
 SYNTH_ENV = SYNTH_TOP=pac SYNTH_OUT_DIR=$(PAC_BUILD) SYNTH_THREADS=$(FLOW_THREADS) \
     SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
     SYNTH_CELL_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
     SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" SYNTH_WIRE_RC=$(PLATFORM_DIR)/setRC.tcl \
-    SYNTH_DONT_USE="$(SYNTH_DONT_USE)"
+    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=ICGx1_ASAP7_75t_L SYNTH_UNGATED=$(UNGATED_REGISTERS)
 
 .PHONY: synth
 synth: $(PAC_BUILD)/reports/unit_cells.txt
 
-$(SYNTH_NETLIST): $(call stamp,$(RTL_FILES) $(FUNC_SDC) $(patsubst $(PROJECT_ROOT)/%,%,$(SYNTHESIS_SCRIPT)) tools/tools.mk)
+$(SYNTH_NETLIST): $(call stamp,$(RTL_FILES) $(FUNC_SDC) $(UNGATED_REGISTERS) $(patsubst $(PROJECT_ROOT)/%,%,$(SYNTHESIS_SCRIPT)) tools/tools.mk)
 	mkdir -p $(PAC_BUILD)/reports
 	$(SYNTH_ENV) $(SYNTHESIS_TOOL) $(SYNTHESIS_SCRIPT) > $(PAC_BUILD)/synth.log 2>&1 \
 	    || { tail -30 $(PAC_BUILD)/synth.log; exit 1; }
@@ -102,6 +103,15 @@ $(PAC_BUILD)/1_synth.odb: $(SYNTH_NETLIST) $(call stamp,$(FUNC_SDC) $(OUTLINE_MK
 
 # The pin order file is the block's pin order and the one source of the pin placement
 PIN_ORDER = flow/pac_pin_order.tsv
+
+# Write the pin order file again from the outline and the macro row plan, after a change of either
+.PHONY: pin-order
+pin-order: $(PAC_BUILD)/1_synth.odb
+	PIN_ORDER_ODB=$(abspath $<) PIN_ORDER_OUT=$(abspath $(PIN_ORDER)) OUTLINE_MK=$(OUTLINE_MK) \
+	    PLACE_SITE=asap7sc7p5t MAKE_TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl \
+	    $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/write_pin_order.tcl > $(PAC_BUILD)/pin_order.log 2>&1 \
+	    || { tail -20 $(PAC_BUILD)/pin_order.log; exit 1; }
+	grep "write_pin_order.tcl:" $(PAC_BUILD)/pin_order.log
 
 $(PAC_BUILD)/2_floorplan.odb: $(PAC_BUILD)/1_synth.odb $(call stamp,$(OUTLINE_MK) flow/config.mk \
     flow/floorplan_setup.tcl flow/rows.tcl flow/pins.tcl $(PIN_ORDER) flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl)
@@ -174,10 +184,19 @@ CELLS_STAGE ?= 6_final
 check-cells: $(PAC_BUILD)/$(CELLS_STAGE).def
 	$(PYTHON) flow/check_cells.py $< --lef $(CELL_LEFS) $(MACRO_LEFS)
 
+# Clock gates of a stage's layout: share of flops behind a gate by unit, no gates in series, no
+# listed register behind an inferred gate, and no gate without a tree that drives ten flops or fewer
+GATING_STAGE ?= 6_final
+
+.PHONY: check-gating
+check-gating: $(PAC_BUILD)/$(GATING_STAGE).def
+	$(PYTHON) flow/check_gating.py $< --ungated $(UNGATED_REGISTERS)
+
 # The targets that sign-off does not measure, on the routed layout
 .PHONY: check-final
 check-final: $(PAC_BUILD)/6_final.odb $(PAC_BUILD)/2_floorplan.def
 	$(PYTHON) flow/check_cells.py $(PAC_BUILD)/6_final.def --lef $(CELL_LEFS) $(MACRO_LEFS)
+	$(PYTHON) flow/check_gating.py $(PAC_BUILD)/6_final.def --ungated $(UNGATED_REGISTERS)
 	$(CHECK_ENV) CHECK_DEF=$(PAC_BUILD)/6_final.def openroad -python -no_init -exit flow/check_floorplan.py
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-report CLOCK_STAGE=6_final
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-pins

@@ -49,4 +49,49 @@ proc swap_scan_flops {} {
     puts "scan_swap.tcl: $swapped flops swapped for scan flops, enable on [$enable getName]"
 }
 
+# Join the test enable of every clock gate that synthesis tied low to scan_en, so that shift
+# clocks the registers behind every gate, and remove the tie cells left without a load
+proc join_gate_test_enables {} {
+    set block [ord::get_db_block]
+    set enable [[$block findBTerm scan_en] getNet]
+    set joined 0
+    set ties {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set test_enable [$inst findITerm SE]
+        set net [$test_enable getNet]
+        if {$net eq "NULL"} {
+            error "scan_swap.tcl: the clock gate [$inst getName] has no test enable"
+        }
+        if {[$net getName] eq [$enable getName]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                if {![string match TIELO* [[$driver getMaster] getName]]} {
+                    error "scan_swap.tcl: the test enable of [$inst getName] comes from [$driver getName], no tie-low cell"
+                }
+                dict set ties [$driver getName] $driver
+            }
+        }
+        $test_enable disconnect
+        $test_enable connect $enable
+        incr joined
+    }
+    set removed 0
+    dict for {name tie} $ties {
+        set net [[$tie findITerm L] getNet]
+        if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+    puts "scan_swap.tcl: $joined clock gate test enables joined to [$enable getName], $removed tie cells removed"
+}
+
 swap_scan_flops
+join_gate_test_enables
