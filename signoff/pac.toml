@@ -87,3 +87,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock"
+
+# Outline derived again for release 1.1: 219.078 x 136.890 um (1.6:1), core at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 29989.4
+max = 29989.8
