@@ -26,13 +26,16 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Hold scan_en high, so every scan flop shifts and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
-
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
+
+# Scan enable, timed to every scan flop and clock gate test enable in both domains. No case
+# analysis holds it, since a gate whose test enable is held at 1 passes no edge in timing and
+# would leave its registers untimed.
+set_input_delay {*}$core_clock -max 4000 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 
 # Scan chains
 set_input_delay {*}$core_clock -max 4000 [get_ports {scan_in[*]}]
