@@ -192,6 +192,11 @@ GATING_STAGE ?= 6_final
 check-gating: $(PAC_BUILD)/$(GATING_STAGE).def
 	$(PYTHON) flow/check_gating.py $< --ungated $(UNGATED_REGISTERS)
 
+# Hold buffers of a stage's layout by the endpoints they serve
+.PHONY: hold-classes
+hold-classes: $(PAC_BUILD)/$(CELLS_STAGE).def
+	$(PYTHON) flow/hold_classes.py $< --lef $(CELL_LEFS) $(MACRO_LEFS)
+
 # The targets that sign-off does not measure, on the routed layout
 .PHONY: check-final
 check-final: $(PAC_BUILD)/6_final.odb $(PAC_BUILD)/2_floorplan.def
@@ -255,6 +260,10 @@ port-window:
 # Clock arrivals at each corner, then latency by macro shape and flop group against the
 # specification's insertion, skew and port-register limits
 CLOCK_STAGE ?= 4_cts
+
+# Mean core clock arrival at the flops at each corner that the chip balances its instances to,
+# from release 1.0's clock report
+CLOCK_REFERENCE = slow=261.2,typical=193.9,fast=156.1
 CLOCK_TABLES = $(foreach corner,$(REPORT_CORNERS),$(PAC_BUILD)/reports/clock_$(CLOCK_STAGE)_$(corner).tsv)
 
 $(PAC_BUILD)/reports/clock_$(CLOCK_STAGE)_%.tsv: $(PAC_BUILD)/$(CLOCK_STAGE).odb $(call stamp,flow/clock_arrivals.tcl $(FUNC_SDC))
@@ -267,6 +276,7 @@ $(PAC_BUILD)/reports/clock_$(CLOCK_STAGE)_%.tsv: $(PAC_BUILD)/$(CLOCK_STAGE).odb
 .PHONY: clock-report
 clock-report: $(CLOCK_TABLES) flow/clock_report.py
 	@$(PYTHON) flow/clock_report.py $(CLOCK_TABLES) $(if $(CLOCK_SOURCE),--source "$(CLOCK_SOURCE)") \
+	    --reference $(CLOCK_REFERENCE) \
 	    > $(PAC_BUILD)/reports/clock_$(CLOCK_STAGE).txt; \
 	    status=$$?; cat $(PAC_BUILD)/reports/clock_$(CLOCK_STAGE).txt; exit $$status
 

@@ -78,10 +78,35 @@ foreach port [all_outputs] {
     }
 }
 
+# Clock gate above an instance's clock pin, found back through the tree's buffers and inverters
+proc gate_above {inst pin_name} {
+    set net [[$inst findITerm $pin_name] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return -
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$driver getName]
+        }
+        if {![regexp {^(BUF|INV)} $master]} {
+            return -
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return -
+}
+
 # One line for each clock pin of a register, macro or clock gate: kind, clock, early and late
-# arrival of the rising edge in ps, and its place among the port registers
+# arrival of the rising edge in ps, its place among the port registers and its clock gate
 set out [open $::env(CLOCK_ARRIVALS) w]
-puts $out [join {corner pin master kind clock early late port_role port_edges} "\t"]
+puts $out [join {corner pin master kind clock early late port_role port_edges gate} "\t"]
 set clock_pins [all_registers -clock_pins]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -95,7 +120,9 @@ foreach inst [$block getInsts] {
 foreach pin $clock_pins {
     set name [get_full_name $pin]
     set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
-    set master [[[$block findInst $inst_name] getMaster] getName]
+    set inst [$block findInst $inst_name]
+    set master [[$inst getMaster] getName]
+    set gate [gate_above $inst [get_property $pin lib_pin_name]]
     switch -glob $master {
         fakeregfile* { set kind macro }
         ICG* { set kind gate }
@@ -104,7 +131,7 @@ foreach pin $clock_pins {
     }
     set clocks [get_property $pin clocks]
     if {![llength $clocks]} {
-        puts $out [join [list $::env(CLOCK_CORNER) $name $master $kind - - - none -] "\t"]
+        puts $out [join [list $::env(CLOCK_CORNER) $name $master $kind - - - none - $gate] "\t"]
         continue
     }
     set role [expr {[info exists port_role($name)] ? $port_role($name) : "none"}]
@@ -113,7 +140,7 @@ foreach pin $clock_pins {
     set late [get_property $pin arrival_max_rise]
     foreach clock $clocks {
         puts $out [join [list $::env(CLOCK_CORNER) $name $master $kind [get_name $clock] \
-            [format %.2f $early] [format %.2f $late] $role $edges] "\t"]
+            [format %.2f $early] [format %.2f $late] $role $edges $gate] "\t"]
     }
 }
 close $out

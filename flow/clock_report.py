@@ -12,6 +12,7 @@ INSERTION_LIMIT = 350.0
 SKEW_LIMIT = 80.0
 PORT_LIMIT = 30.0
 RING_MATCH_LIMIT = 80.0
+MEAN_SHIFT_LIMIT = 5.0
 CORE_CLOCK = "clk"
 RING_CLOCK = "ring_clk"
 MACRO_SHAPES = ("fakeregfile_128x64", "fakeregfile_64x64", "fakeregfile_32x46")
@@ -66,6 +67,13 @@ def groups_of(row):
     if re.match(r"u_attr_pipe\.stage2", row["instance"]):
         found.append("pass-through stage 2")
     found.append(f"unit {unit_of(row['instance'])}")
+    gate = row.get("gate", "-")
+    if gate == "-":
+        found.append("flops behind no gate")
+    elif "clockgate$" in gate:
+        found.append("flops behind inferred gates")
+    else:
+        found.append("flops behind design gates")
     return found
 
 
@@ -74,7 +82,7 @@ def summary(rows):
     return (len(rows), min(arrivals), statistics.mean(arrivals), max(arrivals), max(row["late"] for row in rows))
 
 
-def report_corner(corner, rows):
+def report_corner(corner, rows, reference):
     print(f"\nclock_report: corner {corner}")
     means = {}
     for clock in sorted({row["clock"] for row in rows}):
@@ -100,6 +108,12 @@ def report_corner(corner, rows):
             count, low, average, high, late = summary(grouped[group])
             print(f"  {group:34} {count:6d} {low:7.1f} {average:7.1f} {high:7.1f} {late:9.1f} {average - mean:+17.1f}")
         count, low, average, high, late = summary(sinks)
+        if reference and clock == CORE_CLOCK and corner not in reference:
+            judge(False, f"{corner} {clock}: no reference arrival for this corner")
+        elif reference and clock == CORE_CLOCK:
+            judge(abs(mean - reference[corner]) <= MEAN_SHIFT_LIMIT,
+                  f"{corner} {clock}: mean flop arrival {mean:.1f} ps is {mean - reference[corner]:+.1f} ps from the "
+                  f"chip's balanced arrival of {reference[corner]:.1f} ps, limit {MEAN_SHIFT_LIMIT:.0f} ps")
         print(f"  {'all flops and macro clock pins':34} {count:6d} {low:7.1f} {average:7.1f} {high:7.1f} {late:9.1f} {average - mean:+17.1f}")
 
         # Insertion and skew over every flop and macro clock pin
@@ -151,7 +165,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("arrivals", nargs="+", help="tables of clock arrivals, one for each corner")
     parser.add_argument("--source", help="the layout that the tables come from, for the title")
+    parser.add_argument("--reference", help="mean core clock arrival that the chip balances to, as corner=ps,...")
     options = parser.parse_args()
+    reference = {}
+    if options.reference:
+        for item in options.reference.split(","):
+            corner, _, value = item.partition("=")
+            reference[corner.strip()] = float(value)
 
     # Title, with the layout and the tables it was made from
     print("Paikauhale-PAC clock report")
@@ -166,7 +186,7 @@ def main():
         by_corner[row["corner"]].append(row)
     judge(len(by_corner) == len(options.arrivals), f"{len(by_corner)} corners in {len(options.arrivals)} tables")
     for corner, corner_rows in by_corner.items():
-        report_corner(corner, corner_rows)
+        report_corner(corner, corner_rows, reference)
 
     if failures:
         print(f"\nclock_report: FAILED {len(failures)} checks")
