@@ -103,6 +103,26 @@ proc scan::strip_order {flops} {
     return [lmap entry [concat $west $east] { lindex $entry 0 }]
 }
 
+# Gather the flops of each clock net, that of a clock gate or the clock's own, into one block
+# where the first of them appears, keeping the strip's order inside it. A scan path between two
+# branches of the tree meets the skew between them, and each such path needs hold cells.
+proc scan::group_gates {order} {
+    set first_at [dict create]
+    set index 0
+    set keyed {}
+    foreach flop $order {
+        set net [[[$flop findITerm CLK] getNet] getName]
+        if {![dict exists $first_at $net]} {
+            dict set first_at $net $index
+        }
+        lappend keyed [list [dict get $first_at $net] $index $flop]
+        incr index
+    }
+    # lsort is a merge sort, so flops of one net keep the strip's order
+    set sorted [lsort -integer -index 0 $keyed]
+    return [lmap entry $sorted { lindex $entry 2 }]
+}
+
 # Gather each clock's flops into one block, where the first of them appears
 proc scan::group_domains {order} {
     set first [scan::domain [lindex $order 0]]
@@ -257,7 +277,7 @@ proc scan::stitch {} {
 
         # The west strips take the chains whose inputs lie west, the east strips those whose outputs lie east
         set index [expr {$chains - 1 - $strip}]
-        set order [scan::fix_end [scan::group_domains [scan::strip_order $members]]]
+        set order [scan::fix_end [scan::group_domains [scan::group_gates [scan::strip_order $members]]]]
 
         # Stitch, with a lockup latch where the clock changes. Each scan flop shifts out the
         # complement of its scan input, so a chain inverts once for each flop.
