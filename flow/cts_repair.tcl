@@ -191,6 +191,47 @@ foreach inst_name [lsort -dictionary [array names pins_of]] {
 global_connect
 estimate_parasitics -placement
 
+# Delay the core tree at its root so that its mean flop arrival stays where the chip balances
+# its instances: 261.2 ps at SS in the clock report of the final layout. Here the late edge is
+# read on placement wires, which on four layouts lay 22 to 31 ps above the final report's
+# figure, so the aim is 289 ps. One buffer is tried in each size, and the size that comes
+# nearest the aim is kept, or none where none comes nearer than the tree alone.
+set core_aim 289.0
+set core_root [[$block findBTerm clk] getNet]
+lassign [[$block findBTerm clk] getFirstPinLocation] found root_x root_y
+set unbuffered [mean_flop_arrival clk]
+set best_cell ""
+set best_mean $unbuffered
+if {$unbuffered < $core_aim} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$core_root getName] \
+        -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu - 2.0}]] \
+        -buffer_name core_clock_delay -net_name core_clock_delay
+    set loads [lsearch -all -inline -not [lmap iterm [[[$block findBTerm clk] getNet] getITerms] { $iterm getInst }] NULL]
+    if {[llength $loads] != 1} {
+        error "cts_repair.tcl: the clk port drives [llength $loads] cells after the root delay went in"
+    }
+    set root_delay [lindex $loads 0]
+    foreach cell {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+        BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} {
+        $root_delay swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set mean [mean_flop_arrival clk]
+        puts "cts_repair.tcl: core root delay $cell, mean flop arrival [format %.1f $mean] ps"
+        if {abs($mean - $core_aim) < abs($best_mean - $core_aim)} {
+            set best_cell $cell
+            set best_mean $mean
+        }
+    }
+    if {$best_cell eq ""} {
+        remove_buffers [list [$root_delay getName]]
+    } else {
+        $root_delay swapMaster [[ord::get_db] findMaster $best_cell]
+    }
+    estimate_parasitics -placement
+}
+puts "cts_repair.tcl: core tree mean flop arrival [format %.1f $unbuffered] ps, [format %.1f [mean_flop_arrival clk]] ps\
+    with [expr {$best_cell eq "" ? "no root delay" : "a $best_cell at its root"}], aim [format %.1f $core_aim] ps"
+
 # Delay the ring tree at its root until its mean arrival meets the core tree's. Mode shift times
 # both clocks as one tester clock, so paths between the two then need hold cells only for the
 # skew inside each tree.
