@@ -136,6 +136,13 @@ def report_corner(corner, rows, reference):
         judge(not outside, f"{corner} {clock}: {len(outside)} of {len(ports)} port registers lie over "
               f"{PORT_LIMIT:.0f} ps from the mean, the farthest {worst['pin']} at {worst['arrival'] - mean:+.1f} ps")
         inputs = [row for row in ports if row["port_role"] in ("input", "both")]
+
+        # Registers that capture an input port stay off the inferred clock gates, whose enables
+        # would carry the port's late arrival
+        gated_inputs = [row for row in inputs if "clockgate$" in row.get("gate", "-")]
+        example = f", such as {gated_inputs[0]['pin']} behind {gated_inputs[0]['gate']}" if gated_inputs else ""
+        judge(not gated_inputs, f"{corner} {clock}: {len(gated_inputs)} of {len(inputs)} input-port registers lie "
+              f"behind an inferred clock gate{example}")
         late_inputs = [row for row in inputs if row["arrival"] > mean]
         if inputs:
             latest_input = max(inputs, key=lambda row: row["arrival"])

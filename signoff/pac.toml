@@ -67,6 +67,12 @@ modes = ["func"]
 reason = "each reset is asynchronous and enters a two-flop synchronizer in its own domain"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in mode shift scan_en is timed rather than held, so each asynchronous reset also reaches its two-flop synchronizer's first stage through the scan flop's data input"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.commit_request", "u_regs.commit_ack", "u_regs.snapshot_request", "u_regs.snapshot_ack"]
 reason = "four-phase request and acknowledge of the commit and snapshot handshakes"
