@@ -10,6 +10,7 @@ OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 TREE_CELL = re.compile(r"^(BUF|INV|HB)")
 FLOP = re.compile(r"^(SDF|DFF)")
 MAX_DIRECT = 10
+MAX_ENABLE_FANOUT = 64
 
 
 def clean(name):
@@ -154,6 +155,38 @@ def main():
             failures.append(f"clock gate {cell} drives nothing")
         elif direct_flops and not buffers and len(direct_flops) <= MAX_DIRECT:
             failures.append(f"clock gate {cell} drives {len(direct_flops)} flops with no buffer")
+
+    # scan_en reaches every scan flop and gate test enable through a buffer tree
+    loads_of = collections.defaultdict(list)
+    for net, terms in nets.items():
+        for instance, pin in terms:
+            if instance != "PIN" and pin not in OUTPUT_PINS:
+                loads_of[net].append((instance, pin))
+    enable_nets = [net for net, terms in nets.items() if ("PIN", "scan_en") in terms]
+    if len(enable_nets) != 1:
+        failures.append(f"scan_en is on {len(enable_nets)} nets")
+    else:
+        pending = list(enable_nets)
+        buffers = 0
+        widest = 0
+        enables = 0
+        while pending:
+            net = pending.pop()
+            widest = max(widest, len(loads_of[net]))
+            for instance, pin in loads_of[net]:
+                master = masters.get(instance, "")
+                if TREE_CELL.match(master) and pin == "A":
+                    buffers += 1
+                    pending.append(pin_net.get((instance, "Y")))
+                elif pin == "SE":
+                    enables += 1
+        expected = sum(1 for master in masters.values() if FLOP.match(master) or master.startswith("ICG"))
+        print(f"check_gating: scan_en reaches {enables} test enables through {buffers} buffers, "
+              f"at most {widest} loads a net")
+        if enables != expected:
+            failures.append(f"scan_en reaches {enables} test enables of {expected} scan flops and clock gates")
+        if buffers == 0 or widest > MAX_ENABLE_FANOUT:
+            failures.append(f"scan_en has no buffer tree: {buffers} buffers, a net with {widest} loads")
 
     print(f"check_gating: {gate_count} clock gates")
     print(f"{'Unit':28s} {'Flops':>7s} {'Design gate':>12s} {'Inferred':>9s} {'Gated':>7s}")

@@ -191,46 +191,113 @@ foreach inst_name [lsort -dictionary [array names pins_of]] {
 global_connect
 estimate_parasitics -placement
 
-# Delay the core tree at its root so that its mean flop arrival stays where the chip balances
-# its instances: 261.2 ps at SS in the clock report of the final layout. Here the late edge is
-# read on placement wires, which on four layouts lay 22 to 31 ps above the final report's
-# figure, so the aim is 289 ps. One buffer is tried in each size, and the size that comes
-# nearest the aim is kept, or none where none comes nearer than the tree alone.
-set core_aim 289.0
-set core_root [[$block findBTerm clk] getNet]
+# Trim the core tree's latency so that its mean flop arrival stays where the chip balances its
+# instances: 261.2 ps at SS in the clock report of the final layout. Here the late edge is read
+# on placement wires, which on one tree lay 26.9 ps above the final figure, and a delay added at
+# the root counted 1.3 times in the final figure, so the aim is 287 ps. Each size of the tree's
+# root buffer is tried alone and behind one delay buffer of each size, and the pair nearest the
+# aim is kept.
+set core_aim 287.0
+set core_port_net [[$block findBTerm clk] getNet]
 lassign [[$block findBTerm clk] getFirstPinLocation] found root_x root_y
+proc port_loads {net} {
+    return [lsearch -all -inline -not [lmap iterm [$net getITerms] { $iterm getInst }] NULL]
+}
+set loads [port_loads $core_port_net]
+if {[llength $loads] != 1} {
+    error "cts_repair.tcl: the clk port drives [llength $loads] cells, not the tree's root alone"
+}
+set core_root [lindex $loads 0]
+set root_master [[$core_root getMaster] getName]
+set root_sizes {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set delay_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set unbuffered [mean_flop_arrival clk]
-set best_cell ""
-set best_mean $unbuffered
-if {$unbuffered < $core_aim} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$core_root getName] \
-        -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu - 2.0}]] \
-        -buffer_name core_clock_delay -net_name core_clock_delay
-    set loads [lsearch -all -inline -not [lmap iterm [[[$block findBTerm clk] getNet] getITerms] { $iterm getInst }] NULL]
-    if {[llength $loads] != 1} {
-        error "cts_repair.tcl: the clk port drives [llength $loads] cells after the root delay went in"
-    }
-    set root_delay [lindex $loads 0]
-    foreach cell {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-        BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} {
-        $root_delay swapMaster [[ord::get_db] findMaster $cell]
+proc try_roots {root delay_name sizes aim best} {
+    foreach size $sizes {
+        $root swapMaster [[ord::get_db] findMaster $size]
         estimate_parasitics -placement
         set mean [mean_flop_arrival clk]
-        puts "cts_repair.tcl: core root delay $cell, mean flop arrival [format %.1f $mean] ps"
-        if {abs($mean - $core_aim) < abs($best_mean - $core_aim)} {
-            set best_cell $cell
-            set best_mean $mean
+        if {![llength $best] || abs($mean - $aim) < abs([lindex $best 2] - $aim)} {
+            set best [list $delay_name $size $mean]
         }
     }
-    if {$best_cell eq ""} {
-        remove_buffers [list [$root_delay getName]]
-    } else {
-        $root_delay swapMaster [[ord::get_db] findMaster $best_cell]
-    }
-    estimate_parasitics -placement
+    return $best
 }
-puts "cts_repair.tcl: core tree mean flop arrival [format %.1f $unbuffered] ps, [format %.1f [mean_flop_arrival clk]] ps\
-    with [expr {$best_cell eq "" ? "no root delay" : "a $best_cell at its root"}], aim [format %.1f $core_aim] ps"
+set best [try_roots $core_root none $root_sizes $core_aim {}]
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$core_port_net getName] \
+    -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu - 2.0}]] \
+    -buffer_name core_clock_delay -net_name core_clock_delay
+set loads [port_loads $core_port_net]
+if {[llength $loads] != 1} {
+    error "cts_repair.tcl: the clk port drives [llength $loads] cells after the root delay went in"
+}
+set root_delay [lindex $loads 0]
+foreach size $delay_sizes {
+    $root_delay swapMaster [[ord::get_db] findMaster $size]
+    set best [try_roots $core_root $size $root_sizes $core_aim $best]
+}
+lassign $best delay_size root_size best_mean
+$core_root swapMaster [[ord::get_db] findMaster $root_size]
+if {$delay_size eq "none"} {
+    remove_buffers [list [$root_delay getName]]
+} else {
+    $root_delay swapMaster [[ord::get_db] findMaster $delay_size]
+}
+estimate_parasitics -placement
+puts "cts_repair.tcl: core tree mean flop arrival [format %.1f $unbuffered] ps with a $root_master root,\
+    [format %.1f [mean_flop_arrival clk]] ps with a $root_size root and root delay $delay_size, aim [format %.1f $core_aim] ps"
+
+# Move an input-port register that the tree clocks less than 9 ps ahead of the mean onto the
+# nearest ungated leaf that is at least 11 ps ahead. The tree lands about 10 ps off the latency
+# asked of it, and an offset of 6 ps at SS shrank to none at FF on one layout, while these
+# registers must stay ahead of the mean at every corner.
+set early_margin 9.0
+set mean [mean_flop_arrival clk]
+set leaves {}
+foreach leaf [clock_leaves [$block findNet [$core_port_net getName]]] {
+    set arrival [get_property [get_pins [$leaf getName]/Y] arrival_max_rise]
+    if {$arrival <= $mean - $early_margin - 2.0} {
+        lappend leaves [list $leaf {*}[center_of $leaf]]
+    }
+}
+set moved 0
+set left 0
+set input_pins [input_port_clock_pins]
+foreach pin $input_pins {
+    if {[get_property $pin arrival_max_rise] <= $mean - $early_margin || [get_name [lindex [get_property $pin clocks] 0]] ne "clk"} {
+        continue
+    }
+    set flop [sta::sta_to_db_inst [get_property $pin instance]]
+    lassign [center_of $flop] x y
+    set nearest ""
+    foreach entry $leaves {
+        lassign $entry leaf leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $distance < $best_distance} {
+            set nearest $leaf
+            set best_distance $distance
+        }
+    }
+    if {$nearest eq "" || $best_distance > 20.0 * $dbu} {
+        incr left
+        continue
+    }
+    set clock_pin [$flop findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [[$nearest findITerm Y] getNet]
+    incr moved
+}
+estimate_parasitics -placement
+set mean [mean_flop_arrival clk]
+set latest -1e9
+foreach pin $input_pins {
+    if {[get_name [lindex [get_property $pin clocks] 0]] eq "clk"} {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise] - $mean)}]
+    }
+}
+puts "cts_repair.tcl: $moved input-port registers moved to earlier leaves, $left without one within 20 um;\
+    the latest lies [format %+.1f $latest] ps from the mean"
 
 # Delay the ring tree at its root until its mean arrival meets the core tree's. Mode shift times
 # both clocks as one tester clock, so paths between the two then need hold cells only for the
