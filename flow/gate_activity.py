@@ -81,7 +81,7 @@ def main():
         print(f"{unit:28s} {flops[unit]:7d} {behind[unit]:7d} {100.0 * open_cycles[unit] / flops[unit]:13.1f}%")
     total = sum(flops.values())
     print(f"{'Total':28s} {total:7d} {sum(behind.values()):7d} {100.0 * sum(open_cycles.values()) / total:13.1f}%")
-    print("gate_activity: the clocked share counts each flop's clock edges over those of clk; an ungated flop counts 100%")
+    print("gate_activity: the clocked share counts each flop's clock edges over those of its clock; an ungated flop counts 100%")
 
 
 if __name__ == "__main__":
