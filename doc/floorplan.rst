@@ -13,14 +13,15 @@ with status 1 when a plan check fails (a row that does not fit, pins that overru
 budget below zero). The outline is frozen, so run it from the repository root with the frozen
 netlist's cell area, scan flops included::
 
-    python3 doc/scripts/plan_figures.py --cell-area 11416.2
-    python3 doc/scripts/plan_figures.py --cell-area 11416.2 --cell-power POWER
+    python3 doc/scripts/plan_figures.py --cell-area 10945.4
+    python3 doc/scripts/plan_figures.py --cell-area 10945.4 --cell-power POWER
 
 Figures that depend on the register files' timing rest on a typical-only view and are
-estimates. A figure measured on the layout names its run. Run F9 is the released layout: the
-RTL with every array read in range, on the frozen outline, with the port registers fenced beside
-their pins, built through routing, GDS and the hand-off views. Its figures come from the flow's
-own reports, the project's final checks and the sign-off checks that the text names.
+estimates. A figure measured on the layout names its run. Run G7 is the layout of release 1.1:
+the RTL of release 1.0 with the clock gates of section Clock gates, on the outline derived
+again from that netlist, with the port registers fenced beside their pins, built through
+routing, GDS and the hand-off views. Its figures come from the flow's own reports, the project's
+final checks and the sign-off checks that the text names. Run F9 was the layout of release 1.0.
 
 Outline
 -------
@@ -30,8 +31,11 @@ it, at 1.6:1 with the long side west to east. Height is rounded up to whole rows
 width up to whole sites (0.054 um). The margin between core and die is four rows high, and its
 width keeps the die at 1.6:1 too.
 
-The outline was fixed at RTL freeze from the frozen netlist, 68,700 cells of 11,416.2 um2 with
-the scan flops counted. It is kept in ``flow/outline.mk``, which the layout reads by default
+The outline was fixed at RTL freeze and derived again for release 1.1, from the same RTL
+synthesized with the clock gates of the section Clock gates: 65,228 cells of 10,945.4 um2 with
+the scan flops counted, against 68,700 cells of 11,416.2 um2 at RTL freeze. The gates replace the
+enable multiplexers of register banks, so the cell area fell and the same rule gives a smaller
+die. The outline is kept in ``flow/outline.mk``, which the layout reads by default
 (``OUTLINE_MK``), so a later synthesis cannot move it. ``make -f flow.mk build/pac/outline.mk``
 writes the outline of the current netlist, for you to compare with the frozen one.
 
@@ -42,26 +46,26 @@ writes the outline of the current netlist, for you to compare with the frozen on
    * - Figure
      - Value
    * - Cell area of the frozen netlist, scan flops included
-     - 11,416.2 um2
+     - 10,945.4 um2
    * - Macro area from the LEF sizes (9 x 8.36 x 33.6, 5 x 8.36 x 28.0, 7 x 6.08 x 16.8)
      - 4,413.5 um2
    * - Core area needed at 53%
-     - 29,867 um2
+     - 28,979 um2
    * - Core, width x height
-     - 219.078 x 136.890 um (4057 sites x 507 rows)
+     - 215.622 x 134.730 um (3993 sites x 499 rows)
    * - Core area
-     - 29,989.6 um2
+     - 29,050.7 um2
    * - Utilization at that core
-     - 52.78%
+     - 52.87%
    * - Core to die margin, x and y
      - 1.728 um and 1.080 um
    * - Die, width x height
-     - 222.534 x 139.050 um (1.600:1)
+     - 219.078 x 136.890 um (1.600:1)
    * - Die area
-     - 30,943.4 um2
+     - 29,989.6 um2
 
 The plan estimated 7,000 um2 of cells before synthesis, which gave a core of 185.814 x 116.100
-um (plan value). The frozen core is 18% wider and taller. The placeable area is 22,216 um2 once
+um (plan value). The frozen core is 16% wider and taller. The placeable area is 21,277 um2 once
 the macros and their channels are taken out, so the cells sit at about 51% there before taps,
 hold buffers, repair and the clock tree are added.
 
@@ -94,10 +98,10 @@ north row MX, and both turn those pins toward the center band.
    * - Reorder queue
      - 4 x ``fakeregfile_128x64``
      - R0
-     - 146.64
-     - 152.64
+     - 143.18
+     - 149.18
      - 14.36
-     - 204.08
+     - 200.62
    * - Clip queue
      - 5 x ``fakeregfile_64x64``
      - MX
@@ -108,14 +112,14 @@ north row MX, and both turn those pins toward the center band.
    * - Polygon buffer
      - 7 x ``fakeregfile_32x46``
      - MX
-     - 134.52
-     - 140.52
+     - 131.06
+     - 137.06
      - 12.08
-     - 219.08
+     - 215.62
 
-The south row stands at y = 0, and the north row's top edge on the core's top edge (y = 108.89 um
-for the clip queue, 120.09 um for the polygon buffer). The center band runs from y = 33.60 to
-108.89 um, 75.3 um high.
+The south row stands at y = 0, and the north row's top edge on the core's top edge (y = 106.73 um
+for the clip queue, 117.93 um for the polygon buffer). The center band runs from y = 33.60 to
+106.73 um, 73.1 um high.
 
 Rows and sites do not line up with the M4 and M5 tracks, so a macro on the site grid leaves its
 pins between tracks, where the router finds no access point. Each origin is therefore moved by
@@ -124,7 +128,7 @@ between two M5 tracks. The macros then stand up to one M4 track (0.048 um) off t
 and the pitch within a group varies by one M5 track. The floorplan check accepts exactly that
 offset.
 
-.. list-table:: Built origins in die coordinates, run F7
+.. list-table:: Built origins in die coordinates, floorplan of release 1.1
    :header-rows: 1
 
    * - Group
@@ -136,25 +140,25 @@ offset.
      - 80.136, 1.104
      - 0.024 um above the south edge
    * - Reorder queue
-     - 154.296, 1.104
-     - 197.400, 1.104
+     - 150.840, 1.104
+     - 193.944, 1.104
      - 0.024 um above the south edge
    * - Clip queue
-     - 22.680, 109.928
-     - 80.136, 109.928
+     - 22.680, 107.768
+     - 80.136, 107.768
      - 0.042 um below the north edge
    * - Polygon buffer
-     - 142.200, 121.128
-     - 214.680, 121.128
+     - 138.744, 118.968
+     - 211.224, 118.968
      - 0.042 um below the north edge, 0.046 um inside the east edge
 
 The west stubs of both rows and the east stub of the south row are 15 um, which is wider than the
 14 um below which a row beside a macro gets no tap cell, and wider than the 10 um port-register
 zone. The polygon buffer group ends at the east core edge. The gaps between the groups are
-59.84 um in the south row and 47.72 um in the north row. The north gap holds the north pins,
+56.38 um in the south row and 44.26 um in the north row. The north gap holds the north pins,
 the ring port registers and the clock root, and the ring logic sits below it, in the north part
 of the center band. The north row needs a core at least 185.36 um wide, so the frozen core
-leaves it 33.7 um to spare.
+leaves it 30.3 um to spare.
 
 Channels
 ~~~~~~~~
@@ -192,7 +196,7 @@ The channels take 3,360 um2 of the core.
 Every register file pin shares the one M5 track in front of its pin row. Where a neighbor's via
 has taken that track, the router falls back on the track behind the pins, and a via there reaches
 the macro's M4 supply rails with its enclosure. The detailed route set-up therefore blocks the M5
-track behind each macro's pins with a strip one track wide. Runs F7 and F9 routed with no
+track behind each macro's pins with a strip one track wide. Runs F7, F9 and G7 routed with no
 violation left by the router.
 
 Pins
@@ -215,26 +219,26 @@ on its own routing layer.
      - Span of the pins
    * - West
      - 644
-     - 139.05 um
-     - M4 2896, M6 2172
-     - 12.7%
+     - 136.89 um
+     - M4 2851, M6 2138
+     - 12.9%
      - 92.54 um
    * - East
      - 546
-     - 139.05 um
-     - M4 2896, M6 2172
-     - 10.8%
+     - 136.89 um
+     - M4 2851, M6 2138
+     - 10.9%
      - 83.14 um
    * - North
      - 102
-     - 222.53 um
-     - M5 4636, M7 3477
+     - 219.08 um
+     - M5 4564, M7 3423
      - 1.3%
      - 9.79 um
    * - South
      - 33
-     - 222.53 um
-     - M5 4636, M7 3477
+     - 219.08 um
+     - M5 4564, M7 3423
      - 0.4%
      - 3.17 um
 
@@ -251,8 +255,11 @@ direction, layer and the center of its shape in die coordinates in um, and the p
 script places every pin exactly at that position. The script stops with an error when a port has
 no line, a line names no port or names one twice, a direction differs from the netlist, or the
 placer would move a pin off its position or edge. To move a pin, change its line in the file and
-not the script. The file was written from the pin list of run F7, and the floorplan built from it
-is identical to that of run F7. ``make -f flow.mk check-pins`` compares the pin list and the LEF
+not the script. ``flow/write_pin_order.tcl`` (``make -f flow.mk pin-order``) writes the file from
+the outline and the macro row plan: the pins in the order above, one slot apart, the attribute
+spans centered on the center band and the north and south pins centered in their gaps, each
+moved onto its nearest track. Release 1.1's file comes from its outline. On release 1.0's
+outline the script gives that release's file line for line. ``make -f flow.mk check-pins`` compares the pin list and the LEF
 of the hand-off views with the file, and fails on any difference in pins, edges, order, layers
 or positions beyond 0.5 nm, a missing view or a line it cannot read.
 
@@ -273,27 +280,27 @@ each group's farthest register from its edge.
    * - Vertex port
      - 579
      - 1.73 to 10.00 um
-     - 1.08 to 41.66 um
+     - 1.08 to 40.58 um
    * - Pass-through stage 1
      - 320
      - 1.73 to 10.00 um
-     - 41.66 to 103.10 um
+     - 40.58 to 102.02 um
    * - Slot port
      - 67
      - 1.73 to 10.00 um
-     - 103.10 to 116.30 um
+     - 102.02 to 115.19 um
    * - Setup port
      - 450
-     - 212.53 to 220.81 um
-     - 1.08 to 41.66 um
+     - 209.08 to 217.35 um
+     - 1.08 to 40.58 um
    * - Pass-through stage 2
      - 320
-     - 212.53 to 220.81 um
-     - 41.66 to 102.94 um
+     - 209.08 to 217.35 um
+     - 40.58 to 101.86 um
    * - Ring node
      - 49
-     - 97.71 to 127.28 um
-     - 129.05 to 137.97 um
+     - 95.98 to 125.55 um
+     - 126.89 to 135.81 um
 
 .. list-table:: Pin spans in die coordinates
    :header-rows: 1
@@ -304,33 +311,33 @@ each group's farthest register from its edge.
      - To
    * - West
      - ``slot_valid``, ``slot_ready``, ``slot_data[31:0]``
-     - y 106.31 um
-     - y 103.05 um
+     - y 105.23 um
+     - y 101.97 um
    * - West
      - ``attr_in_data[319]`` to ``[0]``
-     - y 103.05 um
-     - y 41.61 um
+     - y 101.97 um
+     - y 40.53 um
    * - West
      - ``vtx_valid``, ``vtx_ready``, ``vtx_data[287:0]``
-     - y 41.61 um
-     - y 13.77 um
+     - y 40.53 um
+     - y 12.69 um
    * - East
      - ``attr_out_data[319]`` to ``[0]``
-     - y 103.05 um
-     - y 41.61 um
+     - y 101.97 um
+     - y 40.53 um
    * - East
      - ``setup_valid``, ``setup_ready``, ``setup_data[223:0]``
-     - y 41.61 um
-     - y 19.91 um
+     - y 40.53 um
+     - y 18.83 um
    * - North
      - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
        ``ring_in_data[47:0]``, ``ring_out_valid``, ``ring_out_data[47:0]``
-     - x 107.49 um
-     - x 117.28 um
+     - x 105.76 um
+     - x 115.55 um
    * - South
      - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - x 116.86 um
-     - x 120.03 um
+     - x 115.13 um
+     - x 118.30 um
 
 Attribute pass-through
 ----------------------
@@ -339,8 +346,9 @@ Stage 1 of the pass-through lies within 10 um of the west pins and stage 2 withi
 east pins, each stage in an exclusive placement fence along its edge (see Port registers). The
 plan runs each bit straight on M6 at its pin's height, mostly over the center band, driven by
 one ``BUFx12f_ASAP7_75t_L``. The flow does not force that: its repair buffers each bit and the
-router chooses the layers. In run F9 each bit passes three inverters (two ``INVx1`` and one
-``INVx2`` in RVT) between the stages, one of them for the inversion of the scan flop's output.
+router chooses the layers. In run G7, 249 of the 320 bits pass three RVT ``INVx2``
+between the stages and the rest two or three inverters and buffers, one inversion for the scan
+flop's output.
 The estimate below is the plan's, and it has not been compared with the routed bus, which
 sign-off times with the rest of the block.
 
@@ -362,13 +370,13 @@ the frozen core.
    * - Via stack M1 to M6 (V1 to V5)
      - 75.2 ohm
    * - Wire length, stages 5 um in from their edges
-     - 209.1 um
+     - 205.6 um
    * - Wire length used for the budget (the core width)
-     - 219.1 um
+     - 215.6 um
    * - Wire resistance and capacitance
-     - 2,599 ohm, 38.6 fF
+     - 2,558 ohm, 38.0 fF
    * - Wire alone, rcL^2/2
-     - 50.1 ps
+     - 48.6 ps
 
 .. list-table:: Driver and repeaters at SS
    :header-rows: 1
@@ -381,29 +389,29 @@ the frozen core.
    * - ``BUFx12f``
      - 0
      - 26.8 ps
-     - 54.5 ps
-     - 81.3 ps
+     - 52.9 ps
+     - 79.7 ps
    * - ``BUFx12f``
      - 1
      - 53.6 ps
-     - 32.0 ps
-     - 85.6 ps
+     - 31.1 ps
+     - 84.7 ps
    * - ``BUFx12f``
      - 2
      - 80.4 ps
-     - 24.7 ps
-     - 105.1 ps
+     - 24.1 ps
+     - 104.5 ps
    * - ``BUFx4f``
      - 0
      - 28.7 ps
-     - 54.5 ps
-     - 83.2 ps
+     - 52.9 ps
+     - 81.6 ps
 
 The same article, section Active switches, gives the rule for spacing repeaters on a long wire.
 A signal travels fastest when the delays of the wire segments add up to about the delays of the
 repeaters between them. One ``BUFx12f`` stage takes 26.8 ps at SS, and an M6 wire reaches that
-delay at 160 um, so the 219 um line is 1.37 spacings long and rounds to one segment. The bus
-therefore needs no repeater, and the table agrees. The stage takes about 81 ps.
+delay at 160 um, so the 216 um line is 1.35 spacings long and rounds to one segment. The bus
+therefore needs no repeater, and the table agrees. The stage takes about 80 ps.
 
 In the plan the bus takes one M6 track in three over its 61.4 um band, and the M6 power straps
 take another 14%.
@@ -468,10 +476,11 @@ from the bumps to the block's M9 pins is long and its M9 straps are thin, while 
 grid spans less than 225 um with dense straps. Sign-off feeds the block at its M9 pins, so its
 figure is the block's share alone.
 
-The measured drop is 4.16 mV, 0.59% of the supply (run F9, sign-off checks power and ir, at
-70.6 mW of workload power, of which the macros take 42.3 mW). That is above the block's share of
-0.5% by 0.09 points, so the chip must hold its own drop from the bumps to the block's pins within
-1.40% (9.8 mV), against the 1.5% that the plan left it. The 2% limit is met when it does.
+The measured drop is 4.05 mV, 0.58% of the supply (run G7, sign-off checks power and ir, at
+67.4 mW of workload power, of which the macros take 42.2 mW). That is above the block's share of
+0.5% by 0.08 points, so the chip must hold its own drop from the bumps to the block's pins within
+1.40% (9.8 mV), against the 1.5% that the plan left it, as for release 1.0 (4.16 mV, 0.59%). The
+2% limit is met when it does.
 
 Each macro counts exactly 2 mW, which the power and drop runs get from copies of the three
 macro views with their internal power set to zero. The plan estimate treats each strap as a line
@@ -479,7 +488,7 @@ loaded evenly along its length and fed at both ends by the layer above, whose wo
 IR/8, and adds the levels. It counts a single cut in each rail's via stack and leaves out the via
 arrays where wide straps cross. It assumes the planned grid, with M5 at 5.4 um and 1.08 um over
 the macros, and it is optimistic. The measured drop passes the block's share at about 30 mW of
-cell power, where the estimate expects that only at 176 mW.
+cell power, where the estimate expects that only at 168 mW.
 
 .. list-table:: Plan estimate
    :header-rows: 1
@@ -490,7 +499,7 @@ cell power, where the estimate expects that only at 176 mW.
    * - Worst macro, ``fakeregfile_32x46`` (2 mW over 102 um2, 19.6 W/mm2)
      - 1.43 mV, 0.21%
    * - Cell power in the logic area that uses up the block's 3.5 mV
-     - 176 mW
+     - 168 mW
    * - Macros, 21 x 2 mW
      - 42 mW
 
@@ -509,14 +518,14 @@ clock pins together.
 
    * - Stage
      - Delay
-   * - Trunk from the pin to the farthest corner, 250 um on M5 with one ``BUFx12f`` repeater
-     - 116.3 ps
+   * - Trunk from the pin to the farthest corner, 246 um on M5 with one ``BUFx12f`` repeater
+     - 114.6 ps
    * - Clock gate ``ICGx1``, the wrapper's cell, driving one buffer
      - 46.3 ps
    * - Leaf ``BUFx12f`` driving 24 flops over 40 um
      - 35.0 ps
    * - Left for distribution levels
-     - 152.3 ps
+     - 154.1 ps
    * - One distribution level, ``BUFx12f`` driving eight buffers over 30 um
      - 37.3 ps
 
@@ -535,7 +544,7 @@ the flops' mean arrival.
 The project's clock report measures every flop and macro clock pin on the extracted wires of the
 final layout, at the arrival midway between the early and late derated edges.
 
-.. list-table:: Core tree, run F9, clock report on the final layout
+.. list-table:: Core tree, run G7, clock report on the final layout
    :header-rows: 1
 
    * - Corner
@@ -544,20 +553,28 @@ final layout, at the arrival midway between the early and late derated edges.
      - Skew
      - Macro shapes' means from the flop mean
    * - SS
-     - 261.2 ps
-     - 302.8 ps
-     - 45.2 ps
-     - -10.2 to +7.5 ps
+     - 261.7 ps
+     - 297.7 ps
+     - 37.1 ps
+     - -0.3 to +1.1 ps
    * - TT
-     - 193.9 ps
-     - 225.5 ps
-     - 33.9 ps
-     - -8.8 to +7.5 ps
+     - 193.0 ps
+     - 220.7 ps
+     - 28.7 ps
+     - -0.3 to +1.1 ps
    * - FF
-     - 156.1 ps
-     - 183.2 ps
-     - 29.2 ps
-     - -8.0 to +8.6 ps
+     - 154.4 ps
+     - 178.3 ps
+     - 25.7 ps
+     - -0.7 to +1.3 ps
+
+The chip balances its eight instances to the mean ``clk`` arrival of release 1.0 (261.2, 193.9 and
+156.1 ps at SS, TT and FF), so the mean must stay within 5 ps of it, which the clock report
+checks. The tree builder's own mean moved by up to 30 ps between placements of the same netlist,
+so the clock tree stage trims it. It tries every size of the tree's root buffer, alone and behind
+one delay buffer of each size, and keeps the pair whose late arrival on placement wires lies
+nearest 287 ps. On one tree that figure lay 26.9 ps above the final report's mean, and a delay at
+the root counted 1.3 times in the final figure. Run G7 kept a ``BUFx8`` root without a delay.
 
 Hold at the macro inputs sets how close a macro's clock must stay to the flops that drive it.
 Each macro input needs 50 ps of hold at every corner, and the hold buffer is ``BUFx2`` (18.2 ps at
@@ -574,19 +591,178 @@ inputs.
    * - 0 to 10 ps
      - 2
      - 221 um2
-     - 1.9%
+     - 2.0%
    * - 30 ps
      - 4
      - 442 um2
-     - 3.9%
+     - 4.0%
    * - 80 ps
      - 6
      - 663 um2
-     - 5.8%
+     - 6.1%
 
 Keep that local skew within 30 ps, or the macro inputs alone take a large part of the 10% that
-hold buffers may use. In run F9 all hold buffers together, at the macros, the ports and the
-shift paths, take 975.5 um2, 7.47% of the 13,062.2 um2 of cells.
+hold buffers may use. In run G7 all hold buffers together, at the macros, the ports and the
+shift paths, take 466.8 um2, 3.83% of the 12,176.5 um2 of cells.
+
+Clock gates
+~~~~~~~~~~~
+
+The RTL instantiates 12 clock gates through its wrapper: the clip lane and its job slots, the
+pass engine, the intake stages, the classifier's held vertices, the assembler's forwarded vertex
+and the ring domain's snapshot. They clock 8,321 flops. Synthesis adds a gate of the kit
+(``ICGx1_ASAP7_75t_L``) in place of the enable multiplexer of every other bank of registers that
+share an enable, and the scan swap joins each added gate's test enable to ``scan_en``. A gate's
+enable is the whole load condition of its registers, the synchronous reset included, so every
+gate is open while its domain is in reset, and the equivalence proof covers that. The rules
+below decide which banks get a gate. ``flow/ungated_registers.txt`` lists the registers that
+stay without one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Rule
+     - Reason
+   * - A gate holds 11 to 32 registers.
+     - The tree builder may leave a gate of ten registers or fewer without a buffer tree, which
+       sign-off's clock checks fail, so each gate holds more than ten and gets its tree. Without
+       an upper bound synthesis split the banks into 426 gates of 8 to 11 registers, and its own
+       estimate of the worst slack fell from -125 ps to -303 ps. With at most 32 it made 157
+       gates at -115 ps.
+   * - No register behind a gate of the RTL gets a second gate.
+     - Two gates in series add about 46 ps of insertion at SS and move the mean arrival, to which
+       the chip balances its instances.
+   * - The vertex, slot, setup and ring port registers, the ring's shadow registers and both
+       pass-through stages get no gate.
+     - They capture input ports. The links' inputs arrive 530 to 640 ps into the cycle. A gate checks its
+       enable against its own earlier clock, with a larger setup than a flop's, and the vertex
+       port's input setup margin was 92.6 ps at release 1.0.
+   * - The launch registers of the register files' 1,516 timed inputs get no gate.
+     - They stay on the clock leaves that also carry the register files' clocks, so hold at the
+       macro inputs needs few buffers.
+
+Hold buffers were budgeted on the smaller cell area before the gate size was fixed. The gates
+take about 510 um2 of multiplexers out (the synthesized cells fall from 10,256 to 9,749 um2), and
+release 1.0's 975.5 um2 of hold buffers would be 7.8% of what is left, which leaves little for
+the skew that the gated branches add under the 10% limit. The first gated
+layout (run G1), with the scan chains stitched by location alone, used 9.61%, and 9,807 of its
+15,279 hold buffers sat on scan paths that jumped between branches of the tree. Each strip of a
+chain is now stitched clock net by clock net, so that a scan path stays inside one branch, and the
+released layout (run G7) uses 3.83%.
+
+.. list-table:: Release 1.0 (run F9) against release 1.1 (run G7)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Clock gates (RTL and inferred)
+     - 12
+     - 129 (12 and 117)
+   * - Flops behind a gate
+     - 8,321 (50.7%)
+     - 11,569 (70.5%)
+   * - Synthesized cells
+     - 69,520
+     - 65,228
+   * - Placed cells, without taps and fill
+     - 89,368
+     - 79,530
+   * - Cell area, without taps and fill
+     - 13,062 um2
+     - 12,177 um2
+   * - Hold buffers
+     - 975.5 um2 (7.47%)
+     - 466.8 um2 (3.83%)
+   * - Hold buffers at the macro inputs, the input ports, the scan paths and elsewhere
+     - 1,262, 962, 7,050 and 2,769
+     - 730, 1,250, 1,434 and 2,433
+   * - Skew and insertion of ``clk`` at SS
+     - 45.2 ps, 302.8 ps
+     - 37.1 ps, 297.7 ps
+
+``make -f flow.mk check-gating`` reports the share of flops behind a gate for each unit on the
+final layout, and fails on two gates in series, on a listed register behind an inferred gate and
+on a gate that drives ten flops or fewer without a buffer. It fails on a list that also names the
+reorder queue.
+
+.. list-table:: Flops behind a gate, run G7
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - RTL gate
+     - Inferred gate
+     - Share
+   * - ``u_vtx_port``, ``u_slot_port``, ``u_setup_port``, ``u_ring_node``, ``u_attr_pipe``
+     - 1,785
+     - 0
+     - 0
+     - 0%
+   * - ``u_intake``
+     - 1,662
+     - 1,152
+     - 492
+     - 98.9%
+   * - ``u_assembler``
+     - 1,173
+     - 296
+     - 0
+     - 25.2%
+   * - ``u_classifier``
+     - 584
+     - 576
+     - 0
+     - 98.6%
+   * - ``u_clip_queue``
+     - 19
+     - 0
+     - 0
+     - 0%
+   * - ``u_clipper`` (pass engine and its own registers)
+     - 4,518
+     - 1,704
+     - 1,144
+     - 63.0%
+   * - ``u_clipper.gen_lane[0]``
+     - 3,951
+     - 3,924
+     - 0
+     - 99.3%
+   * - ``u_clipper.u_distance``
+     - 349
+     - 349
+     - 0
+     - 100%
+   * - ``u_clipper.u_fan_queue``
+     - 684
+     - 0
+     - 672
+     - 98.2%
+   * - ``u_reorder``
+     - 476
+     - 0
+     - 449
+     - 94.3%
+   * - ``u_regs``
+     - 1,205
+     - 320
+     - 491
+     - 67.3%
+   * - Reset synchronizers
+     - 4
+     - 0
+     - 0
+     - 0%
+   * - Total
+     - 16,410
+     - 8,321
+     - 3,248
+     - 70.5%
+
+The assembler keeps most of its registers without a gate because its retained vertices and
+pending slot are launch registers of the vertex cache's and clip queue's inputs.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -600,7 +776,10 @@ signal later than the clock edge at its pin, which turns into a negative setup a
 the boundary. With a minimum input delay of zero, an input register clocked 30 ps late needs two
 ``BUFx2`` on each of the 643 clocked inputs (94 um2), and an early one needs none. The clock tree
 set-up asks the tree for every register that captures an input port 20 ps ahead of the mean,
-and the tree builds that as skew.
+and the tree builds that as skew, landing within about 10 ps of it. After the tree is built, each
+input-port register that it clocks less than 9 ps ahead of the mean at SS moves to the nearest
+ungated leaf at least 11 ps ahead, because an offset of 6 ps at SS shrank to none at FF on one
+layout. Run G7 moved 17.
 
 The plan put output-port registers between the mean and 30 ps after it, so that they keep hold
 at the neighbor. Stage 2 of the attribute bus is the only group of registers that drives an output
@@ -608,7 +787,7 @@ port and captures no input. The registers of ``setup_valid``, ``setup_data``, ``
 ``slot_ready`` and the ring outputs also capture an input path (``setup_ready``, a link's valid
 or the ring input), so the tree clocks them early with the inputs.
 
-.. list-table:: Port register groups from the mean arrival at SS, run F9, clock report
+.. list-table:: Port register groups from the mean arrival at SS, run G7, clock report
    :header-rows: 1
 
    * - Registers
@@ -618,38 +797,38 @@ or the ring input), so the tree clocks them early with the inputs.
      - Latest
    * - Vertex port, ``clk``
      - 579
-     - -21.4 ps
-     - -15.2 ps
-     - -9.8 ps
+     - -21.1 ps
+     - -16.8 ps
+     - -7.4 ps
    * - Slot port, ``clk``
      - 67
-     - -22.0 ps
-     - -21.2 ps
-     - -20.4 ps
+     - -21.3 ps
+     - -18.8 ps
+     - -13.3 ps
    * - Setup port, ``clk``
      - 450
-     - -25.3 ps
-     - -22.9 ps
      - -21.3 ps
+     - -18.0 ps
+     - -15.0 ps
    * - Pass-through stage 1, ``clk``
      - 320
-     - -23.1 ps
-     - -21.3 ps
-     - -19.7 ps
+     - -20.7 ps
+     - -12.9 ps
+     - -6.9 ps
    * - Pass-through stage 2 (output only), ``clk``
      - 320
-     - +6.7 ps
-     - +11.4 ps
-     - +13.9 ps
+     - +5.0 ps
+     - +8.3 ps
+     - +13.0 ps
    * - Ring node, ``ring_clk``
      - 49
-     - -15.7 ps
-     - -13.6 ps
-     - -11.4 ps
+     - -16.2 ps
+     - -15.3 ps
+     - -14.5 ps
 
 Every port register lies within 30 ps of its mean. The early output registers give up hold
 margin at the neighbor, which the block's own clock-to-output path covers: sign-off's hold
-check at every output, with a minimum output delay of zero, passes in run F9 at both corners.
+check at every output, with a minimum output delay of zero, passes in run G7 at every corner.
 
 Ring tree
 ~~~~~~~~~
@@ -659,8 +838,8 @@ shadow registers and the ring side of the crossings. Its insertion delay matches
 within 80 ps. Delay buffers at its root bring its mean arrival to the core tree's. In mode
 ``shift`` both clocks are one tester clock and are timed together, so a matched ring tree keeps
 hold on the paths between the two domains within what the core tree already needs. Lockup latches
-cover the scan chains where they change clock. In run F9 the delay buffers at the root left the
-ring tree's mean 16.3 ps after the core tree's at SS, with 307.0 ps of insertion and 24.7 ps of
+cover the scan chains where they change clock. In run G7 the delay buffers at the root left the
+ring tree's mean 2.5 ps before the core tree's at SS, with 286.3 ps of insertion and 25.1 ps of
 skew.
 
 Timing budget
@@ -733,8 +912,8 @@ and not the setup and hold checks.
      - 1176 - 590 - 35 - 30 - 26
      - 495 ps for the input path
    * - Stage 1 to stage 2
-     - 1176 - 35 - 80 - 35 - 88 x 1.05 - 26 - 81 x 1.05
-     - 822 ps of slack
+     - 1176 - 35 - 80 - 35 - 88 x 1.05 - 26 - 80 x 1.05
+     - 824 ps of slack
    * - Stage 2 to ``attr_out_data``
      - 1176 - 590 - 35 - 30 - 88 x 1.05
      - 429 ps for the output path
@@ -745,9 +924,14 @@ three paths has several hundred picoseconds to spare, so the bus needs neither a
 third stage.
 
 Sign-off times the routed block in both modes at SS, TT and FF, on its own extraction of the
-final layout. Its checks slack, electrical, clocks and constrained pass on run F9.
+final layout. Its checks slack, electrical, clocks and constrained pass on run G7. Mode
+``shift`` times ``scan_en`` to every scan flop and clock gate test enable, with the shift port
+budget, and the clock gates' enables get setup and hold checks against their clock in both
+modes. In run G7 the worst gate enable has 210.4 ps of setup slack at SS
+(``u_clipper.gen_lane[0].u_lane.gen_slot[2].u_slot_gate``, an RTL gate) and 56.7 ps of hold
+slack at FF (``u_clipper.clockgate$_40``, an inferred gate).
 
-.. list-table:: Worst slack, run F9, sign-off checks slack and electrical
+.. list-table:: Worst slack, run G7, sign-off checks slack and electrical
    :header-rows: 1
 
    * - Mode
@@ -758,16 +942,16 @@ final layout. Its checks slack, electrical, clocks and constrained pass on run F
      - Hold TT
      - Hold FF
    * - ``func``
-     - +29.3 ps
-     - +219.4 ps
-     - +286.2 ps
-     - +31.3 ps
-     - +18.5 ps
-     - +10.7 ps
+     - +28.5 ps
+     - +219.0 ps
+     - +281.8 ps
+     - +27.8 ps
+     - +17.6 ps
+     - +9.6 ps
    * - ``shift``
-     - +1,094.4 ps
-     - +1,119.7 ps
-     - +1,134.9 ps
-     - +31.3 ps
-     - +18.5 ps
-     - +10.7 ps
+     - +1,102.5 ps
+     - +1,124.0 ps
+     - +1,139.4 ps
+     - +27.8 ps
+     - +17.6 ps
+     - +9.6 ps

@@ -2,13 +2,17 @@ Paikauhale-PAC integration notes
 ================================
 
 Paikauhale-PAC is delivered as one hard macro for each of the eight geometry clusters. The die is
-222.534 x 139.050 um (30,943 um2), fixed at RTL freeze, with vertex, slot and attribute inputs on
+219.078 x 136.890 um (29,990 um2), derived again for release 1.1, with vertex, slot and attribute inputs on
 the west edge, setup and attribute outputs on the east edge, clocks, resets and the register ring
 on the north edge and the scan ports on the south edge. Signals use M1 to M7, and the power pins
 are on M9. The floorplan and clocking document derives the outline and the plan figures, and the
 interface document states what is seen at each port. Figures measured on the layout name their
-run. Run F9 is the released layout: the frozen outline, the RTL with every array read in range,
-and the port registers fenced beside their pins.
+run. Run G7 is the layout of release 1.1: the RTL of release 1.0 with clock gates inferred by
+synthesis, on the outline derived again from that netlist, with the port registers fenced
+beside their pins. Release 1.0 (run F9, commit ``904aeb4``) had a die of 222.534 x 139.050 um.
+Release 1.1 changes the die, the pin positions and the views, and keeps the pin order, the port
+budgets and the mean clock arrival, so a chip built for release 1.0 takes the new LEF, pin
+positions and views.
 
 Hand-off views
 --------------
@@ -129,8 +133,8 @@ positions within 0.5 nm).
      - Center of the pin shape in die coordinates, in um with three decimals
 
 A pin's center lies 0.035 to 0.042 um inside the die edge, half the depth of its shape. The
-clock pin, for example, has the fields ``north``, ``1``, ``clk``, ``input``, ``M5``, ``107.532``
-and ``139.008``.
+clock pin, for example, has the fields ``north``, ``1``, ``clk``, ``input``, ``M5``, ``105.804``
+and ``136.848``.
 
 Clocks
 ------
@@ -158,7 +162,7 @@ registers coincide. Balance the chip's clock so that they do. A difference betwe
 off the setup budget on one side of a link and off the hold margin on the other. The Liberty views
 include the insertion delay in their arcs from ``clk``.
 
-.. list-table:: Insertion delay of run F9, from the ``clk`` and ``ring_clk`` pins
+.. list-table:: Insertion delay of run G7, from the ``clk`` and ``ring_clk`` pins
    :header-rows: 1
 
    * - Corner
@@ -167,34 +171,39 @@ include the insertion delay in their arcs from ``clk``.
      - Skew over flops and macro clock pins
      - ``ring_clk`` mean at the flops
    * - SS
-     - 261.2 ps
-     - 302.8 ps
-     - 45.2 ps
-     - 277.5 ps
+     - 261.7 ps
+     - 297.7 ps
+     - 37.1 ps
+     - 259.2 ps
    * - TT
-     - 193.9 ps
-     - 225.5 ps
-     - 33.9 ps
-     - 205.7 ps
+     - 193.0 ps
+     - 220.7 ps
+     - 28.7 ps
+     - 192.3 ps
    * - FF
-     - 156.1 ps
-     - 183.2 ps
-     - 29.2 ps
-     - 163.8 ps
+     - 154.4 ps
+     - 178.3 ps
+     - 25.7 ps
+     - 153.4 ps
+
+Balance the chip's clock to release 1.0's mean ``clk`` arrival at the block's flops: 261.2 ps at
+SS, 193.9 ps at TT and 156.1 ps at FF after the ``clk`` pin. Release 1.1 holds its mean within
+5 ps of those figures, and the clock report checks it (+0.5, -0.9 and -1.7 ps in run G7), so a
+chip balanced for release 1.0 needs no change of its tree.
 
 The table comes from the Paikauhale-PAC clock report, sections "corner slow", "corner typical"
 and "corner fast", which also give every macro shape (``rclk`` and ``wclk`` apart) and every flop
 group, against the insertion limit of 350 ps and the skew limit of 80 ps. The report reads the
 flow's own extraction, and sign-off's clocks check of the same layout agrees with its mean
-arrivals within 0.6 ps (261.4, 194.4 and 156.7 ps for ``clk`` at SS, TT and FF).
+arrivals within 0.3 ps (261.6, 193.1 and 154.7 ps for ``clk`` at SS, TT and FF).
 
-The window below is what sign-off's port slacks of run F9 leave for a difference between the
+The window below is what sign-off's port slacks of run G7 leave for a difference between the
 block's mean arrival and its neighbor's, after the specification's uncertainty of 35 ps (setup)
 and 8 ps (hold). A block clock later than the neighbor's eats the input hold and output setup
 slack, and an earlier one the input setup and output hold slack. ``make -f flow.mk port-window``
 prints it from sign-off's tables.
 
-.. list-table:: Clock window at the block's registers, run F9, worst of SS, TT and FF
+.. list-table:: Clock window at the block's registers, run G7, worst of SS, TT and FF
    :header-rows: 1
 
    * - Interface
@@ -205,50 +214,55 @@ prints it from sign-off's tables.
      - Block clock may be later by
      - Block clock may be earlier by
    * - Vertex link
-     - 92.6 ps
-     - 10.9 ps
-     - 376.2 ps
-     - 47.3 ps
-     - 10.9 ps
-     - 47.3 ps
+     - 96.2 ps
+     - 15.3 ps
+     - 338.8 ps
+     - 61.1 ps
+     - 15.3 ps
+     - 61.1 ps
    * - Slot stream
-     - 201.5 ps
-     - 14.4 ps
-     - 480.3 ps
-     - 49.9 ps
-     - 14.4 ps
-     - 49.9 ps
+     - 181.4 ps
+     - 16.9 ps
+     - 491.3 ps
+     - 43.1 ps
+     - 16.9 ps
+     - 43.1 ps
    * - Setup link
-     - 231.7 ps
-     - 19.6 ps
-     - 519.6 ps
-     - 41.0 ps
-     - 19.6 ps
-     - 41.0 ps
+     - 223.4 ps
+     - 17.1 ps
+     - 469.8 ps
+     - 40.0 ps
+     - 17.1 ps
+     - 40.0 ps
    * - Attribute bus
-     - 372.3 ps
-     - 11.2 ps
-     - 414.7 ps
-     - 47.6 ps
-     - 11.2 ps
-     - 47.6 ps
+     - 330.6 ps
+     - 9.6 ps
+     - 392.3 ps
+     - 50.8 ps
+     - 9.6 ps
+     - 50.8 ps
    * - Ring (``ring_clk``)
-     - 1,094.4 ps
-     - 12.9 ps
-     - 2,843.8 ps
-     - 38.3 ps
-     - 12.9 ps
-     - 38.3 ps
+     - 1,102.5 ps
+     - 22.7 ps
+     - 2,811.2 ps
+     - 40.6 ps
+     - 22.7 ps
+     - 40.6 ps
 
-So the neighbors' registers must see their mean ``clk`` arrival no more than 10.9 ps before and
-no more than 41.0 ps after the block's mean (261.2 ps after the ``clk`` pin at SS, 156.1 ps at
-FF), and the ring's neighbors within 12.9 ps before and 38.3 ps after the block's ``ring_clk``
+So the neighbors' registers must see their mean ``clk`` arrival no more than 9.6 ps before and
+no more than 40.0 ps after the block's mean (261.7 ps after the ``clk`` pin at SS, 154.4 ps at
+FF), and the ring's neighbors within 22.7 ps before and 40.6 ps after the block's ``ring_clk``
 mean. The window is narrow on the early side because an input register of the block meets hold
 against a neighbor that sends at its earliest (a minimum delay of zero).
 
-The block's input-port registers are clocked before its mean arrival (up to 25.3 ps before at
-SS in run F9), so a neighbor that sends data at the earliest meets hold without help from the
-chip. The stage 2 registers of the attribute bus are clocked after the mean (6.7 to 13.9 ps at
+This window is 1.3 ps narrower on the early side and 1.0 ps narrower on the late side than
+release 1.0's (10.9 ps before and 41.0 ps after), because the attribute bus input hold at FF fell
+from 11.2 to 9.6 ps and the setup link output hold from 41.0 to 40.0 ps. A chip that kept its
+neighbors within release 1.0's window must now keep them within this one.
+
+The block's input-port registers are clocked before its mean arrival (up to 21.3 ps before at
+SS in run G7), so a neighbor that sends data at the earliest meets hold without help from the
+chip. The stage 2 registers of the attribute bus are clocked after the mean (5.0 to 13.0 ps at
 SS). The registers that drive ``setup_valid``, ``setup_data``, ``vtx_ready``, ``slot_ready`` and
 the ring outputs also capture an input, so they are clocked with the input registers.
 
@@ -352,16 +366,20 @@ Full scan uses 16 chains balanced within one flop, with mux-D scan flops. In mod
 mode ``func``, ``scan_en`` is held at 0. A chain that changes clock passes a lockup latch, which
 adds no shift cycle.
 
-Sign-off times mode ``shift`` with both clocks as one tester clock. The only paths between the
-two clocks in that mode pass a lockup latch, and their smallest setup or hold slack in run F9 is
-4.82 ns (``scan_lockup_11_1`` to ``u_regs.hold_count[164]``, SS), so ``clk`` and ``ring_clk``
-may arrive at the block's pins up to 4.8 ns apart in either direction. Every other shift path
-stays within one clock.
+Sign-off times mode ``shift`` with both clocks as one tester clock. The scan paths between the
+two clocks pass a lockup latch, and their smallest setup or hold slack in run G7 is 4.83 ns
+(``scan_lockup_13_1`` to ``u_regs.hold_count[32]``, setup at SS), so ``clk`` and ``ring_clk``
+may arrive at the block's pins up to 4.8 ns apart in either direction while you shift. The
+capture paths between the two clocks meet hold at the same tester edge with as little as 29 ps
+(``u_regs.event_count[32]`` to ``u_regs.hold_count[32]``, FF), so in a capture cycle the two
+clocks must arrive together within the chip's own skew.
 
-``scan_en`` is a constant in each mode (case analysis in both SDC files), so sign-off does not
-time its change. It fans out to every scan flop and clock gate through a buffer tree. Change it
-only while both tester clocks are stopped, and leave at least one tester period (10 ns) before
-the next edge; that interval is a rule of these notes, not a figure that a run has measured.
+``scan_en`` is held at 0 in mode ``func``. In mode ``shift`` it is timed like every other port,
+with an input delay of at most 4.0 ns and at least 0 from the mean clock arrival, to each of the
+16,410 scan flops and 129 clock gate test enables through its buffer tree of 1,061 buffers. In
+run G7 its setup slack is at least 4.99 ns at SS and its hold slack at least 55 ps at FF
+(``u_classifier.held_third[214]``). So ``scan_en`` may change from the mean clock arrival up to
+4.0 ns after it, in any tester cycle, with both clocks running.
 
 Each ``scan_out`` is the AND of its chain's last flop and ``scan_en``. Most chains end on data
 registers that no reset clears, so the gate keeps every ``scan_out`` at 0 in mode ``func``, also
@@ -372,7 +390,7 @@ The kit's scan flops have only an inverted output, so each flop inverts, and a c
 length returns its pattern inverted. The chain lengths follow from the flop count, so they stay
 the same when the block is placed again, while the lockup latches follow the placement.
 
-.. list-table:: Chains in run F9
+.. list-table:: Chains in run G7
    :header-rows: 1
 
    * - Chains
@@ -383,11 +401,11 @@ the same when the block is placed again, while the lockup latches follow the pla
      - 1,025 each
      - Inverted
      - None
-   * - 6, 7, 10, 14, 15
+   * - 6, 7, 14, 15
      - 1,026 each
      - Not inverted
      - None
-   * - 8, 9, 11, 12, 13
+   * - 8 to 13
      - 1,026 each
      - Not inverted
      - Two each
@@ -404,9 +422,10 @@ the chip's may run on M1 to M8 over the block.
 
 The static drop limit of 2% a rail covers the chip and the block together. The plan gave the
 block 0.5% (3.5 mV at 0.70 V) from its M9 pins to its cells and left 1.5% (10.5 mV) to the chip,
-from the bumps to the block's pins. The block measured 4.16 mV, 0.59% (run F9, at 70.6 mW of
-workload power), which is 0.09 points over that share. Keep the chip's own drop within 1.40%
-(9.8 mV), so that the two together stay within 2%. The floorplan and clocking document, section
+from the bumps to the block's pins. The block measured 4.05 mV, 0.58% (run G7, at 67.4 mW of
+workload power), which is 0.08 points over that share and within release 1.0's 0.59%. Keep the
+chip's own drop within 1.40% (9.8 mV), as for release 1.0, so that the two together stay within
+2%. The floorplan and clocking document, section
 Power grid, gives the reason and the estimate. Each register file counts 2 mW.
 
 Checks of the views
@@ -417,7 +436,7 @@ with sign-off's for the same layout. It reads the views in ``build/pac/views/`` 
 of the last whole sign-off run in ``build/signoff/pac/``, so run it after ``make signoff``
 (``VIEW_DIR`` and ``VIEW_SIGNOFF_DIR`` name other folders). Times must agree within 5 ps and pin
 shapes within 0.005 um. Use ``make -k check-views`` to see all three checks when one fails. The
-figures below are those of layout F9 against sign-off's record of run F9, and all three checks
+figures below are those of layout G7 against sign-off's record of run G7, and all three checks
 pass.
 
 .. list-table::
@@ -446,7 +465,7 @@ A setup margin is the part of the period that the interface's budget and the blo
 and a hold margin is the hold slack with a minimum external delay of zero. The model is the
 Liberty and LEF in the top, and the netlist view is the netlist with its SPEF.
 
-.. list-table:: Port margins of layout F9, in ps: setup at SS as model / netlist view, hold as model / netlist view / sign-off
+.. list-table:: Port margins of layout G7, in ps: setup at SS as model / netlist view, hold as model / netlist view / sign-off
    :header-rows: 1
 
    * - Interface
@@ -459,49 +478,50 @@ Liberty and LEF in the top, and the netlist view is the netlist with its SPEF.
      - Hold FF, output
    * - Vertex link
      - 640
-     - 89.9 / 92.6
-     - 374.8 / 376.2
-     - 39.3 / 39.0 / 39.0
-     - 97.6 / 96.9 / 96.9
-     - 11.4 / 10.9 / 10.9
-     - 48.5 / 47.3 / 47.3
+     - 95.7 / 96.2
+     - 336.4 / 338.8
+     - 54.3 / 52.6 / 52.6
+     - 126.6 / 125.4 / 125.4
+     - 15.0 / 15.3 / 15.3
+     - 61.9 / 61.1 / 61.1
    * - Slot stream
      - 530
-     - 201.1 / 201.5
-     - 478.9 / 480.3
-     - 44.9 / 48.3 / 48.3
-     - 104.9 / 104.2 / 104.2
-     - 11.9 / 14.4 / 14.4
-     - 51.1 / 49.9 / 49.9
+     - 177.3 / 181.4
+     - 488.8 / 491.3
+     - 54.6 / 57.8 / 57.8
+     - 93.9 / 92.7 / 92.7
+     - 16.0 / 16.9 / 16.9
+     - 44.5 / 43.1 / 43.1
    * - Setup link
      - 470
-     - 231.6 / 231.7
-     - 518.1 / 519.6
-     - 49.9 / 50.5 / 50.5
-     - 83.6 / 82.6 / 82.6
-     - 19.3 / 19.6 / 19.6
-     - 41.6 / 41.0 / 41.0
+     - 213.8 / 223.4
+     - 467.5 / 469.8
+     - 40.8 / 41.5 / 41.5
+     - 94.2 / 93.0 / 93.0
+     - 16.7 / 17.1 / 17.1
+     - 41.0 / 40.0 / 40.0
    * - Attribute bus
      - 590
-     - 372.2 / 372.3
-     - 413.1 / 414.7
-     - 44.4 / 44.8 / 44.8
-     - 95.7 / 94.9 / 94.9
-     - 11.0 / 11.2 / 11.2
-     - 48.7 / 47.6 / 47.6
+     - 330.5 / 330.6
+     - 389.8 / 392.4
+     - 40.7 / 41.0 / 41.0
+     - 108.2 / 106.9 / 106.9
+     - 9.2 / 9.6 / 9.6
+     - 52.4 / 50.8 / 50.8
    * - Ring
      - 2,000
-     - 1,841.3 / 1,842.1
-     - 2,842.4 / 2,843.8
-     - 46.5 / 46.8 / 46.8
-     - 78.7 / 78.1 / 78.1
-     - 12.7 / 13.0 / 12.9
-     - 39.1 / 38.3 / 38.3
+     - 1,804.8 / 1,805.3
+     - 2,808.8 / 2,811.2
+     - 66.5 / 66.9 / 66.9
+     - 91.6 / 90.3 / 90.3
+     - 22.6 / 22.7 / 22.7
+     - 41.6 / 40.6 / 40.6
 
-The model and the netlist view are at most 3.4 ps apart, and no link pin's margin in the model
-lies more than 3.1 ps above sign-off's own figure for that port.
+The model and the netlist view are at most 9.6 ps apart (the setup link's input setup, where the
+model's driver meets ``setup_ready`` earlier), and no link pin's margin in the model lies more
+than 4.6 ps above sign-off's own figure for that port.
 
-.. list-table:: Worst slack timed again on the views, layout F9, in ps, as views / sign-off
+.. list-table:: Worst slack timed again on the views, layout G7, in ps, as views / sign-off
    :header-rows: 1
 
    * - Mode
@@ -512,35 +532,35 @@ lies more than 3.1 ps above sign-off's own figure for that port.
      - Output hold
    * - ``func``
      - SS
-     - 29.3 / 29.3
-     - 31.3 / 31.3
-     - 376.2 / 376.2
-     - 78.1 / 78.1
+     - 28.5 / 28.5
+     - 27.8 / 27.8
+     - 338.8 / 338.8
+     - 90.3 / 90.3
    * - ``func``
      - FF
-     - 286.2 / 286.2
-     - 10.7 / 10.7
-     - 436.3 / 436.2
-     - 38.3 / 38.3
+     - 281.8 / 281.8
+     - 9.6 / 9.6
+     - 420.1 / 420.1
+     - 40.0 / 40.0
    * - ``shift``
      - SS
-     - 1,094.4 / 1,094.4
-     - 31.3 / 31.3
-     - 5,673.1 / 5,671.7
-     - 80.7 / 78.1
+     - 1,102.5 / 1,102.5
+     - 27.8 / 27.8
+     - 1,831.0 / 1,831.0
+     - 90.3 / 90.3
    * - ``shift``
      - FF
-     - 1,134.9 / 1,134.9
-     - 6.0 / 10.7
-     - 5,814.0 / 5,813.3
-     - 40.2 / 38.3
+     - 1,139.4 / 1,139.4
+     - 9.6 / 9.6
+     - 1,894.2 / 1,894.2
+     - 40.0 / 40.0
 
-In mode ``func`` the views give sign-off's figures. In mode ``shift`` the released SDC counts
-the port delays from another register than sign-off's, because the kit's clock gates stop the
-clock under their ``when`` condition when ``scan_en`` is 1, and the hold from ``ring_in_valid``
-at FF reads 4.7 ps below sign-off's. The GDS has the one top cell ``pac`` and the LEF's outline
-(222.534 x 139.050 um), and each of the 1,327 LEF pins (the signal pins, ``VDD`` and ``VSS``)
-has its label on one of its own shapes.
+The views give sign-off's figures in both modes. In release 1.0 the shift SDC counted its port
+delays from another register than sign-off's, because ``scan_en`` was held at 1 there and the
+kit's clock gates stop the clock under their ``when`` condition. Release 1.1 times ``scan_en``
+instead, and that difference is gone. The GDS has the one top cell ``pac`` and the LEF's
+outline (219.078 x 136.890 um), and each of the 1,327 LEF pins (the signal pins, ``VDD`` and
+``VSS``) has its label on one of its own shapes.
 
 Note these points when you time with the views:
 
@@ -550,14 +570,14 @@ Note these points when you time with the views:
   the setup and hold arcs already hold the block's own derated clock paths. Without the derate,
   every output margin of the model was 18 to 19 ps better than the netlist view's at SS.
 * Propagate the clocks at the top. The Liberty carries the block's own clock tree path (on
-  ``clk`` at SS, 269.1 ps late and 214.2 ps early), and with ideal clocks the timer moves the
+  ``clk`` at SS, 271.0 ps late and 221.2 ps early), and with ideal clocks the timer moves the
   block's clock edge back by that much, which takes the insertion delay out of every arc.
 * The Liberty views are of mode ``func`` only. Time mode ``shift`` with the netlist, the SPEF and
   the shift SDC of the corner.
 * With the kit's sequential Liberty, OpenSTA finds no path to a register behind a clock gate
-  once ``scan_en`` is held at 1, because of the gates' ``when`` condition. In mode ``shift``,
-  time with copies without that condition on the clock gates, as sign-off and
-  ``check-views-reload`` do.
+  whose test enable is held at 1, because of the gates' ``when`` condition. The shift SDC does
+  not hold ``scan_en``, but if you hold it in your own constraints, time with copies without that
+  condition on the clock gates, as sign-off and ``check-views-reload`` do.
 
 The register files have a typical-only view, which the block's constraints derate by 10% at
 every corner in place of 5%. The Liberty views inherit that derate in every arc whose path passes
@@ -568,13 +588,13 @@ electromigration information and no power beyond the cells' own Liberty power.
 Not yet verified
 ----------------
 
-The outline is frozen, and run F9 measured the clock tree, the port-register offsets, the hold
-buffers (7.47% of cell area) and the routing (no violation left by the router). These figures
+The outline is frozen, and run G7 measured the clock tree, the port-register offsets, the hold
+buffers (3.83% of cell area) and the routing (no violation left by the router). These figures
 still rest on estimates.
 
 * Every register-file path, whose timing comes from a typical-only view.
 * The plan's delay of the attribute bus on M6, estimated by an RC-tree method. The flow buffers
-  and routes the bus its own way (three inverters a bit in run F9), and sign-off times the routed
+  and routes the bus its own way (three inverters for most bits in run G7), and sign-off times the routed
   bus with the rest of the block, but the estimate has not been compared with it.
 * The block's power, which sign-off takes from a simulated workload, not from the chip's own
   traffic.
