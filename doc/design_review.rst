@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work began, and again later from
 the plan and the requirements alone. Each row below is a case that broke the plan as it stood,
 the fix that the specification now carries, and the test or run that shows the fix. Rows 1 to 13
-come from the first review and rows 14 to 19 from the second.
+come from the first review and rows 14 to 19 from the second. Rows 20 to 24 come from the review
+of release 1.1, which adds clock gates by synthesis and derives the outline again.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +138,52 @@ come from the first review and rows 14 to 19 from the second.
      - The holding registers and the handshake synchronizers are not reset, and a holding
        register loads only in the idle state of its handshake.
      - Reset run, each reset in each cycle after a commit write and a snapshot write
+   * - 20
+     - Inferred gates in series with the RTL's own gates. The pass engine's and the lane's banks
+       have enables behind their gates, and a second gate stage adds about 46 ps to release
+       1.0's 302.8 ps of insertion at SS, or moves the mean arrival by some 15 ps at FF, which the
+       chip's balanced window (10.9 ps late at most) and the vertex link's hold do not allow.
+     - high
+     - No register behind a gate of the RTL gets a second gate, and a gate holds 11 to 32
+       registers. The clock tree stage trims the tree's root so that the mean ``clk`` arrival
+       stays within 5 ps of release 1.0's at every corner, and the static drop stays at most
+       release 1.0's 0.59%.
+     - Gating check (no gates in series) and clock report on run G7: mean +0.5, -0.9 and -1.7 ps
+       at SS, TT and FF, insertion 297.7 ps; sign-off ir 0.58%
+   * - 21
+     - Gated input-port banks. The vertex port's 288-bit banks are enabled by ``vtx_valid``, 640 ps
+       into the cycle, and a gate's enable is checked at its earlier clock with a larger setup
+       than a flop's, which takes release 1.0's 92.6 ps input margin below zero.
+     - high
+     - The port banks, the ring's shadow registers and both pass-through stages get no gate. The
+       clock report fails where a register that captures an input port lies behind an inferred
+       gate (it found the shadow registers on run G3).
+     - Clock report and gating check on run G7; sign-off slack, worst gate enable +210.4 ps
+       setup at SS and +56.7 ps hold at FF; vertex link input setup 96.2 ps in the port window
+   * - 22
+     - Hold area on a smaller cell area. The gates take the enable multiplexers out, so release
+       1.0's 975.5 um2 of hold buffers is already about 8% of what is left, and gated flops that
+       drive the 1,516 register file inputs can leave the macros' leaves and double their hold
+       buffers.
+     - medium
+     - The launch registers of the register files' inputs get no gate. The scan chains are
+       stitched clock net by clock net, so that a scan path stays inside one branch.
+     - Project cell check on run G7: 3.83% of cell area, 730 buffers at the register file inputs
+       (1,262 at release 1.0); hold buffers by class in ``runs/clock_gating.rst``
+   * - 23
+     - The outline was to be sized before the register polarity was settled, and the pin order
+       was to be written from a placement that the old pin file would place off the smaller die.
+     - medium
+     - Polarity first (the proofs keep every register's polarity, and no setting of synthesis
+       reads a complement), then the outline from the gated netlist, then a pin order written by
+       a script from the new edge spans.
+     - ``runs/register_polarity.rst``; floorplan check at 53.06%; the pin order script gives
+       release 1.0's file from release 1.0's outline; pin order check on run G7
+   * - 24
+     - ``scan_en`` in a capture mode of its own would be held to the functional period by the
+       locked limits, and a shift-period ``set_max_delay`` exceeds the locked bound.
+     - medium
+     - ``scan_en`` is timed in mode ``shift`` without case analysis, with the locked shift port
+       budget (4.0 ns maximum, 0 minimum), through a buffer tree.
+     - Sign-off slack in mode shift on run G7: 16,539 test enables timed, setup +4.99 ns at SS,
+       hold +55.1 ps at FF; gating check: 1,061 buffers, at most 45 loads a net

@@ -138,6 +138,69 @@ the diagnosis and the fix.
      - 0
      - 13,062 um2
      - ``release_1_0.rst``
+   * - G1
+     - GDS, gated netlist, chains by location
+     - +37.6 ps (flow)
+     - 0
+     - +7.4 ps (flow)
+     - not counted
+     - 0
+     - 12,915 um2
+     - ``clock_gating.rst``
+   * - G2
+     - GDS, chains by clock net
+     - +23.5 ps (flow)
+     - 0
+     - +8.2 ps (flow)
+     - not counted
+     - 0
+     - not counted
+     - ``clock_gating.rst``
+   * - G3
+     - whole sign-off, one root delay
+     - +31.0 ps (sign-off)
+     - 0
+     - +10.3 ps (sign-off)
+     - not counted
+     - 0
+     - 12,232 um2
+     - ``clock_gating.rst``
+   * - G4
+     - GDS, shadow registers ungated
+     - +21.9 ps (flow)
+     - 0
+     - +7.2 ps (flow)
+     - not counted
+     - 0
+     - 12,181 um2
+     - ``clock_gating.rst``
+   * - G5
+     - GDS, inputs asked 22 ps early
+     - not timed
+     - not timed
+     - not timed
+     - not counted
+     - not counted
+     - not counted
+     - ``clock_gating.rst``
+   * - G6
+     - GDS, no root delay
+     - +17.0 ps (flow)
+     - 0
+     - +8.5 ps (flow)
+     - not counted
+     - 0
+     - 12,197 um2
+     - ``clock_gating.rst``
+   * - G7
+     - whole sign-off, root trimmed, late inputs moved
+     - +28.5 ps (sign-off)
+     - 0
+     - +9.6 ps (sign-off)
+     - 365
+     - 0
+     - 12,177 um2
+     - ``clock_gating.rst``
 
 The cell areas of F2 and F3 are counted with the hold buffers and tap cells, and the later ones
 as sign-off counts them, without taps and fill.
