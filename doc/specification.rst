@@ -69,6 +69,11 @@ and the intake about 9,000 against 6,000, mostly in its two multipliers and six 
 wider-exponent arithmetic. The design was neither padded nor cut to reach a count. The
 per-unit counts are in the run records.
 
+Release 1.1 replaces the enable multiplexers of register banks by clock gates, which takes the
+synthesized netlist from 69,520 to 65,228 cells, so the planned size of this specification is
+about 65,000 synthesized cells, and about 80,000 once the layout has added its clock tree, hold
+buffers and repair (79,530 in run G7).
+
 Arithmetic
 ----------
 
@@ -524,7 +529,9 @@ RTL freeze
 The RTL is frozen at the commit that selects the clip lane's component pairs by constant slices
 (``e68b65c``), with ``LANES`` = 1. Synthesis of the frozen RTL gives 68,700 cells, of which
 16,410 are registers. The outline that 53% utilization at 1.6:1 gives for that netlist, with
-its scan flops and the 21 macros, is fixed in ``flow/outline.mk``:
+its scan flops and the 21 macros, was fixed in ``flow/outline.mk``. Release 1.1 derived it again
+by the same rule from the same RTL synthesized with clock gates (65,228 cells of 10,945.4 um2
+with scan flops, 52.87% of the new core):
 
 .. list-table::
    :header-rows: 1
@@ -533,16 +540,20 @@ its scan flops and the 21 macros, is fixed in ``flow/outline.mk``:
      - Width
      - Height
      - Area
-   * - Die
-     - 222.534 um
-     - 139.050 um
-     - 30,943 um2
-   * - Core
+   * - Die, release 1.1
      - 219.078 um
      - 136.890 um
      - 29,990 um2
+   * - Core, release 1.1
+     - 215.622 um
+     - 134.730 um
+     - 29,051 um2
+   * - Die, release 1.0
+     - 222.534 um
+     - 139.050 um
+     - 30,943 um2
 
-The sign-off configuration holds the die area to that value as a goal. From here on, an RTL
+The sign-off configuration holds the die area to the release's value as a goal. From here on, an RTL
 change needs a reason from a report, a review or a failing test.
 
 The design is flat, so the level's own timing is its flat timing. No partition is hardened.
