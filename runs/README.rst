@@ -201,6 +201,15 @@ the diagnosis and the fix.
      - 0
      - 12,177 um2
      - ``clock_gating.rst``
+   * - R1.1
+     - release: make signoff from a clean checkout, the same layout as G7
+     - +28.5 ps (sign-off)
+     - 0
+     - +9.6 ps (sign-off)
+     - 365
+     - 0
+     - 12,177 um2
+     - ``release_1_1.rst``
 
 The cell areas of F2 and F3 are counted with the hold buffers and tap cells, and the later ones
 as sign-off counts them, without taps and fill.
