@@ -64,3 +64,7 @@ out identical to the committed ones, and the bench passed (lock, design and benc
 new checkout of the same commit with an empty ``HOME`` and ``build/``, and ``make test`` passed in
 the development checkout. ``make model`` was not run again, since no protocol or model file has
 changed since release 1.0.
+
+DRC was also sampled beyond the whole runs on layout G7: sign-off's deck covers 62 of the die's
+308 windows in a run, and ``signoff run --only drc --seed N`` with seeds 2, 3 and 4 passed on
+three more draws of windows, 11 minutes each.
