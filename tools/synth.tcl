@@ -34,7 +34,14 @@ set_keep_hierarchy -all -across
 set_flatten_separator .
 
 # Sources; the register file models are not read, since the macros come from Liberty
-read_rtl -top $top -ignore_assertions {*}[setting SYNTH_SOURCES]
+# Defines of another configuration, such as a lane count, when the design file names them
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top $top -ignore_assertions {*}$defines {*}[setting SYNTH_SOURCES]
 link_design $top
 
 # Keep every clock gate that the RTL instantiates, enabled or not
