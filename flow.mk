@@ -18,6 +18,7 @@ stamp = $(eval STAMPED_INPUTS += $(1))$(addprefix $(STAMP_DIR)/,$(1))
 DESIGN_JSON ?= design.json
 RTL_LIST ?= rtl/files.f
 RTL_FILES ?= $(if $(wildcard $(DESIGN_JSON)),$(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("$(DESIGN_JSON)"))["files"] if "macro_models" not in f))'),$(shell grep -v -e '^\s*\#' -e macro_models $(RTL_LIST)))
+RTL_DEFINES ?= $(if $(wildcard $(DESIGN_JSON)),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines") or []))'))
 FUNC_SDC = constraints/pac_func.sdc
 
 # Kit views at the slow corner: flops in LVT, logic in all three thresholds
@@ -59,7 +60,7 @@ SYNTH_DONT_USE = $(LAYOUT_DONT_USE) SDF* DLL*
 SYNTH_NETLIST = $(PAC_BUILD)/synth.v
 UNGATED_REGISTERS = flow/ungated_registers.txt
 SYNTH_ENV = SYNTH_TOP=pac SYNTH_OUT_DIR=$(PAC_BUILD) SYNTH_THREADS=$(FLOW_THREADS) \
-    SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
+    SYNTH_SOURCES="$(RTL_FILES)" SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_SDC=$(FUNC_SDC) \
     SYNTH_CELL_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
     SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" SYNTH_WIRE_RC=$(PLATFORM_DIR)/setRC.tcl \
     SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=ICGx1_ASAP7_75t_L SYNTH_UNGATED=$(UNGATED_REGISTERS)
@@ -67,7 +68,7 @@ SYNTH_ENV = SYNTH_TOP=pac SYNTH_OUT_DIR=$(PAC_BUILD) SYNTH_THREADS=$(FLOW_THREAD
 .PHONY: synth
 synth: $(PAC_BUILD)/reports/unit_cells.txt
 
-$(SYNTH_NETLIST): $(call stamp,$(RTL_FILES) $(FUNC_SDC) $(UNGATED_REGISTERS) $(patsubst $(PROJECT_ROOT)/%,%,$(SYNTHESIS_SCRIPT)) tools/tools.mk)
+$(SYNTH_NETLIST): $(call stamp,$(RTL_FILES) $(DESIGN_JSON) $(FUNC_SDC) $(UNGATED_REGISTERS) $(patsubst $(PROJECT_ROOT)/%,%,$(SYNTHESIS_SCRIPT)) tools/tools.mk)
 	mkdir -p $(PAC_BUILD)/reports
 	$(SYNTH_ENV) $(SYNTHESIS_TOOL) $(SYNTHESIS_SCRIPT) > $(PAC_BUILD)/synth.log 2>&1 \
 	    || { tail -30 $(PAC_BUILD)/synth.log; exit 1; }
