@@ -30,8 +30,11 @@ module pac_clipper
   output logic         clipper_idle
 );
 
-  localparam int CONTEXTS = 8;
-  localparam int CONTEXT_BITS = 3;
+  // Two or more lanes need more triangles in flight, and a buffer rule that lets a younger
+  // triangle use the entries that an older one has not yet taken
+  localparam bit AGE_ORDER_RULE = LANES > 1;
+  localparam int CONTEXTS = AGE_ORDER_RULE ? 16 : 8;
+  localparam int CONTEXT_BITS = $clog2(CONTEXTS);
   localparam int ENTRIES = 32;
   localparam int LIST_LENGTH = 13;
   localparam int FAN_DEPTH = 3;
@@ -132,7 +135,9 @@ module pac_clipper
   logic issue_buffer;
   logic issue_queue;
 
-  assign issue_now = engine_enable && issue_active;
+  logic issue_wait;
+
+  assign issue_now = engine_enable && issue_active && !issue_wait;
   assign issue_final = issue_index == issue_length - 4'd1;
   assign issue_buffer = issue_now && !issue_source_queue;
   assign issue_queue = issue_now && issue_source_queue;
@@ -166,7 +171,8 @@ module pac_clipper
   assign queue_port_free = !issue_queue && !(x_valid && x_source_queue && !engine_enable);
   assign peek_issue = !pending_valid && !peek_waiting && available && queue_port_free;
   assign pending_need = buffer_need(pending_mask);
-  assign admit = pending_valid && (32'(context_count) < CONTEXTS) && ({1'b0, reserved} + {1'b0, pending_need} <= 7'd32);
+  assign admit = pending_valid && (32'(context_count) < CONTEXTS)
+                 && (AGE_ORDER_RULE || ({1'b0, reserved} + {1'b0, pending_need} <= 7'd32));
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -197,17 +203,24 @@ module pac_clipper
   // Clip queue port
   assign clip_read_enable = issue_queue || peek_issue;
   assign clip_read_address = issue_queue ? (issue_base + {2'd0, issue_index}) : fetch_address;
-  assign clip_read_release = issue_queue && issue_final;
+  assign clip_read_release = AGE_ORDER_RULE ? first_accept : (issue_queue && issue_final);
 
   // Pick the oldest context ready for a pass
   logic [CONTEXTS-1:0] context_ready;
   logic pick_valid;
   logic [CONTEXT_BITS-1:0] pick_context;
   logic start_pass;
+  logic pass_allowed;
+  logic early_start;
+  logic [ENTRIES-1:0] entry_pending;
+  logic walker_squash;
+  logic pass_reject;
+  logic first_accept;
 
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
-      context_ready[i] = context_valid[i] && !context_busy[i] && !context_done[i] && (context_outstanding[i] == 4'd0);
+      context_ready[i] = context_valid[i] && !context_busy[i] && !context_done[i]
+                         && ((context_outstanding[i] == 4'd0) || (early_start && (context_outstanding[i] <= 4'd1)));
     end
     pick_valid = 1'b0;
     pick_context = '0;
@@ -219,7 +232,7 @@ module pac_clipper
     end
   end
 
-  assign start_pass = engine_enable && pick_valid && (!issue_active || issue_final);
+  assign start_pass = engine_enable && pick_valid && (!issue_active || (issue_final && !issue_wait)) && pass_allowed;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -227,7 +240,7 @@ module pac_clipper
     end else if (engine_enable) begin
       if (start_pass) begin
         issue_active <= 1'b1;
-      end else if (issue_active && issue_final) begin
+      end else if (issue_active && issue_final && !issue_wait) begin
         issue_active <= 1'b0;
       end
     end
@@ -397,7 +410,7 @@ module pac_clipper
   logic w_valid;
   logic w_inside;
 
-  assign w_valid = delay_valid[3];
+  assign w_valid = delay_valid[3] && !walker_squash;
   assign w_inside = w_distance.zero || !w_distance.sign;
 
   // Walker state, the previous and the first vertex of the pass
@@ -539,12 +552,42 @@ module pac_clipper
   assign job_edge = previous_data[321] && !previous_inside;
   assign job_short = !(|mask_after[9:6]);
 
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      lane_job_valid[i] = cut && lane_job_ready[i];
-      for (int j = 0; j < i; j++) begin
-        if (lane_job_ready[j]) begin
-          lane_job_valid[i] = 1'b0;
+  if (LANES > 1) begin : gen_lane_turn
+    logic [1:0] lane_turn;
+    logic [1:0] lane_turn_next;
+    logic lane_found;
+
+    // Offer each cut to the lanes in turn, starting after the lane that took the last one
+    always_comb begin
+      lane_job_valid = '0;
+      lane_turn_next = lane_turn;
+      lane_found = 1'b0;
+      for (int offset = 0; offset < LANES; offset++) begin
+        for (int i = 0; i < LANES; i++) begin
+          if (!lane_found && (32'(lane_turn) == (i + LANES - offset) % LANES) && lane_job_ready[i]) begin
+            lane_job_valid[i] = cut;
+            lane_turn_next = 2'((i + 1) % LANES);
+            lane_found = 1'b1;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        lane_turn <= 2'd0;
+      end else if (cut && lane_found) begin
+        lane_turn <= lane_turn_next;
+      end
+    end
+  end else begin : gen_lane_first
+    always_comb begin
+      for (int i = 0; i < LANES; i++) begin
+        lane_job_valid[i] = cut && lane_job_ready[i];
+        for (int j = 0; j < i; j++) begin
+          if (lane_job_ready[j]) begin
+            lane_job_valid[i] = 1'b0;
+          end
         end
       end
     end
@@ -624,42 +667,94 @@ module pac_clipper
   logic [CONTEXT_BITS-1:0] fan_context;
   logic fan_is_empty;
   logic [3:0] fan_length;
+  logic fan_forward;
+  logic [321:0] fan_vertex;
 
   assign fan_context = head_context;
   assign fan_is_empty = context_empty[fan_context];
   assign fan_length = context_length[fan_context];
-  assign fan_start = !fan_active && context_valid[fan_context] && context_done[fan_context]
-                     && (context_outstanding[fan_context] == 4'd0);
   assign fan_credit = ({1'b0, fan_count} + {1'b0, fx_valid}) < 3'(FAN_DEPTH);
   assign fan_read_allowed = !issue_buffer && !(x_valid && !x_source_queue && !engine_enable);
-  assign fan_read = fan_active && !fan_is_empty && (fan_index < fan_length) && fan_credit && fan_read_allowed;
+  assign fan_read = fan_active && !fan_is_empty && (fan_index < fan_length) && fan_credit && fan_read_allowed
+                    && !entry_pending[fan_read_entry];
   assign fan_read_entry = context_list[fan_context][context_select[fan_context]][list_index(fan_index)];
-  assign fan_free = fan_read || (fan_active && fan_is_empty && (fan_index < fan_length));
+  assign fan_free = fan_read || fan_forward || (fan_active && fan_is_empty && (fan_index < fan_length));
   assign fan_free_entry = fan_read_entry;
-  assign fan_empty_push = fan_active && fan_is_empty && (fan_index == fan_length) && fan_credit && !fx_valid;
-  assign fan_finish = fan_active && (fan_index == fan_length) && (!fan_is_empty || fan_empty_push);
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      fan_active <= 1'b0;
-      fx_valid <= 1'b0;
-    end else begin
-      if (fan_start) begin
-        fan_active <= 1'b1;
-      end else if (fan_finish) begin
-        fan_active <= 1'b0;
+  // With two lanes or more, the next fan's first read follows the last read of the one before
+  if (AGE_ORDER_RULE) begin : gen_fan_overlap
+    assign fan_active = context_valid[fan_context] && context_done[fan_context]
+                        && (!fan_is_empty || (context_outstanding[fan_context] == 4'd0));
+    assign fan_start = 1'b0;
+    assign fan_empty_push = fan_active && fan_is_empty && (fan_index == fan_length) && fan_credit && !fx_valid;
+    assign fan_finish = ((fan_read || fan_forward) && (fan_index == fan_length - 4'd1)) || fan_empty_push;
+
+    // Take a cut vertex from the lane as it is written, when the fan waits for it, which saves
+    // the read port a read
+    logic fx_forward;
+    logic [321:0] forward_data;
+
+    assign fan_forward = fan_active && !fan_is_empty && (fan_index < fan_length) && fan_credit
+                         && entry_pending[fan_read_entry] && lane_write && (buffer_write_address == fan_read_entry);
+    assign fan_vertex = fx_forward ? forward_data : buffer_read_data;
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        fx_valid <= 1'b0;
+      end else begin
+        fx_valid <= fan_read || fan_forward;
       end
-      fx_valid <= fan_read;
+    end
+
+    always_ff @(posedge clk) begin
+      if (fan_read || fan_forward) begin
+        fx_forward <= fan_forward;
+      end
+      if (fan_forward) begin
+        forward_data <= buffer_write_data;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (core_reset || fan_finish) begin
+        fan_index <= 4'd0;
+      end else if (fan_free) begin
+        fan_index <= fan_index + 4'd1;
+      end
+    end
+  end else begin : gen_fan_gap
+    assign fan_start = !fan_active && context_valid[fan_context] && context_done[fan_context]
+                       && (context_outstanding[fan_context] == 4'd0);
+    assign fan_empty_push = fan_active && fan_is_empty && (fan_index == fan_length) && fan_credit && !fx_valid;
+    assign fan_finish = fan_active && (fan_index == fan_length) && (!fan_is_empty || fan_empty_push);
+    assign fan_forward = 1'b0;
+    assign fan_vertex = buffer_read_data;
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        fan_active <= 1'b0;
+        fx_valid <= 1'b0;
+      end else begin
+        if (fan_start) begin
+          fan_active <= 1'b1;
+        end else if (fan_finish) begin
+          fan_active <= 1'b0;
+        end
+        fx_valid <= fan_read;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (fan_start) begin
+        fan_index <= 4'd0;
+      end else if (fan_free) begin
+        fan_index <= fan_index + 4'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fan_start) begin
-      fan_index <= 4'd0;
-    end else if (fan_free) begin
-      fan_index <= fan_index + 4'd1;
-    end
-    if (fan_read) begin
+    if (fan_read || fan_forward) begin
       fx_first <= fan_index == 4'd0;
       fx_last <= fan_index == fan_length - 4'd1;
       fx_handle <= context_handle[fan_context][(fan_index > 4'd2) ? 2 : fan_index[1:0]];
@@ -669,9 +764,9 @@ module pac_clipper
 
   // Assemble the output vertex
   assign fan_push = fx_valid || fan_empty_push;
-  assign fan_push_data = fx_valid ? {1'b0, fx_last, fx_stale, buffer_read_data[321], buffer_read_data[320], 1'b1,
+  assign fan_push_data = fx_valid ? {1'b0, fx_last, fx_stale, fan_vertex[321], fan_vertex[320], 1'b1,
                                      fx_first ? CODE_FAN_START : CODE_FAN_CONTINUE, fx_handle,
-                                     buffer_read_data[319:256], buffer_read_data[127:0]}
+                                     fan_vertex[319:256], fan_vertex[127:0]}
                                   : {1'b1, 1'b1, 224'd0};
 
   pac_clip_fifo #(.WIDTH(226), .DEPTH(FAN_DEPTH)) u_fan_queue (
@@ -727,6 +822,9 @@ module pac_clipper
       if (pass_end) begin
         context_busy[pass_context] <= 1'b0;
       end
+      if (pass_reject) begin
+        context_busy[delay_context[3]] <= 1'b0;
+      end
       for (int i = 0; i < CONTEXTS; i++) begin
         context_outstanding[i] <= context_outstanding[i] + {3'd0, cut && (pass_context == CONTEXT_BITS'(i))}
                                   - {3'd0, lane_write && (lane_write_context == CONTEXT_BITS'(i))};
@@ -768,6 +866,199 @@ module pac_clipper
     end
   end
 
+  // Buffer rule in age order, for two lanes or more
+  if (AGE_ORDER_RULE) begin : gen_age_order
+    logic [4:0] context_hold [CONTEXTS];
+    logic [4:0] context_worst [CONTEXTS];
+    logic [5:0] margin [CONTEXTS];
+    logic [5:0] allowance [CONTEXTS];
+    logic [CONTEXT_BITS-1:0] margin_head;
+    logic [CONTEXT_BITS-1:0] allowance_head;
+    logic [3:0] planes_after;
+    logic [3:0] worst_length;
+    logic [4:0] pick_peak;
+    logic [4:0] pick_length;
+    logic [CONTEXT_BITS-1:0] pick_position;
+    logic [6:0] first_in_flight;
+    logic [CONTEXT_BITS-1:0] accept_context;
+    logic [CONTEXT_BITS-1:0] accept_position;
+    logic [CONTEXT_BITS-1:0] first_context;
+    logic [4:0] accept_peak;
+    logic [4:0] accept_length;
+    logic accept_first;
+    logic accept_fits;
+    logic pass_arrives;
+    logic pass_accept;
+    logic squash_active;
+
+    // Most entries that a pass over a polygon of this length can hold at once
+    function automatic logic [4:0] pass_peak(input logic [3:0] length);
+      case (length)
+        4'd0, 4'd1, 4'd2, 4'd3: return 5'd5;
+        4'd4: return 5'd6;
+        4'd5: return 5'd8;
+        4'd6: return 5'd9;
+        4'd7: return 5'd10;
+        4'd8: return 5'd12;
+        4'd9: return 5'd13;
+        4'd10: return 5'd14;
+        4'd11: return 5'd16;
+        default: return 5'd17;
+      endcase
+    endfunction
+
+    // Count the planes left after the running pass
+    always_comb begin
+      planes_after = 4'd0;
+      for (int p = 0; p < 10; p++) begin
+        planes_after = planes_after + {3'd0, mask_after[p]};
+      end
+    end
+
+    assign worst_length = ({1'b0, count_after} + {1'b0, planes_after} > 5'd13) ? 4'd12 : (count_after + planes_after - 4'd1);
+
+    // Keep what each context may hold before its next update, and the most it can hold from now on
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        for (int i = 0; i < CONTEXTS; i++) begin
+          context_hold[i] <= 5'd0;
+          context_worst[i] <= 5'd0;
+        end
+      end else begin
+        if (admit) begin
+          context_hold[tail_context] <= 5'd0;
+          context_worst[tail_context] <= pending_need[4:0];
+        end
+        if (pass_accept) begin
+          context_hold[accept_context] <= accept_peak;
+        end
+        if (pass_end) begin
+          context_hold[pass_context] <= {1'b0, count_after};
+          context_worst[pass_context] <= pass_final ? {1'b0, count_after} : pass_peak(worst_length);
+        end
+        if (fan_free) begin
+          context_hold[head_context] <= context_hold[head_context] - 5'd1;
+          context_worst[head_context] <= context_worst[head_context] - 5'd1;
+        end
+        if (fan_finish) begin
+          context_hold[head_context] <= 5'd0;
+          context_worst[head_context] <= 5'd0;
+        end
+      end
+    end
+
+    // Find the room left for each context: 32 less its worst and what the younger ones hold
+    always_ff @(posedge clk) begin
+      logic [8:0] younger;
+      logic [8:0] total;
+      younger = 9'd0;
+      for (int d = CONTEXTS - 1; d >= 0; d--) begin
+        total = younger + {4'd0, context_worst[CONTEXT_BITS'(head_context + CONTEXT_BITS'(d))]};
+        if (!context_valid[CONTEXT_BITS'(head_context + CONTEXT_BITS'(d))]) begin
+          margin[d] <= 6'd32;
+        end else if (total > 9'd32) begin
+          margin[d] <= 6'd0;
+        end else begin
+          margin[d] <= 6'(9'd32 - total);
+        end
+        if (context_valid[CONTEXT_BITS'(head_context + CONTEXT_BITS'(d))]) begin
+          younger = younger + {4'd0, context_hold[CONTEXT_BITS'(head_context + CONTEXT_BITS'(d))]};
+        end
+      end
+      margin_head <= head_context;
+    end
+
+    // Take the least room over the older contexts
+    always_ff @(posedge clk) begin
+      logic [5:0] least;
+      least = 6'd32;
+      for (int d = 0; d < CONTEXTS; d++) begin
+        allowance[d] <= least;
+        if (margin[d] < least) begin
+          least = margin[d];
+        end
+      end
+      allowance_head <= margin_head;
+    end
+
+    // Start a pass when its growth fits the room as it stands. First passes reach the walker in
+    // queue order, so a first pass also leaves room for those already started.
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        first_in_flight <= 7'd0;
+      end else begin
+        first_in_flight <= first_in_flight + ((start_pass && context_first[pick_context]) ? 7'd4 : 7'd0)
+                           - ((pass_arrives && accept_first) ? 7'd4 : 7'd0);
+      end
+    end
+
+    assign pick_length = {1'b0, context_length[pick_context]} & {5{!context_first[pick_context]}};
+    assign pick_peak = context_first[pick_context] ? 5'd4 : pass_peak(context_length[pick_context]);
+    assign pick_position = pick_context - allowance_head;
+    assign pass_allowed = {2'b0, pick_peak} + (context_first[pick_context] ? first_in_flight : 7'd0)
+                          <= ({2'b0, allowance[pick_position]} + {2'b0, pick_length});
+
+    // Take the entries when the pass's first vertex reaches the walker, and check the room
+    // again there, since passes started since may have taken it. A pass that no longer fits is
+    // dropped before it changes anything and starts again later. The room lags two cycles, and
+    // first vertices reach the walker at least three cycles apart. First passes are taken in
+    // queue order, so that the queue releases its entries in order.
+    assign accept_context = delay_context[3];
+    assign accept_first = delay_source_queue[3];
+    assign accept_length = accept_first ? 5'd0 : {1'b0, context_length[accept_context]};
+    assign accept_peak = accept_first ? 5'd4 : pass_peak(context_length[accept_context]);
+    assign accept_position = accept_context - allowance_head;
+    assign accept_fits = ({1'b0, accept_peak} <= ({1'b0, allowance[accept_position]} + {1'b0, accept_length}))
+                         && (!accept_first || (accept_context == first_context));
+    assign pass_arrives = engine_enable && delay_valid[3] && delay_first[3];
+    assign pass_accept = pass_arrives && accept_fits;
+    assign pass_reject = pass_arrives && !accept_fits;
+    assign first_accept = pass_accept && accept_first;
+    assign walker_squash = delay_valid[3] && (delay_first[3] ? !accept_fits : squash_active);
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        squash_active <= 1'b0;
+        first_context <= '0;
+      end else begin
+        if (pass_arrives) begin
+          squash_active <= !accept_fits;
+        end
+        if (first_accept) begin
+          first_context <= first_context + 1'b1;
+        end
+      end
+    end
+
+    // Mark cut entries until their lane result is written. A context may start its next pass
+    // with one cut outstanding, and a fan readout may begin before its last cuts are written.
+    // A read of a marked entry waits, and the fan readout takes the vertex as it is written.
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        entry_pending <= '0;
+      end else begin
+        if (cut) begin
+          entry_pending[cut_entry] <= 1'b1;
+        end
+        if (lane_write) begin
+          entry_pending[buffer_write_address] <= 1'b0;
+        end
+      end
+    end
+
+    assign early_start = 1'b1;
+    assign issue_wait = issue_active && !issue_source_queue
+                        && entry_pending[context_list[issue_context][issue_select][list_index(issue_index)]];
+  end else begin : gen_disjoint
+    assign pass_allowed = 1'b1;
+    assign entry_pending = '0;
+    assign early_start = 1'b0;
+    assign issue_wait = 1'b0;
+    assign walker_squash = 1'b0;
+    assign pass_reject = 1'b0;
+    assign first_accept = 1'b0;
+  end
+
   assign clipper_idle = (clip_read_count == 7'd0) && (context_count == '0) && !pending_valid && !peek_waiting
                         && (fan_count == 2'd0) && !fx_valid;
 
@@ -785,6 +1076,12 @@ module pac_clipper
         else $error("pac_clipper: issue position %0d past the end", issue_index);
       assert (!fan_free || (fan_index < 4'(LIST_LENGTH)))
         else $error("pac_clipper: fan position %0d past the end", fan_index);
+      assert ($countones(entry_free) >= 32'(cut) + 32'(keep_write))
+        else $error("pac_clipper: buffer entry allocated with none free");
+      assert (!fan_finish || (context_outstanding[head_context] == {3'd0, lane_write && (lane_write_context == head_context)}))
+        else $error("pac_clipper: fan finished with a cut outstanding");
+      assert (!lane_write || !entry_free[buffer_write_address])
+        else $error("pac_clipper: lane result written to a free entry");
     end
   end
 `endif

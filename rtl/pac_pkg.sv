@@ -2,8 +2,12 @@
 
 package pac_pkg;
 
-  // Sizing
+  // Sizing, with PAC_LANES defined only to build another lane count
+`ifdef PAC_LANES
+  parameter int LANES = `PAC_LANES;
+`else
   parameter int LANES = 1;
+`endif
 
   // Port widths
   parameter int VERTEX_BITS = 288;
