@@ -3,6 +3,7 @@
 
 import os
 import random
+import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model"))
@@ -12,7 +13,19 @@ import pac_model  # noqa: E402
 CONFIGS = {
     "default": pac_model.Config(0x3F, False, 0x40800000, 0x40800000),
     "user": pac_model.Config(0x3FF, True, 0x40000000, 0x3FC00000),
+    "wide": pac_model.Config(0x3FF, False, 0x40000000, 0x40000000),
 }
+
+# A triangle that every one of the ten planes cuts at a corner, so that its fan has 13 vertices
+# under the configuration "wide" (x, y, z, w, d0 to d3 of each vertex)
+LARGEST_POLYGON = [
+    [-2.3131574953842353, 2.174735275945175, -1.4331587842059597, 1.0,
+     0.8648966751029649, -1.4657025872629073, -1.8615888177188433, 2.687742119554148],
+    [-1.6360232111101678, -3.264177370096859, 1.2597914183984877, 1.0,
+     -0.6729755745182358, 2.131433777632993, 2.554766168724429, -1.6520219344175697],
+    [8.325268236037559, 1.515146887752359, 0.5181064840345724, 1.0,
+     6.148714741063963, 5.690910608192523, 9.69455287520452, 5.667388438661631],
+]
 
 
 def word(number):
@@ -58,6 +71,15 @@ def workload_triangle(rng, config):
     return [random_vertex(rng, kind, config) for kind in kinds]
 
 
+def long_clip_triangle(rng, config):
+    """Near and one user plane, so that every near cut keeps d0 to d3 and takes a full lane job."""
+    kinds = ["near", rng.choice(["user0", "user1", "user2", "user3"]), "inside"]
+    if rng.random() < 0.3:
+        kinds[2] = "near"
+    rng.shuffle(kinds)
+    return [random_vertex(rng, kind, config) for kind in kinds]
+
+
 def odd_value(rng):
     return rng.choice([0, 0x80000000, 0x00000001, 0x807FFFFF, word(rng.uniform(-1e-30, 1e-30)),
                        word(rng.uniform(-1e30, 1e30)), word(rng.uniform(-4, 4)), 0x7F7FFFFF, 0xFF7FFFFF])
@@ -93,17 +115,75 @@ def random_triangle(rng, config):
     return vertices
 
 
+def pass_lengths(words, config):
+    """Clip mask and the polygon's length after each pass."""
+    bits = [pac_model.pack_vertex(*w[:4], w[4:8]) for w in words]
+    entries = [pac_model.intake(b, config) for b in bits]
+    kind, mask, _ = pac_model.classify(entries, config)
+    if kind != "clip":
+        return mask, None
+    polygon = pac_model.source_polygon(bits)
+    lengths = []
+    for plane in range(pac_model.PLANES):
+        if (mask >> plane) & 1:
+            polygon, _ = pac_model.clip_pass(polygon, plane, config)
+            lengths.append(len(polygon))
+    return mask, lengths
+
+
+def fan_length(words, config):
+    mask, lengths = pass_lengths(words, config)
+    return ("clip" if lengths is not None else "other"), mask, (lengths[-1] if lengths else 0), 0
+
+
+def drawn(rng, config, kinds, mask, lengths):
+    """A triangle of the given vertex kinds whose clip mask and polygon lengths match."""
+    for _ in range(20000):
+        order = list(kinds)
+        rng.shuffle(order)
+        words = [random_vertex(rng, kind, config) for kind in order]
+        got_mask, got_lengths = pass_lengths(words, config)
+        if got_mask == mask and got_lengths is not None and all(
+                want is None or want == got for want, got in zip(lengths, got_lengths)):
+            return words
+    raise RuntimeError(f"no triangle with mask {mask:03x} and lengths {lengths}")
+
+
+def stall_sequence(rng, config):
+    """The oldest triangle holds four entries between its second and third passes while seven
+    near-only triangles follow with fans of 4, 4, 4, 4, 4, 4 and 3, one entry stays free, and the
+    oldest's last pass can need six. A rule that counts only the current length and the running
+    pass fills the buffer here and stops, and one that reserves nothing runs out of entries."""
+    oldest = drawn(rng, config, ["near", "left", "right"], 0x00D, [4, 4, None])
+    four = [drawn(rng, config, ["near", "inside", "inside"], 0x001, [4]) for _ in range(6)]
+    three = drawn(rng, config, ["near", "near", "inside"], 0x001, [3])
+    return [oldest] + four + [three]
+
+
 def make_cases(seed, count, mix, config):
     rng = random.Random(seed)
     cases = []
+    directed = []
+    if mix == "stall":
+        while len(directed) < count:
+            directed += stall_sequence(rng, config)
+    elif mix == "largest":
+        largest = [[word(v) for v in vertex] for vertex in LARGEST_POLYGON]
+        assert fan_length(largest, config)[2] == 13
+        for index in range(count):
+            directed.append(largest if index % 4 == 0 else random_triangle(rng, config))
     while len(cases) < count:
-        if mix == "workload":
+        if directed:
+            words = directed.pop(0)
+        elif mix == "workload":
             words = workload_triangle(rng, config)
+        elif mix == "longclip":
+            words = long_clip_triangle(rng, config)
         else:
             words = random_triangle(rng, config)
         bits = [pac_model.pack_vertex(*w[:4], w[4:8], handle=rng.getrandbits(25), slot=0) for w in words]
         entries = [pac_model.intake(b, config) for b in bits]
-        stale = mix != "workload" and rng.random() < 0.1
+        stale = mix in ("random", "largest") and rng.random() < 0.1
         if stale:
             entries = [pac_model.Entry(e.bits, e.outcode, e.nonfinite_position, e.nonfinite_user, True, True) for e in entries]
             if rng.random() < 0.3:
@@ -115,6 +195,8 @@ def make_cases(seed, count, mix, config):
         if kind != "clip":
             continue
         if mix == "workload" and not (mask & 1 and bin(mask).count("1") <= 2):
+            continue
+        if mix == "longclip" and not (mask & 1 and mask & 0x3C0 and bin(mask).count("1") == 2):
             continue
         cases.append((bits, mask, stale))
     return cases
@@ -128,6 +210,19 @@ def expected(cases, config):
         fans.append(pac_model.fan_outputs(polygon, bits, stale))
         interpolated.append(cuts)
     return fans, interpolated
+
+
+TARGET = 5.0
+
+
+def read_sizes(folder):
+    """Lane and context counts that the testbench printed."""
+    with open(os.path.join(folder, "sim.log")) as handle:
+        for line in handle:
+            match = re.search(r"tb_clipper: LANES (\d+), (\d+) contexts", line)
+            if match:
+                return int(match.group(1)), int(match.group(2))
+    raise SystemExit("clipper: sim.log gives no lane and context counts")
 
 
 def main():
@@ -183,12 +278,33 @@ def main():
                     eb = pac_model.unpack_output(b[k]) if k < len(b) else None
                     print(f"  got      {ga}\n  expected {eb}")
     print(f"clipper: {len(fans)} fans compared, {errors} mismatches")
-    if mix == "workload" and len(cycles) > 1:
-        lanes = int(os.environ.get("LANES", "2"))
-        span = cycles[-1] - cycles[0]
-        print(f"clip_lane_cycles_per_vertex {span * lanes / sum(interpolated[1:]):.3f} "
-              f"(LANES {lanes}, {span} cycles, {sum(interpolated[1:])} interpolated vertices after the first triangle)")
-    print("CLIPPER UNIT TEST PASS" if errors == 0 and fans else "CLIPPER UNIT TEST FAIL")
+
+    # Clip rates of the workload mixes: from the first fan vertex as the testbench counts it, and
+    # sustained, over the triangles after the first that the contexts hold, from the cycle in
+    # which the first of them leaves the clip queue to the last fan vertex
+    misses = 0
+    if mix in ("workload", "longclip"):
+        lanes, contexts = read_sizes(folder)
+        with open(os.path.join(folder, "releases.txt")) as handle:
+            releases = [int(line) for line in handle if line.strip()]
+        if len(cycles) < 2 or len(releases) != len(fans) or len(fans) <= contexts:
+            print(f"clipper: RATE MISS, {len(releases)} queue releases and {len(cycles)} fan vertices to count from")
+            misses += 1
+        else:
+            span = cycles[-1] - cycles[0]
+            rate = span * lanes / sum(interpolated[1:])
+            sustained_span = cycles[-1] - releases[contexts]
+            sustained = sustained_span * lanes / sum(interpolated[contexts:])
+            print(f"clip_lane_cycles_per_vertex {rate:.3f} (LANES {lanes}, {span} cycles, "
+                  f"{sum(interpolated[1:])} interpolated vertices after the first triangle)")
+            print(f"clip_sustained_lane_cycles_per_vertex {sustained:.3f} (LANES {lanes}, {sustained_span} cycles, "
+                  f"{sum(interpolated[contexts:])} interpolated vertices after the first {contexts} triangles)")
+            for name, value in (("from the first fan vertex", rate), ("sustained", sustained)):
+                if value > TARGET:
+                    print(f"clipper: RATE MISS, {value:.3f} lane-cycles a vertex {name}, above {TARGET}")
+                    misses += 1
+    passed = errors == 0 and misses == 0 and fans
+    print("CLIPPER UNIT TEST PASS" if passed else "CLIPPER UNIT TEST FAIL")
 
 
 if __name__ == "__main__":

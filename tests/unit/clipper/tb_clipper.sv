@@ -52,7 +52,10 @@ module tb_clipper;
   logic [319:0] entries [$];
   int triangles;
   int stall_percent;
+  int group_size;
+  int group_gap;
   int output_file;
+  int release_file;
   longint cycle;
   int fans_seen;
 
@@ -63,6 +66,12 @@ module tb_clipper;
     int depth;
     if (!$value$plusargs("stall=%d", stall_percent)) begin
       stall_percent = 0;
+    end
+    if (!$value$plusargs("group=%d", group_size)) begin
+      group_size = 0;
+    end
+    if (!$value$plusargs("gap=%d", group_gap)) begin
+      group_gap = 0;
     end
     handle = $fopen("config.txt", "r");
     if (handle == 0) begin
@@ -79,6 +88,8 @@ module tb_clipper;
     $fclose(handle);
     $display("tb_clipper: %0d triangles, stall %0d%%", triangles, stall_percent);
     output_file = $fopen("fans.txt", "w");
+    release_file = $fopen("releases.txt", "w");
+    $display("tb_clipper: LANES %0d, %0d contexts", LANES, u_clipper.CONTEXTS);
   end
 
   // Count cycles
@@ -89,7 +100,9 @@ module tb_clipper;
   // Write triangles like the classifier, three entries in consecutive cycles
   initial begin
     int next;
+    int gapped_at;
     cycle = 0;
+    gapped_at = -1;
     next = 0;
     core_reset = 1;
     clip_write_valid = 0;
@@ -98,6 +111,11 @@ module tb_clipper;
     #1 core_reset = 0;
     while (next < entries.size()) begin
       @(negedge clk);
+      // Leave the clipper idle between groups of triangles, when asked
+      if ((group_size != 0) && (next != 0) && (next % (3 * group_size) == 0) && (next != gapped_at)) begin
+        repeat (group_gap) @(negedge clk);
+        gapped_at = next;
+      end
       if (clip_write_ready && ($urandom_range(0, 99) >= stall_percent)) begin
         for (int k = 0; k < 3; k++) begin
           clip_write_valid = 1;
@@ -118,6 +136,13 @@ module tb_clipper;
     forever begin
       @(negedge clk);
       fan_ready = ($urandom_range(0, 99) >= stall_percent);
+    end
+  end
+
+  // Note the cycle in which each triangle's first pass releases its queue entries
+  always @(posedge clk) begin
+    if (!core_reset && clip_read_release) begin
+      $fwrite(release_file, "%0d\n", cycle);
     end
   end
 
@@ -149,6 +174,35 @@ module tb_clipper;
   longint probe_no_pending;
   longint probe_fan_waiting;
   longint probe_fan_active;
+  longint probe_pass_held;
+  longint probe_issue_wait = 0;
+  longint probe_reject = 0;
+  longint probe_job_wait = 0;
+  longint probe_fan_pending = 0;
+  longint probe_fan_credit = 0;
+  longint probe_fan_port = 0;
+  longint probe_fan_held = 0;
+  longint probe_used = 0;
+  longint probe_reserved = 0;
+  longint probe_started = 0;
+  longint probe_finished = 0;
+  longint probe_head_busy = 0;
+  longint probe_head_lanes = 0;
+  longint probe_head_unstarted = 0;
+  longint probe_head_waiting = 0;
+  int reserved_now;
+
+  // Sum the entries that the buffer rule counts, where the rule counts them by context
+  if (LANES > 1) begin : gen_rule_probe
+    always_comb begin
+      reserved_now = 0;
+      for (int i = 0; i < u_clipper.CONTEXTS; i++) begin
+        reserved_now += 32'(u_clipper.gen_age_order.context_hold[i]);
+      end
+    end
+  end else begin : gen_reserved_probe
+    assign reserved_now = 32'(u_clipper.reserved);
+  end
   logic probe_on;
 
   initial begin
@@ -167,6 +221,7 @@ module tb_clipper;
     probe_no_pending = 0;
     probe_fan_waiting = 0;
     probe_fan_active = 0;
+    probe_pass_held = 0;
   end
 
   always @(posedge clk) begin
@@ -176,6 +231,7 @@ module tb_clipper;
     if (probe_on && fans_seen < triangles) begin
       probe_cycles <= probe_cycles + 1;
       probe_accepts <= probe_accepts + lane_starts;
+      probe_job_wait <= probe_job_wait + lane_waiting;
       probe_lane_starved <= probe_lane_starved + lane_starved;
       probe_lane_stalled <= probe_lane_stalled + $countones(u_clipper.lane_result_valid & ~u_clipper.lane_result_grant);
       probe_cut_empty <= probe_cut_empty + (u_clipper.keep_candidate && (|u_clipper.lane_result_valid));
@@ -183,10 +239,40 @@ module tb_clipper;
       probe_engine_idle <= probe_engine_idle + (!u_clipper.issue_active);
       probe_no_ready_context <= probe_no_ready_context + (!u_clipper.issue_active && !u_clipper.pick_valid);
       probe_pending_blocked <= probe_pending_blocked + (u_clipper.pending_valid && !u_clipper.admit);
-      probe_blocked_contexts <= probe_blocked_contexts + (u_clipper.pending_valid && (u_clipper.context_count == 8));
-      probe_blocked_reserve <= probe_blocked_reserve + (u_clipper.pending_valid && (u_clipper.context_count != 8) && !u_clipper.admit);
+      probe_blocked_contexts <= probe_blocked_contexts + (u_clipper.pending_valid && (32'(u_clipper.context_count) == u_clipper.CONTEXTS));
+      probe_blocked_reserve <= probe_blocked_reserve + (u_clipper.pending_valid && (32'(u_clipper.context_count) != u_clipper.CONTEXTS) && !u_clipper.admit);
       probe_no_pending <= probe_no_pending + !u_clipper.pending_valid;
       probe_fan_active <= probe_fan_active + u_clipper.fan_active;
+      probe_used <= probe_used + 32 - $countones(u_clipper.entry_free);
+      probe_reserved <= probe_reserved + reserved_now;
+      probe_started <= probe_started + $countones(u_clipper.context_valid & ~u_clipper.context_first);
+      probe_finished <= probe_finished + $countones(u_clipper.context_valid & u_clipper.context_done);
+      if (!u_clipper.fan_active && u_clipper.context_valid[u_clipper.head_context]) begin
+        if (u_clipper.context_busy[u_clipper.head_context]) begin
+          probe_head_busy <= probe_head_busy + 1;
+        end else if (u_clipper.context_outstanding[u_clipper.head_context] != 0) begin
+          probe_head_lanes <= probe_head_lanes + 1;
+        end else if (u_clipper.context_first[u_clipper.head_context]) begin
+          probe_head_unstarted <= probe_head_unstarted + 1;
+        end else begin
+          probe_head_waiting <= probe_head_waiting + 1;
+        end
+      end
+      probe_issue_wait <= probe_issue_wait + (u_clipper.issue_active && u_clipper.issue_wait);
+      probe_reject <= probe_reject + u_clipper.pass_reject;
+      if (u_clipper.fan_active && !u_clipper.fan_read && !u_clipper.fan_is_empty && (u_clipper.fan_index < u_clipper.fan_length)) begin
+        if (u_clipper.entry_pending[u_clipper.fan_read_entry]) begin
+          probe_fan_pending <= probe_fan_pending + 1;
+        end else if (!u_clipper.fan_credit) begin
+          probe_fan_credit <= probe_fan_credit + 1;
+        end else if (u_clipper.issue_buffer) begin
+          probe_fan_port <= probe_fan_port + 1;
+        end else begin
+          probe_fan_held <= probe_fan_held + 1;
+        end
+      end
+      probe_pass_held <= probe_pass_held + (u_clipper.engine_enable && u_clipper.pick_valid
+                                            && (!u_clipper.issue_active || u_clipper.issue_final) && !u_clipper.pass_allowed);
       probe_fan_waiting <= probe_fan_waiting + (!u_clipper.fan_active && u_clipper.context_valid[u_clipper.head_context]);
     end
   end
@@ -194,16 +280,26 @@ module tb_clipper;
   // Sum lane starts and cycles where a lane could start but has no job
   int lane_starts;
   int lane_starved;
+  int lane_waiting;
+  int lane_waiting_count [LANES];
   logic [LANES-1:0] lane_start_bits;
   logic [LANES-1:0] lane_starved_bits;
 
   for (genvar i = 0; i < LANES; i++) begin : gen_probe
     assign lane_start_bits[i] = u_clipper.gen_lane[i].u_lane.start;
+    assign lane_waiting_count[i] = 32'(u_clipper.gen_lane[i].u_lane.waiting);
     assign lane_starved_bits[i] = u_clipper.gen_lane[i].u_lane.lane_enable && (u_clipper.gen_lane[i].u_lane.spacing == 0)
                                   && (u_clipper.gen_lane[i].u_lane.waiting == 0);
   end
 
   assign lane_starts = $countones(lane_start_bits);
+
+  always_comb begin
+    lane_waiting = 0;
+    for (int i = 0; i < LANES; i++) begin
+      lane_waiting += lane_waiting_count[i];
+    end
+  end
   assign lane_starved = $countones(lane_starved_bits);
 
   final begin
@@ -213,7 +309,19 @@ module tb_clipper;
              probe_cut_empty, probe_engine_stopped, probe_engine_idle, probe_no_ready_context);
     $display("tb_clipper: probe admission blocked %0d (contexts full %0d, reservation %0d), nothing pending %0d",
              probe_pending_blocked, probe_blocked_contexts, probe_blocked_reserve, probe_no_pending);
-    $display("tb_clipper: probe fan reading %0d, oldest context not finished %0d", probe_fan_active, probe_fan_waiting);
+    $display("tb_clipper: probe fan reading %0d, oldest context not finished %0d, pass held by the buffer rule %0d",
+             probe_fan_active, probe_fan_waiting, probe_pass_held);
+    $display("tb_clipper: probe mean wait of a cut job in its lane %0.2f cycles", real'(probe_job_wait) / real'(probe_accepts));
+    $display("tb_clipper: probe reads waiting for a lane result %0d, passes dropped at the walker %0d",
+             probe_issue_wait, probe_reject);
+    $display("tb_clipper: probe fan read waiting for a lane result %0d, for the fan queue %0d, for the read port %0d, for the engine %0d",
+             probe_fan_pending, probe_fan_credit, probe_fan_port, probe_fan_held);
+    $display("tb_clipper: probe oldest context in a pass %0d, waiting for lanes %0d, not started %0d, ready %0d",
+             probe_head_busy, probe_head_lanes, probe_head_unstarted, probe_head_waiting);
+    $display("tb_clipper: probe mean contexts started %0.2f, of them finished %0.2f",
+             real'(probe_started) / real'(probe_cycles), real'(probe_finished) / real'(probe_cycles));
+    $display("tb_clipper: probe mean buffer entries in use %0.2f, counted by the buffer rule %0.2f",
+             real'(probe_used) / real'(probe_cycles), real'(probe_reserved) / real'(probe_cycles));
   end
 
   // Finish once every fan is out and the clipper is idle
@@ -238,6 +346,7 @@ module tb_clipper;
       end
     join_any
     $fclose(output_file);
+    $fclose(release_file);
     $display("tb_clipper: done at cycle %0d", cycle);
     $finish;
   end
