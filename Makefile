@@ -9,7 +9,7 @@ include flow.mk
 include tools/tests.mk
 include tests/views/views.mk
 
-.PHONY: all picture test model model-test unit-test cases bench mutants coverage ci ci-signoff signoff
+.PHONY: all picture test model model-test unit-test cases bench mutants coverage lanes lanes-mutants ci ci-signoff signoff
 
 # Every result, from synthesis to the hand-off views
 all: handoff
@@ -54,6 +54,15 @@ mutants:
 coverage:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
 
+# The testbench at two and three lanes and the clipper unit bench at one to three, against the
+# listed misses, and coverage and mutants at three lanes without the workload run, whose clip
+# figure fails there
+lanes:
+	$(PYTHON) tests/lanes/check_lanes.py --signoff $(SIGNOFF)
+
+lanes-mutants:
+	$(SIGNOFF) run signoff/pac_lanes3_function.toml --only coverage,mutants --out build/signoff/pac_lanes3_function
+
 # The early sign-off reads the macros' power views, as the whole run does
 early: power-views
 
@@ -61,7 +70,7 @@ early: power-views
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-ci: model-test ci-signoff flow-ci equivalence
+ci: model-test ci-signoff lanes lanes-mutants flow-ci equivalence
 
 # The release: every view from a clean build, the project's own checks of the final layout and its
 # views, then the whole sign-off under the release bars
