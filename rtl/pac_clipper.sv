@@ -947,36 +947,60 @@ module pac_clipper
       end
     end
 
-    // Find the room left for each context: 32 less its worst and what the younger ones hold
+    // Find the room left for each context: 32 less its worst and what the younger ones hold. The
+    // sums over the younger contexts double their spans, in four steps.
     always_ff @(posedge clk) begin
-      logic [8:0] younger;
+      logic [8:0] younger [CONTEXTS];
+      logic [8:0] wider [CONTEXTS];
       logic [8:0] total;
-      younger = 9'd0;
-      for (int d = CONTEXTS - 1; d >= 0; d--) begin
-        total = younger + {4'd0, context_worst[CONTEXT_BITS'(head_context + CONTEXT_BITS'(d))]};
-        if (!context_valid[CONTEXT_BITS'(head_context + CONTEXT_BITS'(d))]) begin
+      logic [CONTEXT_BITS-1:0] index;
+      for (int d = 0; d < CONTEXTS; d++) begin
+        younger[d] = 9'd0;
+      end
+      for (int d = 0; d < CONTEXTS - 1; d++) begin
+        index = CONTEXT_BITS'(head_context + CONTEXT_BITS'(d + 1));
+        younger[d] = context_valid[index] ? {4'd0, context_hold[index]} : 9'd0;
+      end
+      for (int span = 1; span < CONTEXTS; span = span * 2) begin
+        for (int d = 0; d < CONTEXTS; d++) begin
+          wider[d] = younger[d] + ((d + span < CONTEXTS) ? younger[d + span] : 9'd0);
+        end
+        younger = wider;
+      end
+      for (int d = 0; d < CONTEXTS; d++) begin
+        index = CONTEXT_BITS'(head_context + CONTEXT_BITS'(d));
+        total = younger[d] + {4'd0, context_worst[index]};
+        if (!context_valid[index]) begin
           margin[d] <= 6'd32;
         end else if (total > 9'd32) begin
           margin[d] <= 6'd0;
         end else begin
           margin[d] <= 6'(9'd32 - total);
         end
-        if (context_valid[CONTEXT_BITS'(head_context + CONTEXT_BITS'(d))]) begin
-          younger = younger + {4'd0, context_hold[CONTEXT_BITS'(head_context + CONTEXT_BITS'(d))]};
-        end
       end
       margin_head <= head_context;
     end
 
-    // Take the least room over the older contexts
+    // Take the least room over the older contexts, by doubling spans so that the depth is four
+    // comparisons and not sixteen
     always_ff @(posedge clk) begin
-      logic [5:0] least;
-      least = 6'd32;
-      for (int d = 0; d < CONTEXTS; d++) begin
-        allowance[d] <= least;
-        if (margin[d] < least) begin
-          least = margin[d];
+      logic [5:0] least [CONTEXTS];
+      logic [5:0] wider [CONTEXTS];
+      least[0] = 6'd32;
+      for (int d = 1; d < CONTEXTS; d++) begin
+        least[d] = margin[d - 1];
+      end
+      for (int span = 1; span < CONTEXTS; span = span * 2) begin
+        for (int d = 0; d < CONTEXTS; d++) begin
+          wider[d] = least[d];
+          if ((d >= span) && (least[d - span] < least[d])) begin
+            wider[d] = least[d - span];
+          end
         end
+        least = wider;
+      end
+      for (int d = 0; d < CONTEXTS; d++) begin
+        allowance[d] <= least[d];
       end
       allowance_head <= margin_head;
     end
