@@ -103,7 +103,8 @@ $(PAC_BUILD)/1_synth.odb: $(SYNTH_NETLIST) $(call stamp,$(FUNC_SDC) $(OUTLINE_MK
 	$(ORFS) do-yosys do-1_synth
 
 # The pin order file is the block's pin order and the one source of the pin placement
-PIN_ORDER = flow/pac_pin_order.tsv
+PIN_ORDER ?= flow/pac_pin_order.tsv
+export PIN_ORDER_PATH = $(abspath $(PIN_ORDER))
 
 # Write the pin order file again from the outline and the macro row plan, after a change of either
 .PHONY: pin-order
@@ -113,6 +114,20 @@ pin-order: $(PAC_BUILD)/1_synth.odb
 	    $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/write_pin_order.tcl > $(PAC_BUILD)/pin_order.log 2>&1 \
 	    || { tail -20 $(PAC_BUILD)/pin_order.log; exit 1; }
 	grep "write_pin_order.tcl:" $(PAC_BUILD)/pin_order.log
+
+# Trial of another lane count to placement, with its outline derived by the freeze rule and a pin
+# order written for that outline, and the placed timing at SS: make lane-trial LANES=2
+TRIAL_BUILD = build/pac_lanes$(LANES)
+TRIAL_VARS = PAC_BUILD=$(TRIAL_BUILD) DESIGN_JSON=designs/pac_lanes$(LANES).json FLOW_THREADS=$(FLOW_THREADS)
+TRIAL_LAYOUT_VARS = $(TRIAL_VARS) OUTLINE_MK=$(TRIAL_BUILD)/outline.mk PIN_ORDER=$(TRIAL_BUILD)/pin_order.tsv
+
+.PHONY: lane-trial
+lane-trial:
+	test -n "$(LANES)" -a -f designs/pac_lanes$(LANES).json
+	$(MAKE) --no-print-directory $(TRIAL_VARS) synth $(TRIAL_BUILD)/outline.mk
+	test -f $(TRIAL_BUILD)/pin_order.tsv || cp $(PIN_ORDER) $(TRIAL_BUILD)/pin_order.tsv
+	$(MAKE) --no-print-directory $(TRIAL_LAYOUT_VARS) pin-order
+	$(MAKE) --no-print-directory $(TRIAL_LAYOUT_VARS) TIMING_STAGE=3_place timing
 
 $(PAC_BUILD)/2_floorplan.odb: $(PAC_BUILD)/1_synth.odb $(call stamp,$(OUTLINE_MK) flow/config.mk \
     flow/floorplan_setup.tcl flow/rows.tcl flow/pins.tcl $(PIN_ORDER) flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl)

@@ -4,6 +4,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set order_file [file join [file dirname [info script]] pac_pin_order.tsv]
+if {[info exists ::env(PIN_ORDER_PATH)] && $::env(PIN_ORDER_PATH) ne ""} {
+    set order_file $::env(PIN_ORDER_PATH)
+}
 set columns {interface edge order pin direction layer x_um y_um}
 
 # Place each pin of the pin order file at its position
