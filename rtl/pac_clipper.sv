@@ -915,7 +915,9 @@ module pac_clipper
       end
     end
 
-    assign worst_length = ({1'b0, count_after} + {1'b0, planes_after} > 5'd13) ? 4'd12 : (count_after + planes_after - 4'd1);
+    // A polygon gains at most one vertex a pass, so its length and the planes left add to 13 at
+    // most, and the longest pass to come starts from at most 12 vertices
+    assign worst_length = count_after + planes_after - 4'd1;
 
     // Keep what each context may hold before its next update, and the most it can hold from now on
     always_ff @(posedge clk) begin
@@ -970,13 +972,7 @@ module pac_clipper
       for (int d = 0; d < CONTEXTS; d++) begin
         index = CONTEXT_BITS'(head_context + CONTEXT_BITS'(d));
         total = younger[d] + {4'd0, context_worst[index]};
-        if (!context_valid[index]) begin
-          margin[d] <= 6'd32;
-        end else if (total > 9'd32) begin
-          margin[d] <= 6'd0;
-        end else begin
-          margin[d] <= 6'(9'd32 - total);
-        end
+        margin[d] <= context_valid[index] ? 6'(9'd32 - total) : 6'd32;
       end
       margin_head <= head_context;
     end
@@ -1087,6 +1083,30 @@ module pac_clipper
                         && (fan_count == 2'd0) && !fx_valid;
 
 `ifndef SYNTHESIS
+  // Check the buffer rule's invariant: each context's worst need and the entries that the
+  // younger ones may hold fit within 32
+  logic rule_holds;
+
+  if (AGE_ORDER_RULE) begin : gen_rule_check
+    always_comb begin
+      logic [8:0] younger;
+      logic [CONTEXT_BITS-1:0] index;
+      rule_holds = 1'b1;
+      younger = 9'd0;
+      for (int d = CONTEXTS - 1; d >= 0; d--) begin
+        index = CONTEXT_BITS'(head_context + CONTEXT_BITS'(d));
+        if (context_valid[index]) begin
+          if (younger + {4'd0, gen_age_order.context_worst[index]} > 9'd32) begin
+            rule_holds = 1'b0;
+          end
+          younger = younger + {4'd0, gen_age_order.context_hold[index]};
+        end
+      end
+    end
+  end else begin : gen_rule_none
+    assign rule_holds = 1'b1;
+  end
+
   // Check that every polygon position that is read lies inside the list, once a reset has set
   // the state that guards the reads
   bit reset_seen = 1'b0;
@@ -1106,6 +1126,8 @@ module pac_clipper
         else $error("pac_clipper: fan finished with a cut outstanding");
       assert (!lane_write || !entry_free[buffer_write_address])
         else $error("pac_clipper: lane result written to a free entry");
+      assert (!AGE_ORDER_RULE || rule_holds)
+        else $error("pac_clipper: a context's worst need no longer fits beside the younger ones");
     end
   end
 `endif
