@@ -81,7 +81,8 @@
       "+test=protocol +seed=8",
       "+test=random +seed=9",
       "+test=stalls +seed=10",
-      "+test=clipfill +seed=11"
+      "+test=clipfill +seed=11",
+      "+test=clipload +seed=12"
     ],
     "defines": [
       "PAC_LANES=3"

@@ -408,14 +408,14 @@ def list_phase(case, config, triangles=100):
     case.full_speed = False
 
 
-def clip_phase(case, config, triangles=200):
+def clip_phase(case, config, triangles=200, figure=True):
     """Half near only, half near and one guard-band or user plane, in random order."""
     rng = case.rng
     kinds = [None] * (triangles // 2) + [rng.choice((2, 3, 4, 5, 6)) for _ in range(triangles // 2)]
     rng.shuffle(kinds)
     case.idle(24)
     case.full_speed = True
-    phase = case.event(EVENT_PHASE, FIGURE_CLIP)
+    phase = case.event(EVENT_PHASE, FIGURE_CLIP) if figure else [0] * EVENT_FIELDS
     before = None
     for index, other in enumerate(kinds):
         planes = [0] if other is None else [0, other]
@@ -433,12 +433,12 @@ def clip_phase(case, config, triangles=200):
     case.full_speed = False
 
 
-def long_clip_phase(case, config, triangles=200):
+def long_clip_phase(case, config, triangles=200, figure=True):
     """Near-plane cuts with user plane 0 still to come, so most cuts are full-length lane jobs."""
     rng = case.rng
     case.idle(24)
     case.full_speed = True
-    phase = case.event(EVENT_PHASE, FIGURE_LONG_CLIP)
+    phase = case.event(EVENT_PHASE, FIGURE_LONG_CLIP) if figure else [0] * EVENT_FIELDS
     before = None
     for index in range(triangles):
         vertices = crossing_triangle(rng, config, [0, 6])
@@ -1234,6 +1234,49 @@ def build_clipfill():
     return case
 
 
+# A triangle that every one of the ten planes cuts at a corner under the configuration below,
+# so that its fan has 13 vertices (x, y, z, w, d0 to d3 of each vertex)
+LARGEST_POLYGON = [
+    (-2.3131574953842353, 2.174735275945175, -1.4331587842059597, 1.0,
+     (0.8648966751029649, -1.4657025872629073, -1.8615888177188433, 2.687742119554148)),
+    (-1.6360232111101678, -3.264177370096859, 1.2597914183984877, 1.0,
+     (-0.6729755745182358, 2.131433777632993, 2.554766168724429, -1.6520219344175697)),
+    (8.325268236037559, 1.515146887752359, 0.5181064840345724, 1.0,
+     (6.148714741063963, 5.690910608192523, 9.69455287520452, 5.667388438661631)),
+]
+
+
+def build_clipload():
+    """The workload's clip phases at full speed without their figures, 13-vertex fans among
+    other clipped and accepted triangles, and setup stalls, so that runs at two and three lanes
+    load the clipper as the workload does while the clip figure is measured apart."""
+    case = Case("clipload", 112, dict(vertex_gap=10, slot_gap=10, setup_stall=15, ring_traffic=10,
+                                      timeout_us=200))
+    rng = case.rng
+    clip_config = Config(plane_enable=0x7F)
+    case.commit(clip_config)
+    clip_phase(case, clip_config, figure=False)
+    long_clip_phase(case, clip_config, figure=False)
+
+    # Fans of 13 vertices between random triangles
+    wide = Config(plane_enable=0x3FF, guard_x=float_bits(2.0), guard_y=float_bits(2.0))
+    case.commit(wide)
+    largest = [make_vertex(x, y, z, w, distances) for x, y, z, w, distances in LARGEST_POLYGON]
+    for index in range(40):
+        if index % 2 == 0:
+            vertices = largest
+        elif index % 4 == 1:
+            vertices = crossing_triangle(rng, wide, [0])
+        else:
+            vertices = [inside_vertex(rng, wide) for _ in range(3)]
+        for corner, bits in enumerate(vertices):
+            slot = case.vertex(bits)
+            case.word(slot, release=True, restart=index == 0 and corner == 0, topology=TOPOLOGY_LIST)
+    assert max(record.outputs for record in case.unit.triangles) == 13
+    case.check()
+    return case
+
+
 BUILDERS = {
     "workload": build_workload,
     "topology": build_topology,
@@ -1245,6 +1288,7 @@ BUILDERS = {
     "protocol": build_protocol,
     "random": build_random,
     "clipfill": build_clipfill,
+    "clipload": build_clipload,
 }
 
 
