@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, and aga
 the plan and the requirements alone. Each row below is a case that broke the plan as it stood,
 the fix that the specification now carries, and the test or run that shows the fix. Rows 1 to 13
 come from the first review and rows 14 to 19 from the second. Rows 20 to 24 come from the review
-of release 1.1, which adds clock gates by synthesis and derives the outline again.
+of release 1.1, which adds clock gates by synthesis and derives the outline again, and rows 25 to
+29 from the review of release 1.2, which makes the clip rate grow with the lane count.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +188,55 @@ of release 1.1, which adds clock gates by synthesis and derives the outline agai
        budget (4.0 ns maximum, 0 minimum), through a buffer tree.
      - Sign-off slack in mode shift on run G7: 16,539 test enables timed, setup +4.99 ns at SS,
        hold +55.1 ps at FF; gating check: 1,061 buffers, at most 45 loads a net
+   * - 25
+     - One vertex read a cycle cannot reach 5.0 at three lanes. The clip phase allows 4.67 cycles
+       a triangle at LANES 3 and the pass engine needs 4.85 reads, so the figure is at least
+       5.18; the long-clip phase allows 5.64 against 6.67 reads, at least 5.91. The fan readout
+       also shares the buffer's read port with the later passes.
+     - high
+     - Each phase is bounded by every port first. Three lanes would need a second pass stream and
+       the fan readout off the later passes' port, and even then the buffer's write port (88 to
+       96%) and its entries (80 to 90% at the shortest residency, where two lanes need about 1.3
+       times that residency) leave no room, so three lanes stand as a listed miss.
+     - Schedule bound (``model/clip_schedule.py``, table in ``runs/clip_lanes.rst``);
+       testbench and unit bench at LANES 3 in CI (``make lanes``)
+   * - 26
+     - Keeping first-pass kept vertices in the clip queue moves their later reads and fan reads
+       onto the queue's read port, which already carries first passes and the peek: 4.00 to 6.52
+       reads a triangle, 93% of the cycles at two lanes and over the budget at three.
+     - high
+     - Not taken. Kept vertices of a first pass are written to the buffer as before, and the
+       queue's port carries only first passes and the peek (4.00 reads a triangle, 57% of the
+       clip phase's cycles at two lanes).
+     - Schedule bound, queue read port at each lane count
+   * - 27
+     - Reserving a context's current length plus its running pass deadlocks: the oldest holds 4
+       between passes, seven near-only triangles enter (4 + 7 x 4 = 32) and end with fans of 4,
+       4, 4, 4, 4, 4 and 3, one entry stays free, the oldest's next pass can need 6, and no
+       younger fan can leave before its own.
+     - high
+     - The rule of the specification's section Two and three lanes, checked in age order when a
+       pass is taken: every older context's worst need and the younger contexts' holds fit in
+       32. An assertion checks that invariant in every cycle.
+     - Clipper unit bench, case ``buffer_stall`` at LANES 1 to 3, which stops with the
+       deadlocking rule in place of the design's (no fan in 40,000 cycles) and with no rule
+       allocates an entry with none free
+   * - 28
+     - The locked figures count from the first fan vertex, so passes done before it fall outside
+       the span: with 12 triangles finished first, the clip phase reports 4.90 at three lanes
+       while the sustained rate is 5.18. The unit bench's mix never carried d0 to d3 and its check
+       passed whatever the figure.
+     - medium
+     - The unit bench reports a sustained rate over the triangles after the first that the
+       contexts hold, from the cycle in which the first of them leaves the clip queue to the last
+       fan vertex, has a long-clip mix with 400 triangles, and fails above 5.0.
+     - Clipper unit bench, cases ``workload`` and ``long_clip`` at LANES 1 to 3 in CI
+   * - 29
+     - Logic sized by ``LANES`` would ship unverified: at one lane coverage and mutants never
+       reach it, and only the figure runs covered two and three lanes (no full queue, 13-vertex
+       polygon, stall or mid-traffic reset there).
+     - medium
+     - Every run of the testbench, a clip load run with 13-vertex fans and setup stalls among
+       them, and the unit bench run at LANES 2 and 3 in CI, and coverage and mutants run at
+       LANES 3 as well as at one.
+     - ``make lanes`` and ``make lanes-mutants`` in CI; figures in ``runs/clip_lanes.rst``

@@ -56,7 +56,8 @@ Data flow
        ``pac_sync``
      - Macros, clock gates and synchronizers
 
-``LANES`` in ``pac_pkg`` sets the number of clip lanes (1 to 3). It is 1.
+``LANES`` in ``pac_pkg`` sets the number of clip lanes (1 to 3). It is 1, and a build defines
+``PAC_LANES`` to take another count (``designs/pac_lanes2.json`` and ``designs/pac_lanes3.json``).
 
 Size
 ~~~~
@@ -73,6 +74,30 @@ Release 1.1 replaces the enable multiplexers of register banks by clock gates, w
 synthesized netlist from 69,520 to 65,228 cells, so the planned size of this specification is
 about 65,000 synthesized cells, and about 80,000 once the layout has added its clock tree, hold
 buffers and repair (79,530 in run G7).
+
+.. list-table:: Synthesized cells by lane count (release 1.2, with scan flops counted as plain flops)
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cells
+     - Clipper
+     - Outline by the freeze rule
+   * - 1
+     - 65,228
+     - 39,486
+     - 219.078 x 136.890 um
+   * - 2
+     - 95,265
+     - 68,343
+     - 251.046 x 156.870 um
+   * - 3
+     - 115,149
+     - 88,238
+     - 270.054 x 168.750 um
+
+Each lane adds about 19,900 cells. The second lane also brings the buffer rule, 16 contexts and
+the overlap of the section Two and three lanes, about 9,000 cells. Three lanes exceed the
+100,000-cell ceiling of the limits, and neither two nor three lanes fits the released outline.
 
 Arithmetic
 ----------
@@ -310,6 +335,96 @@ Lanes
   busy. With two or three lanes, a lane whose result waits for the port stops. Each lane, each
   job slot and the pass engine run on their own clock gate, open only while they hold work.
 
+Two and three lanes
+~~~~~~~~~~~~~~~~~~~
+
+With ``LANES`` of 2 or 3 the lanes alone would allow the clip rate, but the disjoint
+reservations above keep too few triangles in the buffer. So with two lanes or more the clipper
+keeps 16 contexts and takes buffer entries by a rule in age order, and the passes, the fan
+readout and the lanes overlap more, as described below. All of it is switched off at one lane,
+where the lanes bind and the structure above stands as it is, netlist included.
+
+Buffer rule
+  Each context k has a hold H(k), the most entries that it can hold until its next update, and
+  a worst need W(k), the most that it can hold from then on. In age order, from the oldest
+  context to the youngest, the rule keeps for every context k::
+
+      W(k) + (H(j) summed over every context j younger than k) <= 32
+
+  A triangle enters with H = 0 and W from the reservation table above. A pass is taken when its
+  first vertex reaches the walker, and only if its growth fits the room of every older context
+  k, which is 32 less W(k) and the holds of the contexts younger than k. The growth of a first
+  pass is 4 (H becomes 4). A later pass over n vertices can hold at most P(n) entries at once
+  (table below), so its growth is P(n) - n and H becomes P(n). At the end of a pass H becomes
+  the new length n', and W becomes n' after the last pass, or P(n' + p - 1) with p planes
+  still to run, the longest pass that can follow. Each fan vertex read out lowers H and W by
+  one.
+
+.. list-table:: Most entries that a later pass over n vertices holds at once, P(n)
+   :header-rows: 1
+
+   * - n
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+   * - P(n)
+     - 5
+     - 6
+     - 8
+     - 9
+     - 10
+     - 12
+     - 13
+     - 14
+     - 16
+     - 17
+
+Admission with two lanes or more
+  The rule holds at every step. A new context has H = 0 and W at most 17, and adds nothing to
+  any older context's sum. Taking a pass is checked against every older context, and it leaves
+  the taking context's own sum and those of the younger contexts as they were. Every other
+  change lowers an H or a W, since the worst future of a polygon only narrows as its passes run.
+  The oldest context has no older one, so its passes are always taken, and the rule for it says
+  that W(0) - H(0), the most it can still add, is at most the entries that no context holds or
+  may hold. So every entry that the oldest context allocates is free, it completes, its fan
+  frees its entries, and the next context becomes the oldest. Every triangle therefore
+  completes. The rule lets a younger triangle use entries that an older one has not yet taken,
+  but only so far as every older triangle's worst need still fits.
+
+  Reserving only each context's current length and the running pass deadlocks. The oldest
+  context holds 4 entries between passes, seven near-only triangles enter (4 + 7 x 4 = 32) and
+  end with fans of 4, 4, 4, 4, 4, 4 and 3, one entry stays free, the oldest's next pass can need
+  6, and no younger fan can leave before the oldest's. Under the rule above the seventh triangle
+  waits instead, since the oldest's W of 6 and the younger holds would exceed 32. The clipper
+  unit bench runs this sequence from an idle clipper at every lane count.
+
+Passes taken at the walker
+  A pass starts when the room as it stands would take it, and a first pass also leaves room
+  for the first passes already started, since those are taken first. It is taken or dropped
+  when its first vertex reaches the walker, seven cycles after the read, because entries are
+  allocated only from then on and the room has often grown by then. A dropped pass changes
+  nothing: the walker ignores its vertices and the context is ready again. First passes are
+  taken in queue order, and the clip queue's entries are released when a first pass is taken.
+  The room is registered in two stages and lags two cycles, while first vertices reach the
+  walker at least three cycles apart, so a pass is checked against every pass taken before it,
+  and every other change only adds room. A pass is dropped only after another has been taken,
+  so the clipper keeps making progress.
+
+Overlap
+  Cut entries are marked until their lane result is written. A context may start its next pass
+  with one cut still in a lane, and a read of a marked entry waits. The oldest context's fan
+  readout begins when its last pass ends, waits at a marked entry, and takes that vertex from
+  the buffer's write port in the cycle in which it is written, which also saves the read port a
+  read. Each fan's first read follows the last read of the one before, and cut jobs go to the
+  lanes in turn.
+
 .. list-table:: Clip queue read side
    :header-rows: 1
 
@@ -330,7 +445,8 @@ Lanes
      - Entry as written by the classifier
    * - ``clip_read_release``
      - clipper to queue
-     - One-cycle pulse that frees the three oldest entries
+     - One-cycle pulse that frees the three oldest entries. At one lane it comes with a first
+       pass's third read, and with two lanes or more when a first pass is taken at the walker.
 
 .. list-table:: Latencies
    :header-rows: 1
