@@ -155,6 +155,12 @@ Runs
        before it has taken the words of the triangles that eight clipper contexts and a full
        clip queue hold, and after each stop one output vertex in 13, 9 or 5 cycles is let
        through for 1,000 to 1,500 cycles while the stream must keep going.
+   * - ``+test=clipload +seed=12``
+     - The workload's clip and long-clip phases at full speed without their figures, 20 fans
+       of 13 vertices (a triangle that every plane cuts at a corner) among other clipped and
+       accepted triangles, and 60 near-plane crossings whose other components differ by a few
+       units in the last place, with ``setup_ready`` stalls throughout. It loads the clipper at
+       two and three lanes as the workload does, where the workload run fails on its figure.
 
 The signoff command appends ``+period_ns=1.176``, which sets the ``clk`` period. ``ring_clk``
 runs at 5.0 ns with a phase that depends on the seed. The seed also sets the random gaps,
@@ -239,6 +245,56 @@ Where the interface leaves a choice
   phase where most cuts carry d0 to d3, because each such cut may take at most five lane
   cycles. On the mix of ``clip_lane_cycles_per_vertex`` it is only reported.
 
+Other lane counts
+-----------------
+
+``make lanes`` runs the twelve runs above with ``LANES`` of 2 and 3 (``signoff/pac_lanes2.toml``
+and ``signoff/pac_lanes3.toml``, whose design files define ``PAC_LANES``) and the clipper unit
+bench at ``LANES`` 1 to 3, prints every clip figure, and compares what fails with
+``tests/lanes/misses.txt``. A testbench run counts as a listed miss only when the clip figure's
+error is its only error, and a unit case only when every fan matched the model, so any other
+failure at any lane count fails the check, and so does a listed miss that passes. At two and
+three lanes the workload run fails on its clip figure, which stands as a listed miss.
+``make lanes-mutants`` runs coverage and mutants with ``LANES`` of 3 on the eleven runs other
+than the workload run. Both run in CI.
+
+Clipper unit bench
+------------------
+
+``tests/unit/clipper/run.sh`` builds the clipper and the clip queue alone with a lane count
+(``LANES``, default the package's) and runs six cases of 400 triangles against the reference
+model, each writing the queue as the classifier does and taking fans with random back-pressure
+where a stall is given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Case
+     - What it covers
+   * - ``random_default``, ``random_user``
+     - Random positions around the view volume with exact and extreme values, stale triangles,
+       30% stalls on both sides, under the default configuration and with every plane enabled
+   * - ``workload``
+     - The testbench's clip mix: half near only, half near and one guard band plane
+   * - ``long_clip``
+     - Near and one user plane, so that every near cut keeps d0 to d3
+   * - ``buffer_stall``
+     - Groups of eight from an idle clipper: an oldest triangle that holds four entries
+       between its second and third passes, then seven near-only triangles with fans of 4, 4,
+       4, 4, 4, 4 and 3 (the deadlock case of the specification's Admission with two lanes or
+       more)
+   * - ``largest_polygon``
+     - A triangle that every plane cuts at a corner, giving a fan of 13 vertices, between
+       random triangles
+
+The workload and long-clip cases report the clip rate from the first fan vertex, as the
+testbench counts it, and a sustained rate: the cycles from the release of the clip queue
+entries of the first triangle after the first 8 (one lane) or 16 (two and three lanes) to the
+last fan vertex, times ``LANES``, over the interpolated vertices of those triangles. Work for
+earlier triangles inside that span counts against the rate. Either rate above 5.0 fails the
+case. Probes print where the engine, the fan readout, the lanes and the buffer rule wait.
+
 Not covered
 -----------
 
@@ -249,6 +305,9 @@ Not covered
   the interface allows (the commit applied or dropped) and checks that the unit recovers, but
   it does not predict which one occurs.
 * A commit under moving traffic, whose split point depends on timing.
+* At three lanes no lane fills its three job slots, since the buffer limits the rate, so a lane's
+  ready output stuck high is not caught there (a mutant with ``--seed 2``).
+* A pass with eight cuts in the lanes at once, which only rounding could make.
 
 Mutants
 -------

@@ -1095,12 +1095,8 @@ module pac_clipper
       younger = 9'd0;
       for (int d = CONTEXTS - 1; d >= 0; d--) begin
         index = CONTEXT_BITS'(head_context + CONTEXT_BITS'(d));
-        if (context_valid[index]) begin
-          if (younger + {4'd0, gen_age_order.context_worst[index]} > 9'd32) begin
-            rule_holds = 1'b0;
-          end
-          younger = younger + {4'd0, gen_age_order.context_hold[index]};
-        end
+        rule_holds = rule_holds && !(context_valid[index] && (younger + {4'd0, gen_age_order.context_worst[index]} > 9'd32));
+        younger = younger + (context_valid[index] ? {4'd0, gen_age_order.context_hold[index]} : 9'd0);
       end
     end
   end else begin : gen_rule_none

@@ -1273,6 +1273,22 @@ def build_clipload():
             slot = case.vertex(bits)
             case.word(slot, release=True, restart=index == 0 and corner == 0, topology=TOPOLOGY_LIST)
     assert max(record.outputs for record in case.unit.triangles) == 13
+
+    # Near-plane crossings whose other components differ by a few units in the last place, so that
+    # each interpolation's difference cancels to a few bits
+    for index in range(60):
+        base = [rng.uniform(-2.0, 2.0), rng.uniform(-2.0, 2.0), rng.uniform(1.0, 4.0)]
+        vertices = []
+        for corner in range(3):
+            x, y, w = (struct.unpack("<f", struct.pack("<I", float_bits(value) + rng.randint(-3, 3)))[0]
+                       for value in base)
+            z = -1.5 * w if corner == 0 else 0.5 * w
+            distances = [struct.unpack("<f", struct.pack("<I", float_bits(1.0) + rng.randint(0, 5)))[0]
+                         for _ in range(4)]
+            vertices.append(make_vertex(x, y, z, w, distances))
+        for corner, bits in enumerate(vertices):
+            slot = case.vertex(bits)
+            case.word(slot, release=True, restart=index == 0 and corner == 0, topology=TOPOLOGY_LIST)
     case.check()
     return case
 

@@ -1,0 +1,247 @@
+Clip rate at two and three lanes
+================================
+
+Release 1.1 met the clip target at one lane only. At two and three lanes the testbench's clip
+phase gave 6.932 and 10.285 lane-cycles an interpolated vertex and the long-clip phase 7.398 and
+10.954, against at most 5.0, so the second and third lane added almost nothing. This record
+bounds each phase by the clipper's resources, follows three designs at two and three lanes, and
+gives the figures, sizes and placed timing of each lane count. The one-lane netlist is unchanged
+throughout (SHA-256 ``3b80d6f6...``, the netlist of layout G7), so layout G7 stands for the
+released configuration.
+
+Bound
+-----
+
+``model/clip_schedule.py`` draws the testbench's clip and long-clip phases and the unit bench's
+workload and long-clip mixes from the reference model, and counts for each triangle after the
+first what each resource must do in the specification's structure. The table gives each count
+as a share of the cycles that the phase may take at 5.0 lane-cycles a vertex. Entries count the
+shortest residency, without any wait for order or for a resource. Contexts are 8 at one lane
+and 16 at two and three.
+
+.. code-block:: text
+
+   phase           LANES  cycles a  engine  buffer  queue  buffer  lanes  entries  contexts  binds
+                          triangle  reads   read    read   write
+   clip            1      14.02     34.6    39.5    28.5   31.9    63.0   26.5     37.7      lanes
+   clip            2       7.01     69.2    79.0    57.1   63.9    63.0   53.1     37.7      buffer read
+   clip            3       4.67    103.9   118.5    85.6   95.8    63.0   79.6     56.5      buffer read
+   long clip       1      16.93     39.4    42.8    23.6   29.9    83.6   30.0     39.7      lanes
+   long clip       2       8.47     78.8    85.5    47.2   59.8    83.6   60.0     39.7      buffer read
+   long clip       3       5.64    118.2   128.3    70.9   89.6    83.6   90.0     59.5      buffer read
+   unit workload   1      14.71     33.0    39.5    27.2   31.8    60.0   27.3     36.7      lanes
+   unit workload   2       7.36     66.0    79.0    54.4   63.6    60.0   54.7     36.7      buffer read
+   unit workload   3       4.90     98.9   118.5    81.6   95.5    60.0   82.0     55.1      buffer read
+   unit long clip  1      18.17     36.8    38.7    22.0   29.3    82.0   29.6     38.1      lanes
+   unit long clip  2       9.09     73.7    77.4    44.0   58.6    82.0   59.2     38.1      lanes
+   unit long clip  3       6.06    110.5   116.2    66.0   88.0    82.0   88.8     57.2      buffer read
+
+With one vertex read a cycle three lanes cannot reach 5.0: the buffer's read port, which serves
+the later passes and the fan readout, needs 116 to 128% of the cycles, and the pass engine 99 to
+118%. With a second pass stream, one for each memory, and the fan readout taken off the buffer's
+read port, the buffer's write port still needs 88 to 96% and its entries 80 to 90% at the
+shortest residency. The two-lane design below holds its entries about 1.3 times that residency
+(unit workload: 22.1 entries in use over 3,057 cycles for 400 triangles, 169 entry-cycles a
+triangle against 129), so three lanes would need more than the 32 entries. Three lanes stand as
+a listed miss. At two lanes every port fits, and entries against residency decide the rate, as
+the probes show: with release 1.1's reservations the buffer held admission back in 2,564 of
+4,018 cycles of the unit workload.
+
+Keeping the kept vertices of first passes in the clip queue was not taken, since it raises the
+queue's reads from 4.00 to 6.52 a triangle, 93% of the clip phase's cycles at two lanes.
+
+Designs
+-------
+
+Each design adds to the one before, at two lanes or more only. The figures are lane-cycles a
+vertex from the clipper unit bench (400 triangles, counted from the first fan vertex) and the
+testbench's two phases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - Design
+     - unit workload, 2 lanes
+     - unit workload, 3 lanes
+     - unit long clip, 2 lanes
+     - clip, 2 lanes
+     - long clip, 2 lanes
+     - clip, 3 lanes
+   * - Release 1.1
+     - 6.845
+     - 10.273
+     - not run
+     - 6.932
+     - 7.398
+     - 10.285
+   * - A: buffer rule in age order taken at pass start, 16 contexts, fans without a gap, cuts to
+       the lanes in turn, holds lowered by each fan read
+     - 5.712
+     - 8.637
+     - not run
+     - 5.717
+     - 5.878
+     - not run
+   * - B: A, with cut entries marked until written, a next pass started with one cut in a
+       lane, and the fan readout begun before its last cuts are written
+     - 5.378
+     - 7.998
+     - 5.458
+     - 5.470
+     - 5.769
+     - 8.048
+   * - C: B, with passes taken or dropped at the walker, first passes started with room for
+       those in flight, and waited-for cuts taken from the write port
+     - 5.208
+     - 7.681
+     - 4.917
+     - 5.366
+     - 5.300
+     - 7.763
+
+Design A replaced the disjoint reservations, which a probe showed to hold admission back in 64%
+of cycles. It moved the limit to the rule's own reservations: entries in use averaged 21.5 of 32
+while the rule counted 28.3, because a pass reserved its entries when it started and allocated
+them seven or more cycles later. Gapless fans saved two cycles between fans (the readout had
+been active 2,478 of 3,731 cycles), and cuts in turn kept one lane from taking three jobs while
+the other stood idle.
+
+Design B attacked the wait for the oldest context. Probes split the cycles in which the oldest
+context was not yet done: 962 waiting for its lanes and 417 in a pass. Marking cut entries let
+the next pass and the fan readout begin before the last cut was written. Allowing a start with
+two cuts outstanding, or any, gave 5.779: the read then waited a whole lane latency and held the
+engine.
+
+Design C moved the reservation to the walker, where entries are first allocated, so a pass
+takes its room only when it uses it; a pass that no longer fits is dropped there before it
+changes anything (42 dropped passes in the unit workload). Counting first passes in flight at
+the start, since those are taken first, took dropped passes from 101 to 42. The fan readout then
+waited 690 cycles for cuts of the oldest context and 522 for the read port; taking the
+waited-for cut from the write port in the cycle of its write saves a read and a cycle each time.
+
+Tried and not kept, each measured on the unit workload at two lanes against the design it was
+added to: fan reads ahead of later-pass reads on the buffer's read port (5.70 against 5.21,
+since a stalled pass holds the engine from the first passes behind it); later passes held back
+while the fan reads (5.81); a kept first-pass vertex ahead of a lane result at the write port,
+the lane waiting (5.33); a holding register for that vertex so the engine runs on (5.206 against
+5.208, long clip 4.966 against 4.917); the fan readout begun while the oldest context's last
+pass still runs (5.216); the start check counting every pass in flight (5.462); the start check
+crediting the entries that the fan is about to free, which hung the bench, since passes that
+could not fit restarted without end and kept the read port from the fan readout, the only
+thing that frees entries; and a hold on restarts after a drop (5.264). The design's own start
+check admits a pass only when the room as it stands fits it, so a dropped pass restarts only
+after the room has grown.
+
+Verification at each lane count
+-------------------------------
+
+``make lanes`` (in CI) runs the testbench's twelve runs at LANES 2 and 3 through the sign-off
+command and the clipper unit bench's six cases at LANES 1 to 3, and compares what fails with
+``tests/lanes/misses.txt``. It was seen to fail on a misses list whose keys did not match the
+failures, and on a listed miss that had begun to pass.
+
+.. list-table:: Figures of the released RTL (commit of this record), lane-cycles a vertex
+   :header-rows: 1
+
+   * - Figure
+     - LANES 1
+     - LANES 2
+     - LANES 3
+   * - Testbench, clip phase
+     - 4.165
+     - 5.366
+     - 7.763
+   * - Testbench, long-clip phase
+     - 4.721
+     - 5.300
+     - 7.558
+   * - Unit bench, workload, from the first fan vertex
+     - 4.084
+     - 5.208
+     - 7.681
+   * - Unit bench, workload, sustained
+     - 4.108
+     - 5.260
+     - 7.744
+   * - Unit bench, long clip, from the first fan vertex
+     - 4.600
+     - 4.917
+     - 7.117
+   * - Unit bench, long clip, sustained
+     - 4.663
+     - 4.986
+     - 7.203
+
+Every other run and case passes at every lane count: the testbench's functional runs with the
+full clip queue (``clipfill``), setup-port stalls, mid-traffic resets and the new ``clipload``
+run with 13-vertex fans, and the unit bench's random mixes, the buffer stall sequence and the
+13-vertex polygon.
+
+The buffer stall case runs the issue's deadlock sequence from an idle clipper. With the rule
+that counts current lengths and the running pass in place of the design's, no fan left in
+40,000 cycles, and the invariant assertion fired at cycle 63; with no rule at all an entry was
+allocated with none free.
+
+Coverage and mutants at LANES 3 (``make lanes-mutants``, in CI) run on the eleven runs other
+than the workload run, whose clip figure fails there. Lines 99.65%, branches 98.34%, mutants 28
+of 30 over all modules and 19 of 20 in control logic (seed 1). The survivors are bit 6 of the
+clip queue's count and the pass engine's enable behind its own gate, as at one lane, and a
+constant of the lanes' binary32 overflow result, which no interpolation reaches because a cut
+vertex is a convex combination of finite values. With ``--seed 2`` five survive: the same
+overflow in another lane, bit 3 of a context's outstanding cuts (eight cuts of one pass in the
+lanes at once), a leading-zero count bit of a lane's component difference, a lane's ready
+stuck high (no lane fills its three slots at three lanes, since the buffer limits the rate), and
+a lane slot gate's reset force. The component-difference case led to 60 triangles in the
+``clipload`` run whose components differ by a few units in the last place.
+
+Trials
+------
+
+``make lane-trial LANES=2`` and ``LANES=3`` synthesize the lane count, derive its outline by the
+freeze rule, write a pin order for it, place, and time the placement at SS with scan flops,
+clock gates, 5% OCV and the 35 ps uncertainty. Layout G7's netlist, placed the same way, is the
+one-lane row. The trials are not closed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Synthesized cells
+     - Clipper
+     - Cell area (synthesis)
+     - Outline
+     - Placed WNS
+     - Placed TNS
+     - Hold (SS)
+   * - 1
+     - 65,228
+     - 39,486
+     - 9,749.1 um2
+     - 219.078 x 136.890 um
+     - +14.6 ps
+     - 0
+     - +23.0 ps
+   * - 2
+     - 95,265
+     - 68,343
+     - 14,212.9 um2
+     - 251.046 x 156.870 um
+     - -4.9 ps
+     - -7.5 ps
+     - +11.9 ps
+   * - 3
+     - 115,149
+     - 88,238
+     - 17,142.4 um2
+     - 270.054 x 168.750 um
+     - -93.6 ps
+     - -2.38 ns
+     - +11.9 ps
+
+At two lanes three lane endpoints fail by up to 4.9 ps. At three lanes the worst paths run from
+the configuration registers to the intake's and the pass engine's guard-band multipliers
+(-93.6 and -68.5 ps) across the larger die. The first two-lane trial failed by 96.0 ps in the
+buffer rule's room (sixteen minimum comparisons in a row), which the sums and minima over
+doubling spans removed. Three lanes exceed the limits' 100,000 cells, and neither two nor three
+lanes fits the released outline.
