@@ -617,32 +617,92 @@ module pac_clipper
     );
   end
 
-  // Stop the engine when a kept queue vertex meets a lane result at the write port
   logic keep_candidate;
-
-  assign keep_candidate = edge_candidate && previous_inside && pass_source_queue;
-  assign engine_enable = (|lane_job_ready) && !(keep_candidate && (|lane_result_valid));
-
-  // Write one lane result, else a kept queue vertex
   logic lane_write;
   logic [CONTEXT_BITS-1:0] lane_write_context;
+  logic keep_hold_set;
+  logic keep_hold_write;
 
-  always_comb begin
-    lane_result_grant = '0;
-    lane_write = 1'b0;
-    lane_write_context = '0;
-    buffer_write_enable = keep_write;
-    buffer_write_address = keep_entry;
-    buffer_write_data = previous_data;
-    for (int i = LANES - 1; i >= 0; i--) begin
-      if (lane_result_valid[i]) begin
-        lane_result_grant = '0;
-        lane_result_grant[i] = 1'b1;
-        lane_write = 1'b1;
-        lane_write_context = lane_result_context[i];
+  assign keep_candidate = edge_candidate && previous_inside && pass_source_queue;
+
+  // With two lanes or more, the engine stops only for a cut that finds no lane slot, and a kept
+  // queue vertex that meets a lane result at the write port waits in a holding register, which
+  // takes the port in the next cycle, instead of stopping the engine. Its entry stays marked
+  // until then, so that no read passes the write.
+  if (AGE_ORDER_RULE) begin : gen_keep_hold
+    logic keep_hold_valid;
+    logic [4:0] keep_hold_entry;
+    logic [321:0] keep_hold_data;
+
+    assign engine_enable = (|lane_job_ready) || !(edge_candidate && (previous_inside != end_inside));
+    assign keep_hold_set = keep_write && (keep_hold_valid || (|lane_result_valid));
+    assign keep_hold_write = keep_hold_valid;
+
+    // Write the held vertex, else one lane result, else a kept queue vertex
+    always_comb begin
+      lane_result_grant = '0;
+      lane_write = 1'b0;
+      lane_write_context = '0;
+      buffer_write_enable = keep_write;
+      buffer_write_address = keep_entry;
+      buffer_write_data = previous_data;
+      if (keep_hold_valid) begin
         buffer_write_enable = 1'b1;
-        buffer_write_address = lane_result_entry[i];
-        buffer_write_data = lane_result_data[i];
+        buffer_write_address = keep_hold_entry;
+        buffer_write_data = keep_hold_data;
+      end else begin
+        for (int i = LANES - 1; i >= 0; i--) begin
+          if (lane_result_valid[i]) begin
+            lane_result_grant = '0;
+            lane_result_grant[i] = 1'b1;
+            lane_write = 1'b1;
+            lane_write_context = lane_result_context[i];
+            buffer_write_enable = 1'b1;
+            buffer_write_address = lane_result_entry[i];
+            buffer_write_data = lane_result_data[i];
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        keep_hold_valid <= 1'b0;
+      end else begin
+        keep_hold_valid <= keep_hold_set;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (keep_hold_set) begin
+        keep_hold_entry <= keep_entry;
+        keep_hold_data <= previous_data;
+      end
+    end
+  end else begin : gen_keep_stop
+    // Stop the engine when a kept queue vertex meets a lane result at the write port
+    assign engine_enable = (|lane_job_ready) && !(keep_candidate && (|lane_result_valid));
+    assign keep_hold_set = 1'b0;
+    assign keep_hold_write = 1'b0;
+
+    // Write one lane result, else a kept queue vertex
+    always_comb begin
+      lane_result_grant = '0;
+      lane_write = 1'b0;
+      lane_write_context = '0;
+      buffer_write_enable = keep_write;
+      buffer_write_address = keep_entry;
+      buffer_write_data = previous_data;
+      for (int i = LANES - 1; i >= 0; i--) begin
+        if (lane_result_valid[i]) begin
+          lane_result_grant = '0;
+          lane_result_grant[i] = 1'b1;
+          lane_write = 1'b1;
+          lane_write_context = lane_result_context[i];
+          buffer_write_enable = 1'b1;
+          buffer_write_address = lane_result_entry[i];
+          buffer_write_data = lane_result_data[i];
+        end
       end
     end
   end
@@ -1060,7 +1120,10 @@ module pac_clipper
         if (cut) begin
           entry_pending[cut_entry] <= 1'b1;
         end
-        if (lane_write) begin
+        if (keep_hold_set) begin
+          entry_pending[keep_entry] <= 1'b1;
+        end
+        if (lane_write || keep_hold_write) begin
           entry_pending[buffer_write_address] <= 1'b0;
         end
       end
