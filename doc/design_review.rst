@@ -178,7 +178,7 @@ of release 1.1, which adds clock gates by synthesis and derives the outline agai
      - Polarity first (the proofs keep every register's polarity, and no setting of synthesis
        reads a complement), then the outline from the gated netlist, then a pin order written by
        a script from the new edge spans.
-     - ``runs/register_polarity.rst``; floorplan check at 53.06%; the pin order script gives
+     - ``runs/register_polarity.rst``; floorplan check at 53.08%; the pin order script gives
        release 1.0's file from release 1.0's outline; pin order check on run G7
    * - 24
      - ``scan_en`` in a capture mode of its own would be held to the functional period by the

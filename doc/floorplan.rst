@@ -17,10 +17,10 @@ netlist's cell area, scan flops included::
     python3 doc/scripts/plan_figures.py --cell-area 10945.4 --cell-power POWER
 
 Figures that depend on the register files' timing rest on a typical-only view and are
-estimates. A figure measured on the layout names its run. Run G7 is the layout of release 1.1:
-the RTL of release 1.0 with the clock gates of section Clock gates, on the outline derived
-again from that netlist, with the port registers fenced beside their pins, built through
-routing, GDS and the hand-off views. Its figures come from the flow's own reports, the project's
+estimates. A figure measured on the layout names its run. Run G7 is the layout of releases 1.1
+and 1.2: the RTL of release 1.0 with the clock gates of section Clock gates, on the outline
+derived again from that netlist, with the port registers fenced beside their pins, built through
+routing, GDS and the hand-off views. Release 1.2's RTL gives the same netlist at one lane. Its figures come from the flow's own reports, the project's
 final checks and the sign-off checks that the text names. Run F9 was the layout of release 1.0.
 
 Outline
@@ -63,6 +63,13 @@ writes the outline of the current netlist, for you to compare with the frozen on
      - 219.078 x 136.890 um (1.600:1)
    * - Die area
      - 29,989.6 um2
+
+The utilization figures count different cells. The 52.87% of the table and of the README counts
+the synthesized netlist's cells with every flop as its scan twin (10,945.4 um2), as the outline
+rule does. The floorplan check (``make check-floorplan``, in CI) counts the cells of the
+floorplan database without taps: the same netlist after the scan swap, plus the 1,354 tie cells
+that the floorplan stage adds, one for each tied input, about 61 um2, so it reads 53.08%
+(11,006.4 um2) on the same core. Both lie within the check's 1-point tolerance of 53%.
 
 The plan estimated 7,000 um2 of cells before synthesis, which gave a core of 185.814 x 116.100
 um (plan value). The frozen core is 16% wider and taller. The placeable area is 21,277 um2 once

@@ -12,7 +12,9 @@ synthesis, on the outline derived again from that netlist, with the port registe
 beside their pins. Release 1.0 (run F9, commit ``904aeb4``) had a die of 222.534 x 139.050 um.
 Release 1.1 changes the die, the pin positions and the views, and keeps the pin order, the port
 budgets and the mean clock arrival, so a chip built for release 1.0 takes the new LEF, pin
-positions and views.
+positions and views. Release 1.2 changes only what the clipper does with two or three lanes. At
+the released lane count its netlist is layout G7's, so its layout, pins and views are release
+1.1's and a chip built for release 1.1 takes it unchanged.
 
 Hand-off views
 --------------

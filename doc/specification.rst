@@ -87,16 +87,17 @@ buffers and repair (79,530 in run G7).
      - 39,486
      - 219.078 x 136.890 um
    * - 2
-     - 95,265
-     - 68,343
-     - 251.046 x 156.870 um
+     - 97,680
+     - 70,677
+     - 253.206 x 158.220 um
    * - 3
-     - 115,149
-     - 88,238
-     - 270.054 x 168.750 um
+     - 118,415
+     - 92,293
+     - 272.646 x 170.370 um
 
-Each lane adds about 19,900 cells. The second lane also brings the buffer rule, 16 contexts and
-the overlap of the section Two and three lanes, about 9,000 cells. Three lanes exceed the
+The third lane adds about 21,600 cells. The second lane also brings the buffer rule, 16 contexts
+and the overlap of the section Two and three lanes, about 9,600 cells more than a lane.
+Three lanes exceed the
 100,000-cell ceiling of the limits, and neither two nor three lanes fits the released outline.
 
 Arithmetic
@@ -423,7 +424,9 @@ Overlap
   readout begins when its last pass ends, waits at a marked entry, and takes that vertex from
   the buffer's write port in the cycle in which it is written, which also saves the read port a
   read. Each fan's first read follows the last read of the one before, and cut jobs go to the
-  lanes in turn.
+  lanes in turn. The engine stops only for an edge with a cut that finds no lane slot, and a
+  kept first-pass vertex that meets a lane result at the write port waits one cycle in a
+  holding register, its entry marked, while the engine runs on.
 
 .. list-table:: Clip queue read side
    :header-rows: 1

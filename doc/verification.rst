@@ -305,9 +305,9 @@ Not covered
   the interface allows (the commit applied or dropped) and checks that the unit recovers, but
   it does not predict which one occurs.
 * A commit under moving traffic, whose split point depends on timing.
-* At three lanes no lane fills its three job slots, since the buffer limits the rate, so a lane's
-  ready output stuck high is not caught there (a mutant with ``--seed 2``).
-* A pass with eight cuts in the lanes at once, which only rounding could make.
+* A pass with eight cuts in the lanes at once, which only rounding could make, and an overflow
+  of a lane's result, which no interpolation of finite values reaches. Both stand as surviving
+  mutants at three lanes.
 
 Mutants
 -------

@@ -210,6 +210,27 @@ the diagnosis and the fix.
      - 0
      - 12,177 um2
      - ``release_1_1.rst``
+   * - T2
+     - placement, LANES = 2, its own outline
+     - -61.8 ps
+     - -0.90 ns
+     - +11.9 ps (SS)
+     - not run
+     - not run
+     - 14,539 um2 (synthesis)
+     - ``clip_lanes.rst``
+   * - T3
+     - placement, LANES = 3, its own outline
+     - -63.2 ps
+     - -0.76 ns
+     - +11.9 ps (SS)
+     - not run
+     - not run
+     - 17,567 um2 (synthesis)
+     - ``clip_lanes.rst``
+
+Trials of other lane counts stop at placement and are not closed; their cell area is the
+synthesized one.
 
 The cell areas of F2 and F3 are counted with the hold buffers and tap cells, and the later ones
 as sign-off counts them, without taps and fill.

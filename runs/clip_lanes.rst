@@ -99,6 +99,14 @@ testbench's two phases.
      - 5.366
      - 5.300
      - 7.763
+   * - C, with the engine stopped only for a cut that finds no lane slot and a kept vertex held
+       one cycle at a busy write port (released)
+     - 5.111
+     - 7.676
+     - 4.794
+     - 5.287
+     - 5.131
+     - 7.704
 
 Design A replaced the disjoint reservations, which a probe showed to hold admission back in 64%
 of cycles. It moved the limit to the rule's own reservations: entries in use averaged 21.5 of 32
@@ -119,6 +127,10 @@ changes anything (42 dropped passes in the unit workload). Counting first passes
 the start, since those are taken first, took dropped passes from 101 to 42. The fan readout then
 waited 690 cycles for cuts of the oldest context and 522 for the read port; taking the
 waited-for cut from the write port in the cycle of its write saves a read and a cycle each time.
+On the testbench's long-clip phase the engine then stopped in 295 of 1,789 cycles, 196 of them
+because a kept first-pass vertex met a lane result at the write port and the rest because both
+lanes' slots were taken. Holding that vertex for a cycle, and stopping the engine only for an
+edge whose cut finds no slot, took the long-clip phase from 5.309 to 5.125 in the clipper alone.
 
 Tried and not kept, each measured on the unit workload at two lanes against the design it was
 added to: fan reads ahead of later-pass reads on the buffer's read port (5.70 against 5.21,
@@ -129,7 +141,12 @@ the lane waiting (5.33); a holding register for that vertex so the engine runs o
 pass still runs (5.216); the start check counting every pass in flight (5.462); the start check
 crediting the entries that the fan is about to free, which hung the bench, since passes that
 could not fit restarted without end and kept the read port from the fan readout, the only
-thing that frees entries; and a hold on restarts after a drop (5.264). The design's own start
+thing that frees entries; a hold on restarts after a drop (5.264); and keeping the kept vertices of one-pass
+triangles in the clip queue, read from there by the fan readout. That took the clip phase to
+4.989 in the clipper alone and 5.118 in the testbench, but it holds each triangle's queue entries
+until its fan has left, since the queue releases its oldest entries in order, so the unit holds
+fewer triangles than a full clip queue and the contexts, and the ``clipfill`` run failed at two
+and three lanes (the slot stream stopped after 72 words where a full clip queue needs 87). The design's own start
 check admits a pass only when the room as it stands fits it, so a dropped pass restarts only
 after the room has grown.
 
@@ -141,7 +158,7 @@ command and the clipper unit bench's six cases at LANES 1 to 3, and compares wha
 ``tests/lanes/misses.txt``. It was seen to fail on a misses list whose keys did not match the
 failures, and on a listed miss that had begun to pass.
 
-.. list-table:: Figures of the released RTL (commit of this record), lane-cycles a vertex
+.. list-table:: Figures of the released RTL (commit 6a36bb1), lane-cycles a vertex
    :header-rows: 1
 
    * - Figure
@@ -150,28 +167,28 @@ failures, and on a listed miss that had begun to pass.
      - LANES 3
    * - Testbench, clip phase
      - 4.165
-     - 5.366
-     - 7.763
+     - 5.287
+     - 7.704
    * - Testbench, long-clip phase
      - 4.721
-     - 5.300
-     - 7.558
+     - 5.131
+     - 7.665
    * - Unit bench, workload, from the first fan vertex
      - 4.084
-     - 5.208
-     - 7.681
+     - 5.111
+     - 7.676
    * - Unit bench, workload, sustained
      - 4.108
-     - 5.260
-     - 7.744
+     - 5.158
+     - 7.752
    * - Unit bench, long clip, from the first fan vertex
      - 4.600
-     - 4.917
-     - 7.117
+     - 4.794
+     - 7.198
    * - Unit bench, long clip, sustained
      - 4.663
-     - 4.986
-     - 7.203
+     - 4.841
+     - 7.315
 
 Every other run and case passes at every lane count: the testbench's functional runs with the
 full clip queue (``clipfill``), setup-port stalls, mid-traffic resets and the new ``clipload``
@@ -184,16 +201,18 @@ that counts current lengths and the running pass in place of the design's, no fa
 allocated with none free.
 
 Coverage and mutants at LANES 3 (``make lanes-mutants``, in CI) run on the eleven runs other
-than the workload run, whose clip figure fails there. Lines 99.65%, branches 98.34%, mutants 28
-of 30 over all modules and 19 of 20 in control logic (seed 1). The survivors are bit 6 of the
-clip queue's count and the pass engine's enable behind its own gate, as at one lane, and a
-constant of the lanes' binary32 overflow result, which no interpolation reaches because a cut
-vertex is a convex combination of finite values. With ``--seed 2`` five survive: the same
-overflow in another lane, bit 3 of a context's outstanding cuts (eight cuts of one pass in the
-lanes at once), a leading-zero count bit of a lane's component difference, a lane's ready
-stuck high (no lane fills its three slots at three lanes, since the buffer limits the rate), and
-a lane slot gate's reset force. The component-difference case led to 60 triangles in the
-``clipload`` run whose components differ by a few units in the last place.
+than the workload run, whose clip figure fails there: lines 99.83%, branches 98.54%, mutants 27
+of 30 over all modules and 19 of 20 in control logic. Four survive the first draw: bit 6 of the
+clip queue's count and the pass engine's enable behind its own gate, as at one lane; a constant of
+the lanes' binary32 overflow result, which no interpolation reaches because a cut vertex is a
+convex combination of finite values; and a term of the fan readout's port condition that, stuck,
+only holds a fan read back a cycle, which changes when a vertex leaves and not what leaves. With
+``--seed 2`` three survive: the same overflow in another lane, bit 3 of a context's outstanding
+cuts (eight cuts of one pass in the lanes at once, which only rounding could make), and the reset
+force of a lane slot's clock gate. Before the 60 near-cancelling triangles joined the ``clipload``
+run, that draw also left a leading-zero bit of a lane's component difference, and before the
+holding register a lane's ready held high (no lane then filled its three slots); both are now
+caught.
 
 Trials
 ------
@@ -223,25 +242,28 @@ one-lane row. The trials are not closed.
      - 0
      - +23.0 ps
    * - 2
-     - 95,265
-     - 68,343
-     - 14,212.9 um2
-     - 251.046 x 156.870 um
-     - -4.9 ps
-     - -7.5 ps
+     - 97,680
+     - 70,677
+     - 14,538.7 um2
+     - 253.206 x 158.220 um
+     - -61.8 ps
+     - -0.90 ns
      - +11.9 ps
    * - 3
-     - 115,149
-     - 88,238
-     - 17,142.4 um2
-     - 270.054 x 168.750 um
-     - -93.6 ps
-     - -2.38 ns
+     - 118,415
+     - 92,293
+     - 17,566.7 um2
+     - 272.646 x 170.370 um
+     - -63.2 ps
+     - -0.76 ns
      - +11.9 ps
 
-At two lanes three lane endpoints fail by up to 4.9 ps. At three lanes the worst paths run from
-the configuration registers to the intake's and the pass engine's guard-band multipliers
-(-93.6 and -68.5 ps) across the larger die. The first two-lane trial failed by 96.0 ps in the
+The worst paths at both lane counts run into the guard-band multipliers of the intake (from the
+vertex port, -61.8 ps at two lanes) and of the pass engine (from the configuration registers,
+-63.2 ps at three), across the larger dies; the worst clipper paths are a lane's denominator
+(-37.8 ps at two lanes) and the buffer rule's room (-16.4 ps). An earlier placement of the two-lane
+netlist, before the holding register, had missed by only 4.9 ps, so these figures move by tens of
+picoseconds with the placement. The first two-lane trial failed by 96.0 ps in the
 buffer rule's room (sixteen minimum comparisons in a row), which the sums and minima over
 doubling spans removed. Three lanes exceed the limits' 100,000 cells, and neither two nor three
 lanes fits the released outline.
