@@ -210,6 +210,15 @@ the diagnosis and the fix.
      - 0
      - 12,177 um2
      - ``release_1_1.rst``
+   * - R1.2
+     - release: make signoff from a clean checkout, the same layout as G7
+     - +28.5 ps (sign-off)
+     - 0
+     - +9.6 ps (sign-off)
+     - 365
+     - 0
+     - 12,177 um2
+     - ``release_1_2.rst``
    * - T2
      - placement, LANES = 2, its own outline
      - -61.8 ps
