@@ -7,6 +7,7 @@
     "rtl/pac_sram_32x46.sv",
     "rtl/pac_clock_gate.sv",
     "rtl/pac_sync.sv",
+    "rtl/pac_metal_bit.sv",
     "rtl/pac_fp_decode.sv",
     "rtl/pac_fp_encode.sv",
     "rtl/pac_fp_add.sv",
@@ -77,7 +78,7 @@
       "+test=stalls +seed=3",
       "+test=clip +seed=4",
       "+test=extremes +seed=5",
-      "+test=commit +seed=6",
+      "+test=commit +seed=6 +revision",
       "+test=reset +seed=7",
       "+test=protocol +seed=8",
       "+test=random +seed=9",

@@ -371,11 +371,22 @@ Writes to read-only or unmapped addresses are ignored. Reads of unmapped address
      - 0
      - Write: copy the event counters into the snapshot. Read: bit 0 snapshot in progress, bit 1
        snapshot valid.
+   * - 0x005
+     - ID
+     - RO
+     - 0x50AC0100
+     - Bits 31:16 block code 0x50AC, bits 15:8 major revision 1, bits 3:0 metal revision (0 in
+       release 1.3). Other bits read zero.
    * - 0x010 to 0x019
      - COUNT0 to COUNT9
      - RO
      - 0
      - Snapshot of the event counters, in the order of the table below
+
+ID is a constant that no reset or write changes. Software reads it to tell the block and its
+stepping apart: the block code and major revision change only with new base layers, and the metal
+revision changes with a stepping that alters metal and vias alone (the integration notes, section
+Metal-only changes, say how).
 
 CONTROL, GUARD_X and GUARD_Y are shadow registers in the ring domain. The core uses the values
 of the last completed commit, or its reset values (those in the table) after a core reset.

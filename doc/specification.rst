@@ -642,6 +642,19 @@ Full scan uses 16 chains balanced within one flop, with mux-D scan flops and a l
 a chain changes clock. Clock gates take their test enable from ``scan_en``. In mode shift,
 ``scan_en`` is held high and both clocks are one 10 ns tester clock.
 
+Identification
+~~~~~~~~~~~~~~
+
+The ID register at ring address 0x005 reads the block code 0x50AC, the major revision 1 and a
+4-bit metal revision (the interface document, section Registers). The block code and the major
+revision are constants of ``pac_pkg``. Each metal revision bit is the output of a
+``pac_metal_bit``, which holds a TIEHI and a TIELO cell and connects one of them, as
+``METAL_REVISION`` selects, to the read multiplexer. Synthesis and the layout keep both cells and
+their nets, and the layout places the unused cell beside the used one. The read logic therefore
+never sees a constant, and a metal stepping sets a bit by moving its net from one tie cell to the
+other with wires and vias on the lowest layers. The register has no flop, so no reset or write
+changes it.
+
 RTL freeze
 ----------
 
@@ -673,6 +686,8 @@ with scan flops, 52.87% of the new core):
      - 30,943 um2
 
 The sign-off configuration holds the die area to the release's value as a goal. From here on, an RTL
-change needs a reason from a report, a review or a failing test.
+change needs a reason from a report, a review or a failing test. Release 1.3 adds the ID register,
+because the released block had no identification that a metal stepping could change. It adds no
+flop and keeps the outline.
 
 The design is flat, so the level's own timing is its flat timing. No partition is hardened.

@@ -34,6 +34,11 @@ COUNT_MALFORMED = 8
 COUNT_COMMITS = 9
 COUNTERS = 10
 
+ADDRESS_ID = 0x005
+BLOCK_CODE = 0x50AC
+MAJOR_REVISION = 0x01
+METAL_REVISION = 0
+
 CORNER_WEIGHTS = ((0, 0), (ONE, 0), (0, ONE))
 
 
@@ -63,6 +68,15 @@ class Config:
     @classmethod
     def from_registers(cls, control, guard_x, guard_y):
         return cls(control & 0x3FF, bool((control >> 10) & 1), guard_x, guard_y)
+
+
+# Identification
+
+def id_value(metal_revision=METAL_REVISION):
+    """Read value of the ID register. A metal stepping changes the metal revision alone."""
+    if not 0 <= metal_revision <= 0xF:
+        raise ValueError(f"metal revision {metal_revision} does not fit in four bits")
+    return (BLOCK_CODE << 16) | (MAJOR_REVISION << 8) | metal_revision
 
 
 # Field packing

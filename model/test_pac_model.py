@@ -11,7 +11,7 @@ from pac_fp import Value, ZERO, HIDDEN, float_bits as f, bits_float
 from pac_model import (
     Config, Unit, Entry, PolygonVertex, ProtocolError, TriangleRecord,
     pack_vertex, pack_slot_word, unpack_output, clip_triangle, clip_pass, cut_vertex,
-    vertex_distance, intake, classify, ONE,
+    vertex_distance, intake, classify, id_value, ONE, ADDRESS_ID,
     TOPOLOGY_LIST, TOPOLOGY_STRIP, TOPOLOGY_FAN,
     CODE_STRIP_START, CODE_STRIP_START_FLIP, CODE_STRIP_CONTINUE, CODE_FAN_START,
     CODE_FAN_CONTINUE,
@@ -581,6 +581,26 @@ def test_unit_with_config_counts_one_commit():
     assert Unit(Config(plane_enable=0x3FF)).counters[9] == 1
     assert Config.from_registers(0x7FF, 1, 2) == Config(0x3FF, True, 1, 2)
     assert Config(0x3FF, True).control == 0x7FF
+
+
+# Identification
+
+def test_id_value_of_the_release():
+    value = id_value()
+    assert ADDRESS_ID == 0x005
+    assert value == 0x50AC0100
+    assert value >> 16 == 0x50AC
+    assert (value >> 8) & 0xFF == 0x01
+    assert (value >> 4) & 0xF == 0
+    assert value & 0xF == 0
+
+
+def test_metal_revision_changes_only_the_low_bits():
+    for revision in range(16):
+        assert id_value(revision) ^ id_value() == revision
+    for revision in (-1, 16):
+        with pytest.raises(ValueError):
+            id_value(revision)
 
 
 # Counters

@@ -4,6 +4,7 @@ rtl/pac_sram_64x64.sv
 rtl/pac_sram_32x46.sv
 rtl/pac_clock_gate.sv
 rtl/pac_sync.sv
+rtl/pac_metal_bit.sv
 rtl/pac_fp_decode.sv
 rtl/pac_fp_encode.sv
 rtl/pac_fp_add.sv

@@ -9,6 +9,12 @@ package pac_pkg;
   parameter int LANES = 1;
 `endif
 
+  // Identification: block code, major revision, and the metal revision that the tie cells of
+  // the ID register's low bits give
+  parameter logic [15:0] ID_BLOCK_CODE = 16'h50AC;
+  parameter logic [7:0] ID_MAJOR_REVISION = 8'h01;
+  parameter logic [3:0] METAL_REVISION = 4'h0;
+
   // Port widths
   parameter int VERTEX_BITS = 288;
   parameter int SLOT_WORD_BITS = 32;

@@ -84,6 +84,7 @@ module pac_regs (
   logic [COUNTERS-1:0]            event_pulse;
   logic [COUNTERS-1:0][31:0]      event_count;
   logic [COUNTERS-1:0][31:0]      hold_count;
+  logic [3:0]                     metal_revision;
 
   // Decode register writes
   assign write_control = register_write & (register_address == 10'h000);
@@ -190,6 +191,15 @@ module pac_regs (
     end
   end
 
+  // Metal revision bits
+  for (genvar b = 0; b < 4; b++) begin : gen_metal_revision
+    pac_metal_bit #(
+      .VALUE (pac_pkg::METAL_REVISION[b])
+    ) u_bit (
+      .value (metal_revision[b])
+    );
+  end
+
   // Read registers
   always_comb begin
     register_read_data = 32'd0;
@@ -199,6 +209,7 @@ module pac_regs (
       10'h002: register_read_data = shadow_guard_y;
       10'h003: register_read_data = {30'd0, commit_pending, commit_request | commit_ack_seen | commit_pending};
       10'h004: register_read_data = {30'd0, snapshot_valid, snapshot_request | snapshot_ack_seen};
+      10'h005: register_read_data = {pac_pkg::ID_BLOCK_CODE, pac_pkg::ID_MAJOR_REVISION, 4'd0, metal_revision};
       default: register_read_data = 32'd0;
     endcase
     for (int k = 0; k < COUNTERS; k++) begin

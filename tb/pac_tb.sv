@@ -473,6 +473,8 @@ module pac_tb;
   logic [RING_BITS-1:0] expect_data = '0;
   logic [RING_BITS-1:0] expect_mask = '0;
   int expect_id = 0;
+  logic expect_id_read = 1'b0;
+  int id_ring_checked = 0;
 
   function automatic logic [31:0] ring_word();
     ring_random = next_random(ring_random);
@@ -524,6 +526,9 @@ module pac_tb;
         end else begin
           expect_mask[1] = 1'b0;
         end
+      end else if (address == ADDRESS_ID) begin
+        expect_data[31:0] = EXPECTED_ID;
+        expect_id_read = 1'b1;
       end else if (address >= ADDRESS_COUNT0 && address < ADDRESS_COUNT0 + 10'(COUNTERS)) begin
         if (count_known) begin
           expect_data[31:0] = count_mirror[4'(address - ADDRESS_COUNT0)];
@@ -547,13 +552,14 @@ module pac_tb;
       return packet(ring_word()[0] ? RING_WRITE : RING_READ, 4'd1 + 4'(ring_word() % 15),
                     ring_word()[9:0], ring_word());
     end else if (pick < 85) begin
-      case (ring_word() % 6)
+      case (ring_word() % 7)
         0: address = ADDRESS_CONTROL;
         1: address = ADDRESS_GUARD_X;
         2: address = ADDRESS_GUARD_Y;
         3: address = ADDRESS_COMMIT;
         4: address = ADDRESS_SNAPSHOT;
-        default: address = 10'h005 + 10'(ring_word() % 1019);
+        5: address = ADDRESS_ID;
+        default: address = ADDRESS_ID + 10'd1 + 10'(ring_word() % 1018);
       endcase
       if (address >= ADDRESS_COUNT0 && address < ADDRESS_COUNT0 + 10'(COUNTERS) && !count_known) begin
         address = ADDRESS_GUARD_X;
@@ -585,6 +591,9 @@ module pac_tb;
     end else if (!ring_unchecked && !ring_closed) begin
       ring_checked = ring_checked + 1;
       if (expect_valid) begin
+        if (expect_id_read) begin
+          id_ring_checked = id_ring_checked + 1;
+        end
         if (ring_out_valid !== 1'b1) begin
           report($sformatf("ring packet lost: expected %h", expect_data));
         end else if ((ring_out_data & expect_mask) !== (expect_data & expect_mask)) begin
@@ -601,6 +610,7 @@ module pac_tb;
     end
     expect_valid = 1'b0;
     expect_id = 0;
+    expect_id_read = 1'b0;
 
     // A ring reset clears the shadows, the snapshot and the transfer state
     if (ring_busy) begin
@@ -705,6 +715,34 @@ module pac_tb;
         finish_run();
       end
     end
+  endtask
+
+  // ID register fields
+  int id_checked = 0;
+
+  task automatic check_id(input logic [31:0] value, input string when);
+    id_checked = id_checked + 1;
+    if (value[31:16] !== EXPECTED_BLOCK_CODE) begin
+      report($sformatf("ID %s reads %h: block code %h, expected %h", when, value, value[31:16],
+                       EXPECTED_BLOCK_CODE));
+    end
+    if (value[15:8] !== EXPECTED_MAJOR_REVISION) begin
+      report($sformatf("ID %s reads %h: major revision %h, expected %h", when, value, value[15:8],
+                       EXPECTED_MAJOR_REVISION));
+    end
+    if (value[7:4] !== 4'h0) begin
+      report($sformatf("ID %s reads %h: bits 7:4 are %h, expected 0", when, value, value[7:4]));
+    end
+    if (value[3:0] !== EXPECTED_METAL_REVISION) begin
+      report($sformatf("ID %s reads %h: metal revision %0d, expected %0d", when, value, value[3:0],
+                       EXPECTED_METAL_REVISION));
+    end
+  endtask
+
+  task automatic read_id(input string when);
+    logic [31:0] value;
+    ring_read(ADDRESS_ID, value);
+    check_id(value, when);
   endtask
 
   // Sequencer state
@@ -866,7 +904,7 @@ module pac_tb;
   endtask
 
   // Register access rules
-  logic [9:0] unmapped_addresses [6] = '{10'h005, 10'h00F, 10'h01A, 10'h020, 10'h200, 10'h3FF};
+  logic [9:0] unmapped_addresses [6] = '{10'h006, 10'h00F, 10'h01A, 10'h020, 10'h200, 10'h3FF};
 
   task automatic check_registers();
     logic [31:0] value;
@@ -892,6 +930,23 @@ module pac_tb;
       ring_queue(RING_READ, unmapped_addresses[i], 32'h0, 0, id);
     end
     ring_wait(id, value);
+
+    // Write the ID register, which must keep its value and leave the shadows alone
+    ring_read(ADDRESS_ID, value);
+    check_id(value, "before a write to it");
+    ring_write(ADDRESS_ID, ~EXPECTED_ID);
+    ring_read(ADDRESS_ID, value);
+    check_id(value, "after a write of its complement");
+    ring_write(ADDRESS_ID, ring_word());
+    ring_read(ADDRESS_ID, value);
+    check_id(value, "after a random write");
+    ring_read(ADDRESS_CONTROL, value);
+    ring_read(ADDRESS_GUARD_X, value);
+    ring_read(ADDRESS_GUARD_Y, value);
+    ring_read(ADDRESS_COMMIT, value);
+    if (value[1:0] !== 2'b00) begin
+      report($sformatf("COMMIT reads %h after writes to ID, expected idle", value));
+    end
     ring_write(ADDRESS_CONTROL, CONTROL_RESET);
     ring_write(ADDRESS_GUARD_X, GUARD_RESET);
     ring_write(ADDRESS_GUARD_Y, GUARD_RESET);
@@ -1142,6 +1197,7 @@ module pac_tb;
     // Wait for an interrupted transfer
     sequencer_ring_busy = 1'b1;
     ring_read(ADDRESS_CONTROL, value);
+    read_id($sformatf("after reset %0d of event %0d", which, index + 1));
     wait_status_clear(ADDRESS_COMMIT, 32'h3);
     wait_status_clear(ADDRESS_SNAPSHOT, 32'h1);
     sequencer_ring_busy = 1'b0;
@@ -1162,8 +1218,111 @@ module pac_tb;
     commit_slack = 0;
     junk_mode = 1'b0;
     sequencer_ring_busy = 1'b1;
+    read_id("after a reset from a scrambled state");
     wait_status_clear(ADDRESS_COMMIT, 32'h3);
     wait_status_clear(ADDRESS_SNAPSHOT, 32'h1);
+    sequencer_ring_busy = 1'b0;
+  endtask
+
+  // Core reset alone, with an ID read while it is asserted
+  task automatic core_reset_with_read();
+    real start;
+    real finish;
+    logic [31:0] value;
+    start = safe_time($realtime + 0.3);
+    #(start - $realtime);
+    rst_n = 1'b0;
+    ring_read(ADDRESS_ID, value);
+    check_id(value, "during a core reset");
+    finish = safe_time(start + RESET_NS > $realtime ? start + RESET_NS : $realtime + 0.3);
+    #(finish - $realtime);
+    rst_n = 1'b1;
+    reset_count = reset_count + 1;
+    @(posedge clk);
+    while (!core_settled || !ring_settled) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Directed reads of the ID register, without a generated case
+  task automatic run_revision();
+    logic [31:0] value;
+    logic [31:0] written [4];
+    logic [31:0] shadow_value [3];
+    sequencer_ring_busy = 1'b1;
+
+    // Read after the first reset
+    ring_read(ADDRESS_ID, value);
+    check_id(value, "after the first reset");
+    $display("[%0t] %s: ID reads %h after the first reset: block code %h, major revision %h, metal revision %0d (expected %0d)",
+             $time, test_name, value, value[31:16], value[15:8], value[3:0], EXPECTED_METAL_REVISION);
+
+    // Ring reset alone
+    ring_unchecked = 1'b1;
+    ring_probe = 1'b1;
+    pulse_resets(1'b0, 1'b1);
+    read_id("after a ring reset alone");
+    $display("[%0t] %s: ID read after a ring reset alone", $time, test_name);
+
+    // Core reset alone
+    core_reset_with_read();
+    read_id("after a core reset alone");
+    $display("[%0t] %s: ID read during and after a core reset alone", $time, test_name);
+
+    // Both resets
+    ring_unchecked = 1'b1;
+    ring_probe = 1'b1;
+    pulse_resets(1'b1, 1'b1);
+    read_id("after both resets");
+    $display("[%0t] %s: ID read after both resets", $time, test_name);
+
+    // Set the shadows away from their reset values
+    shadow_value[0] = 32'h0000_0555;
+    shadow_value[1] = 32'h3FC0_0000;
+    shadow_value[2] = 32'h4110_0000;
+    ring_write(ADDRESS_CONTROL, shadow_value[0]);
+    ring_write(ADDRESS_GUARD_X, shadow_value[1]);
+    ring_write(ADDRESS_GUARD_Y, shadow_value[2]);
+
+    // Write the ID register
+    written[0] = 32'hFFFF_FFFF;
+    written[1] = 32'h0000_0000;
+    written[2] = ~EXPECTED_ID;
+    written[3] = ring_word();
+    foreach (written[i]) begin
+      ring_write(ADDRESS_ID, written[i]);
+      read_id($sformatf("after a write of %h to it", written[i]));
+    end
+    $display("[%0t] %s: ID read after %0d writes to it", $time, test_name, $size(written));
+
+    // Check that the writes changed no other register
+    for (int i = 0; i < 3; i++) begin
+      ring_read(10'(i), value);
+      if (value !== shadow_value[i]) begin
+        report($sformatf("register %0d reads %h after writes to ID, expected %h", i, value, shadow_value[i]));
+      end
+    end
+    ring_read(ADDRESS_COMMIT, value);
+    if (value !== 32'h0) begin
+      report($sformatf("COMMIT reads %h after writes to ID, expected 0", value));
+    end
+    ring_read(ADDRESS_SNAPSHOT, value);
+    if (value !== 32'h0) begin
+      report($sformatf("SNAPSHOT reads %h after writes to ID, expected 0", value));
+    end
+    ring_read(ADDRESS_ID + 10'd1, value);
+    if (value !== 32'h0) begin
+      report($sformatf("unmapped address %h reads %h, expected 0", ADDRESS_ID + 10'd1, value));
+    end
+
+    // Read once more, then restore the shadows for any case that follows
+    ring_read(ADDRESS_ID, value);
+    check_id(value, "at the end of the revision checks");
+    $display("[%0t] %s: ID reads %h at the end of the revision checks: metal revision %0d, expected %0d",
+             $time, test_name, value, value[3:0], EXPECTED_METAL_REVISION);
+    ring_write(ADDRESS_CONTROL, CONTROL_RESET);
+    ring_write(ADDRESS_GUARD_X, GUARD_RESET);
+    ring_write(ADDRESS_GUARD_Y, GUARD_RESET);
     sequencer_ring_busy = 1'b0;
   endtask
 
@@ -1348,6 +1507,8 @@ module pac_tb;
              test_name, vertex_index, word_index, output_index, check_count, reset_count);
     $display("%s: %0d ring cycles and %0d pass-through cycles checked, %0d shared cuts compared",
              test_name, ring_checked, attr_checked, same_count);
+    $display("%s: %0d ID reads checked by field, %0d ID responses checked in ring traffic",
+             test_name, id_checked, id_ring_checked);
     if (same_errors > 0) begin
       $display("%s: %0d shared cuts differ", test_name, same_errors);
     end
@@ -1412,7 +1573,9 @@ module pac_tb;
     end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    load_case();
+    if (test_name != "revision") begin
+      load_case();
+    end
     $display("%s: seed %0d, clk period %0.3f ns, ring_clk period %0.3f ns, %0d lanes, %0d events",
              test_name, seed, clk_period, ring_period, LANES, event_total);
 
@@ -1428,9 +1591,16 @@ module pac_tb;
     ring_unchecked = 1'b0;
     started = 1'b1;
 
-    run_events();
-    check_same();
-    print_figures();
+    // The revision checks run alone, or ahead of a case with +revision
+    if (test_name == "revision" || $test$plusargs("revision")) begin
+      run_revision();
+    end
+    if (test_name != "revision") begin
+      read_id("after the first reset");
+      run_events();
+      check_same();
+      print_figures();
+    end
     finish_run();
   end
 

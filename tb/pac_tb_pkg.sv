@@ -67,6 +67,7 @@ package pac_tb_pkg;
   parameter logic [9:0] ADDRESS_GUARD_Y = 10'h002;
   parameter logic [9:0] ADDRESS_COMMIT = 10'h003;
   parameter logic [9:0] ADDRESS_SNAPSHOT = 10'h004;
+  parameter logic [9:0] ADDRESS_ID = 10'h005;
   parameter logic [9:0] ADDRESS_COUNT0 = 10'h010;
   parameter int COUNTERS = 10;
 
@@ -74,6 +75,16 @@ package pac_tb_pkg;
   parameter logic [31:0] CONTROL_RESET = 32'h0000_003F;
   parameter logic [31:0] GUARD_RESET = 32'h4080_0000;
   parameter logic [31:0] CONTROL_MASK = 32'h0000_07FF;
+
+  // Expected ID register fields
+  parameter logic [15:0] EXPECTED_BLOCK_CODE = 16'h50AC;
+  parameter logic [7:0] EXPECTED_MAJOR_REVISION = 8'h01;
+
+  // Metal revision of the layout under test. A metal stepping changes this line alone.
+  parameter logic [3:0] EXPECTED_METAL_REVISION = 4'h0;
+
+  parameter logic [31:0] EXPECTED_ID = {EXPECTED_BLOCK_CODE, EXPECTED_MAJOR_REVISION, 4'h0,
+                                        EXPECTED_METAL_REVISION};
 
   // Minimum reset length
   parameter real RESET_NS = 40.0;

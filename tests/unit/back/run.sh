@@ -7,10 +7,16 @@ build=$root/build/back/unit
 rtl=${RTL_DIR:-$root/rtl}
 tests=$root/tests/unit/back
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+simple=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 mkdir -p "$build"
 
 # Give the kit's clock gate model the LVT cell names
 sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$cells" > "$build/seq_lvt.v"
+
+# Take the tie cells of the metal revision bits from the kit's models, under their LVT names
+awk '/^module TIE(HI|LO)x1_ASAP7_75t_R/ { keep = 1 } keep { print } /^endmodule/ { keep = 0 }' "$simple" \
+  | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' > "$build/tie_lvt.v"
+grep -q "module TIELOx1_ASAP7_75t_L" "$build/tie_lvt.v" || { echo "no tie cell models in $simple"; exit 1; }
 
 run_test() {
   name=$1
@@ -49,8 +55,8 @@ for unit in "$@"; do
     reorder) run_test tb_reorder "$rtl/pac_reorder.sv" "$sram" "$model" ;;
     back_chain) run_test tb_back_chain "$pkg" "$rtl/pac_reorder.sv" "$rtl/pac_output.sv" "$rtl/pac_setup_port.sv" "$sram" "$model" ;;
     ring_node) run_test tb_ring_node "$pkg" "$rtl/pac_ring_node.sv" ;;
-    regs) run_test tb_regs "$pkg" "$rtl/pac_ring_node.sv" "$rtl/pac_regs.sv" "$rtl/pac_sync.sv" "$rtl/pac_clock_gate.sv" "$build/seq_lvt.v" ;;
-    top_smoke) run_test tb_top_smoke $(sed "s|^rtl/|$rtl/|" "$rtl/files.f") "$rtl"/macro_models/*.sv "$build/seq_lvt.v" ;;
+    regs) run_test tb_regs "$pkg" "$rtl/pac_ring_node.sv" "$rtl/pac_regs.sv" "$rtl/pac_sync.sv" "$rtl/pac_metal_bit.sv" "$rtl/pac_clock_gate.sv" "$build/seq_lvt.v" "$build/tie_lvt.v" ;;
+    top_smoke) run_test tb_top_smoke $(sed "s|^rtl/|$rtl/|" "$rtl/files.f") "$rtl"/macro_models/*.sv "$build/seq_lvt.v" "$build/tie_lvt.v" ;;
     *) echo "unknown test $unit"; exit 1 ;;
   esac
 done

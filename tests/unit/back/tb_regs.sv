@@ -432,7 +432,8 @@ module tb_regs;
     expect_read(10'h003, 32'h0, "COMMIT reset");
     expect_read(10'h004, 32'h0, "SNAPSHOT reset");
     for (int i = 0; i < 10; i++) expect_read(10'h010 + 10'(i), 32'h0, "COUNT reset");
-    expect_read(10'h005, 32'h0, "unmapped");
+    expect_read(10'h005, 32'h50AC_0100, "ID");
+    expect_read(10'h006, 32'h0, "unmapped");
     expect_read(10'h01A, 32'h0, "unmapped");
     expect_read(10'h3FF, 32'h0, "unmapped");
 
@@ -443,11 +444,13 @@ module tb_regs;
     ring_write(10'h002, 32'h9ABC_DEF0);
     ring_write(10'h010, 32'hFFFF_FFFF);
     ring_write(10'h005, 32'hFFFF_FFFF);
+    ring_write(10'h006, 32'hFFFF_FFFF);
     ring_write(10'h100, 32'hFFFF_FFFF);
     expect_read(10'h001, 32'h1234_5678, "GUARD_X");
     expect_read(10'h002, 32'h9ABC_DEF0, "GUARD_Y");
     expect_read(10'h010, 32'h0, "COUNT0 read-only");
-    expect_read(10'h005, 32'h0, "unmapped write");
+    expect_read(10'h005, 32'h50AC_0100, "ID read-only");
+    expect_read(10'h006, 32'h0, "unmapped write");
     if (config_now !== CONFIG_RESET) begin
       $error("shadow write reached the core without a commit");
       errors++;
