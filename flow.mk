@@ -133,7 +133,7 @@ $(PAC_BUILD)/2_floorplan.odb: $(PAC_BUILD)/1_synth.odb $(call stamp,$(OUTLINE_MK
     flow/floorplan_setup.tcl flow/rows.tcl flow/pins.tcl $(PIN_ORDER) flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl)
 	$(ORFS) do-floorplan
 
-$(PAC_BUILD)/3_3_place_gp.odb: $(PAC_BUILD)/2_floorplan.odb $(call stamp,flow/port_regions.tcl flow/scan_stitch.tcl flow/wire_rc.tcl)
+$(PAC_BUILD)/3_3_place_gp.odb: $(PAC_BUILD)/2_floorplan.odb $(call stamp,flow/port_regions.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/wire_rc.tcl)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(PAC_BUILD)/3_place.odb: $(PAC_BUILD)/3_3_place_gp.odb
@@ -200,6 +200,18 @@ CELLS_STAGE ?= 6_final
 check-cells: $(PAC_BUILD)/$(CELLS_STAGE).def
 	$(PYTHON) flow/check_cells.py $< --lef $(CELL_LEFS) $(MACRO_LEFS)
 
+# Spare cells of a stage's layout: counts by kind and clock, area share, reach of the clusters,
+# tied inputs, open outputs, tree and chain of the spare flops, and the metal revision tie pairs
+# at the revision that the layout carries
+SPARES_STAGE ?= 6_final
+SPARES_USED ?=
+SPARES_REVISION ?= 0
+
+.PHONY: check-spares
+check-spares: $(PAC_BUILD)/$(SPARES_STAGE).def
+	$(PYTHON) flow/check_spares.py $< --lef $(CELL_LEFS) $(MACRO_LEFS) --chains $(PAC_BUILD)/scan_chains.txt \
+	    --revision $(SPARES_REVISION) $(if $(SPARES_USED),--used $(SPARES_USED))
+
 # Clock gates of a stage's layout: share of flops behind a gate by unit, no gates in series, no
 # listed register behind an inferred gate, and no gate without a tree that drives ten flops or fewer
 GATING_STAGE ?= 6_final
@@ -218,6 +230,7 @@ hold-classes: $(PAC_BUILD)/$(CELLS_STAGE).def
 check-final: $(PAC_BUILD)/6_final.odb $(PAC_BUILD)/2_floorplan.def
 	$(PYTHON) flow/check_cells.py $(PAC_BUILD)/6_final.def --lef $(CELL_LEFS) $(MACRO_LEFS)
 	$(PYTHON) flow/check_gating.py $(PAC_BUILD)/6_final.def --ungated $(UNGATED_REGISTERS)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-spares SPARES_STAGE=6_final
 	$(CHECK_ENV) CHECK_DEF=$(PAC_BUILD)/6_final.def openroad -python -no_init -exit flow/check_floorplan.py
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-report CLOCK_STAGE=6_final
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-pins

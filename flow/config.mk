@@ -41,7 +41,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # Placement, with clock wires estimated on M5 from here on, and the port registers fenced
-# along their pins' edges
+# along their pins' edges. After global placement the spare cells are laid down and the chains
+# stitched, spare flops included.
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/port_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl

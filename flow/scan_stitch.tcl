@@ -320,4 +320,7 @@ proc scan::stitch {} {
     puts "scan_stitch.tcl: $count scan flops in $chains chains of $base to [expr {$base + ($extra > 0)}]"
 }
 
+# Lay down the spare cells first, so that their flops join the chains
+source $::env(PROJECT_ROOT)/flow/spare_cells.tcl
+
 scan::stitch
