@@ -510,6 +510,66 @@ cell power, where the estimate expects that only at 168 mW.
    * - Macros, 21 x 2 mW
      - 42 mW
 
+Spare cells
+-----------
+
+Release 1.3 lays down spare cells for metal-only fixes. They are placed after global
+placement and before the scan stitch (``flow/spare_cells.tcl``), so that the spare flops join
+the clock tree and the chains like any register. A cluster holds the cells below, all LVT.
+Gate inputs and flop D pins are tied to the cluster's TIELO, gate outputs are open, and gates and
+tie cells are kept from repair by dont_touch. The flops stay free of it, because the tree
+builder must be able to give them leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``NAND2x1``, ``NOR2x1``
+     - 4 each
+     - Two-input logic
+   * - ``INVx1``
+     - 4
+     - Inversions
+   * - ``AOI22x1``, ``OAI22x1``
+     - 2 each
+     - Multiplexers and complex gates
+   * - ``XOR2x2``
+     - 2
+     - Parity and compare
+   * - ``BUFx4``
+     - 2
+     - Tapping an existing net without loading it
+   * - ``INVx4``
+     - 2
+     - Driving a longer wire
+   * - ``SDFHx1`` on ``clk``
+     - 4
+     - Registers, already on the tree and the chains
+   * - ``TIELOx1``
+     - 1
+     - Ties
+
+Cluster centres lie on a staggered lattice, 32 um apart along a row of clusters and 16 um between
+rows of clusters. A lattice point that falls on a macro, a pin channel or a port fence moves to the
+nearest free place within 8 um or is dropped, and clusters are then added wherever a row point
+is still over 18.5 um (Manhattan) from a cluster's centre. Layout G8 has 65 clusters, 46 on the
+lattice and 19 added, most of them beside the port fences and the macro rows. Four more
+``SDFHx1`` on ``ring_clk`` and their tie cell lie just south of the ring node's fence. No spare lies
+in a port fence. In all, 1,760 spare cells take 239.4 um2, 1.91% of the cell area, and every
+standard cell lies within 19.3 um of a full cluster (``make check-spares``).
+
+The spares do not change the outline. The floorplan check counts the floorplan database, which
+holds no spare yet, at 53.05% of the core. On the final layout G8 the standard cells and the
+macros fill 58.27% of the core with the spares (12,515.1 um2 of cells) and 57.45% without them
+(12,275.7 um2), taps and fill not counted.
+
+The metal revision bits of the ID register come from tie cells that the floorplan stage keeps by
+dont_touch, together with their nets. The spare hook fixes each unused tie cell one site beside
+its used partner, in the same row, so that a stepping moves a bit's net from one to the other on
+the lowest layers.
+
 Clock plan
 ----------
 

@@ -219,6 +219,33 @@ the diagnosis and the fix.
      - 0
      - 12,177 um2
      - ``release_1_2.rst``
+   * - S8a, S8b
+     - GDS, spare clusters, release 1.2's tree settings
+     - +24.0 / +22.4 ps (flow)
+     - 0
+     - +8.6 / +8.4 ps (flow)
+     - not counted
+     - not run
+     - 12,448 / 12,570 um2
+     - ``layout_g8.rst`` (tree 44.5 ps late at SS in S8b)
+   * - cts8a to cts8g
+     - clock tree from S8b's placement
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - ``layout_g8.rst``
+   * - G8
+     - whole sign-off with --record, spares, ID register, tree with sink clusters of 35
+     - +25.5 ps (sign-off)
+     - 0
+     - +10.7 ps (sign-off)
+     - 455
+     - 0
+     - 12,515 um2
+     - ``layout_g8.rst``
    * - T2
      - placement, LANES = 2, its own outline
      - -61.8 ps

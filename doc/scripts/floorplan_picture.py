@@ -26,6 +26,7 @@ UNITS = [
     ("ring and resets", 0xE6B800, ["u_ring_node.", "u_regs.", "u_ring_reset_sync.", "u_core_reset_sync."]),
 ]
 ADDED_COLOR = 0x8F8F8F
+SPARE_COLOR = 0xE020C0
 PHYSICAL_COLOR = 0xE4E4E4
 MACRO_COLOR = 0xC6D4E6
 MACRO_FRAME = 0x3E4A57
@@ -219,6 +220,9 @@ def main():
         if kind in PHYSICAL_CLASSES or PHYSICAL_NAMES.match(component["master"]):
             boxes["physical"].append(box)
             continue
+        if component["name"].startswith("spare_"):
+            boxes["spare"].append(box)
+            continue
         # Cells that the flow inserted carry SOURCE TIMING, also the ties named after a macro
         if component["source"] == "TIMING":
             boxes["added"].append(box)
@@ -324,6 +328,7 @@ def main():
     insert(layer(ADDED_COLOR), boxes["added"])
     for index, (_, color, _) in enumerate(UNITS):
         insert(layer(color), boxes[index])
+    insert(layer(SPARE_COLOR), boxes["spare"])
     macro_layer = layer(MACRO_COLOR, MACRO_FRAME)
     for macro in macros:
         top.shapes(macro_layer).insert(macro["box"])
@@ -374,6 +379,7 @@ def main():
     entries = [(name, color, False) for name, color, _ in UNITS]
     entries += [("register-file macros", MACRO_COLOR, True),
                 ("flow-added: clock tree, hold, repair", ADDED_COLOR, False),
+                ("spare cells", SPARE_COLOR, False),
                 ("fill, decap and taps", PHYSICAL_COLOR, False)]
     columns = [entries[0:4], entries[4:8], entries[8:]]
     step = 2.0 * LABEL
