@@ -7,14 +7,18 @@ the west edge, setup and attribute outputs on the east edge, clocks, resets and 
 on the north edge and the scan ports on the south edge. Signals use M1 to M7, and the power pins
 are on M9. The floorplan and clocking document derives the outline and the plan figures, and the
 interface document states what is seen at each port. Figures measured on the layout name their
-run. Run G7 is the layout of release 1.1: the RTL of release 1.0 with clock gates inferred by
-synthesis, on the outline derived again from that netlist, with the port registers fenced
-beside their pins. Release 1.0 (run F9, commit ``904aeb4``) had a die of 222.534 x 139.050 um.
+run. Run G8 is the layout of release 1.3: release 1.2's design with a read-only ID register and
+spare cell clusters for metal-only changes, on release 1.1's outline, pin order and macro
+placement. Run G7 is the layout of releases 1.1 and 1.2: the RTL of release 1.0 with clock gates
+inferred by synthesis, on the outline derived again from that netlist, with the port registers
+fenced beside their pins. Release 1.0 (run F9, commit ``904aeb4``) had a die of 222.534 x 139.050 um.
 Release 1.1 changes the die, the pin positions and the views, and keeps the pin order, the port
 budgets and the mean clock arrival, so a chip built for release 1.0 takes the new LEF, pin
 positions and views. Release 1.2 changes only what the clipper does with two or three lanes. At
 the released lane count its netlist is layout G7's, so its layout, pins and views are release
-1.1's and a chip built for release 1.1 takes it unchanged.
+1.1's and a chip built for release 1.1 takes it unchanged. Release 1.3 keeps the die, the pins and
+the port budgets and places the block again, so a chip built for release 1.2 takes its new views
+and the narrower late side of the clock window in section Clocks.
 
 Hand-off views
 --------------
@@ -164,7 +168,7 @@ registers coincide. Balance the chip's clock so that they do. A difference betwe
 off the setup budget on one side of a link and off the hold margin on the other. The Liberty views
 include the insertion delay in their arcs from ``clk``.
 
-.. list-table:: Insertion delay of run G7, from the ``clk`` and ``ring_clk`` pins
+.. list-table:: Insertion delay of run G8, from the ``clk`` and ``ring_clk`` pins
    :header-rows: 1
 
    * - Corner
@@ -173,39 +177,39 @@ include the insertion delay in their arcs from ``clk``.
      - Skew over flops and macro clock pins
      - ``ring_clk`` mean at the flops
    * - SS
-     - 261.7 ps
-     - 297.7 ps
-     - 37.1 ps
-     - 259.2 ps
+     - 256.4 ps
+     - 302.8 ps
+     - 44.3 ps
+     - 262.9 ps
    * - TT
-     - 193.0 ps
-     - 220.7 ps
-     - 28.7 ps
-     - 192.3 ps
+     - 192.1 ps
+     - 223.7 ps
+     - 30.2 ps
+     - 195.8 ps
    * - FF
-     - 154.4 ps
-     - 178.3 ps
-     - 25.7 ps
-     - 153.4 ps
+     - 156.4 ps
+     - 179.9 ps
+     - 22.2 ps
+     - 156.8 ps
 
 Balance the chip's clock to release 1.0's mean ``clk`` arrival at the block's flops: 261.2 ps at
-SS, 193.9 ps at TT and 156.1 ps at FF after the ``clk`` pin. Release 1.1 holds its mean within
-5 ps of those figures, and the clock report checks it (+0.5, -0.9 and -1.7 ps in run G7), so a
-chip balanced for release 1.0 needs no change of its tree.
+SS, 193.9 ps at TT and 156.1 ps at FF after the ``clk`` pin. Releases 1.1 to 1.3 hold their mean
+within 5 ps of those figures, and the clock report checks it (-4.8, -1.8 and +0.3 ps in run G8 of
+release 1.3), so a chip balanced for release 1.0 needs no change of its tree.
 
 The table comes from the Paikauhale-PAC clock report, sections "corner slow", "corner typical"
 and "corner fast", which also give every macro shape (``rclk`` and ``wclk`` apart) and every flop
 group, against the insertion limit of 350 ps and the skew limit of 80 ps. The report reads the
 flow's own extraction, and sign-off's clocks check of the same layout agrees with its mean
-arrivals within 0.3 ps (261.6, 193.1 and 154.7 ps for ``clk`` at SS, TT and FF).
+arrivals within 1.0 ps (257.4, 193.1 and 157.4 ps for ``clk`` at SS, TT and FF in run G8).
 
-The window below is what sign-off's port slacks of run G7 leave for a difference between the
+The window below is what sign-off's port slacks of run G8 leave for a difference between the
 block's mean arrival and its neighbor's, after the specification's uncertainty of 35 ps (setup)
 and 8 ps (hold). A block clock later than the neighbor's eats the input hold and output setup
 slack, and an earlier one the input setup and output hold slack. ``make -f flow.mk port-window``
 prints it from sign-off's tables.
 
-.. list-table:: Clock window at the block's registers, run G7, worst of SS, TT and FF
+.. list-table:: Clock window at the block's registers, run G8, worst of SS, TT and FF
    :header-rows: 1
 
    * - Interface
@@ -216,54 +220,56 @@ prints it from sign-off's tables.
      - Block clock may be later by
      - Block clock may be earlier by
    * - Vertex link
-     - 96.2 ps
-     - 15.3 ps
-     - 338.8 ps
-     - 61.1 ps
-     - 15.3 ps
-     - 61.1 ps
+     - 31.0 ps
+     - 20.4 ps
+     - 370.0 ps
+     - 55.7 ps
+     - 20.4 ps
+     - 31.0 ps
    * - Slot stream
-     - 181.4 ps
-     - 16.9 ps
-     - 491.3 ps
-     - 43.1 ps
-     - 16.9 ps
-     - 43.1 ps
+     - 227.0 ps
+     - 23.6 ps
+     - 508.3 ps
+     - 39.1 ps
+     - 23.6 ps
+     - 39.1 ps
    * - Setup link
-     - 223.4 ps
-     - 17.1 ps
-     - 469.8 ps
-     - 40.0 ps
-     - 17.1 ps
-     - 40.0 ps
+     - 244.5 ps
+     - 18.2 ps
+     - 504.1 ps
+     - 38.8 ps
+     - 18.2 ps
+     - 38.8 ps
    * - Attribute bus
-     - 330.6 ps
-     - 9.6 ps
-     - 392.3 ps
-     - 50.8 ps
-     - 9.6 ps
-     - 50.8 ps
+     - 301.6 ps
+     - 21.0 ps
+     - 401.6 ps
+     - 41.9 ps
+     - 21.0 ps
+     - 41.9 ps
    * - Ring (``ring_clk``)
-     - 1,102.5 ps
-     - 22.7 ps
-     - 2,811.2 ps
-     - 40.6 ps
-     - 22.7 ps
-     - 40.6 ps
+     - 1,097.4 ps
+     - 23.5 ps
+     - 2,828.0 ps
+     - 34.5 ps
+     - 23.5 ps
+     - 34.5 ps
 
-So the neighbors' registers must see their mean ``clk`` arrival no more than 9.6 ps before and
-no more than 40.0 ps after the block's mean (261.7 ps after the ``clk`` pin at SS, 154.4 ps at
-FF), and the ring's neighbors within 22.7 ps before and 40.6 ps after the block's ``ring_clk``
+So the neighbors' registers must see their mean ``clk`` arrival no more than 18.2 ps before and
+no more than 31.0 ps after the block's mean (256.4 ps after the ``clk`` pin at SS, 156.4 ps at
+FF), and the ring's neighbors within 23.5 ps before and 34.5 ps after the block's ``ring_clk``
 mean. The window is narrow on the early side because an input register of the block meets hold
 against a neighbor that sends at its earliest (a minimum delay of zero).
 
-This window is 1.3 ps narrower on the early side and 1.0 ps narrower on the late side than
-release 1.0's (10.9 ps before and 41.0 ps after), because the attribute bus input hold at FF fell
-from 11.2 to 9.6 ps and the setup link output hold from 41.0 to 40.0 ps. A chip that kept its
-neighbors within release 1.0's window must now keep them within this one.
+Against release 1.2's window (9.6 ps before and 40.0 ps after), this one is 8.6 ps wider on the
+early side and 9.0 ps narrower on the late side. The input hold of every link rose with the tree
+of release 1.3, and the vertex link's input setup at SS fell from 96.2 to 31.0 ps, on the paths
+from ``vtx_valid`` to the skid buffer's tail registers, whose fanout is buffered differently on
+layout G8. A chip that kept its neighbors
+within release 1.2's window must now keep them no more than 31.0 ps after the block's mean.
 
-The block's input-port registers are clocked before its mean arrival (up to 21.3 ps before at
-SS in run G7), so a neighbor that sends data at the earliest meets hold without help from the
+The block's input-port registers are clocked before its mean arrival (9.6 ps or more before at
+SS in run G8), so a neighbor that sends data at the earliest meets hold without help from the
 chip. The stage 2 registers of the attribute bus are clocked after the mean (5.0 to 13.0 ps at
 SS). The registers that drive ``setup_valid``, ``setup_data``, ``vtx_ready``, ``slot_ready`` and
 the ring outputs also capture an input, so they are clocked with the input registers.
@@ -369,7 +375,7 @@ mode ``func``, ``scan_en`` is held at 0. A chain that changes clock passes a loc
 adds no shift cycle.
 
 Sign-off times mode ``shift`` with both clocks as one tester clock. The scan paths between the
-two clocks pass a lockup latch, and their smallest setup or hold slack in run G7 is 4.83 ns
+two clocks pass a lockup latch, and their smallest setup or hold slack in run G7 was 4.83 ns
 (``scan_lockup_13_1`` to ``u_regs.hold_count[32]``, setup at SS), so ``clk`` and ``ring_clk``
 may arrive at the block's pins up to 4.8 ns apart in either direction while you shift. The
 capture paths between the two clocks meet hold at the same tester edge with as little as 29 ps
@@ -378,9 +384,11 @@ clocks must arrive together within the chip's own skew.
 
 ``scan_en`` is held at 0 in mode ``func``. In mode ``shift`` it is timed like every other port,
 with an input delay of at most 4.0 ns and at least 0 from the mean clock arrival, to each of the
-16,410 scan flops and 129 clock gate test enables through its buffer tree of 1,061 buffers. In
-run G7 its setup slack is at least 4.99 ns at SS and its hold slack at least 55 ps at FF
-(``u_classifier.held_third[214]``). So ``scan_en`` may change from the mean clock arrival up to
+16,674 scan flops of run G8 (16,410 registers and 264 spares) and 129 clock gate test enables
+through its buffer tree. In run G7 its setup slack was at least 4.99 ns at SS and its hold slack
+at least 55 ps at FF (``u_classifier.held_third[214]``). These paths were not measured apart on
+run G8, where sign-off's mode ``shift`` passed with setup slack of 1,097.4 ps and hold slack of
+10.7 ps over all paths. So ``scan_en`` may change from the mean clock arrival up to
 4.0 ns after it, in any tester cycle, with both clocks running.
 
 Each ``scan_out`` is the AND of its chain's last flop and ``scan_en``. Most chains end on data
@@ -392,27 +400,28 @@ The kit's scan flops have only an inverted output, so each flop inverts, and a c
 length returns its pattern inverted. The chain lengths follow from the flop count, so they stay
 the same when the block is placed again, while the lockup latches follow the placement.
 
-.. list-table:: Chains in run G7
+.. list-table:: Chains in run G8, spare flops included
    :header-rows: 1
 
    * - Chains
      - Flops
      - Data at ``scan_out``
      - Lockup latches
-   * - 0 to 5
-     - 1,025 each
-     - Inverted
-     - None
-   * - 6, 7, 14, 15
-     - 1,026 each
+   * - 0 to 7
+     - 1,042 each
      - Not inverted
      - None
    * - 8 to 13
-     - 1,026 each
+     - 1,042 each
      - Not inverted
      - Two each
+   * - 14, 15
+     - 1,043 each
+     - Inverted
+     - None
 
-A pattern takes 1,026 shift cycles to fill every chain. The order of the flops in each chain is
+A pattern takes 1,043 shift cycles to fill every chain. The 264 spare flops are on the chains
+like any other, so a metal-only change that uses one changes no chain. The order of the flops in each chain is
 written with the layout (``build/pac/scan_chains.txt``).
 
 Power
@@ -424,8 +433,8 @@ the chip's may run on M1 to M8 over the block.
 
 The static drop limit of 2% a rail covers the chip and the block together. The plan gave the
 block 0.5% (3.5 mV at 0.70 V) from its M9 pins to its cells and left 1.5% (10.5 mV) to the chip,
-from the bumps to the block's pins. The block measured 4.05 mV, 0.58% (run G7, at 67.4 mW of
-workload power), which is 0.08 points over that share and within release 1.0's 0.59%. Keep the
+from the bumps to the block's pins. The block measured 4.05 mV, 0.58% (run G8, at 68.0 mW of
+workload power, as in run G7), which is 0.08 points over that share and within release 1.0's 0.59%. Keep the
 chip's own drop within 1.40% (9.8 mV), as for release 1.0, so that the two together stay within
 2%. The floorplan and clocking document, section
 Power grid, gives the reason and the estimate. Each register file counts 2 mW.
@@ -438,8 +447,7 @@ with sign-off's for the same layout. It reads the views in ``build/pac/views/`` 
 of the last whole sign-off run in ``build/signoff/pac/``, so run it after ``make signoff``
 (``VIEW_DIR`` and ``VIEW_SIGNOFF_DIR`` name other folders). Times must agree within 5 ps and pin
 shapes within 0.005 um. Use ``make -k check-views`` to see all three checks when one fails. The
-figures below are those of layout G7 against sign-off's record of run G7, and all three checks
-pass.
+figures below are those of layout G8 against sign-off's run G8, and all three checks pass.
 
 .. list-table::
    :header-rows: 1
@@ -467,7 +475,7 @@ A setup margin is the part of the period that the interface's budget and the blo
 and a hold margin is the hold slack with a minimum external delay of zero. The model is the
 Liberty and LEF in the top, and the netlist view is the netlist with its SPEF.
 
-.. list-table:: Port margins of layout G7, in ps: setup at SS as model / netlist view, hold as model / netlist view / sign-off
+.. list-table:: Port margins of layout G8, in ps: setup at SS as model / netlist view, hold as model / netlist view / sign-off
    :header-rows: 1
 
    * - Interface
@@ -480,50 +488,50 @@ Liberty and LEF in the top, and the netlist view is the netlist with its SPEF.
      - Hold FF, output
    * - Vertex link
      - 640
-     - 95.7 / 96.2
-     - 336.4 / 338.8
-     - 54.3 / 52.6 / 52.6
-     - 126.6 / 125.4 / 125.4
-     - 15.0 / 15.3 / 15.3
-     - 61.9 / 61.1 / 61.1
+     - 31.0 / 31.0
+     - 368.3 / 370.0
+     - 65.4 / 65.8 / 65.8
+     - 106.5 / 105.7 / 105.7
+     - 19.6 / 20.4 / 20.4
+     - 56.8 / 55.7 / 55.7
    * - Slot stream
      - 530
-     - 177.3 / 181.4
-     - 488.8 / 491.3
-     - 54.6 / 57.8 / 57.8
-     - 93.9 / 92.7 / 92.7
-     - 16.0 / 16.9 / 16.9
-     - 44.5 / 43.1 / 43.1
+     - 226.9 / 227.0
+     - 506.5 / 508.3
+     - 58.5 / 59.5 / 59.5
+     - 80.8 / 80.0 / 80.0
+     - 19.5 / 23.6 / 23.6
+     - 40.4 / 39.1 / 39.1
    * - Setup link
      - 470
-     - 213.8 / 223.4
-     - 467.5 / 469.8
-     - 40.8 / 41.5 / 41.5
-     - 94.2 / 93.0 / 93.0
-     - 16.7 / 17.1 / 17.1
-     - 41.0 / 40.0 / 40.0
+     - 238.3 / 244.5
+     - 502.2 / 504.1
+     - 51.4 / 52.3 / 52.4
+     - 79.4 / 78.5 / 78.5
+     - 17.6 / 18.2 / 18.2
+     - 40.1 / 38.8 / 38.8
    * - Attribute bus
      - 590
-     - 330.5 / 330.6
-     - 389.8 / 392.4
-     - 40.7 / 41.0 / 41.0
-     - 108.2 / 106.9 / 106.9
-     - 9.2 / 9.6 / 9.6
-     - 52.4 / 50.8 / 50.8
+     - 301.5 / 301.6
+     - 399.6 / 401.6
+     - 68.3 / 68.5 / 68.5
+     - 85.3 / 84.4 / 84.4
+     - 20.4 / 21.0 / 21.0
+     - 43.5 / 41.9 / 41.9
    * - Ring
      - 2,000
-     - 1,804.8 / 1,805.3
-     - 2,808.8 / 2,811.2
-     - 66.5 / 66.9 / 66.9
-     - 91.6 / 90.3 / 90.3
-     - 22.6 / 22.7 / 22.7
-     - 41.6 / 40.6 / 40.6
+     - 1,870.8 / 1,871.1
+     - 2,828.9 / 2,828.0
+     - 44.3 / 44.5 / 44.5
+     - 77.0 / 76.4 / 76.4
+     - 23.3 / 23.5 / 23.5
+     - 35.7 / 34.5 / 34.5
 
-The model and the netlist view are at most 9.6 ps apart (the setup link's input setup, where the
+The model and the netlist view are at most 6.2 ps apart (the setup link's input setup, where the
 model's driver meets ``setup_ready`` earlier), and no link pin's margin in the model lies more
-than 4.6 ps above sign-off's own figure for that port.
+than 4.3 ps above sign-off's own figure for that port.
 
-.. list-table:: Worst slack timed again on the views, layout G7, in ps, as views / sign-off
+.. list-table:: Worst slack timed again on the views, layout G8, in ps, as views / sign-off
    :header-rows: 1
 
    * - Mode
@@ -534,28 +542,28 @@ than 4.6 ps above sign-off's own figure for that port.
      - Output hold
    * - ``func``
      - SS
-     - 28.5 / 28.5
-     - 27.8 / 27.8
-     - 338.8 / 338.8
-     - 90.3 / 90.3
+     - 25.5 / 25.5
+     - 32.0 / 32.0
+     - 370.0 / 370.0
+     - 76.4 / 76.4
    * - ``func``
      - FF
-     - 281.8 / 281.8
-     - 9.6 / 9.6
-     - 420.1 / 420.1
-     - 40.0 / 40.0
+     - 254.4 / 254.4
+     - 10.7 / 10.7
+     - 428.6 / 428.6
+     - 34.5 / 34.5
    * - ``shift``
      - SS
-     - 1,102.5 / 1,102.5
-     - 27.8 / 27.8
-     - 1,831.0 / 1,831.0
-     - 90.3 / 90.3
+     - 1,097.4 / 1,097.4
+     - 32.0 / 32.0
+     - 1,414.7 / 1,414.7
+     - 76.4 / 76.4
    * - ``shift``
      - FF
-     - 1,139.4 / 1,139.4
-     - 9.6 / 9.6
-     - 1,894.2 / 1,894.2
-     - 40.0 / 40.0
+     - 1,136.5 / 1,136.5
+     - 10.7 / 10.7
+     - 1,624.6 / 1,624.6
+     - 34.5 / 34.5
 
 The views give sign-off's figures in both modes. In release 1.0 the shift SDC counted its port
 delays from another register than sign-off's, because ``scan_en`` was held at 1 there and the
@@ -572,7 +580,7 @@ Note these points when you time with the views:
   the setup and hold arcs already hold the block's own derated clock paths. Without the derate,
   every output margin of the model was 18 to 19 ps better than the netlist view's at SS.
 * Propagate the clocks at the top. The Liberty carries the block's own clock tree path (on
-  ``clk`` at SS, 271.0 ps late and 221.2 ps early), and with ideal clocks the timer moves the
+  ``clk`` at SS, about 270 ps late and 215 ps early in run G8), and with ideal clocks the timer moves the
   block's clock edge back by that much, which takes the insertion delay out of every arc.
 * The Liberty views are of mode ``func`` only. Time mode ``shift`` with the netlist, the SPEF and
   the shift SDC of the corner.
@@ -590,8 +598,8 @@ electromigration information and no power beyond the cells' own Liberty power.
 Not yet verified
 ----------------
 
-The outline is frozen, and run G7 measured the clock tree, the port-register offsets, the hold
-buffers (3.83% of cell area) and the routing (no violation left by the router). These figures
+The outline is frozen, and run G8 measured the clock tree, the port-register offsets, the hold
+buffers (4.75% of cell area) and the routing (no violation left by the router). These figures
 still rest on estimates.
 
 * Every register-file path, whose timing comes from a typical-only view.

@@ -55,8 +55,8 @@ Checks
      - Every ``ring_clk`` cycle is checked against the packet table: forwarding with the hop
        count decremented, responses to writes and reads at hop count zero, unchanged no-operation
        and response packets, and no packet after a cycle without ``ring_in_valid``. Read data is
-       compared with a copy of the registers (CONTROL masked to its 11 bits, unmapped addresses
-       zero, COUNT registers unchanged by writes).
+       compared with a copy of the registers (CONTROL masked to its 11 bits, ID at its fixed
+       value, unmapped addresses from 0x006 zero, COUNT registers unchanged by writes).
    * - Commit status
      - COMMIT reads in progress right after a commit write, in progress and pending after a
        second write, and zero once the commit has been applied.
@@ -127,8 +127,12 @@ Runs
        component and in every user distance with its plane enabled and disabled, guard
        bands from 1e-30 to the largest finite value, and the guard-band products that
        overflow binary32 on one edge.
-   * - ``+test=commit +seed=6``
-     - Register access rules, commits between draws, a commit after each word of a strip, a fan
+   * - ``+test=commit +seed=6 +revision``
+     - The revision checks first: ID after the first reset, after a ring reset alone, during and
+       after a core reset alone, after both, and after writes of all ones, zero, its complement
+       and a random value, each field compared with the testbench package's expected block code,
+       major revision and metal revision, and the other registers unchanged by those writes.
+       Then register access rules, commits between draws, a commit after each word of a strip, a fan
        and a list, vertices cached across a commit, a commit with every plane disabled, the
        indexed list A B C C D A with a commit while A is cached, a shadow write in each of 16
        ring cycles after a commit write, three commit writes while the first commit waits, and
@@ -161,6 +165,12 @@ Runs
        accepted triangles, and 60 near-plane crossings whose other components differ by a few
        units in the last place, with ``setup_ready`` stalls throughout. It loads the clipper at
        two and three lanes as the workload does, where the workload run fails on its figure.
+
+The expected metal revision is one line of ``tb/pac_tb_pkg.sv``
+(``EXPECTED_METAL_REVISION``), so a stepping's testbench changes that line alone. Every run reads
+ID in its ring traffic and after each reset, so every run fails on a layout of another metal
+revision. ``+test=revision`` runs the revision checks alone, and the metal-only change's own
+targets use it to tell the stepping from the base.
 
 The signoff command appends ``+period_ns=1.176``, which sets the ``clk`` period. ``ring_clk``
 runs at 5.0 ns with a phase that depends on the seed. The seed also sets the random gaps,
