@@ -8,6 +8,7 @@ SIGNOFF_CONFIG ?= signoff/pac.toml
 include flow.mk
 include tools/tests.mk
 include tests/views/views.mk
+include flow/eco.mk
 
 .PHONY: all picture test model model-test unit-test cases bench mutants coverage lanes lanes-mutants ci ci-signoff signoff
 
@@ -79,3 +80,12 @@ signoff: handoff
 	$(MAKE) scan-sim reset-sim
 	$(MAKE) equivalence EQUIVALENCE_STAGE=6_final EQUIVALENCE_DIR=build/test/equivalence_final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release
+
+# ECO A on the final layout: the patched layout and its views, then every check of it and its own
+# whole sign-off
+.PHONY: eco-a signoff-eco-a
+eco-a:
+	$(MAKE) --no-print-directory ECO=eco_a eco
+
+signoff-eco-a:
+	$(MAKE) --no-print-directory ECO=eco_a signoff-eco
