@@ -5,8 +5,10 @@ The plan was reviewed against the requirements before design work began, and aga
 the plan and the requirements alone. Each row below is a case that broke the plan as it stood,
 the fix that the specification now carries, and the test or run that shows the fix. Rows 1 to 13
 come from the first review and rows 14 to 19 from the second. Rows 20 to 24 come from the review
-of release 1.1, which adds clock gates by synthesis and derives the outline again, and rows 25 to
-29 from the review of release 1.2, which makes the clip rate grow with the lane count.
+of release 1.1, which adds clock gates by synthesis and derives the outline again, rows 25 to
+29 from the review of release 1.2, which makes the clip rate grow with the lane count, and rows 30
+to 34 from the review of release 1.3, which adds spare cells, an ID register with a metal revision
+and a rehearsed metal-only ECO.
 
 .. list-table::
    :header-rows: 1
@@ -240,3 +242,55 @@ of release 1.1, which adds clock gates by synthesis and derives the outline agai
        them, and the unit bench run at LANES 2 and 3 in CI, and coverage and mutants run at
        LANES 3 as well as at one.
      - ``make lanes`` and ``make lanes-mutants`` in CI; figures in ``runs/clip_lanes.rst``
+   * - 30
+     - An incremental route on the routed database moves neighbouring nets and the clock trunks,
+       whatever FIXED or dont_touch say, and FIXED wires stall the router. One moved net on M6,
+       where the attribute bus runs, breaks the held layers, and trunks moved on M4 and M5 pass
+       the clock tree check (cells, places and sinks) yet shift the mean ``clk`` arrival and FF
+       hold, which metal alone cannot mend.
+     - high
+     - The ECO routes in a scratch session from G8's final DEF with every unchanged net, clock
+       nets included, held as special wiring (84,533 nets), routes the changed nets on M2 to M5
+       alone and splices their wiring into the patched DEF. ECO A's own goals: 13 nets rerouted,
+       the changed nets with wiring, and no cell added or moved.
+     - ECO A's sign-off with its [frozen] table (V5 to V9 and M6 to M9 unchanged) and goals; the
+       clock report on ECO A at SS, TT and FF (256.4, 192.1 and 156.4 ps, as on G8)
+       (``runs/eco_a.rst``)
+   * - 31
+     - The open timer that sign-off uses cannot read the layout tool's database, and a DEF
+       streamed from another folder loses its signal vias with warnings only, so LVS of the patch
+       fails on opens.
+     - high
+     - The frozen start is G8's final DEF, the patch's GDS is streamed in its own folder by the
+       flow's GDS step, and a project check compares the via cuts of the DEF and the GDS by layer.
+     - ECO A's sign-off (frozen, LVS, DRC); the via check (829,580 signal cuts in both), which
+       failed with every signal cut missing on a DEF streamed from another folder
+   * - 32
+     - Spare gates too weak for a core-clock fix: two clusters about 40 um apart put about 6.9 fF
+       on an xp33 output at SS, about 110 ps a hop, and four gates and two hops take 250 to 300 ps
+       against G7's +28.5 ps worst slack. No buffer can be added once the base layers are held.
+     - high
+     - Spare gates are x1 or larger, each cluster has tap buffers (BUFx4) and a larger inverter,
+       and the ECO planner refuses any changed path with less than 300 ps of setup slack at SS on
+       the base, tapped nets included.
+     - ECO A's setup and hold at SS and FF in sign-off; its paths in ``runs/eco_a.rst`` (worst
+       changed path 353.4 ps at SS, 17.7 ps of hold at FF)
+   * - 33
+     - A rehearsal that adds an invented function would ship a function that nobody asked for,
+       against the release's fixed function and the rule that an ECO follows a change asked for.
+     - high
+     - ECO A keeps the function but for the metal revision, which goes from 0 to 1, and rebuilds
+       one existing ``clk`` register and its next-state logic on a spare flop and five spare
+       gates in two clusters. It is recorded, not shipped.
+     - The revision case fails on G8's netlist and passes on ECO A's; sign-off's equivalence
+       and RTL proofs of ECO A against the patched RTL
+   * - 34
+     - Spare flops made after the stitch stay off the chains, and tied scan inputs stop the
+       stitch (it refuses a flop whose scan input is connected) and the gating check (every scan
+       flop's enable on ``scan_en``).
+     - medium
+     - Spares are created in the post-global-placement hook before the stitch and stamped with
+       that stage. Only D is tied, SI is stitched and SE joins ``scan_en``, and clusters keep out
+       of the port fences.
+     - Floorplan check (16,674 flops on 16 chains of 1,042 to 1,043), spare check (264 spare
+       flops on their tree and chain), gating check, scan shift simulation on G8 and on ECO A

@@ -424,6 +424,41 @@ A pattern takes 1,043 shift cycles to fill every chain. The 264 spare flops are 
 like any other, so a metal-only change that uses one changes no chain. The order of the flops in each chain is
 written with the layout (``build/pac/scan_chains.txt``).
 
+Metal-only changes
+------------------
+
+Release 1.3 can take a late logic fix in metal and vias alone. Its base layers hold 65 clusters
+of spare cells and four spare ``ring_clk`` flops (the floorplan and clocking document, section
+Spare cells, gives the mix and the pattern), and every standard cell lies within 20 um of a full
+cluster. Spare gate inputs are tied to their cluster's TIELO and their outputs are open. The
+spare flops are leaves of the clock tree, with their scan enable on ``scan_en`` and their scan
+input on a chain, so a fix that uses one changes neither the tree nor the chains.
+
+A fix is made as an ECO on the frozen layout's database, and its RTL and test changes are patches
+in ``eco/`` that make applies to a copy. The ECO's definition names the registers and the
+next-state logic to rebuild, and ``flow/eco_plan.tcl`` maps that logic onto the free spares
+nearest its loads, with a spare buffer where an existing net must be tapped. A spare gate cannot
+be buffered once the base layers are held, so the plan refuses a path with less than 300 ps of
+setup slack at SS on the base. The changed nets are then routed in a scratch session in which
+every other net, the clock nets included, is held as it is, and their wiring is spliced into the
+patched DEF. Old logic stays in place, disconnected from its loads.
+
+A metal stepping made so changes wires on M2 to M5 and the vias V1 to V4 (ECO A's changed nets
+have wiring on those layers alone). Layers M6 to M9 with the vias V5 to V9, every cell and its
+place, the pins, the clock tree and the chains stay as they are, and the ECO's own sign-off
+configuration holds each of them against the base's final DEF. A stepping therefore needs new
+masks for M2 to M5 and V1 to V4, and for M1 only where a fix draws there.
+
+Software tells a stepping from the base by reading the ID register at ring address 0x005 (the
+interface document, section Registers). Bits 31:16 read the block code 0x50AC and bits 15:8 the
+major revision, 1, which change only with new base layers. Bits 3:0 read the metal revision: 0 in
+release 1.3. Each bit is a net that a TIELO drives, with a TIEHI placed beside it, and a stepping
+sets the bit by moving the net to the TIEHI with a short M2 wire and its V1 vias (0.32 um of M2
+for bit 0 in ECO A).
+
+The rehearsal ECO A sets the metal revision to 1 and rebuilds one register of clip lane 0 on
+spare cells with the same function. It is recorded in ``runs/eco_a.rst`` and is not shipped.
+
 Power
 -----
 
