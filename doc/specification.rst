@@ -73,7 +73,9 @@ per-unit counts are in the run records.
 Release 1.1 replaces the enable multiplexers of register banks by clock gates, which takes the
 synthesized netlist from 69,520 to 65,228 cells, so the planned size of this specification is
 about 65,000 synthesized cells, and about 80,000 once the layout has added its clock tree, hold
-buffers and repair (79,530 in run G7).
+buffers and repair (79,530 in run G7). Release 1.3 synthesizes to 64,797 cells with the ID
+register, and its layout adds 1,760 spare cells: 81,844 placed cells in run G8, 80,084 without
+the spares.
 
 .. list-table:: Synthesized cells by lane count (release 1.2, with scan flops counted as plain flops)
    :header-rows: 1

@@ -15,7 +15,10 @@ ECO_CONFIG ?= signoff/pac_$(ECO).toml
 ECO_THREADS ?= 4
 ECO_START_DEF = $(ECO_BASE)/6_final.def
 ECO_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
-ECO_MAKE = $(MAKE) --no-print-directory FLOW_THREADS=$(ECO_THREADS) TEST_THREADS=$(ECO_THREADS)
+# Sub-makes name the base and the ECO folder, since a sub-make with the ECO folder as PAC_BUILD
+# would otherwise take it for the base
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_THREADS=$(ECO_THREADS) TEST_THREADS=$(ECO_THREADS) \
+    ECO_BASE=$(ECO_BASE) ECO_BUILD=$(ECO_BUILD)
 
 # Spare gates cannot be buffered once the base layers are held, so the paths that an ECO changes
 # need this much setup slack at SS on the base. Its nets are routed on M2 to M5 alone.
@@ -153,7 +156,7 @@ eco-checks: eco $(ECO_BUILD)/used_spares.txt
 	$(PYTHON) flow/check_cells.py $(ECO_BUILD)/6_final.def --lef $(CELL_LEFS) $(MACRO_LEFS)
 	test -n "$(ECO_METAL_REVISION)" || { echo "eco.mk: no metal revision in $(ECO_BUILD)/src/rtl/pac_pkg.sv"; exit 1; }
 	$(PYTHON) flow/check_spares.py $(ECO_BUILD)/6_final.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
-	    --chains $(ECO_BUILD)/scan_chains.txt --revision $$((16#$(ECO_METAL_REVISION))) --used $(ECO_BUILD)/used_spares.txt
+	    --chains $(ECO_BUILD)/scan_chains.txt --revision $$(printf %d 0x$(ECO_METAL_REVISION)) --used $(ECO_BUILD)/used_spares.txt
 	$(PYTHON) flow/check_gating.py $(ECO_BUILD)/6_final.def --ungated $(UNGATED_REGISTERS)
 	CHECK_FLOORPLAN_DEF=$(ECO_BUILD)/2_floorplan.def CHECK_CONFIG=flow/config.mk CHECK_LEFS="$(ECO_LEFS)" \
 	    CHECK_DEF=$(ECO_BUILD)/6_final.def openroad -python -no_init -exit flow/check_floorplan.py

@@ -246,6 +246,15 @@ the diagnosis and the fix.
      - 0
      - 12,515 um2
      - ``layout_g8.rst``
+   * - ECO A
+     - whole sign-off with --record, metal-only change on G8's final DEF
+     - +25.6 ps (sign-off)
+     - 0
+     - +10.7 ps (sign-off)
+     - not run (13 nets routed in a scratch session)
+     - 0
+     - 12,515 um2
+     - ``eco_a.rst``
    * - T2
      - placement, LANES = 2, its own outline
      - -61.8 ps

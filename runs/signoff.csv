@@ -18,3 +18,22 @@ pac,setup_slack_ns,0.02552
 pac,synth_cells,64797
 pac,timed_endpoints,87217
 pac,wire_length_um,662479
+pac_eco_a,bench_accept_latency_cycles,7
+pac_eco_a,bench_clip_lane_cycles_per_vertex,4.1649
+pac_eco_a,bench_list_triangles_per_cycle,0.3333
+pac_eco_a,bench_long_clip_lane_cycles_per_vertex,4.7211
+pac_eco_a,bench_restart_triangles_per_cycle,0.3362
+pac_eco_a,bench_strip_triangles_per_cycle,1
+pac_eco_a,cell_area_um2,12515.1
+pac_eco_a,core_area_um2,29050.8
+pac_eco_a,die_area_um2,29989.6
+pac_eco_a,excepted_endpoints,862
+pac_eco_a,exceptions,11
+pac_eco_a,hold_slack_ns,0.010728
+pac_eco_a,max_delays_ns,1.176
+pac_eco_a,period_ns,1.176
+pac_eco_a,power_mw,68.0185
+pac_eco_a,setup_slack_ns,0.025613
+pac_eco_a,synth_cells,64776
+pac_eco_a,timed_endpoints,87219
+pac_eco_a,wire_length_um,662563
