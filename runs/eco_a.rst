@@ -65,7 +65,11 @@ special wiring (1,660,716 shapes, clock nets included), and routes the changed n
    eco_route.tcl: 13 of the 14 changed nets have wiring before or after the ECO
 
 A net that lost a pin is routed afresh, and one that only gained pins keeps its wiring and gets a
-branch. The changed nets are the revision net, the two clusters' tie nets, the three tapped nets,
+branch. In the patched DEF the changed nets' wiring, kept branches included, has 206 segments
+on M2, 136 on M3, 114 on M4 and 26 on M5, and 112 V1, 87 V2, 52 V3 and 49 V4 vias, with no wire
+on M1 or above M5. The cells whose connections change are the six spares taken, the revision bit's
+two tie cells and the old register's one load, whose input moves to the new register's net; no
+cell is added, moved or resized. The changed nets are the revision net, the two clusters' tie nets, the three tapped nets,
 the old and the new register's QN nets and the five new nets. The TIELO's net has no wiring
 before or after, so sign-off counts 13 nets rerouted. The patched DEF's 829,580 signal and
 2,774,236 supply via cuts are all in its GDS (``flow/eco_vias.py``). Streamed from another
@@ -75,7 +79,7 @@ signal cut on V1 to V6 missing.
 Sign-off and checks
 -------------------
 
-``make signoff-eco-a`` with ``--record`` (commit ``26a2e52`` with the sub-make fix below) ran the
+``make signoff-eco-a`` with ``--record`` (the flow of commit ``dd0e75d``) ran the
 project's checks and simulations, the revision case on both layouts and the whole sign-off::
 
    eco.mk: revision case failed on build/eco_a/test_base/netlists/6_final.v on its metal revision, as it must
