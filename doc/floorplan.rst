@@ -558,7 +558,8 @@ is still over 18.5 um (Manhattan) from a cluster's centre. Layout G8 has 65 clus
 lattice and 19 added, most of them beside the port fences and the macro rows. Four more
 ``SDFHx1`` on ``ring_clk`` and their tie cell lie just south of the ring node's fence. No spare lies
 in a port fence. In all, 1,760 spare cells take 239.4 um2, 1.91% of the cell area, and every
-standard cell lies within 19.3 um of a full cluster (``make check-spares``).
+standard cell lies within 19.3 um of a full cluster's centre, measured as the Manhattan distance
+between centres (``make check-spares``).
 
 The spares do not change the outline. The floorplan check counts the floorplan database, which
 holds no spare yet, at 53.05% of the core. On the final layout G8 the standard cells and the
