@@ -561,8 +561,10 @@ in a port fence. In all, 1,760 spare cells take 239.4 um2, 1.91% of the cell are
 standard cell lies within 19.3 um of a full cluster's centre, measured as the Manhattan distance
 between centres (``make check-spares``).
 
-The spares do not change the outline. The floorplan check counts the floorplan database, which
-holds no spare yet, at 53.05% of the core. On the final layout G8 the standard cells and the
+The spares do not change the outline. Release 1.3's synthesized netlist (64,797 cells of
+10,938.3 um2 with scan flops) fills 52.84% of the core by the outline rule, which gives the same
+outline, and the floorplan check counts the floorplan database, which holds no spare yet, at
+53.05%. On the final layout G8 the standard cells and the
 macros fill 58.27% of the core with the spares (12,515.1 um2 of cells) and 57.45% without them
 (12,275.7 um2), taps and fill not counted.
 
