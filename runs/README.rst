@@ -255,6 +255,15 @@ the diagnosis and the fix.
      - 0
      - 12,515 um2
      - ``eco_a.rst``
+   * - R1.3
+     - release: make signoff and make signoff-eco-a from a clean checkout, the same layouts as G8 and ECO A
+     - +25.5 ps (sign-off)
+     - 0
+     - +10.7 ps (sign-off)
+     - 455
+     - 0
+     - 12,515 um2
+     - ``release_1_3.rst``
    * - T2
      - placement, LANES = 2, its own outline
      - -61.8 ps
