@@ -3,7 +3,8 @@
 module pac_clip_lane
   import pac_pkg::*;
 #(
-  parameter int CONTEXT_BITS = 3
+  parameter int CONTEXT_BITS = 3,
+  parameter int ENTRY_BITS = 5
 )(
   input  logic                    clk,
   input  logic                    core_reset,
@@ -18,19 +19,19 @@ module pac_clip_lane
   input  pac_float_t              job_far_distance,
   input  logic                    job_edge,
   input  logic                    job_short,
-  input  logic [4:0]              job_entry,
+  input  logic [ENTRY_BITS-1:0]   job_entry,
   input  logic [CONTEXT_BITS-1:0] job_context,
 
   // Cut vertex to the polygon buffer
   output logic                    result_valid,
   input  logic                    result_grant,
   output logic [321:0]            result_data,
-  output logic [4:0]              result_entry,
+  output logic [ENTRY_BITS-1:0]   result_entry,
   output logic [CONTEXT_BITS-1:0] result_context
 );
 
   localparam int SLOTS = 3;
-  localparam int TAG_BITS = 1 + 5 + CONTEXT_BITS;
+  localparam int TAG_BITS = 1 + ENTRY_BITS + CONTEXT_BITS;
 
   // Negate an internal value
   function automatic pac_float_t negate(input pac_float_t value);

@@ -2,7 +2,9 @@
 
 module pac_clipper
   import pac_pkg::*;
-(
+#(
+  parameter int BANKS = 1
+) (
   input  logic         clk,
   input  logic         core_reset,
   input  logic         scan_en,
@@ -35,7 +37,9 @@ module pac_clipper
   localparam bit AGE_ORDER_RULE = LANES > 1;
   localparam int CONTEXTS = AGE_ORDER_RULE ? 16 : 8;
   localparam int CONTEXT_BITS = $clog2(CONTEXTS);
-  localparam int ENTRIES = 32;
+  localparam int ENTRIES = 32 * BANKS;
+  localparam int ENTRY_BITS = $clog2(ENTRIES);
+  localparam int ROOM_BITS = ENTRY_BITS + 1;
   localparam int LIST_LENGTH = 13;
   localparam int FAN_DEPTH = 3;
   localparam logic [3:0] PLANE_NONE = 4'd10;
@@ -112,7 +116,7 @@ module pac_clipper
   logic [3:0] context_length [CONTEXTS];
   logic [5:0] context_need [CONTEXTS];
   logic [24:0] context_handle [CONTEXTS][3];
-  logic [4:0] context_list [CONTEXTS][2][LIST_LENGTH];
+  logic [ENTRY_BITS-1:0] context_list [CONTEXTS][2][LIST_LENGTH];
   logic [CONTEXT_BITS-1:0] head_context;
   logic [CONTEXT_BITS-1:0] tail_context;
   logic [CONTEXT_BITS:0] context_count;
@@ -150,7 +154,7 @@ module pac_clipper
   logic x_last;
   logic x_source_queue;
   logic [3:0] x_plane;
-  logic [4:0] x_entry;
+  logic [ENTRY_BITS-1:0] x_entry;
 
   // Peek at the next triangle's first entry
   logic [5:0] fetch_address;
@@ -268,10 +272,12 @@ module pac_clipper
   logic [4:0] buffer_write_address;
   logic [321:0] buffer_write_data;
   logic fan_read;
-  logic [4:0] fan_read_entry;
+  logic [ENTRY_BITS-1:0] fan_read_entry;
 
-  assign buffer_read_enable = issue_buffer || fan_read;
-  assign buffer_read_address = issue_buffer ? context_list[issue_context][issue_select][list_index(issue_index)] : fan_read_entry;
+  if (BANKS == 1) begin : gen_read_one
+    assign buffer_read_enable = issue_buffer || fan_read;
+    assign buffer_read_address = issue_buffer ? context_list[issue_context][issue_select][list_index(issue_index)] : fan_read_entry;
+  end
 
   pac_clip_buffer u_polygon_buffer (
     .clk           (clk),
@@ -282,6 +288,51 @@ module pac_clipper
     .write_address (buffer_write_address),
     .write_data    (buffer_write_data)
   );
+
+  // Second bank, entries 32 to 63, with ports of its own. The pass stream reads the bank that
+  // holds its vertex, and the fan readout the other one.
+  logic bank1_read_enable;
+  logic [4:0] bank1_read_address;
+  logic [321:0] bank1_read_data;
+  logic bank1_write_enable;
+  logic [4:0] bank1_write_address;
+  logic [321:0] bank1_write_data;
+  logic bank1_lane_write;
+  logic [CONTEXT_BITS-1:0] bank1_lane_write_context;
+  logic [321:0] pass_read_data;
+
+  if (BANKS == 1) begin : gen_pass_read_one
+    assign pass_read_data = buffer_read_data;
+    assign bank1_lane_write = 1'b0;
+    assign bank1_lane_write_context = '0;
+  end else begin : gen_second_bank
+    logic [ENTRY_BITS-1:0] issue_entry;
+    logic issue_bank;
+    logic fan_bank;
+    logic x_bank;
+
+    assign issue_entry = context_list[issue_context][issue_select][list_index(issue_index)];
+    assign issue_bank = issue_entry[ENTRY_BITS-1];
+    assign fan_bank = fan_read_entry[ENTRY_BITS-1];
+    assign x_bank = x_entry[ENTRY_BITS-1];
+
+    assign buffer_read_enable = (issue_buffer && !issue_bank) || (fan_read && !fan_bank);
+    assign buffer_read_address = (issue_buffer && !issue_bank) ? issue_entry[4:0] : fan_read_entry[4:0];
+    assign bank1_read_enable = (issue_buffer && issue_bank) || (fan_read && fan_bank);
+    assign bank1_read_address = (issue_buffer && issue_bank) ? issue_entry[4:0] : fan_read_entry[4:0];
+
+    assign pass_read_data = x_bank ? bank1_read_data : buffer_read_data;
+
+    pac_clip_buffer u_polygon_buffer (
+      .clk           (clk),
+      .read_enable   (bank1_read_enable),
+      .read_address  (bank1_read_address),
+      .read_data     (bank1_read_data),
+      .write_enable  (bank1_write_enable),
+      .write_address (bank1_write_address),
+      .write_data    (bank1_write_data)
+    );
+  end
 
   // Gate the pass engine datapath clock
   logic r_valid;
@@ -328,7 +379,7 @@ module pac_clipper
   logic r_last;
   logic r_source_queue;
   logic [3:0] r_plane;
-  logic [4:0] r_entry;
+  logic [ENTRY_BITS-1:0] r_entry;
   logic [321:0] r_data;
 
   assign corner_b1 = (x_index == 4'd1) ? ONE : 32'd0;
@@ -350,7 +401,7 @@ module pac_clipper
       r_source_queue <= x_source_queue;
       r_plane <= x_plane;
       r_entry <= x_entry;
-      r_data <= x_source_queue ? {1'b1, 1'b0, corner_b2, corner_b1, clip_read_data[255:0]} : buffer_read_data;
+      r_data <= x_source_queue ? {1'b1, 1'b0, corner_b2, corner_b1, clip_read_data[255:0]} : pass_read_data;
     end
   end
 
@@ -374,7 +425,7 @@ module pac_clipper
   logic delay_last [4];
   logic delay_source_queue [4];
   logic [3:0] delay_plane [4];
-  logic [4:0] delay_entry [4];
+  logic [ENTRY_BITS-1:0] delay_entry [4];
   logic [321:0] delay_data [4];
 
   always_ff @(posedge clk) begin
@@ -417,7 +468,7 @@ module pac_clipper
   logic [321:0] previous_data;
   pac_float_t previous_distance;
   logic previous_inside;
-  logic [4:0] previous_entry;
+  logic [ENTRY_BITS-1:0] previous_entry;
   logic [321:0] first_data;
   pac_float_t first_distance;
   logic first_inside;
@@ -428,6 +479,7 @@ module pac_clipper
   logic [3:0] pass_plane;
   logic [3:0] pass_count;
   logic [3:0] pass_limit;
+  logic pass_bank;
 
   // Walk one edge a cycle
   logic [9:0] mask_after;
@@ -455,26 +507,73 @@ module pac_clipper
 
   // Allocate buffer entries
   logic [ENTRIES-1:0] entry_free;
-  logic [4:0] allocate_first;
-  logic [4:0] allocate_second;
+  logic [ENTRY_BITS-1:0] allocate_first;
+  logic [ENTRY_BITS-1:0] allocate_second;
   logic keep_write;
-  logic [4:0] keep_entry;
-  logic [4:0] cut_entry;
+  logic [ENTRY_BITS-1:0] keep_entry;
+  logic [ENTRY_BITS-1:0] cut_entry;
   logic walker_free;
   logic fan_free;
-  logic [4:0] fan_free_entry;
+  logic [ENTRY_BITS-1:0] fan_free_entry;
 
-  always_comb begin
-    allocate_first = 5'd0;
-    allocate_second = 5'd0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (entry_free[e]) begin
-        allocate_first = 5'(e);
+  if (BANKS == 1) begin : gen_allocate_one
+    always_comb begin
+      allocate_first = 5'd0;
+      allocate_second = 5'd0;
+      for (int e = ENTRIES - 1; e >= 0; e--) begin
+        if (entry_free[e]) begin
+          allocate_first = 5'(e);
+        end
+      end
+      for (int e = ENTRIES - 1; e >= 0; e--) begin
+        if (entry_free[e] && (5'(e) != allocate_first)) begin
+          allocate_second = 5'(e);
+        end
       end
     end
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (entry_free[e] && (5'(e) != allocate_first)) begin
-        allocate_second = 5'(e);
+  end
+
+  // With two banks, each pass writes the bank that its context's passes alternate to, and the
+  // other bank when that one is full
+  if (BANKS > 1) begin : gen_allocate_banks
+    logic [4:0] bank_first [2];
+    logic [4:0] bank_second [2];
+    logic [1:0] bank_one_free;
+    logic [1:0] bank_two_free;
+
+    always_comb begin
+      for (int b = 0; b < 2; b++) begin
+        bank_first[b] = 5'd0;
+        bank_second[b] = 5'd0;
+        bank_one_free[b] = 1'b0;
+        bank_two_free[b] = 1'b0;
+        for (int e = 31; e >= 0; e--) begin
+          if (entry_free[32 * b + e]) begin
+            bank_first[b] = 5'(e);
+            bank_one_free[b] = 1'b1;
+          end
+        end
+        for (int e = 31; e >= 0; e--) begin
+          if (entry_free[32 * b + e] && (5'(e) != bank_first[b])) begin
+            bank_second[b] = 5'(e);
+            bank_two_free[b] = 1'b1;
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      if (bank_one_free[pass_bank]) begin
+        allocate_first = {pass_bank, bank_first[pass_bank]};
+      end else begin
+        allocate_first = {!pass_bank, bank_first[!pass_bank]};
+      end
+      if (bank_two_free[pass_bank]) begin
+        allocate_second = {pass_bank, bank_second[pass_bank]};
+      end else if (bank_one_free[pass_bank]) begin
+        allocate_second = {!pass_bank, bank_first[!pass_bank]};
+      end else begin
+        allocate_second = {!pass_bank, bank_second[!pass_bank]};
       end
     end
   end
@@ -489,10 +588,10 @@ module pac_clipper
       entry_free <= '1;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if ((keep_write && (keep_entry == 5'(e))) || (cut && (cut_entry == 5'(e)))) begin
+        if ((keep_write && (keep_entry == ENTRY_BITS'(e))) || (cut && (cut_entry == ENTRY_BITS'(e)))) begin
           entry_free[e] <= 1'b0;
         end
-        if ((walker_free && (previous_entry == 5'(e))) || (fan_free && (fan_free_entry == 5'(e)))) begin
+        if ((walker_free && (previous_entry == ENTRY_BITS'(e))) || (fan_free && (fan_free_entry == ENTRY_BITS'(e)))) begin
           entry_free[e] <= 1'b1;
         end
       end
@@ -542,7 +641,7 @@ module pac_clipper
   logic [LANES-1:0] lane_result_valid;
   logic [LANES-1:0] lane_result_grant;
   logic [321:0] lane_result_data [LANES];
-  logic [4:0] lane_result_entry [LANES];
+  logic [ENTRY_BITS-1:0] lane_result_entry [LANES];
   logic [CONTEXT_BITS-1:0] lane_result_context [LANES];
 
   assign job_near_distance = near_is_end ? end_distance : previous_distance;
@@ -595,7 +694,7 @@ module pac_clipper
 
   // Interpolation lanes
   for (genvar i = 0; i < LANES; i++) begin : gen_lane
-    pac_clip_lane #(.CONTEXT_BITS(CONTEXT_BITS)) u_lane (
+    pac_clip_lane #(.CONTEXT_BITS(CONTEXT_BITS), .ENTRY_BITS(ENTRY_BITS)) u_lane (
       .clk               (clk),
       .core_reset        (core_reset),
       .scan_en           (scan_en),
@@ -629,7 +728,7 @@ module pac_clipper
   // queue vertex that meets a lane result at the write port waits in a holding register, which
   // takes the port in the next cycle, instead of stopping the engine. Its entry stays marked
   // until then, so that no read passes the write.
-  if (AGE_ORDER_RULE) begin : gen_keep_hold
+  if (AGE_ORDER_RULE && (BANKS == 1)) begin : gen_keep_hold
     logic keep_hold_valid;
     logic [4:0] keep_hold_entry;
     logic [321:0] keep_hold_data;
@@ -663,6 +762,93 @@ module pac_clipper
           end
         end
       end
+    end
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        keep_hold_valid <= 1'b0;
+      end else begin
+        keep_hold_valid <= keep_hold_set;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (keep_hold_set) begin
+        keep_hold_entry <= keep_entry;
+        keep_hold_data <= previous_data;
+      end
+    end
+  end else if (AGE_ORDER_RULE) begin : gen_keep_hold_banks
+    logic keep_hold_valid;
+    logic [ENTRY_BITS-1:0] keep_hold_entry;
+    logic [321:0] keep_hold_data;
+    logic keep_bank;
+    logic [1:0] lane_bank_valid;
+    localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+
+    assign engine_enable = (|lane_job_ready) || !(edge_candidate && (previous_inside != end_inside));
+    assign keep_bank = keep_entry[ENTRY_BITS-1];
+
+    always_comb begin
+      lane_bank_valid = 2'd0;
+      for (int i = 0; i < LANES; i++) begin
+        if (lane_result_valid[i]) begin
+          lane_bank_valid[lane_result_entry[i][ENTRY_BITS-1]] = 1'b1;
+        end
+      end
+    end
+
+    // A kept queue vertex waits in the holding register when its bank's port is taken
+    assign keep_hold_set = keep_write && (keep_hold_valid || lane_bank_valid[keep_bank]);
+    assign keep_hold_write = keep_hold_valid;
+
+    // Write each bank with the held vertex, else one lane result for that bank, else a kept
+    // queue vertex
+    always_comb begin
+      logic [1:0] port_enable;
+      logic [1:0] port_lane;
+      logic [4:0] port_address [2];
+      logic [321:0] port_data [2];
+      logic [CONTEXT_BITS-1:0] port_context [2];
+      logic [LANE_BITS-1:0] port_pick [2];
+      lane_result_grant = '0;
+      for (int b = 0; b < 2; b++) begin
+        port_enable[b] = keep_write && !keep_hold_set && (keep_bank == 1'(b));
+        port_lane[b] = 1'b0;
+        port_address[b] = keep_entry[4:0];
+        port_data[b] = previous_data;
+        port_context[b] = '0;
+        port_pick[b] = '0;
+        if (keep_hold_valid && (keep_hold_entry[ENTRY_BITS-1] == 1'(b))) begin
+          port_enable[b] = 1'b1;
+          port_address[b] = keep_hold_entry[4:0];
+          port_data[b] = keep_hold_data;
+        end else begin
+          for (int i = LANES - 1; i >= 0; i--) begin
+            if (lane_result_valid[i] && (lane_result_entry[i][ENTRY_BITS-1] == 1'(b))) begin
+              port_lane[b] = 1'b1;
+              port_pick[b] = LANE_BITS'(i);
+            end
+          end
+          if (port_lane[b]) begin
+            lane_result_grant[port_pick[b]] = 1'b1;
+            port_enable[b] = 1'b1;
+            port_address[b] = lane_result_entry[port_pick[b]][4:0];
+            port_data[b] = lane_result_data[port_pick[b]];
+            port_context[b] = lane_result_context[port_pick[b]];
+          end
+        end
+      end
+      buffer_write_enable = port_enable[0];
+      buffer_write_address = port_address[0];
+      buffer_write_data = port_data[0];
+      lane_write = port_lane[0];
+      lane_write_context = port_context[0];
+      bank1_write_enable = port_enable[1];
+      bank1_write_address = port_address[1];
+      bank1_write_data = port_data[1];
+      bank1_lane_write = port_lane[1];
+      bank1_lane_write_context = port_context[1];
     end
 
     always_ff @(posedge clk) begin
@@ -734,7 +920,19 @@ module pac_clipper
   assign fan_is_empty = context_empty[fan_context];
   assign fan_length = context_length[fan_context];
   assign fan_credit = ({1'b0, fan_count} + {1'b0, fx_valid}) < 3'(FAN_DEPTH);
-  assign fan_read_allowed = !issue_buffer && !(x_valid && !x_source_queue && !engine_enable);
+  if (BANKS == 1) begin : gen_fan_port_one
+    assign fan_read_allowed = !issue_buffer && !(x_valid && !x_source_queue && !engine_enable);
+  end else begin : gen_fan_port_banks
+    logic issue_bank;
+    logic fan_bank;
+
+    // The fan readout yields its bank to the pass stream, also while a stalled pass read holds
+    // that bank's output
+    assign issue_bank = context_list[issue_context][issue_select][list_index(issue_index)][ENTRY_BITS-1];
+    assign fan_bank = fan_read_entry[ENTRY_BITS-1];
+    assign fan_read_allowed = !(issue_buffer && (issue_bank == fan_bank))
+                              && !(x_valid && !x_source_queue && !engine_enable && (x_entry[ENTRY_BITS-1] == fan_bank));
+  end
   assign fan_read = fan_active && !fan_is_empty && (fan_index < fan_length) && fan_credit && fan_read_allowed
                     && !entry_pending[fan_read_entry];
   assign fan_read_entry = context_list[fan_context][context_select[fan_context]][list_index(fan_index)];
@@ -742,7 +940,7 @@ module pac_clipper
   assign fan_free_entry = fan_read_entry;
 
   // With two lanes or more, the next fan's first read follows the last read of the one before
-  if (AGE_ORDER_RULE) begin : gen_fan_overlap
+  if (AGE_ORDER_RULE && (BANKS == 1)) begin : gen_fan_overlap
     assign fan_active = context_valid[fan_context] && context_done[fan_context]
                         && (!fan_is_empty || (context_outstanding[fan_context] == 4'd0));
     assign fan_start = 1'b0;
@@ -772,6 +970,51 @@ module pac_clipper
       end
       if (fan_forward) begin
         forward_data <= buffer_write_data;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (core_reset || fan_finish) begin
+        fan_index <= 4'd0;
+      end else if (fan_free) begin
+        fan_index <= fan_index + 4'd1;
+      end
+    end
+  end else if (AGE_ORDER_RULE) begin : gen_fan_overlap_banks
+    assign fan_active = context_valid[fan_context] && context_done[fan_context]
+                        && (!fan_is_empty || (context_outstanding[fan_context] == 4'd0));
+    assign fan_start = 1'b0;
+    assign fan_empty_push = fan_active && fan_is_empty && (fan_index == fan_length) && fan_credit && !fx_valid;
+    assign fan_finish = ((fan_read || fan_forward) && (fan_index == fan_length - 4'd1)) || fan_empty_push;
+
+    // Take a cut vertex from the lane as it is written to its bank, when the fan waits for it
+    logic fx_forward;
+    logic fx_bank;
+    logic [321:0] forward_data;
+    logic forward_bank0;
+    logic forward_bank1;
+
+    assign forward_bank0 = !fan_read_entry[ENTRY_BITS-1] && lane_write && (buffer_write_address == fan_read_entry[4:0]);
+    assign forward_bank1 = fan_read_entry[ENTRY_BITS-1] && bank1_lane_write && (bank1_write_address == fan_read_entry[4:0]);
+    assign fan_forward = fan_active && !fan_is_empty && (fan_index < fan_length) && fan_credit
+                         && entry_pending[fan_read_entry] && (forward_bank0 || forward_bank1);
+    assign fan_vertex = fx_forward ? forward_data : (fx_bank ? bank1_read_data : buffer_read_data);
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        fx_valid <= 1'b0;
+      end else begin
+        fx_valid <= fan_read || fan_forward;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (fan_read || fan_forward) begin
+        fx_forward <= fan_forward;
+        fx_bank <= fan_read_entry[ENTRY_BITS-1];
+      end
+      if (fan_forward) begin
+        forward_data <= fan_read_entry[ENTRY_BITS-1] ? bank1_write_data : buffer_write_data;
       end
     end
 
@@ -887,7 +1130,8 @@ module pac_clipper
       end
       for (int i = 0; i < CONTEXTS; i++) begin
         context_outstanding[i] <= context_outstanding[i] + {3'd0, cut && (pass_context == CONTEXT_BITS'(i))}
-                                  - {3'd0, lane_write && (lane_write_context == CONTEXT_BITS'(i))};
+                                  - {3'd0, lane_write && (lane_write_context == CONTEXT_BITS'(i))}
+                                  - {3'd0, bank1_lane_write && (bank1_lane_write_context == CONTEXT_BITS'(i))};
       end
     end
   end
@@ -926,12 +1170,38 @@ module pac_clipper
     end
   end
 
+  // Alternate the start bank over admissions and the bank over each triangle's passes
+  if (BANKS > 1) begin : gen_bank_order
+    logic [CONTEXTS-1:0] context_bank;
+    logic admit_bank;
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        admit_bank <= 1'b0;
+      end else if (admit) begin
+        admit_bank <= !admit_bank;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (admit) begin
+        context_bank[tail_context] <= admit_bank;
+      end
+      if (pass_end) begin
+        context_bank[pass_context] <= !pass_bank;
+      end
+      if (engine_enable && w_valid && delay_first[3]) begin
+        pass_bank <= context_bank[delay_context[3]];
+      end
+    end
+  end
+
   // Buffer rule in age order, for two lanes or more
   if (AGE_ORDER_RULE) begin : gen_age_order
     logic [4:0] context_hold [CONTEXTS];
     logic [4:0] context_worst [CONTEXTS];
-    logic [5:0] margin [CONTEXTS];
-    logic [5:0] allowance [CONTEXTS];
+    logic [ROOM_BITS-1:0] margin [CONTEXTS];
+    logic [ROOM_BITS-1:0] allowance [CONTEXTS];
     logic [CONTEXT_BITS-1:0] margin_head;
     logic [CONTEXT_BITS-1:0] allowance_head;
     logic [3:0] planes_after;
@@ -1009,7 +1279,7 @@ module pac_clipper
       end
     end
 
-    // Find the room left for each context: 32 less its worst and what the younger ones hold. The
+    // Find the room left for each context: the entries less its worst and what the younger ones hold. The
     // sums over the younger contexts double their spans, in four steps.
     always_ff @(posedge clk) begin
       logic [8:0] younger [CONTEXTS];
@@ -1032,7 +1302,7 @@ module pac_clipper
       for (int d = 0; d < CONTEXTS; d++) begin
         index = CONTEXT_BITS'(head_context + CONTEXT_BITS'(d));
         total = younger[d] + {4'd0, context_worst[index]};
-        margin[d] <= context_valid[index] ? 6'(9'd32 - total) : 6'd32;
+        margin[d] <= context_valid[index] ? ROOM_BITS'(9'(ENTRIES) - total) : ROOM_BITS'(ENTRIES);
       end
       margin_head <= head_context;
     end
@@ -1040,9 +1310,9 @@ module pac_clipper
     // Take the least room over the older contexts, by doubling spans so that the depth is four
     // comparisons and not sixteen
     always_ff @(posedge clk) begin
-      logic [5:0] least [CONTEXTS];
-      logic [5:0] wider [CONTEXTS];
-      least[0] = 6'd32;
+      logic [ROOM_BITS-1:0] least [CONTEXTS];
+      logic [ROOM_BITS-1:0] wider [CONTEXTS];
+      least[0] = ROOM_BITS'(ENTRIES);
       for (int d = 1; d < CONTEXTS; d++) begin
         least[d] = margin[d - 1];
       end
@@ -1110,21 +1380,44 @@ module pac_clipper
       end
     end
 
-    // Mark cut entries until their lane result is written. A context may start its next pass
-    // with one cut outstanding, and a fan readout may begin before its last cuts are written.
-    // A read of a marked entry waits, and the fan readout takes the vertex as it is written.
-    always_ff @(posedge clk) begin
-      if (core_reset) begin
-        entry_pending <= '0;
-      end else begin
-        if (cut) begin
-          entry_pending[cut_entry] <= 1'b1;
+    if (BANKS == 1) begin : gen_pending_one
+      // Mark cut entries until their lane result is written. A context may start its next pass
+      // with one cut outstanding, and a fan readout may begin before its last cuts are written.
+      // A read of a marked entry waits, and the fan readout takes the vertex as it is written.
+      always_ff @(posedge clk) begin
+        if (core_reset) begin
+          entry_pending <= '0;
+        end else begin
+          if (cut) begin
+            entry_pending[cut_entry] <= 1'b1;
+          end
+          if (keep_hold_set) begin
+            entry_pending[keep_entry] <= 1'b1;
+          end
+          if (lane_write || keep_hold_write) begin
+            entry_pending[buffer_write_address] <= 1'b0;
+          end
         end
-        if (keep_hold_set) begin
-          entry_pending[keep_entry] <= 1'b1;
-        end
-        if (lane_write || keep_hold_write) begin
-          entry_pending[buffer_write_address] <= 1'b0;
+      end
+    end else begin : gen_pending_banks
+      // A write to either bank clears the mark, since an entry that is written without one, a
+      // kept queue vertex, is never marked
+      always_ff @(posedge clk) begin
+        if (core_reset) begin
+          entry_pending <= '0;
+        end else begin
+          if (cut) begin
+            entry_pending[cut_entry] <= 1'b1;
+          end
+          if (keep_hold_set) begin
+            entry_pending[keep_entry] <= 1'b1;
+          end
+          if (buffer_write_enable) begin
+            entry_pending[{1'b0, buffer_write_address}] <= 1'b0;
+          end
+          if (bank1_write_enable) begin
+            entry_pending[{1'b1, bank1_write_address}] <= 1'b0;
+          end
         end
       end
     end
@@ -1147,7 +1440,7 @@ module pac_clipper
 
 `ifndef SYNTHESIS
   // Check the buffer rule's invariant: each context's worst need and the entries that the
-  // younger ones may hold fit within 32
+  // younger ones may hold fit within the buffer
   logic rule_holds;
 
   if (AGE_ORDER_RULE) begin : gen_rule_check
@@ -1158,7 +1451,7 @@ module pac_clipper
       younger = 9'd0;
       for (int d = CONTEXTS - 1; d >= 0; d--) begin
         index = CONTEXT_BITS'(head_context + CONTEXT_BITS'(d));
-        rule_holds = rule_holds && !(context_valid[index] && (younger + {4'd0, gen_age_order.context_worst[index]} > 9'd32));
+        rule_holds = rule_holds && !(context_valid[index] && (younger + {4'd0, gen_age_order.context_worst[index]} > 9'(ENTRIES)));
         younger = younger + (context_valid[index] ? {4'd0, gen_age_order.context_hold[index]} : 9'd0);
       end
     end
@@ -1181,10 +1474,13 @@ module pac_clipper
         else $error("pac_clipper: fan position %0d past the end", fan_index);
       assert ($countones(entry_free) >= 32'(cut) + 32'(keep_write))
         else $error("pac_clipper: buffer entry allocated with none free");
-      assert (!fan_finish || (context_outstanding[head_context] == {3'd0, lane_write && (lane_write_context == head_context)}))
+      assert (!fan_finish || (context_outstanding[head_context] == {3'd0, lane_write && (lane_write_context == head_context)}
+                                                                  + {3'd0, bank1_lane_write && (bank1_lane_write_context == head_context)}))
         else $error("pac_clipper: fan finished with a cut outstanding");
       assert (!lane_write || !entry_free[buffer_write_address])
         else $error("pac_clipper: lane result written to a free entry");
+      assert (!bank1_lane_write || !entry_free[ENTRIES - 32 + 32'(bank1_write_address)])
+        else $error("pac_clipper: lane result written to a free entry of the second bank");
       assert (!AGE_ORDER_RULE || rule_holds)
         else $error("pac_clipper: a context's worst need no longer fits beside the younger ones");
     end

@@ -1,6 +1,8 @@
 // Configuration, commit, snapshot and event counters
 
-module pac_regs (
+module pac_regs #(
+  parameter logic [15:0] BLOCK_CODE = pac_pkg::ID_BLOCK_CODE
+) (
   input  logic              clk,
   input  logic              core_reset,
   input  logic              ring_clk,
@@ -209,7 +211,7 @@ module pac_regs (
       10'h002: register_read_data = shadow_guard_y;
       10'h003: register_read_data = {30'd0, commit_pending, commit_request | commit_ack_seen | commit_pending};
       10'h004: register_read_data = {30'd0, snapshot_valid, snapshot_request | snapshot_ack_seen};
-      10'h005: register_read_data = {pac_pkg::ID_BLOCK_CODE, pac_pkg::ID_MAJOR_REVISION, 4'd0, metal_revision};
+      10'h005: register_read_data = {BLOCK_CODE, pac_pkg::ID_MAJOR_REVISION, 4'd0, metal_revision};
       default: register_read_data = 32'd0;
     endcase
     for (int k = 0; k < COUNTERS; k++) begin

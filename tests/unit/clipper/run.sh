@@ -7,14 +7,16 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
 lanes=${LANES:-$(sed -n 's/.*parameter int LANES = \([0-9]*\);.*/\1/p' "$rtl/pac_pkg.sv")}
-work=${CLIPPER_TEST_DIR:-$root/build/unit/clipper_lanes$lanes}
+banks=${BANKS:-1}
+if [ "$banks" = 1 ]; then suffix=""; else suffix="_banks$banks"; fi
+work=${CLIPPER_TEST_DIR:-$root/build/unit/clipper_lanes$lanes$suffix}
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
 
 # Build with the requested lane count
-echo "clipper: building testbench with LANES $lanes"
+echo "clipper: building testbench with LANES $lanes and $banks buffer bank(s)"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH -Wno-MULTIDRIVEN --top-module tb_clipper -Mdir "$work/obj" \
-  +define+PAC_LANES=$lanes "$rtl/pac_pkg.sv" "$rtl"/pac_fp_*.sv "$rtl"/pac_clip_*.sv "$rtl/pac_clipper.sv" \
+  +define+PAC_LANES=$lanes +define+PAC_BANKS=$banks "$rtl/pac_pkg.sv" "$rtl"/pac_fp_*.sv "$rtl"/pac_clip_*.sv "$rtl/pac_clipper.sv" \
   "$rtl/pac_sram_64x64.sv" "$rtl/pac_sram_32x46.sv" "$rtl/pac_clock_gate.sv" \
   "$rtl/macro_models/fakeregfile_64x64.sv" "$rtl/macro_models/fakeregfile_32x46.sv" \
   "$here/icg_model.sv" "$here/tb_clipper.sv" > "$work/build.log" 2>&1 \
@@ -31,9 +33,9 @@ run_case() {
   grep "tb_clipper" sim.log | tail -9
   python3 "$here/clip_cases.py" check . "$case_seed" "$count" "$mix" "$config" | tee check.log
   if grep -q "CLIPPER UNIT TEST PASS" check.log && ! grep -q "ERROR" sim.log; then
-    echo "clipper: case $name passed at LANES $lanes"
+    echo "clipper: case $name passed at LANES $lanes, $banks bank(s)"
   else
-    echo "clipper: case $name FAILED at LANES $lanes"
+    echo "clipper: case $name FAILED at LANES $lanes, $banks bank(s)"
     status=1
   fi
 }

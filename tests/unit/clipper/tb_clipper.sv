@@ -28,7 +28,14 @@ module tb_clipper;
 
   pac_clip_queue u_clip_queue (.*);
 
-  pac_clipper u_clipper (
+  // Polygon buffer banks, set by the build
+`ifdef PAC_BANKS
+  localparam int BANKS = `PAC_BANKS;
+`else
+  localparam int BANKS = 1;
+`endif
+
+  pac_clipper #(.BANKS(BANKS)) u_clipper (
     .clk                   (clk),
     .core_reset            (core_reset),
     .scan_en               (1'b0),
@@ -89,7 +96,7 @@ module tb_clipper;
     $display("tb_clipper: %0d triangles, stall %0d%%", triangles, stall_percent);
     output_file = $fopen("fans.txt", "w");
     release_file = $fopen("releases.txt", "w");
-    $display("tb_clipper: LANES %0d, %0d contexts", LANES, u_clipper.CONTEXTS);
+    $display("tb_clipper: LANES %0d, %0d contexts, %0d buffer banks", LANES, u_clipper.CONTEXTS, BANKS);
   end
 
   // Count cycles
@@ -243,7 +250,7 @@ module tb_clipper;
       probe_blocked_reserve <= probe_blocked_reserve + (u_clipper.pending_valid && (32'(u_clipper.context_count) != u_clipper.CONTEXTS) && !u_clipper.admit);
       probe_no_pending <= probe_no_pending + !u_clipper.pending_valid;
       probe_fan_active <= probe_fan_active + u_clipper.fan_active;
-      probe_used <= probe_used + 32 - $countones(u_clipper.entry_free);
+      probe_used <= probe_used + u_clipper.ENTRIES - $countones(u_clipper.entry_free);
       probe_reserved <= probe_reserved + reserved_now;
       probe_started <= probe_started + $countones(u_clipper.context_valid & ~u_clipper.context_first);
       probe_finished <= probe_finished + $countones(u_clipper.context_valid & u_clipper.context_done);
