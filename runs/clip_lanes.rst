@@ -214,6 +214,53 @@ run, that draw also left a leading-zero bit of a lane's component difference, an
 holding register a lane's ready held high (no lane then filled its three slots); both are now
 caught.
 
+Two-bank buffer at two lanes
+----------------------------
+
+The two-lane derivative, pac2, splits the polygon buffer into two banks of 32 entries, each with
+its own read port and write port. ``model/clip_schedule.py`` bounds it after the one-bank rows,
+over the same phases and triangles and against the same 5.0 lane-cycles a vertex, with 16
+contexts.
+
+Each triangle takes a start bank at admission, and admissions alternate, so the model gives
+triangle k of a phase bank k mod 2. Pass j of a triangle writes every vertex that it writes to
+bank (start + j) mod 2, which covers the kept vertices of the first pass and every cut. A later
+pass does not rewrite its kept vertices, so each keeps the bank it was written to. The model
+follows the bank of every vertex of the running polygon through the reference model's passes,
+which list each kept input vertex before the cut on the edge that leaves it, and checks that order
+against each pass's own output. A bank's read port carries the later-pass reads and the fan reads
+of the vertices held in that bank, because the fan readout reads a bank only in a cycle when the
+pass stream does not. Entry-cycles are split by bank over the same shortest residency as the
+one-bank rows. Entries are counted by the bank rule alone, without the fallback to the other bank
+when the preferred one is full.
+
+.. code-block:: text
+
+   share of the cycles allowed (%)   clip   long clip   unit workload   unit long clip
+   cycles a triangle                 7.01   8.47        7.36            9.09
+   bank 0 read port                  39.0   42.6        39.6            38.7
+   bank 1 read port                  40.0   43.0        39.5            38.7
+   bank 0 write port                 31.7   30.1        32.2            29.3
+   bank 1 write port                 32.2   29.7        31.5            29.4
+   queue read port                   57.1   47.2        54.4            44.0
+   engine reads                      69.2   78.8        66.0            73.7
+   fan readout                       52.5   42.1        53.8            36.8
+   lanes                             63.0   83.6        60.0            82.0
+   bank 0 entries (32)               26.6   29.7        27.2            29.6
+   bank 1 entries (32)               26.5   30.3        27.4            29.6
+   all entries (64)                  26.5   30.0        27.3            29.6
+   contexts (16)                     37.7   39.7        36.7            38.1
+   binds                             engine lanes       engine          lanes
+
+No port is above the lanes' own share in any phase. Each bank's read port needs at most 43.0% of
+the cycles, against 77.4 to 85.5% for the one-bank buffer's single read port, and the two banks
+differ by at most one point. The banks leave the pass engine's one read a cycle as it was, and in
+the clip phase and the unit workload it needs 69.2 and 66.0%, above the lanes' 63.0 and 60.0%, so
+the engine binds there. A second pass stream, as bounded for three lanes under Bound, would split
+those reads into 42.8% from the clip queue and 26.5% from the banks in the clip phase (40.8 and
+25.2% in the unit workload). Note that no triangle of these phases runs more than two passes, so a
+later pass here always reads one bank, and deeper clipping is not bounded by this table.
+
 Trials
 ------
 
