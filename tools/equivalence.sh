@@ -10,6 +10,7 @@ for name in EQUIVALENCE_NETLIST EQUIVALENCE_SOURCES EQUIVALENCE_LIBS EQUIVALENCE
     fi
 done
 project=$(cd "$(dirname "$0")/.." && pwd -P)
+top=${EQUIVALENCE_TOP:-pac}
 budget=${EQUIVALENCE_BUDGET_S:-600}
 threads=${EQUIVALENCE_THREADS:-4}
 synthesis=${SYNTHESIS_TOOL:-gatesyn}
@@ -29,13 +30,17 @@ lib_options=""
 for lib in $EQUIVALENCE_LIBS; do
     lib_options="$lib_options --lib $(realpath "$lib")"
 done
-"$synthesis" ref --top pac $lib_options --remove-port scan_out --threads "$threads" \
+define_options=""
+for define in ${EQUIVALENCE_DEFINES:-}; do
+    define_options="$define_options -D $define"
+done
+"$synthesis" ref --top "$top" $lib_options $define_options --remove-port scan_out --threads "$threads" \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" $EQUIVALENCE_SOURCES > "$work/ref.log" 2>&1 \
     || { tail -20 "$work/ref.log"; exit 4; }
 echo "equivalence.sh: reference written, $(grep -c '^x ' "$work/in/ref.findings" || true) findings of x"
 
 # Netlist without the scan outputs
-python3 "$project/tests/equivalence/remove_port.py" "$netlist" "$work/in/net.v" --top pac --port scan_out
+python3 "$project/tests/equivalence/remove_port.py" "$netlist" "$work/in/net.v" --top "$top" --port scan_out
 
 # Synthesis stages guide the search; hard links where the file system allows them
 if [ -n "${EQUIVALENCE_HINTS:-}" ] && [ -d "$EQUIVALENCE_HINTS" ]; then
@@ -51,7 +56,7 @@ liberty=""
 for lib in $EQUIVALENCE_LIBS; do
     liberty="$liberty${liberty:+, }'$(realpath "$lib")'"
 done
-sed -e "s|@LIBERTY@|$liberty|" -e "s|@HINTS@|$hints|" -e "s|@BUDGET@|$budget|" -e "s|@THREADS@|$threads|" \
+sed -e "s|@TOP@|$top|" -e "s|@LIBERTY@|$liberty|" -e "s|@HINTS@|$hints|" -e "s|@BUDGET@|$budget|" -e "s|@THREADS@|$threads|" \
     "$project/tools/equivalence_job.yaml" > "$work/job.yaml"
 
 # Check, showing the checker's progress lines as they come

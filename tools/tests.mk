@@ -20,11 +20,12 @@ $(TEST_BUILD)/netlists/%.v: netlist-from-database
 SIM_STAGE ?= 6_final
 SIM_NETLIST ?= $(TEST_BUILD)/netlists/$(SIM_STAGE).v
 SIM_SEED ?= 1
+SIM_DEFINES ?=
 SCAN_CHAINS ?= $(PAC_BUILD)/scan_chains.txt
 KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS = $(wildcard $(PROJECT_ROOT)/rtl/macro_models/*.sv)
 SIMULATE = $(SIMULATOR) sim -nospecify --threads $(TEST_THREADS) --build-threads $(TEST_THREADS) --timescale 1ns/1ps \
-    -f $(abspath $(TEST_BUILD))/models/cells.f $(abspath $(SIM_NETLIST))
+    $(addprefix -D,$(SIM_DEFINES)) -f $(abspath $(TEST_BUILD))/models/cells.f $(abspath $(SIM_NETLIST))
 
 # Run a simulation, printing as it goes, and keep the simulator's exit code
 define run_logged
@@ -57,6 +58,7 @@ EQUIVALENCE_STAGE ?= 3_3_place_gp
 EQUIVALENCE_NETLIST ?= $(TEST_BUILD)/netlists/$(EQUIVALENCE_STAGE).v
 EQUIVALENCE_BUDGET_S ?= 600
 EQUIVALENCE_DIR ?= $(TEST_BUILD)/equivalence
+EQUIVALENCE_TOP ?= $(or $(SYNTH_TOP),pac)
 
 .PHONY: equivalence
 equivalence: $(EQUIVALENCE_NETLIST)
@@ -67,5 +69,6 @@ equivalence: $(EQUIVALENCE_NETLIST)
 	EQUIVALENCE_NETLIST=$(EQUIVALENCE_NETLIST) EQUIVALENCE_SOURCES="$(RTL_FILES)" \
 	    EQUIVALENCE_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" EQUIVALENCE_HINTS=$(PAC_BUILD)/synth_stages \
 	    EQUIVALENCE_DIR=$(EQUIVALENCE_DIR) EQUIVALENCE_BUDGET_S=$(EQUIVALENCE_BUDGET_S) \
+	    EQUIVALENCE_TOP=$(EQUIVALENCE_TOP) EQUIVALENCE_DEFINES="$(RTL_DEFINES)" \
 	    EQUIVALENCE_THREADS=$(TEST_THREADS) SYNTHESIS_TOOL=$(SYNTHESIS_TOOL) EQUIVALENCE_TOOL=$(EQUIVALENCE_TOOL) \
 	    $(PROJECT_ROOT)/tools/equivalence.sh
