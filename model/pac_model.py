@@ -36,6 +36,8 @@ COUNTERS = 10
 
 ADDRESS_ID = 0x005
 BLOCK_CODE = 0x50AC
+PAC2_BLOCK_CODE = 0x50A2
+BLOCK_CODES = {"pac": BLOCK_CODE, "pac2": PAC2_BLOCK_CODE}
 MAJOR_REVISION = 0x01
 METAL_REVISION = 0
 
@@ -72,11 +74,14 @@ class Config:
 
 # Identification
 
-def id_value(metal_revision=METAL_REVISION):
-    """Read value of the ID register. A metal stepping changes the metal revision alone."""
+def id_value(metal_revision=METAL_REVISION, top="pac"):
+    """Read value of the ID register of pac or of its two-lane derivative pac2. A metal stepping
+    changes the metal revision alone."""
+    if top not in BLOCK_CODES:
+        raise ValueError(f"no block code for top {top}")
     if not 0 <= metal_revision <= 0xF:
         raise ValueError(f"metal revision {metal_revision} does not fit in four bits")
-    return (BLOCK_CODE << 16) | (MAJOR_REVISION << 8) | metal_revision
+    return (BLOCK_CODES[top] << 16) | (MAJOR_REVISION << 8) | metal_revision
 
 
 # Field packing

@@ -1,7 +1,9 @@
 # Reference model tests
 
 import random
+import re
 from fractions import Fraction
+from pathlib import Path
 
 import pytest
 
@@ -601,6 +603,28 @@ def test_metal_revision_changes_only_the_low_bits():
     for revision in (-1, 16):
         with pytest.raises(ValueError):
             id_value(revision)
+
+
+def test_id_value_of_pac2():
+    value = id_value(top="pac2")
+    assert value == 0x50A20100
+    assert id_value(top="pac") == id_value() == 0x50AC0100
+    for revision in range(16):
+        assert id_value(revision, top="pac2") ^ value == revision
+    with pytest.raises(ValueError):
+        id_value(top="pac3")
+
+
+def test_testbench_expects_the_model_id():
+    text = (Path(__file__).resolve().parent.parent / "tb" / "pac_tb_pkg.sv").read_text()
+    code = re.search(r"EXPECTED_BLOCK_CODE = `ifdef PAC_TB_PAC2 16'h([0-9A-Fa-f]{4}) `else 16'h([0-9A-Fa-f]{4}) `endif", text)
+    major = re.search(r"EXPECTED_MAJOR_REVISION = 8'h([0-9A-Fa-f]{2});", text)
+    metal = re.search(r"EXPECTED_METAL_REVISION = 4'h([0-9A-Fa-f]);", text)
+    assert code and major and metal, "expected ID fields not found in the testbench package"
+    assert int(code.group(2), 16) == id_value() >> 16
+    assert int(code.group(1), 16) == id_value(top="pac2") >> 16
+    assert int(major.group(1), 16) == (id_value() >> 8) & 0xFF
+    assert int(metal.group(1), 16) == id_value() & 0xF
 
 
 # Counters

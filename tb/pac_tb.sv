@@ -39,7 +39,12 @@ module pac_tb;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
 
+  // Design under test, or its two-lane derivative
+`ifdef PAC_TB_PAC2
+  pac2 dut (
+`else
   pac dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .ring_clk(ring_clk),
@@ -1463,8 +1468,15 @@ module pac_tb;
         end
         FIGURE_CLIP: begin
           cycles = output_cycle[phase_end[p] - 1] - output_cycle[phase_start[p]];
-          $display("FIGURE clip_lane_cycles_per_vertex %0.4f",
-                   real'(cycles * LANES) / real'(header[HEADER_INTERPOLATED]));
+          rate = real'(cycles * LANES) / real'(header[HEADER_INTERPOLATED]);
+          $display("FIGURE clip_lane_cycles_per_vertex %0.4f", rate);
+`ifdef PAC_TB_PAC2
+          // Hold pac2 to the bound on this mix too, since its two-bank buffer was sized for it
+          if (rate > CLIP_LANE_CYCLES_LIMIT) begin
+            report($sformatf("clipping the workload mix takes %0.4f lane-cycles an interpolated vertex, above %0.1f",
+                             rate, CLIP_LANE_CYCLES_LIMIT));
+          end
+`endif
         end
         FIGURE_LONG_CLIP: begin
           cycles = output_cycle[phase_end[p] - 1] - output_cycle[phase_start[p]];

@@ -76,8 +76,8 @@ package pac_tb_pkg;
   parameter logic [31:0] GUARD_RESET = 32'h4080_0000;
   parameter logic [31:0] CONTROL_MASK = 32'h0000_07FF;
 
-  // Expected ID register fields
-  parameter logic [15:0] EXPECTED_BLOCK_CODE = 16'h50AC;
+  // Expected ID register fields, with the block code of pac2 under PAC_TB_PAC2
+  parameter logic [15:0] EXPECTED_BLOCK_CODE = `ifdef PAC_TB_PAC2 16'h50A2 `else 16'h50AC `endif ;
   parameter logic [7:0] EXPECTED_MAJOR_REVISION = 8'h01;
 
   // Metal revision of the layout under test. A metal stepping changes this line alone.

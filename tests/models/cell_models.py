@@ -69,7 +69,7 @@ def main():
     # Check that every cell of each netlist has a model
     modules = defined_modules(files)
     for netlist in args.netlist:
-        missing = sorted(used_cells(netlist) - modules - {"pac"})
+        missing = sorted(used_cells(netlist) - modules - defined_modules([pathlib.Path(netlist)]))
         if missing:
             print(f"cell_models.py: {netlist} uses cells without a model: {' '.join(missing)}")
             return 1

@@ -40,7 +40,11 @@ module reset_x_tb;
   wire  [47:0]  ring_in_data = ring_inputs_known ? 48'd0 : {48{1'bx}};
 
   // Functional mode
+`ifdef PAC_TB_PAC2
+  pac2 dut (
+`else
   pac dut (
+`endif
     .clk            (clk),
     .ring_clk       (ring_clk),
     .rst_n          (rst_n),

@@ -21,7 +21,11 @@ module scan_shift_tb;
   wire  [47:0]  ring_out_data;
 
   // Functional inputs stay unknown, so the shift can rest on nothing but scan_en, the clock and scan_in
+`ifdef PAC_TB_PAC2
+  pac2 dut (
+`else
   pac dut (
+`endif
     .clk            (tester_clock),
     .ring_clk       (tester_clock),
     .rst_n          (1'bx),
