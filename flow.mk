@@ -1,10 +1,36 @@
 # Synthesis and layout flow
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
 include $(PROJECT_ROOT)/tools/tools.mk
+
+# The two-lane derivative pac2 builds beside pac with its own design file, settings, outline, pin
+# order and scripts: make -f flow.mk PAC2=1 TARGET, or make pac2-TARGET. Any variable given on
+# the command line, such as PAC_BUILD for a trial folder, still wins.
+ifeq ($(PAC2),1)
+PAC_BUILD ?= build/pac2
+DESIGN_JSON ?= designs/pac2.json
+SYNTH_TOP ?= pac2
+DESIGN_NAME ?= pac2
+FLOW_CONFIG ?= flow/pac2_config.mk
+OUTLINE_MK ?= flow/pac2_outline.mk
+PIN_ORDER ?= flow/pac2_pin_order.tsv
+ROWS_TCL ?= flow/pac2_rows.tcl
+FLOORPLAN_INPUTS ?= flow/floorplan_setup.tcl flow/pac2_rows.tcl flow/pins.tcl flow/scan_swap.tcl \
+    flow/pac2_macros.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS ?= flow/pac2_port_regions.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/wire_rc.tcl
+CHECK_DESIGN ?= pac2
+SPARE_TIES ?= by_input
+SIGNOFF_CONFIG ?= signoff/pac2.toml
+endif
+
+.PHONY: pac2-%
+pac2-%:
+	$(MAKE) --no-print-directory -f $(FLOW_MK) PAC2=1 $*
 
 FLOW_THREADS ?= 8
 PAC_BUILD ?= build/pac
+DESIGN_NAME ?= pac
 PYTHON ?= python3
 
 # Content stamps of the checkout's inputs. A stage depends on its inputs' stamps, and a stamp is
@@ -59,7 +85,8 @@ SYNTH_DONT_USE = $(LAYOUT_DONT_USE) SDF* DLL*
 # Synthesis, with the registers that get no inferred clock gate
 SYNTH_NETLIST = $(PAC_BUILD)/synth.v
 UNGATED_REGISTERS = flow/ungated_registers.txt
-SYNTH_ENV = SYNTH_TOP=pac SYNTH_OUT_DIR=$(PAC_BUILD) SYNTH_THREADS=$(FLOW_THREADS) \
+SYNTH_TOP ?= pac
+SYNTH_ENV = SYNTH_TOP=$(SYNTH_TOP) SYNTH_OUT_DIR=$(PAC_BUILD) SYNTH_THREADS=$(FLOW_THREADS) \
     SYNTH_SOURCES="$(RTL_FILES)" SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_SDC=$(FUNC_SDC) \
     SYNTH_CELL_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
     SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" SYNTH_WIRE_RC=$(PLATFORM_DIR)/setRC.tcl \
@@ -88,9 +115,14 @@ OUTLINE_MK ?= flow/outline.mk
 $(PAC_BUILD)/outline.mk: $(SYNTH_NETLIST) $(call stamp,flow/outline.py)
 	$(PYTHON) flow/outline.py $< --lef $(CELL_LEFS) $(MACRO_LEFS) --output $@
 
-# Layout stages, each kept as a database and a DEF in $(PAC_BUILD)
+# Layout stages, each kept as a database and a DEF in $(PAC_BUILD), with the settings and hook
+# scripts that each stage reads
+FLOW_CONFIG ?= flow/config.mk
+FLOORPLAN_INPUTS ?= flow/floorplan_setup.tcl flow/rows.tcl flow/pins.tcl flow/scan_swap.tcl \
+    flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS ?= flow/port_regions.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/wire_rc.tcl
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk PROJECT_ROOT=$(PROJECT_ROOT) \
+    DESIGN_CONFIG=$(PROJECT_ROOT)/$(FLOW_CONFIG) PROJECT_ROOT=$(PROJECT_ROOT) \
     OUTLINE_MK=$(abspath $(OUTLINE_MK)) \
     RESULTS_DIR=$(abspath $(PAC_BUILD)) LOG_DIR=$(abspath $(PAC_BUILD))/logs \
     REPORTS_DIR=$(abspath $(PAC_BUILD))/reports OBJECTS_DIR=$(abspath $(PAC_BUILD))/objects \
@@ -104,12 +136,13 @@ $(PAC_BUILD)/1_synth.odb: $(SYNTH_NETLIST) $(call stamp,$(FUNC_SDC) $(OUTLINE_MK
 
 # The pin order file is the block's pin order and the one source of the pin placement
 PIN_ORDER ?= flow/pac_pin_order.tsv
+ROWS_TCL ?= flow/rows.tcl
 export PIN_ORDER_PATH = $(abspath $(PIN_ORDER))
 
 # Write the pin order file again from the outline and the macro row plan, after a change of either
 .PHONY: pin-order
 pin-order: $(PAC_BUILD)/1_synth.odb
-	PIN_ORDER_ODB=$(abspath $<) PIN_ORDER_OUT=$(abspath $(PIN_ORDER)) OUTLINE_MK=$(OUTLINE_MK) \
+	PIN_ORDER_ODB=$(abspath $<) PIN_ORDER_OUT=$(abspath $(PIN_ORDER)) OUTLINE_MK=$(OUTLINE_MK) ROWS_TCL=$(ROWS_TCL) \
 	    PLACE_SITE=asap7sc7p5t MAKE_TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl \
 	    $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/write_pin_order.tcl > $(PAC_BUILD)/pin_order.log 2>&1 \
 	    || { tail -20 $(PAC_BUILD)/pin_order.log; exit 1; }
@@ -129,11 +162,10 @@ lane-trial:
 	$(MAKE) --no-print-directory $(TRIAL_LAYOUT_VARS) pin-order
 	$(MAKE) --no-print-directory $(TRIAL_LAYOUT_VARS) TIMING_STAGE=3_place timing
 
-$(PAC_BUILD)/2_floorplan.odb: $(PAC_BUILD)/1_synth.odb $(call stamp,$(OUTLINE_MK) flow/config.mk \
-    flow/floorplan_setup.tcl flow/rows.tcl flow/pins.tcl $(PIN_ORDER) flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl)
+$(PAC_BUILD)/2_floorplan.odb: $(PAC_BUILD)/1_synth.odb $(call stamp,$(OUTLINE_MK) $(FLOW_CONFIG) $(FLOORPLAN_INPUTS) $(wildcard $(PIN_ORDER)))
 	$(ORFS) do-floorplan
 
-$(PAC_BUILD)/3_3_place_gp.odb: $(PAC_BUILD)/2_floorplan.odb $(call stamp,flow/port_regions.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/wire_rc.tcl)
+$(PAC_BUILD)/3_3_place_gp.odb: $(PAC_BUILD)/2_floorplan.odb $(call stamp,$(PLACE_INPUTS))
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(PAC_BUILD)/3_place.odb: $(PAC_BUILD)/3_3_place_gp.odb
@@ -183,7 +215,8 @@ final: $(PAC_BUILD)/6_final.odb
 gds: $(PAC_BUILD)/6_final.gds
 
 # Floorplan and scan targets on the placed design; cells clear of the keep-outs only once legalized
-CHECK_ENV = CHECK_FLOORPLAN_DEF=$(PAC_BUILD)/2_floorplan.def CHECK_CONFIG=flow/config.mk \
+CHECK_DESIGN ?= pac
+CHECK_ENV = CHECK_FLOORPLAN_DEF=$(PAC_BUILD)/2_floorplan.def CHECK_CONFIG=$(FLOW_CONFIG) CHECK_DESIGN=$(CHECK_DESIGN) \
     CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)"
 
 .PHONY: check-floorplan check-placed
@@ -206,11 +239,12 @@ check-cells: $(PAC_BUILD)/$(CELLS_STAGE).def
 SPARES_STAGE ?= 6_final
 SPARES_USED ?=
 SPARES_REVISION ?= 0
+SPARE_TIES ?= shared
 
 .PHONY: check-spares
 check-spares: $(PAC_BUILD)/$(SPARES_STAGE).def
 	$(PYTHON) flow/check_spares.py $< --lef $(CELL_LEFS) $(MACRO_LEFS) --chains $(PAC_BUILD)/scan_chains.txt \
-	    --revision $(SPARES_REVISION) $(if $(SPARES_USED),--used $(SPARES_USED))
+	    --revision $(SPARES_REVISION) --ties $(SPARE_TIES) $(if $(SPARES_USED),--used $(SPARES_USED))
 
 # Clock gates of a stage's layout: share of flops behind a gate by unit, no gates in series, no
 # listed register behind an inferred gate, and no gate without a tree that drives ten flops or fewer
@@ -249,27 +283,29 @@ flow-ci: synth check-floorplan early
 # Placed timing at the slow corner, failing endpoints by unit
 TIMING_STAGE ?= 3_place
 TIMING_SLACK_LIMIT ?= 0
+TIMING_PATH_COUNT ?= 10
 TIMING_LIBS = $(SLOW_CELL_LIBS) $(foreach vt,RVT SLVT,$(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(MACRO_LIBS)
 
 .PHONY: timing
 timing: $(PAC_BUILD)/$(TIMING_STAGE).odb
 	TIMING_LIBS="$(TIMING_LIBS)" TIMING_ODB=$< TIMING_SDC=$(FUNC_SDC) TIMING_SLACK_LIMIT=$(TIMING_SLACK_LIMIT) TIMING_WIRE_RC=flow/wire_rc.tcl \
+	    TIMING_PATH_COUNT=$(TIMING_PATH_COUNT) \
 	    TIMING_CLOCKS_BUILT=$(if $(filter 1_% 2_% 3_%,$(TIMING_STAGE)),0,1) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/report_timing.tcl \
 	    > $(PAC_BUILD)/reports/timing_$(TIMING_STAGE).txt 2>&1
-	grep -A40 "^report_timing:" $(PAC_BUILD)/reports/timing_$(TIMING_STAGE).txt | head -40
+	grep -A$$((30 + $(TIMING_PATH_COUNT))) "^report_timing:" $(PAC_BUILD)/reports/timing_$(TIMING_STAGE).txt | head -$$((30 + $(TIMING_PATH_COUNT)))
 
 # The ten worst setup endpoints of sign-off's own table (func, SS), each path timed again on the
 # final layout with its wire delays apart, and the endpoints near zero slack by unit
 PATHS_COUNT ?= 10
 PATHS_REPORT = $(PAC_BUILD)/reports/worst_paths_SS.txt
-SIGNOFF_TIMING ?= build/signoff/pac/timing
+SIGNOFF_TIMING ?= build/signoff/$(DESIGN_NAME)/timing
 
 .PHONY: worst-paths
-worst-paths: $(PAC_BUILD)/6_final.odb $(PAC_BUILD)/views/pac.spef
+worst-paths: $(PAC_BUILD)/6_final.odb $(PAC_BUILD)/views/$(DESIGN_NAME).spef
 	$(PYTHON) flow/path_summary.py worst $(SIGNOFF_TIMING)/func/SS/sta.tsv --count $(PATHS_COUNT) --pins \
 	    > $(PAC_BUILD)/reports/worst_endpoints.txt
-	PATHS_LIBS="$(call corner_libs,SS)" PATHS_ODB=$< PATHS_SDC=$(FUNC_SDC) PATHS_SPEF=$(PAC_BUILD)/views/pac.spef \
+	PATHS_LIBS="$(call corner_libs,SS)" PATHS_ODB=$< PATHS_SDC=$(FUNC_SDC) PATHS_SPEF=$(PAC_BUILD)/views/$(DESIGN_NAME).spef \
 	    PATHS_CORNER=SS PATHS_ENDPOINTS=$(PAC_BUILD)/reports/worst_endpoints.txt \
 	    $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/worst_paths.tcl > $(PATHS_REPORT) 2>&1 \
 	    || { tail -20 $(PATHS_REPORT); exit 1; }
@@ -325,23 +361,23 @@ VIEW_DIR = $(PAC_BUILD)/views
 FINAL_ODB = $(PAC_BUILD)/6_final.odb
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
-VIEWS = $(VIEW_DIR)/pac.gds $(VIEW_DIR)/pac.v $(VIEW_DIR)/pac.lef $(VIEW_DIR)/pac.spef $(VIEW_DIR)/pac.pins \
-    $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/pac_$(corner).lib) \
-    $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/pac_$(mode)_$(corner).sdc))
+VIEWS = $(VIEW_DIR)/$(DESIGN_NAME).gds $(VIEW_DIR)/$(DESIGN_NAME).v $(VIEW_DIR)/$(DESIGN_NAME).lef $(VIEW_DIR)/$(DESIGN_NAME).spef $(VIEW_DIR)/$(DESIGN_NAME).pins \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_NAME)_$(corner).lib) \
+    $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_NAME)_$(mode)_$(corner).sdc))
 
-$(VIEW_DIR)/pac.gds: $(PAC_BUILD)/6_final.gds
+$(VIEW_DIR)/$(DESIGN_NAME).gds: $(PAC_BUILD)/6_final.gds
 	mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-$(VIEW_DIR)/pac.v $(VIEW_DIR)/pac.lef $(VIEW_DIR)/pac.pins &: $(FINAL_ODB) $(call stamp,flow/write_views.tcl)
+$(VIEW_DIR)/$(DESIGN_NAME).v $(VIEW_DIR)/$(DESIGN_NAME).lef $(VIEW_DIR)/$(DESIGN_NAME).pins &: $(FINAL_ODB) $(call stamp,flow/write_views.tcl)
 	mkdir -p $(VIEW_DIR)
-	VIEW_ODB=$(FINAL_ODB) VIEW_DIR=$(VIEW_DIR) \
+	VIEW_ODB=$(FINAL_ODB) VIEW_DIR=$(VIEW_DIR) VIEW_NAME=$(DESIGN_NAME) \
 	    $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/write_views.tcl > $(VIEW_DIR)/write_views.log 2>&1 \
 	    || { tail -20 $(VIEW_DIR)/write_views.log; exit 1; }
 
 # Parasitics from the final DEF by the open extractor (tools/README.rst gives the reason), with
 # the kit's rules and the platform's via resistances
-$(VIEW_DIR)/pac.spef: $(PAC_BUILD)/6_final.def $(call stamp,flow/write_spef.tcl)
+$(VIEW_DIR)/$(DESIGN_NAME).spef: $(PAC_BUILD)/6_final.def $(call stamp,flow/write_spef.tcl)
 	mkdir -p $(VIEW_DIR)
 	SPEF_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" SPEF_DEF=$< SPEF_LAYER_RC=$(PLATFORM_DIR)/setRC.tcl \
 	    SPEF_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF_OUT=$@ \
@@ -356,9 +392,9 @@ $(PAC_BUILD)/views_undriven_clocks.sdc: $(call stamp,$(FUNC_SDC))
 	grep -q -- '-no_clocks' $@ || { echo "$@: no set_driving_cell on all inputs to change"; rm -f $@; exit 1; }
 
 # Each corner's timing view, written in a session with that corner's views alone
-$(VIEW_DIR)/pac_%.lib: $(FINAL_ODB) $(VIEW_DIR)/pac.spef $(PAC_BUILD)/views_undriven_clocks.sdc $(call stamp,flow/write_liberty.tcl)
+$(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_ODB) $(VIEW_DIR)/$(DESIGN_NAME).spef $(PAC_BUILD)/views_undriven_clocks.sdc $(call stamp,flow/write_liberty.tcl)
 	@VIEW_LIBS="$(call corner_libs,$*)" VIEW_ODB=$(FINAL_ODB) VIEW_SDC=$(PAC_BUILD)/views_undriven_clocks.sdc \
-	    VIEW_SPEF=$(VIEW_DIR)/pac.spef VIEW_CORNER=$* VIEW_LIBERTY=$@ \
+	    VIEW_SPEF=$(VIEW_DIR)/$(DESIGN_NAME).spef VIEW_CORNER=$* VIEW_NAME=$(DESIGN_NAME) VIEW_LIBERTY=$@ \
 	    $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/write_liberty.tcl > $@.log 2>&1 \
 	    || { tail -20 $@.log; exit 1; }
 	@echo "wrote $@"
@@ -368,9 +404,9 @@ $(VIEW_DIR)/pac_%.lib: $(FINAL_ODB) $(VIEW_DIR)/pac.spef $(PAC_BUILD)/views_undr
 # register that the port delays count from, moves with the corner, so each corner gets its own
 # file, resolved by the open timer as sign-off resolves it (tools/README.rst gives the reason).
 define constraints_rule
-$$(VIEW_DIR)/pac_$(1)_$(2).sdc: $$(PAC_BUILD)/6_final.def $$(VIEW_DIR)/pac.spef $$(call stamp,constraints/pac_$(1).sdc flow/write_constraints.tcl)
+$$(VIEW_DIR)/$(DESIGN_NAME)_$(1)_$(2).sdc: $$(PAC_BUILD)/6_final.def $$(VIEW_DIR)/$(DESIGN_NAME).spef $$(call stamp,constraints/pac_$(1).sdc flow/write_constraints.tcl)
 	@VIEW_LEFS="$$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS)" VIEW_LIBS="$$(call corner_libs,$(2))" \
-	    VIEW_DEF=$$(PAC_BUILD)/6_final.def VIEW_SPEF=$$(VIEW_DIR)/pac.spef VIEW_MODE_SDC=constraints/pac_$(1).sdc \
+	    VIEW_DEF=$$(PAC_BUILD)/6_final.def VIEW_SPEF=$$(VIEW_DIR)/$(DESIGN_NAME).spef VIEW_MODE_SDC=constraints/pac_$(1).sdc \
 	    VIEW_SDC_OUT=$$@ $$(CONSTRAINTS_TOOL) -no_splash -no_init -threads $$(FLOW_THREADS) -exit \
 	    flow/write_constraints.tcl > $$@.log 2>&1 || { tail -20 $$@.log; rm -f $$@; exit 1; }
 	@echo "wrote $$@"
@@ -381,8 +417,8 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call cons
 views: $(VIEWS)
 
 # Pins of the hand-off views against the pin order file
-check-pins: $(VIEW_DIR)/pac.pins $(VIEW_DIR)/pac.lef
-	$(PYTHON) flow/check_pins.py --order $(PIN_ORDER) --pins $(VIEW_DIR)/pac.pins --lef $(VIEW_DIR)/pac.lef
+check-pins: $(VIEW_DIR)/$(DESIGN_NAME).pins $(VIEW_DIR)/$(DESIGN_NAME).lef
+	$(PYTHON) flow/check_pins.py --order $(PIN_ORDER) --pins $(VIEW_DIR)/$(DESIGN_NAME).pins --lef $(VIEW_DIR)/$(DESIGN_NAME).lef
 
 # Everything that goes to chip integration, and the views that sign-off's power run reads
 handoff: views power-views

@@ -20,13 +20,23 @@ SUPPLY_LAYERS = {"M1", "M2", "M5", "M6", "M7", "M8", "M9"}
 VIA_LANDING = 1.0
 SUPPLY_PIN_LAYER = "M9"
 EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "north": {"M5", "M7"}, "south": {"M5", "M7"}}
+# Macro groups of each design: master, count, core edge and inset from it in um. pac2's second
+# polygon buffer bank stands one macro and a tier gap below the first.
 MACRO_ROWS = {
-    "u_clip_queue": ("fakeregfile_64x64", 5, "north"),
-    "u_polygon_buffer": ("fakeregfile_32x46", 7, "north"),
-    "u_vertex_cache": ("fakeregfile_128x64", 5, "south"),
-    "u_reorder": ("fakeregfile_128x64", 4, "south"),
+    "u_clip_queue": ("fakeregfile_64x64", 5, "north", 0.0),
+    "u_polygon_buffer": ("fakeregfile_32x46", 7, "north", 0.0),
+    "u_vertex_cache": ("fakeregfile_128x64", 5, "south", 0.0),
+    "u_reorder": ("fakeregfile_128x64", 4, "south", 0.0),
 }
-# Registers of each port group and the die edge of their pins, which they must lie within
+MACRO_ROWS_PAC2 = {
+    "u_clip_queue": ("fakeregfile_64x64", 5, "north", 0.0),
+    "u_clipper.u_polygon_buffer": ("fakeregfile_32x46", 7, "north", 0.0),
+    "u_clipper.gen_second_bank.u_polygon_buffer": ("fakeregfile_32x46", 7, "north", 16.8 + 0.288),
+    "u_vertex_cache": ("fakeregfile_128x64", 5, "south", 0.0),
+    "u_reorder": ("fakeregfile_128x64", 4, "south", 0.0),
+}
+# Registers of each port group and the die edge of their pins, which they must lie within. pac2's
+# vertex port registers the link in its arrival bank alone.
 PORT_REACH = 10.0
 PORT_GROUPS = {
     "u_vtx_port.": "west",
@@ -36,6 +46,28 @@ PORT_GROUPS = {
     "u_attr_pipe.stage2": "east",
     "u_ring_node.": "north",
 }
+PORT_GROUPS_PAC2 = {
+    "u_vtx_port.arrival_": "west",
+    "u_vtx_port.vtx_ready": "west",
+    "u_slot_port.": "west",
+    "u_attr_pipe.stage1": "west",
+    "u_setup_port.": "east",
+    "u_attr_pipe.stage2": "east",
+    "u_ring_node.": "north",
+}
+# Cells that must stand inside a region of the floorplan, by name prefix
+REGION_MEMBERS = {}
+REGION_MEMBERS_PAC2 = {
+    "u_intake.u_mul_guard_x.": "vertex_entry_region",
+    "u_intake.u_mul_guard_y.": "vertex_entry_region",
+    "u_vtx_port.head_data": "vertex_entry_region",
+    "u_vtx_port.tail_data": "vertex_entry_region",
+}
+DESIGN = os.environ.get("CHECK_DESIGN", "pac")
+if DESIGN == "pac2":
+    MACRO_ROWS, PORT_GROUPS, REGION_MEMBERS = MACRO_ROWS_PAC2, PORT_GROUPS_PAC2, REGION_MEMBERS_PAC2
+elif DESIGN != "pac":
+    sys.exit(f"check_floorplan: CHECK_DESIGN is '{DESIGN}', neither pac nor pac2")
 FIRST_STAGE = re.compile(r"(^|\.)stage1(\\?\[[0-9]+\\?\])?(\$.*)?$")
 
 failures = []
@@ -75,12 +107,16 @@ def microns(block, value):
 
 
 def flow_settings(path):
+    # Settings of a file, with those of a file that it includes from its own folder
     settings = {}
     with open(path) as config:
         for line in config:
             found = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
             if found:
                 settings[found.group(1)] = found.group(2)
+            found = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+            if found:
+                settings.update(flow_settings(os.path.join(os.path.dirname(path), found.group(1))))
     return settings
 
 
@@ -137,14 +173,15 @@ def check_macros(block):
     blockages = [blockage.getBBox() for blockage in block.getBlockages() if not blockage.isSoft()]
     rows = [row.getBBox() for row in block.getRows()]
 
-    for group, (master, count, edge) in MACRO_ROWS.items():
+    for group, (master, count, edge, inset) in MACRO_ROWS.items():
         members = [inst for inst in macros if inst.getMaster().getName() == master and group in inst.getName()]
         gaps = {inst.getName(): microns(block, core.yMax() - inst.getBBox().yMax() if edge == "north"
-                                        else inst.getBBox().yMin() - core.yMin()) for inst in members}
-        apart = [name for name, gap in gaps.items() if not 0 <= gap <= FLUSH_TOLERANCE]
+                                        else inst.getBBox().yMin() - core.yMin()) - inset for inst in members}
+        apart = [name for name, gap in gaps.items() if not -1e-6 <= gap <= FLUSH_TOLERANCE + 1e-6]
+        place = f"{inset:.3f} um in from" if inset else "flush with"
         check(len(members) == count and not apart,
-              f"{group}: {len(members)} of {count} {master} in a row flush with the {edge} core edge {apart[:2]}")
-    check(len(macros) == sum(count for _, count, _ in MACRO_ROWS.values()), f"{len(macros)} macros, all in groups")
+              f"{group}: {len(members)} of {count} {master} in a row {place} the {edge} core edge {apart[:2]}")
+    check(len(macros) == sum(count for _, count, _, _ in MACRO_ROWS.values()), f"{len(macros)} macros, all in groups")
 
     illegal = []
     turned = []
@@ -230,6 +267,28 @@ def check_port_registers(block):
         farthest = microns(block, max(reach)) if reach else float("inf")
         check(bool(reach) and farthest <= PORT_REACH,
               f"{len(reach)} registers of {prefix}* lie within {farthest:.2f} um of the {edge} edge, limit {PORT_REACH:.0f} um")
+
+
+def check_regions(block):
+    # A legalized cell must lie wholly in the region's boxes, a globally placed one by its center
+    legalized = os.environ.get("CHECK_LEGALIZED", "1") == "1"
+    for prefix, name in REGION_MEMBERS.items():
+        region = block.findRegion(name)
+        boxes = region.getBoundaries() if region else []
+        members = [inst for inst in block.getInsts() if inst.getName().startswith(prefix)]
+        outside = []
+        for inst in members:
+            cell = inst.getBBox()
+            if legalized:
+                points = [(x, y) for x in (cell.xMin(), cell.xMax()) for y in (cell.yMin(), cell.yMax())]
+            else:
+                points = [((cell.xMin() + cell.xMax()) // 2, (cell.yMin() + cell.yMax()) // 2)]
+            if not all(any(box.xMin() <= x <= box.xMax() and box.yMin() <= y <= box.yMax() for box in boxes)
+                       for x, y in points):
+                outside.append(inst.getName())
+        where = "wholly" if legalized else "by their centers"
+        check(bool(boxes) and bool(members) and not outside,
+              f"{len(members)} cells of {prefix}* lie {where} in {name} ({len(outside)} do not, such as {outside[:2]})")
 
 
 def check_supply(block):
@@ -423,6 +482,7 @@ def main():
     check_cells_clear(placed)
     check_pins(placed)
     check_port_registers(placed)
+    check_regions(placed)
     check_supply(placed)
     check_signal_layers(placed, settings)
     check_scan(placed)

@@ -7,7 +7,7 @@ import re
 import sys
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
-TREE_CELL = re.compile(r"^(BUF|INV|HB)")
+TREE_CELL = re.compile(r"^(BUF|INV|HB|CKINV)")
 FLOP = re.compile(r"^(SDF|DFF)")
 MAX_DIRECT = 10
 MAX_ENABLE_FANOUT = 64
@@ -166,25 +166,30 @@ def main():
     if len(enable_nets) != 1:
         failures.append(f"scan_en is on {len(enable_nets)} nets")
     else:
-        pending = list(enable_nets)
+        # Repair may put inverter pairs into the tree, so each net carries whether it is inverted
+        pending = [(enable_nets[0], False)]
         buffers = 0
         widest = 0
         enables = 0
+        inverted_enables = 0
         while pending:
-            net = pending.pop()
+            net, inverted = pending.pop()
             widest = max(widest, len(loads_of[net]))
             for instance, pin in loads_of[net]:
                 master = masters.get(instance, "")
                 if TREE_CELL.match(master) and pin == "A":
                     buffers += 1
-                    pending.append(pin_net.get((instance, "Y")))
+                    pending.append((pin_net.get((instance, "Y")), inverted != ("INV" in master)))
                 elif pin == "SE":
                     enables += 1
+                    inverted_enables += inverted
         expected = sum(1 for master in masters.values() if FLOP.match(master) or master.startswith("ICG"))
         print(f"check_gating: scan_en reaches {enables} test enables through {buffers} buffers, "
               f"at most {widest} loads a net")
         if enables != expected:
             failures.append(f"scan_en reaches {enables} test enables of {expected} scan flops and clock gates")
+        if inverted_enables:
+            failures.append(f"scan_en reaches {inverted_enables} test enables inverted")
         if buffers == 0 or widest > MAX_ENABLE_FANOUT:
             failures.append(f"scan_en has no buffer tree: {buffers} buffers, a net with {widest} loads")
 

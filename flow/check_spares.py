@@ -29,6 +29,11 @@ RING_MIX = {
     "tie": (r"TIE(LO|HI)x1_ASAP7_75t_L", 1),
 }
 CLOCK_OF_GROUP = {"ring": "ring_clk"}
+# Tied inputs of each kind, and the kinds whose output a low input fixes. Where each input that
+# leaves its cell free to switch has a tie cell of its own (--ties by_input), a cluster's shared
+# tie cell holds only inputs of these kinds, and every other tie cell one input.
+TIED_INPUTS = {"nand2": 2, "nor2": 2, "inv": 1, "aoi22": 4, "oai22": 4, "xor2": 2, "buf": 1, "invx4": 1, "flop": 1}
+HELD_BY_LOW = {"nand2", "inv", "buf", "invx4"}
 CORE_CLOCK = "clk"
 
 SPARE_NAME = re.compile(r"^spare_([0-9]+|ring)_([a-z0-9]+)_([0-9]+)$")
@@ -163,7 +168,9 @@ def store(layout, section, record):
             at += 8
         if not boxes:
             raise ValueError(f"REGIONS: no box in {record[1]}")
-        layout["regions"][record[1]] = boxes
+        # A region without TYPE FENCE takes the spares that lie wholly in it into its group
+        if "FENCE" in record[at:]:
+            layout["regions"][record[1]] = boxes
     elif section == "BLOCKAGES" and record[1] == "PLACEMENT":
         if "SOFT" in record or "PARTIAL" in record:
             return
@@ -417,7 +424,11 @@ def check_keepouts(layout, spares, regions, blockages):
     judge(not inside, f"no spare cell lies in a fence, on a macro or in a channel ({len(inside)} do) {inside[:3]}")
 
 
-def check_connections(layout, groups, chains, used):
+def own_ties(mix):
+    return sum(count * TIED_INPUTS[kind] for kind, (_, count) in mix.items() if kind in TIED_INPUTS and kind not in HELD_BY_LOW)
+
+
+def check_connections(layout, groups, chains, used, ties):
     position = {}
     for index, chain in chains.items():
         for place, flop in enumerate(chain):
@@ -438,6 +449,10 @@ def check_connections(layout, groups, chains, used):
                                  and not SPARE_NAME.match(instance)]
                     if not loads or strangers:
                         misses.append(f"{name} ties {net} with {len(loads)} loads, {strangers[:1]} no spare")
+                    free = [instance for instance, _ in loads if SPARE_NAME.match(instance)
+                            and SPARE_NAME.match(instance).group(2) not in HELD_BY_LOW]
+                    if ties == "by_input" and free and len(loads) != 1:
+                        misses.append(f"{name} ties {net} with {len(loads)} loads, {free[:1]} among them free to switch")
                     continue
                 for pin, info in master["pins"].items():
                     if info["use"] in ("POWER", "GROUND"):
@@ -533,7 +548,12 @@ def main():
     parser.add_argument("--chains", required=True, help="chain order written by the scan stitch")
     parser.add_argument("--revision", type=int, default=0, help="metal revision that the tie cells set")
     parser.add_argument("--used", help="file of spare cells that a metal change has taken, one a line")
+    parser.add_argument("--ties", choices=("shared", "by_input"), default="shared",
+                        help="one tie cell a cluster, or one more for each input free to switch")
     options = parser.parse_args()
+    if options.ties == "by_input":
+        CLUSTER_MIX["tie"] = (CLUSTER_MIX["tie"][0], 1 + own_ties(CLUSTER_MIX))
+        RING_MIX["tie"] = (RING_MIX["tie"][0], own_ties(RING_MIX))
 
     print(f"check_spares: reading {options.definition}")
     try:
@@ -578,7 +598,7 @@ def main():
     check_area(layout, spares)
     check_reach(layout, groups, full)
     check_keepouts(layout, spares, raw["regions"], raw["blockages"])
-    tied, misses = check_connections(layout, groups, chains, used)
+    tied, misses = check_connections(layout, groups, chains, used, options.ties)
     flops = sum(len(kinds.get("flop", [])) for kinds in groups.values())
     judge(not misses, f"{tied} spare inputs tied, every spare output open, {flops} spare flops each on the tree of "
           f"its clock, on scan_en and in its place on a chain ({len(misses)} misses) {misses[:4]}")

@@ -58,6 +58,17 @@ foreach unit [lsort [array names worst]] {
     puts [format "%-28s %9d %10.1f  %s" $unit $count($unit) $worst($unit) $example($unit)]
 }
 
-# Worst paths in full
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1
+# Worst paths, one line each, then in full
+set path_count [expr {[info exists ::env(TIMING_PATH_COUNT)] ? $::env(TIMING_PATH_COUNT) : 10}]
+puts [format "%9s  %-18s %-18s  %s" "Slack ps" "Start unit" "End unit" "Start -> end"]
+set ranked [lsort -real -index 0 [lmap path [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1] {
+    list [get_property $path slack] $path
+}]]
+foreach path [lmap entry [lrange $ranked 0 [expr {$path_count - 1}]] { lindex $entry 1 }] {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    puts [format "%9.1f  %-18s %-18s  %s -> %s" [get_property $path slack] [unit_of $start] [unit_of $end] \
+        [get_full_name $start] [get_full_name $end]]
+}
+report_checks -path_delay max -group_path_count $path_count -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1

@@ -30,6 +30,25 @@ namespace eval spare {
     variable tie_master TIELOx1_ASAP7_75t_L
     variable cluster_rows 4
 
+    # Inputs of a cluster on its one tie cell, or, with SPARE_TIES set to by_input, a tie cell of
+    # its own for every input whose low level leaves its cell free to switch (NOR2, AOI22, OAI22
+    # and XOR2 inputs and flop data inputs). The timing repair gives each such input its own tie
+    # cell and cannot do so under dont_touch, so it warns about every cluster. The shared tie cell
+    # then keeps the inputs of the kinds below, whose output a low input fixes.
+    variable ties [expr {[info exists ::env(SPARE_TIES)] && $::env(SPARE_TIES) ne "" ? $::env(SPARE_TIES) : "shared"}]
+    variable held_by_low {nand2 inv buf invx4}
+    if {$ties ni {shared by_input}} {
+        error "spare_cells.tcl: SPARE_TIES is '$ties', neither shared nor by_input"
+    }
+
+    # With SPARE_PLACEMENT set to firm, the clusters stay where they are built. On a layout whose
+    # clock tree and repair crowd the rows, the legalizer after the tree otherwise spread one
+    # cluster over 12 um.
+    variable firm [expr {[info exists ::env(SPARE_PLACEMENT)] && $::env(SPARE_PLACEMENT) eq "firm"}]
+    if {[info exists ::env(SPARE_PLACEMENT)] && $::env(SPARE_PLACEMENT) ni {"" placed firm}} {
+        error "spare_cells.tcl: SPARE_PLACEMENT is '$::env(SPARE_PLACEMENT)', neither placed nor firm"
+    }
+
     # Flops of the ring clock, in a group of their own just outside the ring node's fence
     variable ring_flops 4
     variable ring_rows 2
@@ -122,6 +141,17 @@ proc spare::free_rows {} {
     }
     foreach region [$block getRegions] {
         foreach box [$region getBoundaries] {
+            if {[$region getRegionType] eq "INCLUSIVE"} {
+                # Keep clusters off the edges of a region that lets them in, so that each lies
+                # wholly inside it or wholly outside
+                foreach {x_low y_low x_high y_high} [list \
+                    [$box xMin] [$box yMin] [$box xMin] [$box yMax] [$box xMax] [$box yMin] [$box xMax] [$box yMax] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMin] [$box xMin] [$box yMax] [$box xMax] [$box yMax]] {
+                    lappend keepouts [list [expr {$x_low - $margin}] [expr {$y_low - $margin}] \
+                        [expr {$x_high + $margin}] [expr {$y_high + $margin}]]
+                }
+                continue
+            }
             lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
                 [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
         }
@@ -279,7 +309,54 @@ proc spare::cluster_cells {} {
         }
     }
     lappend cells [list tie $tie_master 0]
+    if {$spare::ties eq "by_input"} {
+        set cells [concat $cells [spare::own_ties $cells]]
+    }
     return $cells
+}
+
+# Tie cells of their own for the inputs that the shared tie cell must not hold, numbered from 1
+proc spare::own_ties {cells} {
+    variable held_by_low
+    variable tie_master
+    set count 0
+    foreach cell $cells {
+        lassign $cell kind master
+        if {$kind eq "flop"} {
+            incr count
+        } elseif {$kind ne "tie" && $kind ni $held_by_low} {
+            foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+                if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+                    incr count
+                }
+            }
+        }
+    }
+    set ties {}
+    for {set n 1} {$n <= $count} {incr n} {
+        lappend ties [list tie $tie_master $n]
+    }
+    return $ties
+}
+
+# Net of a tie cell of its own, found or made by the tie cell's number
+proc spare::own_tie_net {cluster n} {
+    set block [ord::get_db_block]
+    set net [$block findNet "spare_${cluster}_tie_$n"]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "spare_${cluster}_tie_$n"]
+    }
+    return $net
+}
+
+# Net that ties one input of a cluster: the shared one, or the next tie cell of its own
+proc spare::input_tie {cluster kind shared} {
+    variable held_by_low
+    variable next_own
+    if {$spare::ties eq "shared" || $kind in $held_by_low} {
+        return $shared
+    }
+    return [spare::own_tie_net $cluster [incr next_own]]
 }
 
 # The net that the flops' test enables see, behind the port buffer of scan_en
@@ -318,6 +395,8 @@ proc spare::build {cluster layout x y clock} {
     set gates {}
     set flops {}
     set tie ""
+    set own {}
+    variable next_own 0
     set row_index 0
     foreach row $layout {
         set row_bottom [expr {$y + $row_index * $row_height}]
@@ -326,14 +405,22 @@ proc spare::build {cluster layout x y clock} {
             lassign $cell kind master n
             set inst [odb::dbInst_create $block [$db findMaster $master] "spare_${cluster}_${kind}_$n"]
             spare::put $inst $cell_x $row_bottom
+            if {$spare::firm} {
+                $inst setPlacementStatus FIRM
+            }
             set cell_x [expr {$cell_x + [[$inst getMaster] getWidth]}]
             switch $kind {
                 tie {
-                    [$inst findITerm L] connect $tie_net
-                    set tie $inst
+                    if {$n == 0} {
+                        [$inst findITerm L] connect $tie_net
+                        set tie $inst
+                    } else {
+                        [$inst findITerm L] connect [spare::own_tie_net $cluster $n]
+                        lappend own $inst
+                    }
                 }
                 flop {
-                    [$inst findITerm D] connect $tie_net
+                    [$inst findITerm D] connect [spare::input_tie $cluster $kind $tie_net]
                     [$inst findITerm CLK] connect [spare::clock_net $clock]
                     [$inst findITerm SE] connect $enable
                     lappend flops $inst
@@ -341,7 +428,7 @@ proc spare::build {cluster layout x y clock} {
                 default {
                     foreach iterm [$inst getITerms] {
                         if {[$iterm isInputSignal]} {
-                            $iterm connect $tie_net
+                            $iterm connect [spare::input_tie $cluster $kind $tie_net]
                         }
                     }
                     lappend gates $inst
@@ -351,13 +438,44 @@ proc spare::build {cluster layout x y clock} {
         incr row_index
     }
 
-    # Keep the gates, the tie cell and its net from repair; the flops stay free for the tree
-    foreach inst [concat $gates [list $tie]] {
-        $inst setDoNotTouch 1
+    # Keep the gates, the tie cells and their nets from repair; the flops stay free for the tree
+    if {$next_own != [llength $own]} {
+        error "spare_cells.tcl: cluster $cluster has [llength $own] tie cells of their own for $next_own inputs"
     }
-    $tie_net setDoNotTouch 1
-    return [list [llength $gates] [llength $flops]]
+    if {$tie eq ""} {
+        odb::dbNet_destroy $tie_net
+    } else {
+        foreach inst [concat $gates [list $tie]] {
+            $inst setDoNotTouch 1
+        }
+        $tie_net setDoNotTouch 1
+    }
+    foreach inst $own {
+        $inst setDoNotTouch 1
+        [[$inst findITerm L] getNet] setDoNotTouch 1
+    }
+    return [list [llength $gates] [llength $flops] [concat $gates $flops [lsearch -all -inline -not [list $tie] {}] $own]]
 }
+
+# Put a cluster that lies in a region of the inclusive kind into that region's group. The
+# legalizer keeps every other cell out of such a region, as out of a fence.
+proc spare::join_region {cells x_low y_low x_high y_high} {
+    foreach region [[ord::get_db_block] getRegions] {
+        if {[$region getRegionType] ne "INCLUSIVE"} {
+            continue
+        }
+        foreach box [$region getBoundaries] {
+            if {$x_low >= [$box xMin] && $x_high <= [$box xMax] && $y_low >= [$box yMin] && $y_high <= [$box yMax]} {
+                set group [lindex [$region getGroups] 0]
+                foreach inst $cells {
+                    $group addInst $inst
+                }
+                return
+            }
+        }
+    }
+}
+
 
 # Sample points along every row, one every 2 um and one at each end
 proc spare::samples {} {
@@ -381,9 +499,10 @@ proc spare::add {name layout width rows x y clock} {
     variable row_height
     variable gate_count
     variable flop_count
-    lassign [spare::build $name $layout $x $y $clock] gates flops
+    lassign [spare::build $name $layout $x $y $clock] gates flops cells
     incr gate_count $gates
     incr flop_count $flops
+    spare::join_region $cells $x $y [expr {$x + $width}] [expr {$y + $rows * $row_height}]
     spare::occupy $x $y [expr {$x + $width}] [expr {$y + $rows * $row_height}]
     return [list [expr {$x + $width / 2.0}] [expr {$y + $rows * $row_height / 2.0}]]
 }
@@ -415,6 +534,9 @@ proc spare::place_clusters {} {
     set cells [list [list tie $tie_master 0]]
     for {set n 0} {$n < $ring_flops} {incr n} {
         lappend cells [list flop SDFHx1_ASAP7_75t_L $n]
+    }
+    if {$spare::ties eq "by_input"} {
+        set cells [concat [lrange $cells 1 end] [spare::own_ties $cells]]
     }
     lassign [spare::arrange $cells $ring_rows] ring_width ring_layout
     set place [spare::nearest $ring_width $ring_rows [expr {([$fence xMin] + [$fence xMax]) / 2.0}] \

@@ -16,7 +16,11 @@ read_db $::env(PIN_ORDER_ODB)
 initialize_floorplan -die_area [dict get $outline DIE_AREA] -core_area [dict get $outline CORE_AREA] \
     -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
-source [file join [file dirname [info script]] rows.tcl]
+if {[info exists ::env(ROWS_TCL)] && $::env(ROWS_TCL) ne ""} {
+    source $::env(ROWS_TCL)
+} else {
+    source [file join [file dirname [info script]] rows.tcl]
+}
 
 namespace eval pins {
     # Pins stand in slots that alternate between the edge's two layers, so each layer's pins
@@ -60,17 +64,24 @@ proc pins::place {edge pins layers start direction slot} {
     return $end
 }
 
-# Center band between the macro rows, in die coordinates
+# Center band between the macro rows, in die coordinates. A group with an inset stands that far
+# in from its core edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set plan [rows::plan]
 set band_bottom [expr {double([$core yMin]) / $dbu}]
 set band_top [expr {double([$core yMax]) / $dbu}]
-foreach group {vertex_cache reorder_queue clip_queue polygon_buffer} {
-    lassign [dict get $plan $group] row macros
+foreach group [dict keys $plan] {
+    if {[string match *_gap $group]} {
+        continue
+    }
+    lassign [dict get $plan $group] row macros - inset
+    if {$inset eq ""} {
+        set inset 0.0
+    }
     foreach inst $macros {
-        set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+        set height [expr {$inset + double([[$inst getMaster] getHeight]) / $dbu}]
         if {$row eq "south"} {
             set band_bottom [expr {max($band_bottom, double([$core yMin]) / $dbu + $height)}]
         } else {
@@ -145,7 +156,7 @@ foreach bterm [$block getBTerms] {
 }
 set out [open $::env(PIN_ORDER_OUT) w]
 puts $out "# Paikauhale-PAC pin order, the source of the pin placement (flow/pins.tcl)"
-puts $out "# Written by flow/write_pin_order.tcl (make pin-order) from the outline in flow/outline.mk and"
+puts $out "# Written by flow/write_pin_order.tcl (make pin-order) from the outline in $::env(OUTLINE_MK) and"
 puts $out "# the macro row plan. flow/check_pins.py compares each build's pin list and LEF with it."
 puts $out "# One line a signal pin. Each edge is in order from its start: the north end of the west and"
 puts $out "# east edges, the west end of the north and south edges. x_um and y_um are the center of the"

@@ -3,6 +3,7 @@
 read_db $::env(VIEW_ODB)
 set block [ord::get_db_block]
 set out $::env(VIEW_DIR)
+set name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : "pac"}]
 
 # Netlist without the physical cells: taps, fillers and end caps
 set physical {}
@@ -13,13 +14,13 @@ foreach lib [[ord::get_db] getLibs] {
         }
     }
 }
-write_verilog -remove_cells $physical $out/pac.v
+write_verilog -remove_cells $physical $out/$name.v
 
 # Abstract: pins, and the layers from M1 to M8 blocked over the outline. The chip's M9 straps
 # may cross the block on the tracks of its M9 pins, so M9 and the layers below M1 are left out.
-write_abstract_lef -bloat_occupied_layers $out/pac.lef.full
-set in [open $out/pac.lef.full]
-set lef [open $out/pac.lef w]
+write_abstract_lef -bloat_occupied_layers $out/$name.lef.full
+set in [open $out/$name.lef.full]
+set lef [open $out/$name.lef w]
 set in_obstruction 0
 set keep 1
 while {[gets $in line] >= 0} {
@@ -37,7 +38,7 @@ while {[gets $in line] >= 0} {
 }
 close $in
 close $lef
-file delete $out/pac.lef.full
+file delete $out/$name.lef.full
 
 # Pin order: each edge from its start (north end of the side edges, west end of the others)
 set dbu [$block getDbUnitsPerMicron]
@@ -58,7 +59,7 @@ foreach bterm [$block getBTerms] {
     lappend rows [list $edge $along [$bterm getName] [string tolower [$bterm getIoType]] $layer \
         [format %.3f [expr {double($x) / $dbu}]] [format %.3f [expr {double($y) / $dbu}]]]
 }
-set pins [open $out/pac.pins w]
+set pins [open $out/$name.pins w]
 puts $pins "# Paikauhale-PAC pin order. One line a signal pin, each edge in order from its start: the"
 puts $pins "# north end of the west and east edges, the west end of the north and south edges. Columns:"
 puts $pins "# edge, position on the edge from 1, pin, direction, layer, x and y of the pin's center in um."
