@@ -66,6 +66,7 @@ module pac2
   logic                      vertex_valid;
   logic                      vertex_ready;
   logic [VERTEX_BITS-1:0]    vertex_data;
+  pac_float_t                vertex_w;
   logic                      slot_word_valid;
   logic                      slot_word_ready;
   logic [SLOT_WORD_BITS-1:0] slot_word_data;
@@ -172,6 +173,7 @@ module pac2
     .vertex_valid  (vertex_valid),
     .vertex_ready  (vertex_ready),
     .vertex_data   (vertex_data),
+    .vertex_w      (vertex_w),
     .vtx_port_idle (vtx_port_idle)
   );
 
@@ -189,7 +191,7 @@ module pac2
   );
 
   // Intake and vertex cache
-  pac_intake u_intake (
+  pac_intake #(.W_DECODED(1'b1)) u_intake (
     .clk                   (clk),
     .core_reset            (core_reset),
     .scan_en               (scan_en),
@@ -201,6 +203,7 @@ module pac2
     .vertex_valid          (vertex_valid),
     .vertex_ready          (vertex_ready),
     .vertex_data           (vertex_data),
+    .vertex_w              (vertex_w),
     .scoreboard_valid      (scoreboard_valid),
     .cache_write_enable    (cache_write_enable),
     .cache_write_slot      (cache_write_slot),

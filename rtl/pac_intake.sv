@@ -2,7 +2,9 @@
 
 module pac_intake
   import pac_pkg::*;
-(
+#(
+  parameter bit W_DECODED = 1'b0
+) (
   input  logic                   clk,
   input  logic                   core_reset,
   input  logic                   scan_en,
@@ -18,6 +20,7 @@ module pac_intake
   input  logic                   vertex_valid,
   output logic                   vertex_ready,
   input  logic [VERTEX_BITS-1:0] vertex_data,
+  input  pac_float_t             vertex_w,
 
   // Slot scoreboard of the assembler
   input  logic [SLOTS-1:0]       scoreboard_valid,
@@ -163,7 +166,8 @@ module pac_intake
     stage_d_vertex <= stage_c_vertex;
   end
 
-  // Scale w by the guard-band factors
+  // Scale w by the guard-band factors, taking w already decoded from the port where the port
+  // keeps it, since the decode in front of the multipliers sets their longest path
   pac_float_t entry_w;
   pac_float_t guard_x_w;
   pac_float_t guard_y_w;
@@ -180,7 +184,7 @@ module pac_intake
     .clk    (clk),
     .enable (multiply_enable),
     .a      (guard_x_value),
-    .b      (entry_w),
+    .b      (W_DECODED ? vertex_w : entry_w),
     .result (guard_x_w)
   );
 
@@ -188,7 +192,7 @@ module pac_intake
     .clk    (clk),
     .enable (multiply_enable),
     .a      (guard_y_value),
-    .b      (entry_w),
+    .b      (W_DECODED ? vertex_w : entry_w),
     .result (guard_y_w)
   );
 

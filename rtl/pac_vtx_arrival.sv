@@ -16,6 +16,7 @@ module pac_vtx_arrival
   output logic                   vertex_valid,
   input  logic                   vertex_ready,
   output logic [VERTEX_BITS-1:0] vertex_data,
+  output pac_float_t             vertex_w,
 
   output logic                   vtx_port_idle
 );
@@ -28,6 +29,9 @@ module pac_vtx_arrival
   logic [1:0] count_next;
   logic [VERTEX_BITS-1:0] head_data;
   logic [VERTEX_BITS-1:0] tail_data;
+  pac_float_t arrival_w;
+  pac_float_t head_w;
+  pac_float_t tail_w;
   logic push;
   logic pop;
   logic head_from_tail;
@@ -54,6 +58,13 @@ module pac_vtx_arrival
       arrival_data <= vtx_data;
     end
   end
+
+  // Decode w on its way into the entries, so that the intake's guard-band multipliers start
+  // from a register
+  pac_fp_decode u_decode_w (
+    .value  (arrival_data[127:96]),
+    .result (arrival_w)
+  );
 
   // Keep the oldest entry in the head register
   assign head_from_tail = pop && (count == 2'd2);
@@ -86,19 +97,23 @@ module pac_vtx_arrival
   always_ff @(posedge clk) begin
     if (head_from_tail) begin
       head_data <= tail_data;
+      head_w <= tail_w;
     end else if (head_from_arrival) begin
       head_data <= arrival_data;
+      head_w <= arrival_w;
     end
   end
 
   always_ff @(posedge clk) begin
     if (tail_from_arrival) begin
       tail_data <= arrival_data;
+      tail_w <= arrival_w;
     end
   end
 
   assign vertex_valid = count != 2'd0;
   assign vertex_data = head_data;
+  assign vertex_w = head_w;
   assign vtx_port_idle = (count == 2'd0) && !arrival_valid;
 
 endmodule

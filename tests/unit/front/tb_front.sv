@@ -28,6 +28,7 @@ module tb_front
   logic vertex_valid;
   logic vertex_ready;
   logic [VERTEX_BITS-1:0] vertex_data;
+  pac_float_t vertex_w = '0;
   logic slot_word_valid;
   logic slot_word_ready;
   logic [SLOT_WORD_BITS-1:0] slot_word_data;
