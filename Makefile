@@ -11,6 +11,7 @@ include tests/views/views.mk
 include flow/eco.mk
 
 .PHONY: all picture test model model-test unit-test cases bench mutants coverage lanes lanes-mutants ci ci-signoff signoff
+.PHONY: pac2-bench pac2-coverage pac2-mutants pac2-unit pac2-ci-signoff pac2-flow-ci pac2-equivalence pac2-sim pac2-ci
 
 # Every result, from synthesis to the hand-off views
 all: handoff
@@ -71,7 +72,7 @@ early: power-views
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-ci: model-test ci-signoff lanes lanes-mutants flow-ci equivalence
+ci: model-test ci-signoff lanes lanes-mutants flow-ci equivalence pac2-ci
 
 # The release: every view from a clean build, the project's own checks of the final layout and its
 # views, then the whole sign-off under the release bars
@@ -80,6 +81,54 @@ signoff: handoff
 	$(MAKE) scan-sim reset-sim
 	$(MAKE) equivalence EQUIVALENCE_STAGE=6_final EQUIVALENCE_DIR=build/test/equivalence_final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release
+
+# pac2, the two-lane derivative with a two-bank polygon buffer. Its testbench runs are pac's with
+# PAC_TB_PAC2, which instantiates pac2 and expects its block code, and its bench goals are judged
+# with them.
+PAC2_CONFIG = signoff/pac2.toml
+PAC2_BUILD = build/pac2
+SIGNOFF_JOBS ?=
+PAC2_SIGNOFF = $(SIGNOFF) run $(PAC2_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+
+pac2-bench:
+	$(PAC2_SIGNOFF) --only lock,design,bench,goals --out build/signoff/pac2_bench
+
+pac2-coverage:
+	$(PAC2_SIGNOFF) --only coverage --out build/signoff/pac2_coverage
+
+pac2-mutants:
+	$(PAC2_SIGNOFF) --only mutants --out build/signoff/pac2_mutants
+
+pac2-ci-signoff:
+	$(PAC2_SIGNOFF) --only lock,design,bench,goals,coverage,mutants --out build/signoff/pac2_ci
+
+# Clipper unit bench at two lanes and two buffer banks
+PAC2_UNIT_DIR ?= build/unit/clipper_pac2
+
+pac2-unit:
+	LANES=2 BANKS=2 CLIPPER_TEST_DIR=$(PAC2_UNIT_DIR) sh tests/unit/clipper/run.sh
+
+# Flow of pac2 in CI. PAC2_FLOW_VARS select pac2's design file, top, settings and build folder in
+# flow.mk (its PAC2 switch), and PAC2_FLOW_CI names the flow target that takes pac2 through global
+# placement, the floorplan check and the early sign-off. Point both here at flow.mk's own names for
+# pac2 if they change. SIGNOFF_CONFIG is given because this file sets pac's before flow.mk is read.
+PAC2_FLOW_VARS ?= PAC2=1 PAC_BUILD=$(PAC2_BUILD) SIGNOFF_CONFIG=$(PAC2_CONFIG)
+PAC2_FLOW_CI ?= flow-ci
+PAC2_MAKE = $(MAKE) --no-print-directory $(PAC2_FLOW_VARS) TEST_BUILD=$(PAC2_BUILD)/test SIM_DEFINES=PAC_TB_PAC2
+
+pac2-flow-ci:
+	$(PAC2_MAKE) $(PAC2_FLOW_CI)
+
+# Equivalence of pac2's placed netlist with its RTL, and the scan shift and four-state reset
+# simulations of its final layout
+pac2-equivalence:
+	$(PAC2_MAKE) equivalence
+
+pac2-sim:
+	$(PAC2_MAKE) scan-sim reset-sim
+
+# What CI runs on every landing for pac2
+pac2-ci: pac2-ci-signoff pac2-unit pac2-flow-ci pac2-equivalence
 
 # ECO A on the final layout: the patched layout and its views, then every check of it and its own
 # whole sign-off
