@@ -388,6 +388,28 @@ stepping apart: the block code and major revision change only with new base laye
 revision changes with a stepping that alters metal and vias alone (the integration notes, section
 Metal-only changes, say how).
 
+The two-lane derivative ``pac2`` has the same registers at the same addresses, and its ID
+register reads its own block code, so software tells the two macros apart:
+
+.. list-table:: ID register (0x005) of each macro
+   :header-rows: 1
+
+   * - Macro
+     - Reset value
+     - Block code (31:16)
+     - Major revision (15:8)
+     - Metal revision (3:0)
+   * - ``pac``
+     - 0x50AC0100
+     - 0x50AC
+     - 1
+     - 0
+   * - ``pac2``
+     - 0x50A20100
+     - 0x50A2
+     - 1
+     - 0
+
 CONTROL, GUARD_X and GUARD_Y are shadow registers in the ring domain. The core uses the values
 of the last completed commit, or its reset values (those in the table) after a core reset.
 

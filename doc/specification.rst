@@ -657,6 +657,142 @@ never sees a constant, and a metal stepping sets a bit by moving its net from on
 other with wires and vias on the lowest layers. The register has no flop, so no reset or write
 changes it.
 
+Derivative pac2
+---------------
+
+``pac2`` is a second hard macro built from the same RTL, with two interpolation lanes and a
+polygon buffer of two banks, for parts that need the clip rate of two lanes. It has ``pac``'s
+function, ports, port names, widths and pin edges, clocks, modes, corners and port budgets, and
+its own top module, LEF macro, GDS top cell and Liberty cell, all named ``pac2``, and its own pin
+order. Its settings reach the RTL only through its top (``rtl/pac2.sv``) and its design file
+(``designs/pac2.json``, which defines ``PAC_LANES=2``), so the build of ``pac`` does not change.
+``pac2`` has its own locked limits (``signoff/pac2.limits.toml``) and sign-off configuration
+(``signoff/pac2.toml``).
+
+.. list-table:: Differences from pac
+   :header-rows: 1
+
+   * - Item
+     - pac
+     - pac2
+   * - ``LANES``
+     - 1
+     - 2
+   * - Contexts and buffer rule
+     - 8, disjoint reservations
+     - 16, the rule in age order (section Two and three lanes)
+   * - Polygon buffer
+     - 32 entries, one read and one write port
+     - 64 entries in two banks of 32, each with its own read and write port
+   * - Register files
+     - 21
+     - 28
+   * - Vertex port
+     - two-entry skid buffer loaded from the link
+     - arrival register, then the two-entry skid buffer
+   * - Accept latency
+     - 7 cycles
+     - 8 cycles
+   * - Block code
+     - 0x50AC
+     - 0x50A2
+
+Memories
+~~~~~~~~
+
+.. list-table:: Register files of pac2
+   :header-rows: 1
+
+   * - Memory
+     - Macros
+     - Instances
+     - Use
+   * - Vertex cache
+     - 5 x ``fakeregfile_128x64``
+     - ``u_vertex_cache.gen_bank[0..4].u_bank``
+     - 128 slots of 320 bits, as in pac
+   * - Clip queue
+     - 5 x ``fakeregfile_64x64``
+     - ``u_clip_queue``
+     - 63 usable entries of 320 bits, as in pac
+   * - Polygon buffer, bank 0
+     - 7 x ``fakeregfile_32x46``
+     - ``u_clipper.u_polygon_buffer.gen_bank[0..6].u_bank``
+     - Entries 0 to 31, 322 bits each
+   * - Polygon buffer, bank 1
+     - 7 x ``fakeregfile_32x46``
+     - ``u_clipper.gen_second_bank.u_polygon_buffer.gen_bank[0..6].u_bank``
+     - Entries 32 to 63, 322 bits each
+   * - Reorder queue
+     - 4 x ``fakeregfile_128x64``
+     - ``u_reorder.u_bank0..3``
+     - 128 entries of 225 bits, as in pac
+
+An entry number of the polygon buffer has six bits. Bit 5 selects the bank and bits 4:0 are the
+address in that bank, where the entry's 322 bits lie across the bank's seven macros at 46 bits
+each, as in pac's single bank.
+
+Bank rule
+~~~~~~~~~
+
+Each bank has its own read port and write port, so the buffer can take two reads and two writes
+in a cycle.
+
+Writes
+  Each triangle takes a start bank when it is admitted, and admissions alternate between the two
+  banks. Every pass writes the bank that its triangle's passes have reached: the first pass
+  writes the start bank, and each later pass the other bank from the pass before. The first
+  pass's kept vertices and every cut take entries in that bank, and an entry in the other bank
+  when that bank is full. A kept vertex of a later pass keeps its entry, as in pac. Each bank's
+  write port takes, in this order, the kept first-pass vertex that waits in the holding register
+  if its entry is in that bank, one lane result for that bank (lane 0 first), or a kept
+  first-pass vertex for that bank. Two lane results for different banks are written in the same
+  cycle. A kept first-pass vertex waits in the holding register when its bank's port is taken.
+
+Reads
+  The pass stream reads each vertex from the bank that holds it. The fan readout reads a bank
+  only in a cycle in which the pass stream neither reads that bank nor holds that bank's output
+  for a stalled pass. A fan vertex that waits for a cut takes it from the write port of the
+  cut's bank in the cycle of its write.
+
+Buffer rule
+  The rule of section Two and three lanes holds with 64 in place of 32, over both banks
+  together. A context may therefore hold entries in either bank, and the fallback to the other
+  bank keeps every allocation that the rule allows possible, so the argument that every
+  triangle completes stands unchanged.
+
+The schedule model bounds the bank rule at two lanes on the testbench's clip and long-clip
+phases and the unit bench's mixes. Each bank's read port needs at most 43.0% of the cycles that
+5.0 lane-cycles a vertex allow, and each write port at most 32.2%, against 60.0 to 83.6% for the
+lanes (the clip rate record, section Two-bank buffer at two lanes).
+
+Vertex port
+~~~~~~~~~~~
+
+``vtx_valid`` arrives late in the cycle (the port budget leaves 536 ps of 1,176), and in pac it
+also selects the load of the skid buffer's 288-bit registers. In pac2 the link first enters an
+arrival register. ``vtx_valid`` drives one gate into the arrival flag, and the 288-bit arrival
+register loads on registered state alone (loaded whenever it is empty or its vertex moves on).
+The vertex then moves into the two-entry skid buffer. ``vtx_ready`` is a flop, asserted only
+when the skid buffer holds at most one vertex after the clock edge, so that a vertex in the
+arrival register can always move on in the next cycle. The port sustains one vertex a cycle and
+adds one cycle to the vertex path, so the accept latency is 8 cycles.
+
+Size
+~~~~
+
+Synthesis of pac2 counts 103,258 cells of 15,280 um2, of which 24,073 are registers, and the
+clipper holds 76,153 of them: the second lane, the 16 contexts and the second bank's ports.
+That is 3% above the 100,000 cells that pac2's limits plan, and the design was neither padded
+nor cut to reach a count.
+
+Identification
+~~~~~~~~~~~~~~
+
+pac2's ID register reads the block code 0x50A2, the major revision 1 and the metal revision, in
+the layout of pac's register. The block code is a parameter of ``pac_regs`` that ``rtl/pac2.sv``
+sets, and the metal revision bits are ``pac_metal_bit`` cells as in pac.
+
 RTL freeze
 ----------
 

@@ -268,13 +268,40 @@ three lanes the workload run fails on its clip figure, which stands as a listed 
 ``make lanes-mutants`` runs coverage and mutants with ``LANES`` of 3 on the eleven runs other
 than the workload run. Both run in CI.
 
+The two-lane derivative
+-----------------------
+
+``make pac2-bench`` runs the same twelve runs on ``pac2`` through its own sign-off configuration
+(``signoff/pac2.toml``), whose bench defines ``PAC_TB_PAC2``. The testbench then instantiates
+``pac2`` and expects its block code 0x50A2, and the clip figure of the workload run fails the
+run above 5.0, as the long-clip figure does at every lane count. ``make pac2-unit`` runs the
+clipper unit bench's six cases at two lanes and two buffer banks, with no listed miss, and
+``make pac2-coverage`` and ``make pac2-mutants`` run coverage and the mutant draw on ``pac2``. A
+model test holds the testbench's expected ID fields to the reference model's value for each
+macro.
+
+Three of ``pac2``'s surviving mutants are those of ``pac`` and of three lanes below (bit 6 of the
+clip queue's count, the pass engine's enable behind its own gate, and the encoder's overflow
+constant). Two more survive and are listed here as misses:
+
+* The vertex port's idle flag computed from its arrival register alone, ignoring the skid
+  buffer. The flag matters only to a commit, which waits until every unit has been idle for
+  seven cycles, and a vertex waits in the skid buffer only while the assembler waits for its
+  slot word inside the unit, so the other units are not all idle then.
+* Bit 2 of a context's worst need written at admission. That value is read only before the
+  context's first pass ends, and passes start oldest first.
+
+Each of the two was applied to the RTL by hand, and all twelve runs (and the six unit cases for
+the second) came out cycle for cycle as without it. This is not a proof that either is
+equivalent.
+
 Clipper unit bench
 ------------------
 
 ``tests/unit/clipper/run.sh`` builds the clipper and the clip queue alone with a lane count
-(``LANES``, default the package's) and runs six cases of 400 triangles against the reference
-model, each writing the queue as the classifier does and taking fans with random back-pressure
-where a stall is given.
+(``LANES``, default the package's) and a number of buffer banks (``BANKS``, default 1) and runs six
+cases of 400 triangles against the reference model, each writing the queue as the classifier does
+and taking fans with random back-pressure where a stall is given.
 
 .. list-table::
    :header-rows: 1
