@@ -773,7 +773,9 @@ Vertex port
 also selects the load of the skid buffer's 288-bit registers. In pac2 the link first enters an
 arrival register. ``vtx_valid`` drives one gate into the arrival flag, and the 288-bit arrival
 register loads on registered state alone (loaded whenever it is empty or its vertex moves on).
-The vertex then moves into the two-entry skid buffer. ``vtx_ready`` is a flop, asserted only
+The vertex then moves into the two-entry skid buffer, and on its way the port decodes w into
+the internal format and keeps it beside the entry, so that the intake's guard-band multipliers
+start from a register (``W_DECODED`` of ``pac_intake``). ``vtx_ready`` is a flop, asserted only
 when the skid buffer holds at most one vertex after the clock edge, so that a vertex in the
 arrival register can always move on in the next cycle. The port sustains one vertex a cycle and
 adds one cycle to the vertex path, so the accept latency is 8 cycles.
@@ -782,7 +784,7 @@ Size
 ~~~~
 
 Synthesis of pac2 counts 103,258 cells of 15,280 um2, of which 24,073 are registers, and the
-clipper holds 76,153 of them: the second lane, the 16 contexts and the second bank's ports.
+clipper holds 76,120 of them: the second lane, the 16 contexts and the second bank's ports.
 That is 3% above the 100,000 cells that pac2's limits plan, and the design was neither padded
 nor cut to reach a count.
 
