@@ -55,17 +55,9 @@ PORT_GROUPS_PAC2 = {
     "u_attr_pipe.stage2": "east",
     "u_ring_node.": "north",
 }
-# Cells that must stand inside a region of the floorplan, by name prefix
-REGION_MEMBERS = {}
-REGION_MEMBERS_PAC2 = {
-    "u_intake.u_mul_guard_x.": "vertex_entry_region",
-    "u_intake.u_mul_guard_y.": "vertex_entry_region",
-    "u_vtx_port.head_data": "vertex_entry_region",
-    "u_vtx_port.tail_data": "vertex_entry_region",
-}
 DESIGN = os.environ.get("CHECK_DESIGN", "pac")
 if DESIGN == "pac2":
-    MACRO_ROWS, PORT_GROUPS, REGION_MEMBERS = MACRO_ROWS_PAC2, PORT_GROUPS_PAC2, REGION_MEMBERS_PAC2
+    MACRO_ROWS, PORT_GROUPS = MACRO_ROWS_PAC2, PORT_GROUPS_PAC2
 elif DESIGN != "pac":
     sys.exit(f"check_floorplan: CHECK_DESIGN is '{DESIGN}', neither pac nor pac2")
 FIRST_STAGE = re.compile(r"(^|\.)stage1(\\?\[[0-9]+\\?\])?(\$.*)?$")
@@ -269,28 +261,6 @@ def check_port_registers(block):
               f"{len(reach)} registers of {prefix}* lie within {farthest:.2f} um of the {edge} edge, limit {PORT_REACH:.0f} um")
 
 
-def check_regions(block):
-    # A legalized cell must lie wholly in the region's boxes, a globally placed one by its center
-    legalized = os.environ.get("CHECK_LEGALIZED", "1") == "1"
-    for prefix, name in REGION_MEMBERS.items():
-        region = block.findRegion(name)
-        boxes = region.getBoundaries() if region else []
-        members = [inst for inst in block.getInsts() if inst.getName().startswith(prefix)]
-        outside = []
-        for inst in members:
-            cell = inst.getBBox()
-            if legalized:
-                points = [(x, y) for x in (cell.xMin(), cell.xMax()) for y in (cell.yMin(), cell.yMax())]
-            else:
-                points = [((cell.xMin() + cell.xMax()) // 2, (cell.yMin() + cell.yMax()) // 2)]
-            if not all(any(box.xMin() <= x <= box.xMax() and box.yMin() <= y <= box.yMax() for box in boxes)
-                       for x, y in points):
-                outside.append(inst.getName())
-        where = "wholly" if legalized else "by their centers"
-        check(bool(boxes) and bool(members) and not outside,
-              f"{len(members)} cells of {prefix}* lie {where} in {name} ({len(outside)} do not, such as {outside[:2]})")
-
-
 def check_supply(block):
     for name in ("VDD", "VSS"):
         net = block.findNet(name)
@@ -482,7 +452,6 @@ def main():
     check_cells_clear(placed)
     check_pins(placed)
     check_port_registers(placed)
-    check_regions(placed)
     check_supply(placed)
     check_signal_layers(placed, settings)
     check_scan(placed)

@@ -1,8 +1,11 @@
-# Port register fences and the vertex entry region of pac2
+# Port register fences of pac2
 
 # Fence the registers of each port group into a strip that ends 10 um from its pins' edge of the
 # die, as pac does (flow/port_regions.tcl). The vertex port of pac2 registers the link in its
-# arrival bank alone, so only that bank and vtx_ready stand in the vertex port's fence.
+# arrival bank alone, so only that bank and vtx_ready stand in the vertex port's fence. The
+# intake's guard-band multipliers get no region beside the port: they start from the port's
+# decoded w register, and a region there left the placed intake and clip lanes slower and the
+# clock tree later.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -30,48 +33,33 @@ proc pin_span {block patterns} {
     return [list $low $high]
 }
 
-# Instances whose names match a pattern, registers alone or every cell
-proc members {block patterns registers_only} {
-    set found {}
+# Fence the registers whose names match a pattern into a box
+proc fence {block name box_list patterns} {
+    lassign $box_list x_low y_low x_high y_high
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $x_low $y_low $x_high $y_high
+    set group [odb::dbGroup_create $region $name]
+    set count 0
     foreach inst [$block getInsts] {
-        if {$registers_only && ![[$inst getMaster] isSequential]} {
+        if {![[$inst getMaster] isSequential]} {
             continue
         }
         foreach pattern $patterns {
             if {[string match $pattern [$inst getName]]} {
-                lappend found $inst
+                $group addInst $inst
+                incr count
                 break
             }
         }
     }
-    return $found
-}
-
-# Put instances into a region of one or more boxes, of a type: EXCLUSIVE keeps all other cells out
-proc region {block name type boxes instances} {
-    if {![llength $instances]} {
-        error "pac2_port_regions.tcl: no instance for $name"
-    }
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType $type
-    foreach box $boxes {
-        odb::dbBox_create $region {*}$box
-    }
-    set group [odb::dbGroup_create $region $name]
-    foreach inst $instances {
-        $group addInst $inst
+    if {$count == 0} {
+        error "pac2_port_regions.tcl: no register matches $patterns for $name"
     }
     set dbu [$block getDbUnitsPerMicron]
-    foreach box $boxes {
-        lassign $box x_low y_low x_high y_high
-        puts [format "pac2_port_regions.tcl: %d cells in %s, x %.2f to %.2f, y %.2f to %.2f um" [llength $instances] $name \
-            [expr {double($x_low) / $dbu}] [expr {double($x_high) / $dbu}] \
-            [expr {double($y_low) / $dbu}] [expr {double($y_high) / $dbu}]]
-    }
-}
-
-proc fence {block name box patterns} {
-    region $block $name EXCLUSIVE [list $box] [members $block $patterns 1]
+    puts [format "pac2_port_regions.tcl: %d registers in %s, x %.2f to %.2f, y %.2f to %.2f um" $count $name \
+        [expr {double($x_low) / $dbu}] [expr {double($x_high) / $dbu}] \
+        [expr {double($y_low) / $dbu}] [expr {double($y_high) / $dbu}]]
 }
 
 # Heights that split each side edge: the attribute bus between the two links
@@ -104,90 +92,3 @@ foreach bterm [$block getBTerms] {
 }
 fence $block ring_node_fence [list [expr {$ring_low - $depth}] [expr {[$die yMax] - $depth}] \
     [expr {$ring_high + $depth}] [$core yMax]] {u_ring_node.*}
-
-# Logic that drives the data inputs of a set of cells, back to registers and ports
-proc fan_in {cells} {
-    set found [dict create]
-    foreach inst $cells {
-        dict set found [$inst getName] $inst
-    }
-    set pending $cells
-    while {[llength $pending]} {
-        set pending [lassign $pending inst]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
-                || [[$iterm getMTerm] getName] in {CLK SE SI} || [llength [$net getBTerms]]} {
-                continue
-            }
-            foreach driver [$net getITerms] {
-                set source [$driver getInst]
-                set master [$source getMaster]
-                if {![$driver isOutputSignal] || [$master isSequential] || [$master isBlock]
-                    || [dict exists $found [$source getName]]} {
-                    continue
-                }
-                dict set found [$source getName] $source
-                lappend pending $source
-            }
-        }
-    }
-    return [dict values $found]
-}
-
-# Vertex entry region: the vertex port's head and tail entries and their logic, and the intake's
-# two guard-band multipliers with the decode of w that feeds them from the head entry, stand
-# beside the vertex port's fence. On a 253 um die the paths from the head entry through the
-# multipliers missed by 62 ps where the placer spread them over the intake. The region is one box
-# in the center band above the vertex cache, from the west edge of the cache's first pin
-# channel, 40 um wide and as high as its cells need at the density below. The strip between it
-# and the fence stays free for the link's input buffers, which sat up to 40 um from their pins
-# when the region took that strip too. Repair buffers on its members' nets join it, and the
-# legalizer keeps every other cell out, as of a fence. Placement trials at 55, 65 and 75%
-# density gave the least negative slack at 65%.
-set entry_density 0.65
-set entry_width [expr {int(40.0 * $dbu)}]
-set multipliers [members $block {u_intake.u_mul_guard_x.* u_intake.u_mul_guard_y.*} 0]
-set entry [concat [fan_in $multipliers] [members $block {u_vtx_port.*} 0]]
-set entry_cells [dict create]
-set entry_area 0.0
-foreach inst $entry {
-    set name [$inst getName]
-    if {[string match u_vtx_port.arrival_* $name] || [string match u_vtx_port.vtx_ready* $name]
-        || [dict exists $entry_cells $name] || [[$inst getMaster] getType] ne "CORE"} {
-        continue
-    }
-    dict set entry_cells $name $inst
-    set master [$inst getMaster]
-    set entry_area [expr {$entry_area + double([$master getWidth]) * [$master getHeight]}]
-}
-set entry_cells [dict values $entry_cells]
-
-# Top of the vertex cache and the west edge of its first pin channel
-set cache_west {}
-set cache_top [$core yMin]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match u_vertex_cache.* [$inst getName]]} {
-        set box [$inst getBBox]
-        if {$cache_west eq "" || [$box xMin] < $cache_west} { set cache_west [$box xMin] }
-        set cache_top [expr {max($cache_top, [$box yMax])}]
-    }
-}
-if {$cache_west eq ""} {
-    error "pac2_port_regions.tcl: no vertex cache macro found"
-}
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {![$blockage isSoft] && [$box xMax] == $cache_west} {
-        set cache_west [$box xMin]
-    }
-}
-
-# Start the box on a row edge, so that no row straddles it
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set bottom [expr {[$core yMin] + int(ceil(double($cache_top - [$core yMin]) / $row_height)) * $row_height}]
-set band_height [expr {int(ceil($entry_area / $entry_density / $entry_width / $row_height)) * $row_height}]
-set band [list $cache_west $bottom [expr {$cache_west + $entry_width}] [expr {$bottom + $band_height}]]
-puts [format "pac2_port_regions.tcl: vertex entry cells of %.1f um2 at %.0f%% density" \
-    [expr {$entry_area / $dbu / $dbu}] [expr {100 * $entry_density}]]
-region $block vertex_entry_region INCLUSIVE [list $band] $entry_cells
