@@ -127,6 +127,16 @@ pac2-equivalence:
 pac2-sim:
 	$(PAC2_MAKE) scan-sim reset-sim
 
+# Floorplan and routed pictures of pac2's final layout, by the scripts of the picture target
+.PHONY: pac2-picture
+PAC2_PICTURE_DEF ?= $(PAC2_BUILD)/6_final.def
+
+pac2-picture: $(PAC2_PICTURE_DEF) doc/scripts/floorplan_picture.py doc/scripts/layout_picture.tcl
+	$(PYTHON) doc/scripts/floorplan_picture.py $< --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	    --output $(PICTURE_DIR)/pac2_floorplan.png --width 1200
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $(PICTURE_DIR)/pac2_routed.png) PICTURE_WIDTH=800 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 4 -exit doc/scripts/layout_picture.tcl
+
 # What CI runs on every landing for pac2
 pac2-ci: pac2-ci-signoff pac2-unit pac2-flow-ci pac2-equivalence
 

@@ -1025,3 +1025,158 @@ slack at FF (``u_clipper.clockgate$_40``, an inferred gate).
      - +27.8 ps
      - +17.6 ps
      - +9.6 ps
+
+Derivative pac2
+---------------
+
+``pac2`` is laid out by the same scripts as ``pac``, with its own outline, pin order, macro row
+plan and port fences (``flow/pac2_*``). Build it with ``make pac2-TARGET``, for example
+``make pac2-gds``, into ``build/pac2``. Its figures below come from run P1, the first full pass
+on the netlist of the RTL that decodes w in the vertex port, built at eight threads in
+``build/pac2``.
+
+Outline
+~~~~~~~
+
+The outline rule of section Outline is applied to pac2's synthesized netlist: 103,258 cells of
+17,035.4 um2 with every flop counted as its scan twin, and 28 macros of 5,128.5 um2. That gives a
+core of 258.822 x 161.730 um (4,793 sites by 599 rows) at 52.95%, and a die of 262.278 x 163.890
+um. pac2's first netlist, before the decode of w moved into the vertex port, gave the same core,
+so the pin order written for it (``flow/pac2_pin_order.tsv``) stands, and ``make pac2-pin-order``
+writes the same file. The outline is kept in ``flow/pac2_outline.mk`` with the netlist's hash.
+The floorplan check counts 17,120.7 um2 of cells after the scan swap and reads 53.15%.
+
+Macro rows
+~~~~~~~~~~
+
+The south row and the clip queue are placed as in pac. The polygon buffer has two banks of seven
+``fakeregfile_32x46``, and 14 of them with their channels take 169.1 um, which leaves no room in
+the north row for the clip queue and the north pins. Bank 0 therefore hangs from the north core
+edge at the east end, and bank 1 stands directly below it, macro under macro. Both macros of a
+column face west and share the column's 6 um pin channel, which reaches over both tiers.
+
+The tiers stand 0.288 um apart. The macro grid leaves out every via within 0.27 um of another
+macro, and with abutting tiers that takes all the vias of the lower macro's last VSS rail, which
+lies 48 nm from its edge. A gap of six M4 tracks keeps both grids whole and the pins of both
+tiers on their M4 tracks. The floorplan check holds bank 1 at 17.088 um from the north edge.
+
+.. list-table:: Macro groups of pac2
+   :header-rows: 1
+
+   * - Group
+     - Macros
+     - Row and position
+   * - Vertex cache
+     - 5 x ``fakeregfile_128x64``
+     - South, 15 um from the west core edge
+   * - Reorder queue
+     - 4 x ``fakeregfile_128x64``
+     - South, ending 15 um from the east core edge
+   * - Clip queue
+     - 5 x ``fakeregfile_64x64``
+     - North, 15 um from the west core edge
+   * - Polygon buffer, bank 0
+     - 7 x ``fakeregfile_32x46``
+     - North, flush with the north edge, ending at the east core edge
+   * - Polygon buffer, bank 1
+     - 7 x ``fakeregfile_32x46``
+     - Below bank 0, 0.288 um apart, in the same columns
+
+Port fences
+~~~~~~~~~~~
+
+The port fences are pac's. pac2's vertex port registers the link in its arrival register, so
+its fence holds that register and ``vtx_ready`` alone (290 registers). The head and tail entries,
+the decode of w and the intake's guard-band multipliers are placed by the placer.
+
+An earlier layout of pac2 held the vertex port's entries and the multipliers in a vertex entry
+region beside the fence, because the decode of w lay on the path into the multipliers. With the
+decode in the vertex port the multipliers start from a register, and the region was tried again
+against no region in two placements of the same floorplan. The region made the very paths it
+was meant for slower and the clock tree later, so pac2 has no region. Its worst slack was 9.1 ps
+better, but that worst path without the region is one cone of the clipper's age order, which the
+region's placement put at -17.0 ps, and both placements met setup after the tree's repair.
+
+.. list-table:: Placed trial at SS, ideal clocks, placement wires
+   :header-rows: 1
+
+   * - Figure
+     - Vertex entry region
+     - No region (run P1)
+   * - Worst setup slack, total
+     - -52.0 ps, -1.16 ns
+     - -61.1 ps, -0.65 ns
+   * - Vertex port into the guard-band multipliers
+     - -17.8 ps
+     - +29.5 ps
+   * - Clip lanes
+     - -45.4 ps
+     - -17.7 ps
+   * - Clipper age order
+     - -17.0 ps
+     - -61.1 ps
+   * - Register ring's event counters
+     - -52.0 ps
+     - +84.7 ps
+   * - Tree's mean flop arrival at SS after the root trim, placement wires
+     - 381.0 ps
+     - 340.5 ps
+
+Supply grid
+~~~~~~~~~~~
+
+The grid is pac's (section Power grid). Its macro grid takes every ``fakeregfile_*`` instance,
+so all 28 macros get M5 straps over their M4 rails, joined to the core's M6 straps, both tiers
+of the polygon buffer included. Sign-off's drop of pac2 has not been run yet.
+
+Spare cells
+~~~~~~~~~~~
+
+The clusters and the lattice are pac's. Two settings differ, both in ``flow/pac2_config.mk``.
+Each spare input that a low level leaves free to switch (NOR2, AOI22, OAI22 and XOR2 inputs and
+the flops' data inputs) gets a tie cell of its own, and the other inputs share the cluster's
+tie cell. Timing repair would otherwise ask for a tie cell for each such input, which it cannot
+give under dont_touch. The clusters are placed firm, so the legalizer after the tree cannot
+spread them. Run P1 has 97 clusters, 68 on the lattice and 29 added, 5,731 spare cells of
+492.4 um2 (2.50% of the cell area), and every cell lies within 18.31 um of a full cluster.
+
+Clock tree
+~~~~~~~~~~
+
+The tree plan is pac's: LVT buffers from ``BUFx4`` to ``BUFx24``, sink clusters of 35, the
+56 macro clock pins on leaves of the register tree, input-port registers asked 20 ps ahead of
+the mean, and the root trim toward 287 ps on placement wires. The ring tree gets its delay
+buffers at the root as in pac.
+
+On pac2 the tree builder gives a deeper tree than the trim can correct, because the trim can
+only add delay. In run P1 it built 11 levels and 1,174 buffers, and the trimmed mean on placement
+wires was 340.5 ps against the aim of 287 ps. Sink clusters of 64 moved it by 8 ps and took the
+320 registers of pass-through stage 2 outside the port window, so the plan is unchanged for now.
+
+.. list-table:: Core tree, run P1, clock report on the final layout
+   :header-rows: 1
+
+   * - Corner
+     - Mean flop arrival (chip's balance point)
+     - Insertion (limit 350 ps)
+     - Skew
+     - Farthest port register from the mean
+   * - SS
+     - 311.7 ps (261.2 ps)
+     - 370.8 ps
+     - 60.2 ps
+     - -25.8 ps
+   * - TT
+     - 233.8 ps (193.9 ps)
+     - 279.6 ps
+     - 46.4 ps
+     - +20.9 ps
+   * - FF
+     - 189.3 ps (156.1 ps)
+     - 233.5 ps
+     - 45.1 ps
+     - +21.2 ps
+
+The mean misses the balance point by 50.5, 39.9 and 33.2 ps, and the insertion at SS exceeds its
+limit at the latest flop (370.8 ps) and at the polygon buffer's clock pins (369.2 ps). Skew and
+the 30 ps port window pass.
