@@ -795,6 +795,33 @@ pac2's ID register reads the block code 0x50A2, the major revision 1 and the met
 the layout of pac's register. The block code is a parameter of ``pac_regs`` that ``rtl/pac2.sv``
 sets, and the metal revision bits are ``pac_metal_bit`` cells as in pac.
 
+RTL freeze of pac2
+~~~~~~~~~~~~~~~~~~
+
+pac2's RTL is frozen at the commit that decodes w in its vertex port (``26af8da``). Its
+synthesis gives 103,258 cells of 17,035.4 um2 with scan flops, and the 28 register files take
+5,128.5 um2. The outline that 53% utilization at 1.6:1 gives for that netlist is fixed in
+``flow/pac2_outline.mk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width
+     - Height
+     - Area
+   * - Die
+     - 262.278 um
+     - 163.890 um
+     - 42,985 um2
+   * - Core
+     - 258.822 um
+     - 161.730 um
+     - 41,859 um2
+
+This outline joins pac2's locked limits before its closure. From here on, an RTL change of
+pac2 needs a reason from a report, a review or a failing test.
+
 RTL freeze
 ----------
 
