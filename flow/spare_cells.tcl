@@ -339,12 +339,13 @@ proc spare::own_ties {cells} {
     return $ties
 }
 
-# Net of a tie cell of its own, found or made by the tie cell's number
+# Net of a tie cell of its own, found or made by the tie cell's number. The net takes a name
+# apart from its cell's, since a netlist writer puts nets and cells in one name space.
 proc spare::own_tie_net {cluster n} {
     set block [ord::get_db_block]
-    set net [$block findNet "spare_${cluster}_tie_$n"]
+    set net [$block findNet "spare_${cluster}_low_$n"]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "spare_${cluster}_tie_$n"]
+        set net [odb::dbNet_create $block "spare_${cluster}_low_$n"]
     }
     return $net
 }
