@@ -8,7 +8,8 @@ come from the first review and rows 14 to 19 from the second. Rows 20 to 24 come
 of release 1.1, which adds clock gates by synthesis and derives the outline again, rows 25 to
 29 from the review of release 1.2, which makes the clip rate grow with the lane count, and rows 30
 to 34 from the review of release 1.3, which adds spare cells, an ID register with a metal revision
-and a rehearsed metal-only ECO.
+and a rehearsed metal-only ECO. Rows 35 to 39 come from the review of the plan for the two-lane
+derivative ``pac2``.
 
 .. list-table::
    :header-rows: 1
@@ -294,3 +295,58 @@ and a rehearsed metal-only ECO.
        of the port fences.
      - Floorplan check (16,674 flops on 16 chains of 1,042 to 1,043), spare check (264 spare
        flops on their tree and chain), gating check, scan shift simulation on G8 and on ECO A
+   * - 35
+     - One buffer read port binds once entries stop binding. At two lanes with 64 entries the
+       single read port, which serves the later passes and the fan readout, needs 77.4 to 85.5%
+       of the cycles that 5.0 lane-cycles a vertex allow, so the clip figure lands near or above
+       5.0. Five 64x64 macros would still give one read a cycle.
+     - high
+     - Two banks of 32 entries, each on seven ``fakeregfile_32x46`` with its own read and write
+       port. The passes of a polygon alternate banks, and the fan readout reads a bank only when
+       the pass stream is not reading it. The bound came before the RTL.
+     - Schedule model (``runs/clip_lanes.rst``, section Two-bank buffer at two lanes): each
+       bank's read port at most 43.0% and write port at most 32.2%, no port above the lanes'
+       share. pac2's testbench: clip 4.0251 and long clip 4.6261 lane-cycles a vertex, each
+       failing the run above 5.0. Unit bench at two banks: workload 3.828 (sustained 3.855),
+       long clip 4.521 (4.592)
+   * - 36
+     - A whole sign-off of a layout 1.5 times larger may not fit the machine's 47 GiB, and a
+       check killed for memory fails with no design fix.
+     - high
+     - Each sign-off group was measured on pac2's placed trial, each with its own output folder,
+       and the whole run projected before the first whole run. The first whole run is sampled
+       over its whole process tree.
+     - The memory table in ``runs/pac2_memory.rst`` (groups 0.1 to 18.7 GiB); pac2's whole
+       sign-offs at ``-j 10``, 24.5 and 28.0 GiB (``runs/pac2_first_pass.rst``)
+   * - 37
+     - pac2's settings could break ECO A. ECO A's RTL patch is one hunk of ``pac_pkg.sv`` with
+       the block code in its context, and the ECO flow refuses a patch applied with offset or
+       fuzz.
+     - high
+     - ``pac_pkg.sv`` is not touched. pac2's lane count comes from its design file and its block
+       code, banks and decode of w from parameters that its own top sets, with pac's values as
+       defaults. The testbench takes pac2's block code on a line ahead of ECO A's testbench hunk.
+     - pac rebuilt from synthesis: netlist 881fd408..., final DEF 3c98fe22... and ECO A's
+       patched DEF 90eea1e1..., each byte for byte as in release 1.3, and again at the end of the
+       work the netlist and final database (``runs/pac2_first_pass.rst``, section pac
+       unchanged); both ECO A patches applied by the ECO flow's own command with no offset or
+       fuzz
+   * - 38
+     - The outline estimate left out scan flops, and the paths from the vertex port into the
+       intake's guard-band multipliers grow with the die. One more stage on the accept path
+       would use the last cycle of the 8-cycle latency.
+     - medium
+     - The outline comes from the freeze rule with scan flops counted (262.278 x 163.890 um).
+       The only stage added on the accept path is the vertex port's arrival register, which also
+       decodes w, so the multipliers start from a register. A region for the multipliers beside
+       the port was tried and dropped, because it made those paths slower.
+     - pac2's placed trial at SS: the vertex port into the multipliers from -64.8 to +29.5 ps,
+       worst path -61.1 ps (``runs/pac2_first_pass.rst``); accept latency 8 cycles in pac2's
+       testbench
+   * - 39
+     - A die-area goal for pac2 in the project's own configuration would sit where the team can
+       edit it, while the requirements put the outline into the locked limits at RTL freeze.
+     - medium
+     - pac2's configuration has no die-area goal. The outline is stated at pac2's RTL freeze in
+       the specification and joins the locked limits before closure.
+     - ``signoff lock``; the specification's section RTL freeze of pac2

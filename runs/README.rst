@@ -282,6 +282,33 @@ the diagnosis and the fix.
      - not run
      - 17,567 um2 (synthesis)
      - ``clip_lanes.rst``
+   * - P2t
+     - pac2 placement, with and without the vertex entry region
+     - -61.1 ps (no region, kept), -52.0 ps (region)
+     - -0.65 ns, -1.16 ns
+     - +11.9 ps (SS)
+     - not run
+     - not run
+     - 18,226 um2
+     - ``pac2_first_pass.rst``
+   * - P1
+     - pac2 first full pass and whole sign-off, failed on the spare tie nets' names
+     - +30.6 ps (flow)
+     - 0
+     - +10.1 ps (flow)
+     - 582
+     - 0
+     - 19,734 um2
+     - ``pac2_first_pass.rst``
+   * - P2
+     - pac2 whole sign-off, record open
+     - +43.6 ps (sign-off)
+     - 0
+     - +10.1 ps (sign-off)
+     - 582
+     - 0
+     - 19,734 um2
+     - ``pac2_first_pass.rst``, ``pac2_memory.rst``
 
 Trials of other lane counts stop at placement and are not closed; their cell area is the
 synthesized one.

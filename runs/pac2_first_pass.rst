@@ -310,3 +310,86 @@ Not run or open
 * The region was taken only to the tree step, not through routing.
 * The macro power views (``make pac2-power-views``) were up to date from the kit's views and were
   not written again.
+
+Run P2 and the first whole sign-off
+-----------------------------------
+
+The first whole sign-off of run P1 (``signoff run -j 10``, 41 minutes) failed on seven checks
+that read the final netlist (gatesim, equiv, rtl, structure, crossings, power, ir), each with
+the same error::
+
+   ERROR: Cannot add cell `\spare_0_tie_1' because a signal with the same name was already created
+
+Each tie cell of its own had been given a net of its own name, and extraction left those 3,108
+nets without parasitics. The nets are now ``spare_N_low_M`` (``flow/spare_cells.tcl``). Run P2
+repeats P1 from global placement with that change alone, at eight threads, in a folder of its
+own, and is now ``build/pac2``. Placement, tree and routing came out as in P1: the same setup,
+hold, clock report, overflow and checks. The project's cell, gating, spare, floorplan and pin
+checks pass on P2, the clock report fails as on P1, and the scan shift (16 chains) and
+four-state reset simulations (5 checks) pass.
+
+The whole sign-off of run P2 (``signoff run -j 10 -D build=build/pac2_p2 signoff/pac2.toml``,
+42 minutes, commit ``0cbd31e``) passed 28 checks and failed one::
+
+   SIGNOFF FAIL pac2 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+   error run: runs/signoff.csv has no row for pac2: run once with --record, and commit it
+
+``record`` stands in ``signoff/pending``, since the first recorded run of pac2 belongs to its
+closure. Its main figures:
+
+.. list-table:: Sign-off of run P2
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, func, SS / TT / FF
+     - +43.6 / +318.4 / +364.6 ps
+   * - Hold slack, func and shift, SS / TT / FF
+     - +32.0 / +18.1 / +10.1 ps
+   * - Setup slack, shift, SS
+     - +1,101.3 ps
+   * - Clock skew, latency (sign-off's own figures)
+     - 58.8 ps, 316.5 ps
+   * - Port skew
+     - 34.4 ps
+   * - Static drop
+     - 0.61% (4.3 mV)
+   * - Power at the workload
+     - 101.7 mW, of which 56.6 mW in the register files
+   * - DRC, router violations, LVS
+     - 0, 0, pass
+   * - Coverage, lines and branches
+     - 99.84%, 98.62%
+   * - Mutants, all and control logic
+     - 86.7%, 95.0%
+   * - Cells synthesized and placed
+     - 103,258 and 132,501 with 5,731 spares
+   * - Die, core, utilization
+     - 42,985 um2, 41,859 um2, 59.6% of the core by final cells and macros
+
+The worst port slacks in sign-off's tables (``make pac2-port-window``) leave the vertex link
+235.4 ps of input setup at its worst corner, against 31.0 ps on pac's G8, since ``vtx_valid``
+now drives one gate into the arrival flag.
+
+Open after this pass
+--------------------
+
+* The core clock's mean arrival is 311.7 / 233.8 / 189.3 ps at SS / TT / FF, 50.5, 39.9 and
+  33.2 ps after the chip's balance point, against an aim of 5 ps. The insertion at SS is 370.8
+  ps against 350 ps. The tree on pac's plan is 11 levels deep on the larger die, and the root
+  trim can only add delay, so the tree itself has to become shallower.
+* The placed worst slack is -61.1 ps against about -58.8 ps (5% of the period), on one cone of
+  the buffer rule's first-in-flight count.
+* ``record`` of the whole sign-off, as above.
+
+pac unchanged
+-------------
+
+pac was synthesized again and laid out from a new build folder at the commit before P2's
+sign-off: its netlist is ``881fd408...`` and its final database is byte for byte release 1.3's
+(``1187182c...``). The DEF that the flow's write step gives from it equals the one that the
+same step gives from release 1.3's database (``acb3b0f7...`` both), and the release's own final
+DEF (``3c98fe22...``) is the final stage's DEF of that database. A full rebuild earlier in the
+same work, before the spare net names and the decode of w, gave the final DEF ``3c98fe22...`` and
+ECO A's patched DEF ``90eea1e1...`` byte for byte. ECO A's scripts and patches are those of
+release 1.3, and both patches apply with no offset or fuzz.
