@@ -1,8 +1,9 @@
 # Paikauhale-PAC2, the two-lane derivative of the primitive assembly and clip unit: limits from the specification
-# The outline is fixed at the derivative's RTL freeze
+# The outline was fixed at the derivative's RTL freeze: 262.278 x 163.890 um
 kind = "block"
 kit = "asap7"
-cells = 100000
+# A ceiling: twice the derivative's estimate of about 100,000 cells
+cells = 200000
 
 [limits]
 ir_drop_pct = 2.0
@@ -106,3 +107,8 @@ max = 5.0
 [[goal]]
 figure = "bench_accept_latency_cycles"
 max = 8
+
+# The outline fixed at RTL freeze, 262.278 x 163.890 um (53% utilization, 1.6:1): a ceiling
+[[goal]]
+figure = "die_area_um2"
+max = 42985.0
