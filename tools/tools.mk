@@ -31,3 +31,7 @@ EQUIVALENCE_TOOL ?= eqcheck
 # spend on timing, and -latency_as_skew builds the latencies that the clock tree set-up asks of
 # registers as skew.
 LAYOUT_CTS_OPTIONS ?= -max_skew 40 -latency_as_skew
+
+# pac2's tree aims at a slew of 50 ps at the register clock pins at SS, in place of the libraries'
+# 33 ps, so that each level drives farther across the wider die
+LAYOUT_CTS_OPTIONS_PAC2 ?= $(LAYOUT_CTS_OPTIONS) -max_slew 50
