@@ -345,6 +345,19 @@ clock-report: $(CLOCK_TABLES) flow/clock_report.py
 	    > $(PAC_BUILD)/reports/clock_$(CLOCK_STAGE).txt; \
 	    status=$$?; cat $(PAC_BUILD)/reports/clock_$(CLOCK_STAGE).txt; exit $$status
 
+# Delay of the core tree level by level at one corner, from each sink's clock path
+BUDGET_CORNER ?= slow
+$(PAC_BUILD)/reports/clock_budget_$(CLOCK_STAGE)_%.tsv: $(PAC_BUILD)/$(CLOCK_STAGE).odb $(call stamp,flow/clock_budget.tcl $(FUNC_SDC))
+	@CLOCK_LIBS="$(call corner_libs,$(CORNER_$*))" CLOCK_ODB=$< CLOCK_SDC=$(FUNC_SDC) \
+	    CLOCK_WIRE_RC=flow/wire_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_BUDGET=$@ \
+	    CLOCK_SPEF=$(if $(filter 6_%,$(CLOCK_STAGE)),$(PAC_BUILD)/6_final.spef) \
+	    $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/clock_budget.tcl > $@.log 2>&1 \
+	    || { tail -20 $@.log; exit 1; }
+
+.PHONY: clock-budget
+clock-budget: $(PAC_BUILD)/reports/clock_budget_$(CLOCK_STAGE)_$(BUDGET_CORNER).tsv flow/clock_budget.py
+	@$(PYTHON) flow/clock_budget.py $< | tee $(PAC_BUILD)/reports/clock_budget_$(CLOCK_STAGE)_$(BUDGET_CORNER).txt
+
 # Register file views for sign-off's power and drop runs, without internal or leakage power, so
 # that each macro counts the specification's 2 mW alone. Their timing is the kit's.
 POWER_VIEWS = $(foreach name,$(MACROS),$(PAC_BUILD)/power/$(name).lib)
