@@ -16,6 +16,9 @@ FLOW_CONFIG ?= flow/pac2_config.mk
 OUTLINE_MK ?= flow/pac2_outline.mk
 PIN_ORDER ?= flow/pac2_pin_order.tsv
 ROWS_TCL ?= flow/pac2_rows.tcl
+# The setup link's pins in slots of 0.192 um, twice pac's, because its port nets overflowed the
+# rows beside its pins on the east edge
+PIN_ORDER_SETUP_SLOT ?= 0.192
 FLOORPLAN_INPUTS ?= flow/floorplan_setup.tcl flow/pac2_rows.tcl flow/pins.tcl flow/scan_swap.tcl \
     flow/pac2_macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS ?= flow/pac2_port_regions.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/wire_rc.tcl
@@ -143,6 +146,7 @@ export PIN_ORDER_PATH = $(abspath $(PIN_ORDER))
 .PHONY: pin-order
 pin-order: $(PAC_BUILD)/1_synth.odb
 	PIN_ORDER_ODB=$(abspath $<) PIN_ORDER_OUT=$(abspath $(PIN_ORDER)) OUTLINE_MK=$(OUTLINE_MK) ROWS_TCL=$(ROWS_TCL) \
+	    PIN_ORDER_SETUP_SLOT=$(PIN_ORDER_SETUP_SLOT) \
 	    PLACE_SITE=asap7sc7p5t MAKE_TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl \
 	    $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/write_pin_order.tcl > $(PAC_BUILD)/pin_order.log 2>&1 \
 	    || { tail -20 $(PAC_BUILD)/pin_order.log; exit 1; }

@@ -20,8 +20,7 @@ SUPPLY_LAYERS = {"M1", "M2", "M5", "M6", "M7", "M8", "M9"}
 VIA_LANDING = 1.0
 SUPPLY_PIN_LAYER = "M9"
 EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "north": {"M5", "M7"}, "south": {"M5", "M7"}}
-# Macro groups of each design: master, count, core edge and inset from it in um. pac2's second
-# polygon buffer bank stands one macro and a tier gap below the first.
+# Macro groups of each design: master, count, core edge and inset from it in um
 MACRO_ROWS = {
     "u_clip_queue": ("fakeregfile_64x64", 5, "north", 0.0),
     "u_polygon_buffer": ("fakeregfile_32x46", 7, "north", 0.0),
@@ -31,7 +30,7 @@ MACRO_ROWS = {
 MACRO_ROWS_PAC2 = {
     "u_clip_queue": ("fakeregfile_64x64", 5, "north", 0.0),
     "u_clipper.u_polygon_buffer": ("fakeregfile_32x46", 7, "north", 0.0),
-    "u_clipper.gen_second_bank.u_polygon_buffer": ("fakeregfile_32x46", 7, "north", 16.8 + 0.288),
+    "u_clipper.gen_second_bank.u_polygon_buffer": ("fakeregfile_32x46", 7, "south", 0.0),
     "u_vertex_cache": ("fakeregfile_128x64", 5, "south", 0.0),
     "u_reorder": ("fakeregfile_128x64", 4, "south", 0.0),
 }

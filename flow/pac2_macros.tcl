@@ -30,8 +30,7 @@ proc snap_to_pin_tracks {master x y orientation upward} {
 }
 
 # Place a group in a row from the west edge of its first channel, each macro behind its pin
-# channel with its pins on tracks, and block the channel for cells. A group with an inset
-# stands that far in from its core edge, and its channel reaches out to the group beyond it.
+# channel with its pins on tracks, and block the channel for cells
 proc place_group {row macros start inset} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -47,10 +46,10 @@ proc place_group {row macros start inset} {
 
         # North row hangs from the core's north edge, mirrored so that clock pins face the centre
         if {$row eq "north"} {
-            set y [expr {[$core yMax] - round($inset * $dbu) - [$master getHeight]}]
+            set y [expr {[$core yMax] - [$master getHeight]}]
             set orientation MX
         } else {
-            set y [expr {[$core yMin] + round($inset * $dbu)}]
+            set y [$core yMin]
             set orientation R0
         }
         lassign [snap_to_pin_tracks $master [expr {round($x * $dbu)}] $y $orientation [expr {$row eq "south"}]] x y
@@ -59,28 +58,21 @@ proc place_group {row macros start inset} {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
         $inst setPlacementStatus FIRM
 
-        set channel_low $y
-        set channel_high [expr {$y + $height}]
-        if {$inset > 0 && $row eq "north"} {
-            set channel_high [expr {$y + $inset}]
-        } elseif {$inset > 0} {
-            set channel_low [expr {$y + $height - $inset}]
-        }
         odb::dbBlockage_create $block \
-            [expr {round(($x - $channel) * $dbu)}] [expr {round($channel_low * $dbu)}] \
-            [expr {round($x * $dbu)}] [expr {round($channel_high * $dbu)}]
+            [expr {round(($x - $channel) * $dbu)}] [expr {round($y * $dbu)}] \
+            [expr {round($x * $dbu)}] [expr {round(($y + $height) * $dbu)}]
         puts "pac2_macros.tcl: [$inst getName] at [format {%.3f %.3f} $x $y] $orientation"
         incr index
     }
 }
 
-# Place the groups, tier 0 first
+# Place the groups
 set plan [rows::plan]
-foreach group {vertex_cache reorder_queue clip_queue polygon_buffer polygon_buffer_bank1} {
+foreach group {vertex_cache polygon_buffer_bank1 reorder_queue clip_queue polygon_buffer} {
     place_group {*}[dict get $plan $group]
 }
 
-# Every macro must belong to a group, and the two tiers of a column must not overlap
+# Every macro must belong to a group, and no two macros may overlap
 set block [ord::get_db_block]
 set macros {}
 foreach inst [$block getInsts] {

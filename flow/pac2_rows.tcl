@@ -7,11 +7,6 @@ namespace eval rows {
     variable edge_stub 15.0
     variable least_gap 14.0
 
-    # Space between the two tiers of a column. The supply grid of a macro leaves out the vias
-    # within the other macro's halo of 0.27 um, which on abutting macros takes every via of the
-    # lower tier's last VSS rail, 48 nm from its edge. Six M4 tracks keep both grids whole and
-    # the pins on their tracks.
-    variable tier_gap 0.288
 }
 
 # The macros of one group, by master and instance path, in bank order
@@ -40,16 +35,16 @@ proc rows::width {macros} {
 }
 
 # Each group's row, macros, west edge of its first channel in die coordinates, and inset from its
-# core edge in um: none for a group flush with the edge. The south
-# row has the vertex cache beside the intake at the west and the reorder queue beside the output
-# merge at the east. The north row has the clip queue beside the classifier at the west and the
-# polygon buffer beside the clip lanes at the east. Both banks of 32x46 macros do not fit in one
-# row, so bank 0 hangs from the north edge and bank 1 stands just below it, macro under macro,
-# and each column of two shares one pin channel. The gap in each row takes the north or south pins.
+# core edge in um: none for a group flush with the edge. The south row has the vertex cache beside
+# the intake at the west and the reorder queue beside the output merge at the east, with the
+# polygon buffer's bank 1 between them, its last macro against the reorder queue's first channel.
+# The north row has the clip queue beside the classifier at the west and bank 0 of the polygon
+# buffer at the east. Each bank is one row of macros with a pin channel each, because two tiers
+# that share a channel a column left that channel and the mouths below it short of tracks. The
+# gap in each row takes the north or south pins.
 proc rows::plan {} {
     variable edge_stub
     variable least_gap
-    variable tier_gap
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
@@ -67,21 +62,25 @@ proc rows::plan {} {
 
     set plan [dict create]
     dict set plan vertex_cache [list south $vertex_cache [expr {$west + $edge_stub}] 0.0]
-    dict set plan reorder_queue [list south $reorder_queue [expr {$east - $edge_stub - [rows::width $reorder_queue]}] 0.0]
+    set reorder_start [expr {$east - $edge_stub - [rows::width $reorder_queue]}]
+    dict set plan reorder_queue [list south $reorder_queue $reorder_start 0.0]
+    dict set plan polygon_buffer_bank1 [list south $polygon_bank1 [expr {$reorder_start - [rows::width $polygon_bank1]}] 0.0]
     dict set plan clip_queue [list north $clip_queue [expr {$west + $edge_stub}] 0.0]
-    set polygon_start [expr {$east - [rows::width $polygon_bank0]}]
-    set bank_height [expr {double([[[lindex $polygon_bank0 0] getMaster] getHeight]) / $dbu}]
-    dict set plan polygon_buffer [list north $polygon_bank0 $polygon_start 0.0]
-    dict set plan polygon_buffer_bank1 [list north $polygon_bank1 $polygon_start [expr {$bank_height + $tier_gap}]]
+    dict set plan polygon_buffer [list north $polygon_bank0 [expr {$east - [rows::width $polygon_bank0]}] 0.0]
 
-    # Check the gaps between the groups of each row
-    foreach {row first second} {south vertex_cache reorder_queue north clip_queue polygon_buffer} {
+    # Check the gaps between the groups of each row: the pin gap of at least the least gap, and
+    # no overlap where bank 1 meets the reorder queue
+    foreach {row first second least} {south vertex_cache polygon_buffer_bank1 least north clip_queue polygon_buffer least
+            south polygon_buffer_bank1 reorder_queue none} {
         lassign [dict get $plan $first] - macros start
         set gap [expr {[lindex [dict get $plan $second] 2] - $start - [rows::width $macros]}]
-        if {$gap < $least_gap} {
-            error "pac2_rows.tcl: the $row row leaves [format %.2f $gap] um between its groups"
+        set floor [expr {$least eq "least" ? $least_gap : -1e-6}]
+        if {$gap < $floor} {
+            error "pac2_rows.tcl: $first and $second leave [format %.2f $gap] um between them"
         }
-        dict set plan ${row}_gap [list [expr {$start + [rows::width $macros]}] [lindex [dict get $plan $second] 2]]
+        if {$least eq "least"} {
+            dict set plan ${row}_gap [list [expr {$start + [rows::width $macros]}] [lindex [dict get $plan $second] 2]]
+        }
     }
     return $plan
 }

@@ -24,9 +24,14 @@ if {[info exists ::env(ROWS_TCL)] && $::env(ROWS_TCL) ne ""} {
 
 namespace eval pins {
     # Pins stand in slots that alternate between the edge's two layers, so each layer's pins
-    # are 0.192 um apart. The attribute pins use M6 alone, one every 0.192 um.
+    # are 0.192 um apart. The attribute pins use M6 alone, one every 0.192 um. A design may
+    # give the setup link wider slots (PIN_ORDER_SETUP_SLOT).
     variable slot 0.096
     variable attribute_slot 0.192
+    variable setup_slot $slot
+    if {[info exists ::env(PIN_ORDER_SETUP_SLOT)] && $::env(PIN_ORDER_SETUP_SLOT) ne ""} {
+        set setup_slot $::env(PIN_ORDER_SETUP_SLOT)
+    }
 }
 
 # List a bus from its highest bit down
@@ -102,7 +107,7 @@ pins::place west [concat vtx_valid vtx_ready [pins::bus vtx_data 287]] {M4 M6} $
 
 # East edge: attribute bus, then the setup link below it
 set low [pins::place east [pins::bus attr_out_data 319] M6 $attribute_high -1 $pins::attribute_slot]
-pins::place east [concat setup_valid setup_ready [pins::bus setup_data 223]] {M4 M6} $low -1 $pins::slot
+pins::place east [concat setup_valid setup_ready [pins::bus setup_data 223]] {M4 M6} $low -1 $pins::setup_slot
 
 # North edge: clock, resets and ring, centered in the gap between the north groups, where the
 # clock root and the ring's port registers sit
