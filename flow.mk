@@ -25,6 +25,8 @@ PLACE_INPUTS ?= flow/pac2_port_regions.tcl flow/spare_cells.tcl flow/scan_stitch
 CHECK_DESIGN ?= pac2
 SPARE_TIES ?= by_input
 SIGNOFF_CONFIG ?= signoff/pac2.toml
+CTS_INPUTS ?= flow/pac2_cts_setup.tcl flow/pac2_cts_repair.tcl
+LAYOUT_CTS_OPTIONS := $(LAYOUT_CTS_OPTIONS_PAC2)
 endif
 
 .PHONY: pac2-%
@@ -175,7 +177,7 @@ $(PAC_BUILD)/3_3_place_gp.odb: $(PAC_BUILD)/2_floorplan.odb $(call stamp,$(PLACE
 $(PAC_BUILD)/3_place.odb: $(PAC_BUILD)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(PAC_BUILD)/4_cts.odb: $(PAC_BUILD)/3_place.odb $(call stamp,flow/cts.mk flow/cts_setup.tcl flow/cts_repair.tcl tools/tools.mk)
+$(PAC_BUILD)/4_cts.odb: $(PAC_BUILD)/3_place.odb $(call stamp,flow/cts.mk flow/cts_setup.tcl flow/cts_repair.tcl tools/tools.mk $(CTS_INPUTS))
 	$(ORFS) do-cts
 
 $(PAC_BUILD)/5_1_grt.odb: $(PAC_BUILD)/4_cts.odb $(call stamp,flow/route.mk)

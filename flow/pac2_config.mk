@@ -16,3 +16,13 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pac2_macros.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/pac2_port_regions.tcl
 export SPARE_TIES = by_input
 export SPARE_PLACEMENT = firm
+
+# Clock tree: pac's buffers and clusters at a slew of 50 ps at the registers (the tree builder's
+# options in the tools' make include), BUFx12f over each sink cluster, a non-default rule on every
+# level above the registers, and no latency asked of any register. The input-port registers get
+# spines of their own after the tree, and the trim aims at pac2's own offset.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pac2_cts_setup.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+    -root_buf BUFx24_ASAP7_75t_L -sink_clustering_size 35 -sink_clustering_buffer BUFx12f_ASAP7_75t_L \
+    -apply_ndr full $(CTS_TOOL_OPTIONS)
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/pac2_cts_repair.tcl
