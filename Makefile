@@ -11,7 +11,7 @@ include tests/views/views.mk
 include flow/eco.mk
 
 .PHONY: all picture test model model-test unit-test cases bench mutants coverage lanes lanes-mutants ci ci-signoff signoff
-.PHONY: pac2-bench pac2-coverage pac2-mutants pac2-unit pac2-ci-signoff pac2-flow-ci pac2-equivalence pac2-sim pac2-ci
+.PHONY: pac2-bench pac2-coverage pac2-mutants pac2-unit pac2-ci-signoff pac2-flow-ci pac2-equivalence pac2-sim pac2-ci signoff-pac2
 
 # Every result, from synthesis to the hand-off views
 all: handoff
@@ -139,6 +139,19 @@ pac2-picture: $(PAC2_PICTURE_DEF) doc/scripts/floorplan_picture.py doc/scripts/l
 
 # What CI runs on every landing for pac2
 pac2-ci: pac2-ci-signoff pac2-unit pac2-flow-ci pac2-equivalence
+
+# pac2's release: its views from a clean build, the project's checks of its final layout, its
+# simulations and equivalence, then its whole sign-off under the release bars at the 10 jobs
+# whose memory was measured
+PAC2_RELEASE_JOBS ?= 10
+
+.PHONY: signoff-pac2
+signoff-pac2:
+	$(PAC2_MAKE) handoff
+	$(PAC2_MAKE) check-final
+	$(PAC2_MAKE) scan-sim reset-sim
+	$(PAC2_MAKE) equivalence EQUIVALENCE_STAGE=6_final EQUIVALENCE_DIR=$(PAC2_BUILD)/test/equivalence_final
+	$(SIGNOFF) run $(PAC2_CONFIG) -j $(PAC2_RELEASE_JOBS) --release
 
 # ECO A on the final layout: the patched layout and its views, then every check of it and its own
 # whole sign-off
