@@ -280,20 +280,67 @@ clipper unit bench's six cases at two lanes and two buffer banks, with no listed
 model test holds the testbench's expected ID fields to the reference model's value for each
 macro.
 
-Three of ``pac2``'s surviving mutants are those of ``pac`` and of three lanes below (bit 6 of the
-clip queue's count, the pass engine's enable behind its own gate, and the encoder's overflow
-constant). Two more survive and are listed here as misses:
+The last mutant draw on ``pac2`` catches 26 of 30 mutants over all modules and 19 of 20 in control
+logic, which meets both bars. Five survive. By the reasoning below none of them changes a port
+under traffic that keeps the interface's rules, so no run that keeps those rules is expected to
+catch them. The reasoning is not a proof, and each stands as a listed miss:
 
-* The vertex port's idle flag computed from its arrival register alone, ignoring the skid
-  buffer. The flag matters only to a commit, which waits until every unit has been idle for
-  seven cycles, and a vertex waits in the skid buffer only while the assembler waits for its
-  slot word inside the unit, so the other units are not all idle then.
-* Bit 2 of a context's worst need written at admission. That value is read only before the
-  context's first pass ends, and passes start oldest first.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
 
-Each of the two was applied to the RTL by hand, and all twelve runs (and the six unit cases for
-the second) came out cycle for cycle as without it. This is not a proof that either is
-equivalent.
+   * - Row
+     - Mutant
+     - Why no run catches it
+   * - 11
+     - The vertex port's idle flag taken from its arrival register alone, ignoring the skid
+       buffer
+     - The flag matters only to a commit, which applies after seven idle cycles in a row. A vertex
+       stays in the skid buffer only while the intake holds it, because its slot is still valid
+       or its previous vertex is still in the intake pipeline. Under the slot protocol the word
+       that releases the slot has been handshaken by then, so another unit is busy until shortly
+       before the vertex moves on, well inside the seven idle cycles that a commit needs. A vertex
+       that passes straight through shows the flag for one cycle between two busy ones. Only a
+       vertex for a valid slot whose release is never sent, which breaks the protocol, would let
+       the mutant apply a commit where the RTL waits, and the interface gives no outcome for that
+       traffic.
+   * - 14
+     - Bit 6 of the clip queue's count stuck at zero
+     - The count never reaches 64 (see Mutants below). A proof of that bound was tried on the
+       classifier, the clip queue and the clipper with the lanes, the distance unit and the
+       memories cut to free values, using the PDR engine of sby. It gave no answer within
+       24 minutes, so it is not a proof, and its harness is not kept.
+   * - 20
+     - Bit 29 of the encoder's overflow value inverted in lane 1, component 1 (y, w, d1, d3 and
+       b2)
+     - A cut starts from the endpoint P of smaller distance magnitude, and the two distances have
+       opposite signs, so the denominator is at least twice ``d(P)``. The reciprocal lies below
+       the exact value for every significand (one exhaustive run over the 2^23 significands,
+       outside the project's scripts, found each times ``pac_fp.recip_significand`` of it at most
+       2^47 - 8), so t is at most 0.5, and each
+       rounded step then keeps the result between the two endpoints' components. A finite
+       component never overflows. Only d1 or d3 of a vertex that holds an infinity or a NaN
+       there, with its plane disabled, can overflow, and that value is read only by a pass of its
+       own plane, whose enable rejects the triangle as non-finite.
+   * - 29
+     - Bit 2 of a context's worst need inverted where admission writes it
+     - The admission value stands until the context's first pass ends, and only the room of
+       younger contexts reads it. Passes start with the oldest ready context, so a younger one
+       starts only after this first pass has started, and by a count of the engine's pipeline,
+       not simulated, at most four younger first passes (four entries each) start before it ends. The room beside the context is then at least
+       64 less 21 less 16 entries, against the 20 at most that such a pass asks for, so no
+       decision changes whichever way the bit turns.
+   * - 95
+     - The pass engine's enable stuck at one on its read-tag registers
+     - Those registers are clocked by a gate that opens, outside reset and scan shift, only when
+       the enable is already high. The mutant therefore differs only by loading them during a
+       core reset. Each use of them is qualified by ``x_valid`` or by a later stage's valid
+       flag, and ``x_valid`` stays low until their first load after the reset, made with the
+       first read of the first pass. The values loaded in reset therefore pass down the engine
+       with every valid flag low.
+
+Rows 11 and 29 were applied to the RTL by hand, and all twelve runs (and the six unit cases for
+row 29) came out cycle for cycle as without them. This is not a proof that either is equivalent.
 
 Clipper unit bench
 ------------------
