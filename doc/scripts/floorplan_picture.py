@@ -32,12 +32,14 @@ MACRO_COLOR = 0xC6D4E6
 MACRO_FRAME = 0x3E4A57
 INK = 0x202020
 
-# Macro groups by master and instance path, as the row plan finds them
+# Macro groups by master and instance path, as the row plan finds them, and whether a design may
+# lack the group (pac has no second polygon buffer bank)
 MACRO_GROUPS = [
-    ("vertex cache", "fakeregfile_128x64", "*u_vertex_cache*"),
-    ("reorder queue", "fakeregfile_128x64", "*u_reorder*"),
-    ("clip queue", "fakeregfile_64x64", "*u_clip_queue*"),
-    ("polygon buffer", "fakeregfile_32x46", "*u_polygon_buffer*"),
+    ("vertex cache", "fakeregfile_128x64", "*u_vertex_cache*", False),
+    ("reorder queue", "fakeregfile_128x64", "*u_reorder*", False),
+    ("clip queue", "fakeregfile_64x64", "*u_clip_queue*", False),
+    ("polygon buffer", "fakeregfile_32x46", "u_clipper.u_polygon_buffer*", False),
+    ("polygon bank 1", "fakeregfile_32x46", "u_clipper.gen_second_bank.u_polygon_buffer*", True),
 ]
 
 # Pin groups by port name
@@ -276,9 +278,11 @@ def main():
     # Find the macro groups, and every macro in exactly one
     groups = []
     grouped = set()
-    for name, master, pattern in MACRO_GROUPS:
+    for name, master, pattern, optional in MACRO_GROUPS:
         members = [macro for macro in macros
                    if macro["master"] == master and fnmatch.fnmatchcase(macro["name"], pattern)]
+        if not members and optional:
+            continue
         if not members:
             fail(f"no {master} under {pattern} for the {name}")
         groups.append((name, members))
