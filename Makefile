@@ -83,15 +83,15 @@ signoff: handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release
 
 # pac2, the two-lane derivative with a two-bank polygon buffer. Its testbench runs are pac's with
-# PAC_TB_PAC2, which instantiates pac2 and expects its block code, and its bench goals are judged
-# with them.
+# PAC_TB_PAC2, which instantiates pac2 and expects its block code. Its goals are judged in a whole
+# sign-off only, because the die-area goal needs the layout; each clip run fails above 5.0 itself.
 PAC2_CONFIG = signoff/pac2.toml
 PAC2_BUILD = build/pac2
 SIGNOFF_JOBS ?=
 PAC2_SIGNOFF = $(SIGNOFF) run $(PAC2_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 pac2-bench:
-	$(PAC2_SIGNOFF) --only lock,design,bench,goals --out build/signoff/pac2_bench
+	$(PAC2_SIGNOFF) --only lock,design,bench --out build/signoff/pac2_bench
 
 pac2-coverage:
 	$(PAC2_SIGNOFF) --only coverage --out build/signoff/pac2_coverage
@@ -100,7 +100,7 @@ pac2-mutants:
 	$(PAC2_SIGNOFF) --only mutants --out build/signoff/pac2_mutants
 
 pac2-ci-signoff:
-	$(PAC2_SIGNOFF) --only lock,design,bench,goals,coverage,mutants --out build/signoff/pac2_ci
+	$(PAC2_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/pac2_ci
 
 # Clipper unit bench at two lanes and two buffer banks
 PAC2_UNIT_DIR ?= build/unit/clipper_pac2
@@ -139,6 +139,17 @@ pac2-picture: $(PAC2_PICTURE_DEF) doc/scripts/floorplan_picture.py doc/scripts/l
 
 # What CI runs on every landing for pac2
 pac2-ci: pac2-ci-signoff pac2-unit pac2-flow-ci pac2-equivalence
+
+# Checks of pac2's hand-off views, against its last whole sign-off
+PAC2_VIEWS = $(PAC2_BUILD)/views/pac2
+
+.PHONY: pac2-check-views
+pac2-check-views:
+	$(MAKE) --no-print-directory PAC2=1 PAC_BUILD=$(PAC2_BUILD) check-views \
+	    VIEW_GDS=$(PAC2_VIEWS).gds VIEW_LEF=$(PAC2_VIEWS).lef VIEW_NETLIST=$(PAC2_VIEWS).v VIEW_SPEF=$(PAC2_VIEWS).spef \
+	    VIEW_FUNC_SDC=$(PAC2_VIEWS)_func_CORNER.sdc VIEW_SHIFT_SDC=$(PAC2_VIEWS)_shift_CORNER.sdc \
+	    VIEW_LIBERTY_SS=$(PAC2_VIEWS)_SS.lib VIEW_LIBERTY_FF=$(PAC2_VIEWS)_FF.lib \
+	    VIEW_SIGNOFF_DIR=build/signoff/pac2 VIEW_CHECK_DIR=build/viewcheck_pac2
 
 # pac2's release: its views from a clean build, the project's checks of its final layout, its
 # simulations and equivalence, then its whole sign-off under the release bars at the 10 jobs
