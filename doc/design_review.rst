@@ -350,3 +350,52 @@ derivative ``pac2``.
      - pac2's configuration has no die-area goal. The outline is stated at pac2's RTL freeze in
        the specification and joins the locked limits before closure.
      - ``signoff lock``; the specification's section RTL freeze of pac2
+   * - 40
+     - pac2's tree would be built from settings that pac also reads: the tree's settings, the
+       root trim with its aim, the route settings and the wire values are shared, and a tree or
+       tie change made there changes pac's final DEF and ECO A's patched DEF, found only at the
+       release run.
+     - high
+     - pac2's tree options, trim, spines and tie settings stand in its own settings and scripts
+       (``flow/pac2_config.mk``, ``flow/pac2_cts_setup.tcl``, ``flow/pac2_cts_repair.tcl`` and
+       pac2's entry in the tools' make include); pac's are unchanged. pac and ECO A are rebuilt
+       and compared byte for byte once the tree change lands, and again in the release run.
+     - pac rebuilt from synthesis after the tree change (commit ``24f57a8``): netlist
+       ``881fd408...``, final DEF ``3c98fe22...`` and final database ``1187182c...``, and ECO A's
+       patched DEF ``90eea1e1...``, each byte for byte release 1.3's (``runs/pac2_closure.rst``,
+       section pac and ECO A); again in the release run
+   * - 41
+     - Tree designs judged on the wrong figures. Before extraction the arrivals are read on
+       placement estimates, which on P1 read 390.7 ps of insertion against 370.8 ps final, and a
+       trim aimed at SS alone lands TT and FF later.
+     - medium
+     - The tree step only ranks candidates. A design counts on an extracted layout's clock report
+       at SS, TT and FF, and pac2's trim aim comes from its own extracted layouts.
+     - ``runs/pac2_closure.rst``, tables of the counted designs (design A: miss on layout A1;
+       design B: hit on layout P3, mean -3.1, +0.1 and +2.1 ps from the balance point)
+   * - 42
+     - pac2's static drop against the chip's share: with the chip's own 9.8 mV, pac2's 0.61% on
+       run P2 (4.3 mV) makes 14.1 mV against the 14.0 mV of 2% at 0.70 V, and a new tree and more
+       hold buffers add power.
+     - medium
+     - pac2's section of the integration notes gives its own drop on the final layout and the
+       chip's share that it leaves, against the aim of at most 0.60%.
+     - Sign-off's ir check of run P3: 0.70% (4.9 mV), over the 0.60% aim, so the integration
+       notes give the chip 1.30% (9.1 mV) where pac leaves it 1.40% (``runs/pac2_closure.rst``)
+   * - 43
+     - The balance-point fallback would stop the release: the project's final check judges the
+       mean against pac's point, so a pac2 that publishes its own point never passes it.
+     - medium
+     - Not needed: design B meets pac's point at every corner, so pac2's clock report judges its
+       mean against pac's point as pac's does. The 350 ps insertion is judged in every case.
+     - ``make pac2-check-final`` on run P3 (clock report, all checks pass); ``make -n
+       signoff-pac2``
+   * - 44
+     - Session time and memory of three whole sign-offs in series, none side by side at 28 to
+       30 GB each on 47 GiB, and CI at 23 minutes against its 20 minute aim.
+     - medium
+     - No separate release-bar run: the release run gives it, with pac2's sign-off at the 10
+       jobs whose memory was measured (``PAC2_RELEASE_JOBS``). CI runs its function and layout
+       steps in two lanes side by side.
+     - CI step timings in a fresh clone with an empty ``HOME`` (``README.rst``, section Using
+       the repository); the release run's record, when it is made

@@ -1031,9 +1031,9 @@ Derivative pac2
 
 ``pac2`` is laid out by the same scripts as ``pac``, with its own outline, pin order, macro row
 plan and port fences (``flow/pac2_*``). Build it with ``make pac2-TARGET``, for example
-``make pac2-gds``, into ``build/pac2``. Its figures below come from run P1, the first full pass
-on the netlist of the RTL that decodes w in the vertex port, built at eight threads in
-``build/pac2``.
+``make pac2-gds``, into ``build/pac2``. Its figures below come from run P3, the layout that
+closes pac2 (``runs/pac2_closure.rst``), built at eight and ten threads, except where a run is
+named.
 
 Outline
 ~~~~~~~
@@ -1049,16 +1049,18 @@ The floorplan check counts 17,120.7 um2 of cells after the scan swap and reads 5
 Macro rows
 ~~~~~~~~~~
 
-The south row and the clip queue are placed as in pac. The polygon buffer has two banks of seven
-``fakeregfile_32x46``, and 14 of them with their channels take 169.1 um, which leaves no room in
-the north row for the clip queue and the north pins. Bank 0 therefore hangs from the north core
-edge at the east end, and bank 1 stands directly below it, macro under macro. Both macros of a
-column face west and share the column's 6 um pin channel, which reaches over both tiers.
+The clip queue, the vertex cache and the reorder queue are placed as in pac. The polygon buffer
+has two banks of seven ``fakeregfile_32x46``, and 14 of them with their channels take 169.1 um,
+which leaves no room in the north row for the clip queue and the north pins. Bank 0 hangs from
+the north core edge at the east end. Bank 1 stands in the south row between the vertex cache and
+the reorder queue, with its last macro against the reorder queue's first channel, and the gap
+between it and the vertex cache (15.0 um) takes the scan pins. Every macro faces west behind a
+6 um pin channel of its own.
 
-The tiers stand 0.288 um apart. The macro grid leaves out every via within 0.27 um of another
-macro, and with abutting tiers that takes all the vias of the lower macro's last VSS rail, which
-lies 48 nm from its edge. A gap of six M4 tracks keeps both grids whole and the pins of both
-tiers on their M4 tracks. The floorplan check holds bank 1 at 17.088 um from the north edge.
+Runs P1 and P2 stood bank 1 directly below bank 0, macro under macro, with one channel a column
+for both tiers. The channels and their mouths were then short of tracks, and the pin nets of the
+columns east of the first crossed the buffer on M6, the only horizontal layer over a macro: 375
+of P2's 582 overflowing global-route edges lay there. With one tier a row, 6 lay there.
 
 .. list-table:: Macro groups of pac2
    :header-rows: 1
@@ -1069,6 +1071,9 @@ tiers on their M4 tracks. The floorplan check holds bank 1 at 17.088 um from the
    * - Vertex cache
      - 5 x ``fakeregfile_128x64``
      - South, 15 um from the west core edge
+   * - Polygon buffer, bank 1
+     - 7 x ``fakeregfile_32x46``
+     - South, ending at the reorder queue's first channel
    * - Reorder queue
      - 4 x ``fakeregfile_128x64``
      - South, ending 15 um from the east core edge
@@ -1077,10 +1082,16 @@ tiers on their M4 tracks. The floorplan check holds bank 1 at 17.088 um from the
      - North, 15 um from the west core edge
    * - Polygon buffer, bank 0
      - 7 x ``fakeregfile_32x46``
-     - North, flush with the north edge, ending at the east core edge
-   * - Polygon buffer, bank 1
-     - 7 x ``fakeregfile_32x46``
-     - Below bank 0, 0.288 um apart, in the same columns
+     - North, ending at the east core edge
+
+Pins
+~~~~
+
+The pin order is pac's with two differences, both written by ``make pac2-pin-order`` into
+``flow/pac2_pin_order.tsv``. The scan pins stand in the south row's gap west of bank 1, and the
+setup link's 226 pins take slots of 0.192 um, twice pac's, from 54.0 down to 10.6 um on the east
+edge. At pac's pitch each 0.57 um row of global-route cells beside those pins carried six pins,
+their port nets and the nets into the port registers, and 72 edges there overflowed.
 
 Port fences
 ~~~~~~~~~~~
@@ -1126,8 +1137,8 @@ Supply grid
 ~~~~~~~~~~~
 
 The grid is pac's (section Power grid). Its macro grid takes every ``fakeregfile_*`` instance,
-so all 28 macros get M5 straps over their M4 rails, joined to the core's M6 straps, both tiers
-of the polygon buffer included. Sign-off's drop of pac2 has not been run yet.
+so all 28 macros get M5 straps over their M4 rails, joined to the core's M6 straps. Sign-off's
+static drop on run P3 is given in the integration notes.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1137,46 +1148,60 @@ Each spare input that a low level leaves free to switch (NOR2, AOI22, OAI22 and 
 the flops' data inputs) gets a tie cell of its own, and the other inputs share the cluster's
 tie cell. Timing repair would otherwise ask for a tie cell for each such input, which it cannot
 give under dont_touch. The clusters are placed firm, so the legalizer after the tree cannot
-spread them. Run P1 has 97 clusters, 68 on the lattice and 29 added, 5,731 spare cells of
-492.4 um2 (2.50% of the cell area), and every cell lies within 18.31 um of a full cluster.
+spread them. Run P3 has 95 clusters and the ring clock's group, 5,613 spare cells of 482.3 um2
+(2.50% of the cell area), and every cell lies within 18.68 um of a full cluster.
 
 Clock tree
 ~~~~~~~~~~
 
-The tree plan is pac's: LVT buffers from ``BUFx4`` to ``BUFx24``, sink clusters of 35, the
-56 macro clock pins on leaves of the register tree, input-port registers asked 20 ps ahead of
-the mean, and the root trim toward 287 ps on placement wires. The ring tree gets its delay
-buffers at the root as in pac.
+pac2's tree has settings and scripts of its own (``flow/pac2_config.mk``,
+``flow/pac2_cts_setup.tcl`` and ``flow/pac2_cts_repair.tcl``), and pac's stay as they are. The
+tree builder uses pac's LVT buffers from ``BUFx4`` to ``BUFx24`` and sink clusters of 35, with
+these differences, each from a cause found in the delay budget of run P2's tree
+(``runs/pac2_closure.rst``).
 
-On pac2 the tree builder gives a deeper tree than the trim can correct, because the trim can
-only add delay. In run P1 it built 11 levels and 1,174 buffers, and the trimmed mean on placement
-wires was 340.5 ps against the aim of 287 ps. Sink clusters of 64 moved it by 8 ps and took the
-320 registers of pass-through stage 2 outside the port window, so the plan is unchanged for now.
+* It aims at a slew of 50 ps at the register clock pins at SS, in place of the libraries' 33 ps,
+  so that each level reaches farther across the wider die. The sign-off limit of 60 ps at TT is
+  kept with room (the largest slew at a register in the builder's estimate is 50.8 ps at SS).
+* No latency is asked of any register. Any ask made the builder build the whole core tree 17 to
+  27 ps later.
+* Every sink cluster is driven by a ``BUFx12f``, and every level above the registers gets the
+  tree's non-default rule, twice the width and spacing.
+* The input-port registers of each of the four input fences are clocked from a spine of their
+  own: a ``BUFx24`` at the root drives a wide net to a ``BUFx24`` beside the fence, which drives
+  the fence's leaves, with delay buffers beside the fence sized toward each fence's aim. The
+  spines' lead is made of cells, so it scales with the corner as the tree's own delay does.
+* The root trim aims at 286 ps on placement wires, which puts the final mean about 2 ps ahead of
+  the balance point at SS, because pac2's tree lands TT and FF 2 to 3 ps later against it.
 
-.. list-table:: Core tree, run P1, clock report on the final layout
+The 56 macro clock pins hang on leaves of the register tree as in pac, and the ring's
+input-port leaves are fed from one level higher in the ring tree, whose root is delayed to the
+core tree's mean.
+
+.. list-table:: Core tree, run P3, clock report on the final layout
    :header-rows: 1
 
    * - Corner
      - Mean flop arrival (chip's balance point)
      - Insertion (limit 350 ps)
-     - Skew
-     - Farthest port register from the mean
+     - Skew (limit 80 ps)
+     - Latest input-port register
    * - SS
-     - 311.7 ps (261.2 ps)
-     - 370.8 ps
-     - 60.2 ps
-     - -25.8 ps
+     - 258.1 ps (261.2 ps)
+     - 317.1 ps
+     - 61.4 ps
+     - -18.4 ps
    * - TT
-     - 233.8 ps (193.9 ps)
-     - 279.6 ps
-     - 46.4 ps
-     - +20.9 ps
+     - 194.0 ps (193.9 ps)
+     - 235.5 ps
+     - 41.6 ps
+     - -7.4 ps
    * - FF
-     - 189.3 ps (156.1 ps)
-     - 233.5 ps
-     - 45.1 ps
-     - +21.2 ps
+     - 158.2 ps (156.1 ps)
+     - 192.0 ps
+     - 34.4 ps
+     - -0.6 ps
 
-The mean misses the balance point by 50.5, 39.9 and 33.2 ps, and the insertion at SS exceeds its
-limit at the latest flop (370.8 ps) and at the polygon buffer's clock pins (369.2 ps). Skew and
-the 30 ps port window pass.
+Every port register lies within 30 ps of the mean at every corner, and every input-port register
+ahead of it. The lead of the setup link's registers falls to 0.6 ps at FF, because their spine is
+the longest and its wire does not scale with the corner.

@@ -630,6 +630,124 @@ a register file, and no view can show how the register files behave at SS or FF.
 estimates until a characterized view of the register files exists. The views carry no noise or
 electromigration information and no power beyond the cells' own Liberty power.
 
+The two-lane derivative pac2
+----------------------------
+
+``pac2`` is a second macro with pac's function, ports, pin edges, clocks, modes, port budgets and
+ring protocol, two clip lanes and a polygon buffer of two banks (the specification, section
+Derivative pac2). Its figures come from run P3 (``runs/pac2_closure.rst``), whose whole sign-off
+passed every check and wrote pac2's record. Everything above holds for pac2 except what this
+section lists.
+
+.. list-table:: What differs from pac
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - pac2
+   * - Die
+     - 262.278 x 163.890 um, 28 register files, 103,258 synthesized and 128,833 placed cells
+   * - Block code in the ID register (ring address 0x005)
+     - 0x50A2
+   * - Views
+     - ``build/pac2/views/``: ``pac2.gds``, ``pac2.lef``, ``pac2_SS.lib``, ``pac2_TT.lib``,
+       ``pac2_FF.lib``, ``pac2.v``, ``pac2.spef``, ``pac2_func_SS.sdc`` to ``pac2_shift_FF.sdc``,
+       ``pac2.pins``, made by ``make pac2-handoff`` as for pac, each corner's Liberty in a session
+       of its own
+   * - Pin order
+     - ``flow/pac2_pin_order.tsv``: pac's pins and order, placed for pac2's die. The setup link's
+       pins stand 0.192 um apart, from 54.0 down to 10.6 um on the east edge, and the scan pins in
+       the south row's gap from 94.5 to 97.6 um
+   * - Clock report
+     - ``doc/pac2_clock_report.txt``
+   * - Accept latency
+     - 8 cycles, the limit (pac: 7)
+
+pac2 meets pac's balance point, so one chip clock plan serves both macros. Its clock report of
+run P3 judges the mean against 261.2, 193.9 and 156.1 ps, as pac's does.
+
+.. list-table:: Core clock of run P3, from the ``clk`` pin
+   :header-rows: 1
+
+   * - Corner
+     - Mean at the flops (from the balance point)
+     - Latest late arrival
+     - Skew over flops and macro clock pins
+   * - SS
+     - 258.1 ps (-3.1 ps)
+     - 317.1 ps
+     - 61.4 ps
+   * - TT
+     - 194.0 ps (+0.1 ps)
+     - 235.5 ps
+     - 41.6 ps
+   * - FF
+     - 158.2 ps (+2.1 ps)
+     - 192.0 ps
+     - 34.4 ps
+
+The input-port registers are clocked from spines of their own, 18 to 27 ps before the mean at SS
+and at least 0.6 ps before it at FF (the setup link's). Sign-off's port slacks of run P3 leave
+this window (``make pac2-port-window``):
+
+.. list-table:: Clock window at pac2's registers, run P3, worst of SS, TT and FF
+   :header-rows: 1
+
+   * - Interface
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+     - Block clock may be later by
+     - Block clock may be earlier by
+   * - Vertex link
+     - 218.4 ps
+     - 22.3 ps
+     - 362.3 ps
+     - 54.1 ps
+     - 22.3 ps
+     - 54.1 ps
+   * - Slot stream
+     - 328.7 ps
+     - 14.3 ps
+     - 446.9 ps
+     - 64.2 ps
+     - 14.3 ps
+     - 64.2 ps
+   * - Setup link
+     - 195.9 ps
+     - 22.3 ps
+     - 496.1 ps
+     - 43.6 ps
+     - 22.3 ps
+     - 43.6 ps
+   * - Attribute bus
+     - 267.7 ps
+     - 13.1 ps
+     - 413.5 ps
+     - 42.4 ps
+     - 13.1 ps
+     - 42.4 ps
+   * - Ring (``ring_clk``)
+     - 1,100.0 ps
+     - 9.0 ps
+     - 2,840.1 ps
+     - 35.9 ps
+     - 9.0 ps
+     - 35.9 ps
+
+So pac2's neighbors must see their mean ``clk`` arrival no more than 13.1 ps before and no more
+than 42.4 ps after pac2's mean, and the ring's neighbors within 9.0 ps before and 35.9 ps after
+its ``ring_clk`` mean. The early side is narrower than pac's (18.2 ps) and the late side wider
+(31.0 ps): a chip that places both macros must keep the neighbors of each within that macro's
+own window.
+
+Static drop: pac2 measured 4.9 mV, 0.70% (run P3, at 101.7 mW of workload power, 56.9 mW of it
+in the register files), over the aim of 0.60%. With pac2 the chip's own drop must stay within
+1.30% (9.1 mV), where pac leaves it 1.40% (9.8 mV), so a chip grid planned for pac alone does
+not serve pac2. pac2's power pins are pac's: ``VDD`` and ``VSS`` M9 straps 1.6 um wide, one of
+each every 10.8 um.
+
 Not yet verified
 ----------------
 

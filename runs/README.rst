@@ -309,6 +309,42 @@ the diagnosis and the fix.
      - 0
      - 19,734 um2
      - ``pac2_first_pass.rst``, ``pac2_memory.rst``
+   * - A1
+     - pac2 tree design A, final layout; clock report misses the mean
+     - +21.1 ps (routed)
+     - 0
+     - +6.6 ps (routed)
+     - 213
+     - 0
+     - not measured
+     - ``pac2_closure.rst``
+   * - A5 to A9
+     - pac2 tree variants, final layouts; figures of A9, the others in the record
+     - +18.4 ps (routed)
+     - 0
+     - +8.3 ps (routed)
+     - 262
+     - 0
+     - not measured
+     - ``pac2_closure.rst``
+   * - B1, B3, C1
+     - pac2 tree design B with port spines, final layouts; figures of C1
+     - +16.1 ps (routed)
+     - 0
+     - +7.4 ps (routed)
+     - 187
+     - 0
+     - not measured
+     - ``pac2_closure.rst``
+   * - P3
+     - pac2 whole sign-off, 28 checks passed, record row written
+     - +37.4 ps (sign-off)
+     - 0
+     - +9.0 ps (sign-off)
+     - 169
+     - 0
+     - 19,284 um2
+     - ``pac2_closure.rst``
 
 Trials of other lane counts stop at placement and are not closed; their cell area is the
 synthesized one.
