@@ -149,7 +149,7 @@ pac2-check-views:
 	    VIEW_GDS=$(PAC2_VIEWS).gds VIEW_LEF=$(PAC2_VIEWS).lef VIEW_NETLIST=$(PAC2_VIEWS).v VIEW_SPEF=$(PAC2_VIEWS).spef \
 	    VIEW_FUNC_SDC=$(PAC2_VIEWS)_func_CORNER.sdc VIEW_SHIFT_SDC=$(PAC2_VIEWS)_shift_CORNER.sdc \
 	    VIEW_LIBERTY_SS=$(PAC2_VIEWS)_SS.lib VIEW_LIBERTY_FF=$(PAC2_VIEWS)_FF.lib \
-	    VIEW_SIGNOFF_DIR=build/signoff/pac2 VIEW_CHECK_DIR=build/viewcheck_pac2
+	    VIEW_SIGNOFF_DIR=build/signoff/pac2 VIEW_CHECK_DIR=build/viewcheck_pac2 VIEW_DESIGN=pac2
 
 # pac2's release: its views from a clean build, the project's checks of its final layout, its
 # simulations and equivalence, then its whole sign-off under the release bars at the 10 jobs

@@ -58,9 +58,10 @@ def number(text, where):
 
 
 def lef_pins(path):
-    macro = re.search(r"^MACRO\s+pac\b(.*?)^END\s+pac\b", read_text(path, "block LEF"), re.M | re.S)
+    design = os.environ.get("VIEW_DESIGN", "pac")
+    macro = re.search(rf"^MACRO\s+{design}\b(.*?)^END\s+{design}\b", read_text(path, "block LEF"), re.M | re.S)
     if not macro:
-        raise CheckError(f"{path}: no MACRO pac")
+        raise CheckError(f"{path}: no MACRO {design}")
     pins = {}
     for name, body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", macro.group(1), re.M | re.S):
         use = re.search(r"USE\s+(\w+)", body)
@@ -77,12 +78,13 @@ def lef_pins(path):
 
 def liberty_pins(path):
     text = read_text(path, "block Liberty")
-    cell = re.search(r'\bcell\s*\(\s*"?pac"?\s*\)', text)
+    design = os.environ.get("VIEW_DESIGN", "pac")
+    cell = re.search(rf'\bcell\s*\(\s*"?{design}"?\s*\)', text)
     if not cell:
-        raise CheckError(f"{path}: no cell pac")
+        raise CheckError(f"{path}: no cell {design}")
     pins = dict(re.findall(r'\bpin\s*\(\s*"?([^")]+)"?\s*\)\s*\{\s*direction\s*:\s*(\w+)', text[cell.end():]))
     if not pins:
-        raise CheckError(f"{path}: no pins in cell pac")
+        raise CheckError(f"{path}: no pins in cell {design}")
     return pins
 
 
@@ -152,7 +154,8 @@ def write_top(pins, path):
         connections.append(f".{base}({{{', '.join(bits)}}})")
     text = ["// Written by tests/views/check_top.py", f"module pac_top ({', '.join(ports)});"]
     text += declarations + cells
-    text += ["  pac block (\n    " + ",\n    ".join(connections) + ");", "endmodule"]
+    design = os.environ.get("VIEW_DESIGN", "pac")
+    text += [f"  {design} block (\n    " + ",\n    ".join(connections) + ");", "endmodule"]
     path.write_text("\n".join(text) + "\n")
 
 

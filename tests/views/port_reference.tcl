@@ -5,7 +5,7 @@ foreach lib $::env(REFERENCE_LIBS) {
     read_liberty $lib
 }
 read_verilog $::env(REFERENCE_NETLIST)
-link_design pac
+link_design $::env(VIEW_DESIGN)
 read_sdc $::env(REFERENCE_SDC)
 read_spef $::env(REFERENCE_SPEF)
 

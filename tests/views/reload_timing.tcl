@@ -5,7 +5,7 @@ foreach lib $::env(RELOAD_LIBS) {
     read_liberty $lib
 }
 read_verilog $::env(RELOAD_NETLIST)
-link_design pac
+link_design $::env(VIEW_DESIGN)
 read_sdc $::env(RELOAD_SDC)
 read_spef $::env(RELOAD_SPEF)
 

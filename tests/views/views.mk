@@ -7,6 +7,8 @@ endif
 # The views are checked where they stand and never rebuilt, so no rule here names them as
 # prerequisites. Each script fails on a missing input instead.
 VIEW_CHECK_DIR ?= build/viewcheck
+VIEW_DESIGN ?= pac
+export VIEW_DESIGN
 VIEW_GDS ?= $(VIEW_DIR)/pac.gds
 VIEW_LEF ?= $(VIEW_DIR)/pac.lef
 VIEW_NETLIST ?= $(VIEW_DIR)/pac.v
@@ -60,5 +62,5 @@ check-views-reload:
 
 # Top cell, outline and pin labels of the GDS against the LEF
 check-views-gds:
-	@$(PYTHON) $(PROJECT_ROOT)/tests/views/check_gds.py --gds $(VIEW_GDS) --lef $(VIEW_LEF) \
+	@$(PYTHON) $(PROJECT_ROOT)/tests/views/check_gds.py --gds $(VIEW_GDS) --lef $(VIEW_LEF) --cell $(VIEW_DESIGN) \
 	    --layer-map $(VIEW_LAYER_MAP) --tolerance $(VIEW_PIN_TOLERANCE)
