@@ -748,6 +748,12 @@ in the register files), over the aim of 0.60%. With pac2 the chip's own drop mus
 not serve pac2. pac2's power pins are pac's: ``VDD`` and ``VSS`` M9 straps 1.6 um wide, one of
 each every 10.8 um.
 
+``make pac2-check-views`` checks pac2's views as ``make check-views`` does pac's. On run P3 the
+netlist reload and the GDS pass, and the timing model in the small top is up to 7.5 ps more
+generous than sign-off at SS on east-edge outputs (the setup link's output setup 502.7 against
+496.1 ps, and the hold of ``setup_valid``, ``setup_data[148]`` and two ``attr_out_data`` pins),
+over the check's 5 ps tolerance. Take those margins from the netlist view until that is traced.
+
 Not yet verified
 ----------------
 

@@ -337,7 +337,7 @@ the diagnosis and the fix.
      - not measured
      - ``pac2_closure.rst``
    * - P3
-     - pac2 whole sign-off, 28 checks passed, record row written
+     - pac2 whole sign-off with its record written, then SIGNOFF PASS
      - +37.4 ps (sign-off)
      - 0
      - +9.0 ps (sign-off)

@@ -266,7 +266,13 @@ The whole sign-off ``signoff run -j 10 signoff/pac2.toml --record`` took 55 minu
 views and the project's checks running beside it for its first 15, and peaked at 26.6 GiB over
 its process tree (``flow/memory_peak.py``). It passed 28 checks and wrote pac2's 19 figures to
 ``runs/signoff.csv``. Its record check failed on one item, because the pending row
-``pac2:record`` still stood with nothing failing under it, and the row was then removed::
+``pac2:record`` still stood with nothing failing under it, and the row was then removed. The
+same command run again alone on the same layout after the removal (commit ``d84efc4``, 45
+minutes, peak 27.7 GiB) ended SIGNOFF PASS and wrote the same figures::
+
+   SIGNOFF PASS pac2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The first run's record check::
 
    FAIL  record       0 of 1 items passed, 0 s
            fail pending/*: nothing fails under the pending row pac2:record: remove the row
@@ -327,8 +333,7 @@ DEF was already written.
 Not run or open
 ---------------
 
-* The sign-off of P3 does not end SIGNOFF PASS as run: its record check failed on the pending row
-  alone. A whole run after the row's removal has not been made here; the release run gives it.
+* The release bars (``--release``) have not been applied to P3; the release run gives them.
 * Global routing still overflows on 169 edges, most in the clipper's core.
 * The static drop of 0.70% misses the 0.60% aim, and its cause is not traced.
 * The lead of the setup link's input registers at FF is 0.6 ps, the least of any port group.
@@ -338,3 +343,12 @@ Not run or open
   warned on P2 no longer do.
 * The tree step's clock report of P3 was not run; its trimmed mean on placement wires is the
   layout tool's figure.
+* ``make pac2-check-views`` against the passing sign-off: the reload of the netlist, SPEF and
+  SDC (every figure within 5 ps of sign-off) and the GDS against the LEF pass. The timing model
+  fails six findings at SS, each a model margin better than sign-off's by more than the 5 ps
+  tolerance on an east-edge output: the setup link's output setup by 6.6 ps (502.7 against
+  496.1 ps), ``setup_valid``'s setup by 6.7 ps and the hold of ``setup_valid``,
+  ``setup_data[148]``, ``attr_out_data[0]`` and ``attr_out_data[10]`` by 5.4 to 7.5 ps. Not
+  traced; the Liberty views are optimistic there by that much.
+* The view checks were made design-aware for pac2 (``VIEW_DESIGN``); pac's own view check was
+  not run again after that change.
