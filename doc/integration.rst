@@ -504,7 +504,14 @@ figures below are those of layout G8 against sign-off's run G8, and all three ch
 
 To see a check fail, give it a faulty copy of a view through ``VIEW_LIBERTY_SS``,
 ``VIEW_FUNC_SDC``, ``VIEW_LEF`` or ``VIEW_GDS``. ``tests/views/faulty_view.py`` writes a copy
-with one arc shifted, a clock period changed, a pin moved or a label moved.
+with one setup arc shifted, one output's clock-to-output delay shifted on one edge, a clock period
+changed, a pin moved or a label moved.
+
+The top model check takes each link pin's worse edge. An output's margin comes from its block
+pin arrival, and the worst slack at the neighbor register can fall on the other edge, because the
+register's setup and hold times differ by edge; comparing that edge with sign-off, whose output
+figure is the worse edge, once made the model look up to 7.5 ps better than sign-off at pac2's
+east-edge outputs.
 
 A setup margin is the part of the period that the interface's budget and the block leave over,
 and a hold margin is the hold slack with a minimum external delay of zero. The model is the

@@ -404,6 +404,7 @@ def main():
             # load is derated like the rest of the neighbor's path, so that only the load's share of it
             # falls to the block.
             model = {}
+            edges = {}
             for analysis, pin, edge, slack, driver_input, block_arrival in rows:
                 interface = interface_of(pin)
                 if interface is None:
@@ -419,11 +420,17 @@ def main():
                     margin = periods[clock] + reference - setup_uncertainty - number(block_arrival, pin) - budget
                 else:
                     margin = number(block_arrival, pin) - reference - hold_uncertainty
-                model[(pin, analysis)] = margin
+                # A pin's margin is that of its worse edge
+                model[(pin, analysis)] = min(margin, model.get((pin, analysis), margin))
+                edges.setdefault((pin, analysis), set()).add(edge)
             missing = [f"{pin} {analysis}" for pin in links for analysis in ("max", "min")
                        if (pin, analysis) not in model]
             if missing:
                 raise CheckError(f"{corner}: no path through block pins {missing[:5]} at the top")
+            one_edge = [f"{pin} {analysis}" for pin in links for analysis in ("max", "min")
+                        if edges[(pin, analysis)] != {"rise", "fall"}]
+            if one_edge:
+                raise CheckError(f"{corner}: only one edge through block pins {one_edge[:5]} at the top")
             say(f"{corner}: {len(model)} margins from the top")
             results[corner] = (model, netlist, recorded)
     except CheckError as error:

@@ -42,6 +42,32 @@ def liberty(args):
     print(f"faulty_view.py: setup arc of {args.pin} changed by {args.add:+g} ps in {args.output}")
 
 
+def output(args):
+    # Shift the clock-to-output delay of one output pin on one edge, every table entry alike
+    text = Path(args.source).read_text()
+    start = text.find(f'pin("{args.pin}")')
+    if start < 0:
+        sys.exit(f"faulty_view.py: {args.source} has no pin {args.pin}")
+    end = closing(text, start)
+    shifted = 0
+    pieces = []
+    cursor = start
+    for match in re.finditer(rf"cell_{args.edge}\([^)]*\)\s*\{{", text[start:end]):
+        table_start = start + match.start()
+        table_end = closing(text, table_start)
+        table = re.sub(r'"([-0-9.,e]+)"', lambda found: '"' + ",".join(
+            f"{float(value) + args.add:.2f}" for value in found.group(1).split(",")) + '"',
+            text[table_start:table_end])
+        pieces.append(text[cursor:table_start] + table)
+        cursor = table_end
+        shifted += 1
+    if shifted == 0:
+        sys.exit(f"faulty_view.py: pin {args.pin} has no cell_{args.edge} table")
+    Path(args.output).write_text(text[:start] + "".join(pieces) + text[cursor:])
+    print(f"faulty_view.py: {shifted} cell_{args.edge} table(s) of {args.pin} changed by {args.add:+g} ps "
+          f"in {args.output}")
+
+
 def sdc(args):
     # Give one clock another period
     text = Path(args.source).read_text()
@@ -94,6 +120,11 @@ def main():
     part.add_argument("--pin", required=True)
     part.add_argument("--add", type=float, required=True, help="ps")
     part.set_defaults(run=liberty)
+    part = kinds.add_parser("output")
+    part.add_argument("--pin", required=True)
+    part.add_argument("--edge", choices=["rise", "fall"], required=True)
+    part.add_argument("--add", type=float, required=True, help="ps")
+    part.set_defaults(run=output)
     part = kinds.add_parser("sdc")
     part.add_argument("--clock", required=True)
     part.add_argument("--period", required=True)

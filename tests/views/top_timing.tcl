@@ -16,14 +16,17 @@ foreach sdc $::env(TOP_SDC) {
 # Check the model's period and pulse width against the top clocks
 report_check_types -min_period -min_pulse_width -violators
 
-# Write the worst path through each block pin, with the arrivals at the driver's input and at
-# the block pin
+# Write the worst paths through each block pin, both edges among them, with the arrivals at the
+# driver's input and at the block pin. The worst slack alone is not enough: at an output it can
+# take the edge that the capture register's setup or hold time favors, while the block pin's
+# worst arrival comes on the other edge. Paths that differ only in their edges count as one path
+# under -unique_paths_to_endpoint, so it is left out.
 set table [open $::env(TOP_TABLE) w]
 puts $table "# analysis\tblock_pin\tedge\tslack_ps\tdriver_input_ps\tblock_pin_ps"
 foreach analysis {max min} {
     set count 0
     foreach path_end [find_timing_paths -path_delay $analysis -group_path_count 100000 \
-        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        -endpoint_path_count 4] {
         set block_pin ""
         set driver_input none
         set block_arrival none
