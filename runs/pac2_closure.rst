@@ -315,10 +315,48 @@ The first run's record check::
      - 132,501, 59.6%
      - 128,833, 58.6%
 
-The drop rose from 0.61% to 0.70% at the same power. It is not yet traced: bank 1 moved 16 of
-the 28 register files' 2 mW each into the south row, which was not examined, and the aim of at
-most 0.60% is missed. The integration notes give pac2's own drop and the chip's share that it
-leaves.
+The drop rose from 0.61% to 0.70% at the same power, and the aim of at most 0.60% is missed.
+The integration notes give pac2's own drop and the chip's share that it leaves.
+
+``flow/drop_by_macro.py`` reads sign-off's drop analysis (``ir/VDD.voltage.csv`` and
+``ir/VDD.current.csv``) with the final DEF, and gives each register file its worst drop, the
+current that enters it through the vias from its M4 rails to the macro grid's M5 straps, and their
+ratio. On P3 and P2 it shows where the drop lies:
+
+.. list-table:: Static drop at the register files, VDD, from sign-off's drop analysis of runs P2 and P3
+   :header-rows: 1
+
+   * - Register files
+     - Current each
+     - P2: drop, grid resistance
+     - P3: drop, grid resistance
+   * - Polygon buffer bank 0 (7 x ``fakeregfile_32x46``, north row)
+     - 2.9 mA
+     - 3.57-4.21 mV, 1.24-1.46 ohm
+     - 3.48-4.06 mV, 1.20-1.41 ohm
+   * - Polygon buffer bank 1 (7 x ``fakeregfile_32x46``)
+     - 2.9 mA
+     - 3.61-4.27 mV, 1.26-1.49 ohm (second tier, north)
+     - 4.53-4.92 mV, 1.55-1.68 ohm (south row)
+   * - Clip queue (5 x ``fakeregfile_64x64``)
+     - 2.9 mA
+     - 2.0 mV, 0.68 ohm
+     - 1.93-2.00 mV, 0.66-0.68 ohm
+   * - Vertex cache and reorder queue (9 x ``fakeregfile_128x64``)
+     - 2.9 mA
+     - not tabled
+     - 1.34-1.45 mV, 0.47-0.51 ohm
+
+The standard cells' worst drop is 1.9 mV anywhere on P3, so the figure is set by the register
+files. Every file draws about the same current, but the 16.8 um tall ``fakeregfile_32x46`` takes
+it through 44 M4-M5 and 12 M5-M6 vias, where a ``fakeregfile_64x64`` has 90 and 25 and a
+``fakeregfile_128x64`` 220 and 35 (counted on P3 at bank 1's third file, the clip queue's third and
+the vertex cache's third), and it sees two to three times their grid resistance. Bank 1's files in the south row see 0.3 ohm more than
+bank 0's in the north row, with the same via counts at the macro: the difference lies in the grid
+above them, which in the south row also feeds the clipper's core, the densest logic; which layer
+carries it was not isolated. Both causes point at the macro grid of the polygon buffer's files
+(a denser M5 strap pitch, or M6 straps of its own) for a later layout; neither was tried.
+
 
 pac and ECO A
 -------------
@@ -335,7 +373,8 @@ Not run or open
 
 * The release bars (``--release``) have not been applied to P3; the release run gives them.
 * Global routing still overflows on 169 edges, most in the clipper's core.
-* The static drop of 0.70% misses the 0.60% aim, and its cause is not traced.
+* The static drop of 0.70% misses the 0.60% aim. It lies at the polygon buffer's small register
+  files, worst at bank 1's in the south row (above); no grid change was tried.
 * The lead of the setup link's input registers at FF is 0.6 ps, the least of any port group.
 * Each metal revision bit's low tie drives both inputs of one gate of the ring node, two loads
   where repair allows one. Repair leaves them, because the revision ties are kept under
