@@ -345,6 +345,15 @@ the diagnosis and the fix.
      - 0
      - 19,284 um2
      - ``pac2_closure.rst``
+   * - P4
+     - pac2 trial: twice the M5 straps over the polygon buffer's files, to final layout; not adopted
+     - +20.7 ps (layout tool)
+     - not run
+     - +11.5 ps (layout tool)
+     - 199
+     - not run
+     - 19,248 um2
+     - ``pac2_closure.rst``
 
 Trials of other lane counts stop at placement and are not closed; their cell area is the
 synthesized one.

@@ -354,8 +354,48 @@ it through 44 M4-M5 and 12 M5-M6 vias, where a ``fakeregfile_64x64`` has 90 and 
 the vertex cache's third), and it sees two to three times their grid resistance. Bank 1's files in the south row see 0.3 ohm more than
 bank 0's in the north row, with the same via counts at the macro: the difference lies in the grid
 above them, which in the south row also feeds the clipper's core, the densest logic; which layer
-carries it was not isolated. Both causes point at the macro grid of the polygon buffer's files
-(a denser M5 strap pitch, or M6 straps of its own) for a later layout; neither was tried.
+carries it was not isolated.
+
+Trial P4 (after the release run of 1.4 had started, not adopted) took the first cause on: P3's
+flow with one change, a macro grid of its own for ``fakeregfile_32x46`` with M5 straps at half
+the pitch (0.864 um), which doubles the vias from the files' rails to M5 and on to M6. The grid
+script was a scratch copy of ``flow/pdn.tcl`` outside the repository; the layout was built from
+synthesis at 8 threads in ``build/pac2_P4`` and its drop judged by ``signoff run --only ir``:
+
+.. list-table:: Trial P4 against P3
+   :header-rows: 1
+
+   * - Figure
+     - P3
+     - P4
+   * - Static drop, VDD (sign-off's ir check)
+     - 0.70% (4.92 mV)
+     - 0.61% (4.28 mV)
+   * - Grid resistance at bank 1's files, south row
+     - 1.55-1.68 ohm
+     - 1.33-1.46 ohm
+   * - Grid resistance at bank 0's files, north row
+     - 1.20-1.41 ohm
+     - 1.02-1.13 ohm
+   * - Mean ``clk`` arrival, SS / TT / FF (clock report)
+     - 258.1 / 194.0 / 158.2 ps
+     - 273.2 / 206.4 / 169.3 ps, +12.0 / +12.5 / +13.2 ps from the balance point: fails
+   * - Input-port registers at FF
+     - all ahead of the mean
+     - 394 of 1,126 after it (latest +2.3 ps): fails
+   * - Global-route overflow
+     - 169 edges
+     - 199 edges
+   * - Cells placed; hold buffers (project check)
+     - 128,833; 3.40%
+     - 128,596; 3.28%
+
+Twice the vias took 0.2 ohm off each small file, not half its resistance, so most of the rest
+lies above M6, and the drop stays just over the 0.60% aim. The grid change also moved the
+placement, and with it the clock tree: the root trim, whose aim was taken from P3's layouts,
+left the mean 12 to 13 ps late. A layout that adopts the denser grid needs its trim aim taken
+again from its own layout, and more grid above M6 over the south row to reach 0.60%. P4 was not
+signed off whole and is not released.
 
 
 pac and ECO A
