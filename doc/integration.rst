@@ -482,7 +482,9 @@ with sign-off's for the same layout. It reads the views in ``build/pac/views/`` 
 of the last whole sign-off run in ``build/signoff/pac/``, so run it after ``make signoff``
 (``VIEW_DIR`` and ``VIEW_SIGNOFF_DIR`` name other folders). Times must agree within 5 ps and pin
 shapes within 0.005 um. Use ``make -k check-views`` to see all three checks when one fails. The
-figures below are those of layout G8 against sign-off's run G8, and all three checks pass.
+figures below are those of layout G8's views from the release run R1.4 against that run's
+sign-off, with the checks as they judge each link pin at its worse edge, and all three checks
+pass.
 
 .. list-table::
    :header-rows: 1
@@ -535,7 +537,7 @@ Liberty and LEF in the top, and the netlist view is the netlist with its SPEF.
      - 65.4 / 65.8 / 65.8
      - 106.5 / 105.7 / 105.7
      - 19.6 / 20.4 / 20.4
-     - 56.8 / 55.7 / 55.7
+     - 56.5 / 55.7 / 55.7
    * - Slot stream
      - 530
      - 226.9 / 227.0
@@ -543,7 +545,7 @@ Liberty and LEF in the top, and the netlist view is the netlist with its SPEF.
      - 58.5 / 59.5 / 59.5
      - 80.8 / 80.0 / 80.0
      - 19.5 / 23.6 / 23.6
-     - 40.4 / 39.1 / 39.1
+     - 39.9 / 39.1 / 39.1
    * - Setup link
      - 470
      - 238.3 / 244.5
@@ -551,27 +553,27 @@ Liberty and LEF in the top, and the netlist view is the netlist with its SPEF.
      - 51.4 / 52.3 / 52.4
      - 79.4 / 78.5 / 78.5
      - 17.6 / 18.2 / 18.2
-     - 40.1 / 38.8 / 38.8
+     - 39.6 / 38.8 / 38.8
    * - Attribute bus
      - 590
      - 301.5 / 301.6
      - 399.6 / 401.6
-     - 68.3 / 68.5 / 68.5
+     - 67.9 / 68.5 / 68.5
      - 85.3 / 84.4 / 84.4
      - 20.4 / 21.0 / 21.0
-     - 43.5 / 41.9 / 41.9
+     - 42.7 / 41.9 / 41.9
    * - Ring
      - 2,000
      - 1,870.8 / 1,871.1
-     - 2,828.9 / 2,828.0
+     - 2,826.6 / 2,828.0
      - 44.3 / 44.5 / 44.5
      - 77.0 / 76.4 / 76.4
      - 23.3 / 23.5 / 23.5
-     - 35.7 / 34.5 / 34.5
+     - 35.0 / 34.5 / 34.5
 
 The model and the netlist view are at most 6.2 ps apart (the setup link's input setup, where the
 model's driver meets ``setup_ready`` earlier), and no link pin's margin in the model lies more
-than 4.3 ps above sign-off's own figure for that port.
+than 2.3 ps above sign-off's own figure for that port.
 
 .. list-table:: Worst slack timed again on the views, layout G8, in ps, as views / sign-off
    :header-rows: 1
@@ -755,11 +757,13 @@ in the register files), over the aim of 0.60%. With pac2 the chip's own drop mus
 not serve pac2. pac2's power pins are pac's: ``VDD`` and ``VSS`` M9 straps 1.6 um wide, one of
 each every 10.8 um.
 
-``make pac2-check-views`` checks pac2's views as ``make check-views`` does pac's. On run P3 the
-netlist reload and the GDS pass, and the timing model in the small top is up to 7.5 ps more
-generous than sign-off at SS on east-edge outputs (the setup link's output setup 502.7 against
-496.1 ps, and the hold of ``setup_valid``, ``setup_data[148]`` and two ``attr_out_data`` pins),
-over the check's 5 ps tolerance. Take those margins from the netlist view until that is traced.
+``make pac2-check-views`` checks pac2's views as ``make check-views`` does pac's. On the views
+of the release run R1.4 (layout P3) all three checks pass: the timing model in the small top
+meets every budget and lies within 0.4 ps of sign-off for setup and 1.2 ps for hold at SS (0.2
+and 1.1 ps at FF) at every link pin, the netlist timed again agrees with sign-off within 5 ps,
+and the GDS's pins lie on the LEF's. The six findings of the first check of P3's views, up to
+7.5 ps at east-edge outputs, came from the check's choice of edge (section Checks of the views),
+not from the model.
 
 Not yet verified
 ----------------

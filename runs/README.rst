@@ -345,6 +345,15 @@ the diagnosis and the fix.
      - 0
      - 19,284 um2
      - ``pac2_closure.rst``
+   * - R1.4
+     - release: make signoff, make signoff-eco-a and make signoff-pac2 from a clean checkout, the same layouts as G8, ECO A and P3 (pac2's figures)
+     - +37.4 ps (sign-off)
+     - 0
+     - +9.0 ps (sign-off)
+     - 169
+     - 0
+     - 19,284 um2
+     - ``release_1_4.rst``
    * - P4
      - pac2 trial: twice the M5 straps over the polygon buffer's files, to final layout; not adopted
      - +20.7 ps (layout tool)

@@ -414,7 +414,8 @@ Not run or open
 * The release bars (``--release``) have not been applied to P3; the release run gives them.
 * Global routing still overflows on 169 edges, most in the clipper's core.
 * The static drop of 0.70% misses the 0.60% aim. It lies at the polygon buffer's small register
-  files, worst at bank 1's in the south row (above); no grid change was tried.
+  files, worst at bank 1's in the south row (above); trial P4's denser macro grid reached 0.61%
+  and was not adopted.
 * The lead of the setup link's input registers at FF is 0.6 ps, the least of any port group.
 * Each metal revision bit's low tie drives both inputs of one gate of the ring node, two loads
   where repair allows one. Repair leaves them, because the revision ties are kept under
@@ -427,7 +428,11 @@ Not run or open
   fails six findings at SS, each a model margin better than sign-off's by more than the 5 ps
   tolerance on an east-edge output: the setup link's output setup by 6.6 ps (502.7 against
   496.1 ps), ``setup_valid``'s setup by 6.7 ps and the hold of ``setup_valid``,
-  ``setup_data[148]``, ``attr_out_data[0]`` and ``attr_out_data[10]`` by 5.4 to 7.5 ps. Not
-  traced; the Liberty views are optimistic there by that much.
-* The view checks were made design-aware for pac2 (``VIEW_DESIGN``); pac's own view check was
-  not run again after that change.
+  ``setup_data[148]``, ``attr_out_data[0]`` and ``attr_out_data[10]`` by 5.4 to 7.5 ps. Traced
+  later to the check: at each output it kept the top's worst-slack path, whose edge the neighbor
+  register's edge-dependent setup or hold time chose, while the pin's worst arrival came on the
+  other edge (``setup_valid``: the model's falling output at 454.8 ps against the rising one at
+  446.8 ps that the check took; sign-off's worst, falling, 453.4 ps). With each pin judged at
+  its worse edge (commit ``8dc8f16``) the check passes on the same views, largest excess 1.2 ps.
+* The view checks were made design-aware for pac2 (``VIEW_DESIGN``); pac's own view check ran
+  again in the release run's folder and passed (``release_1_4.rst``).

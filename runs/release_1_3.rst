@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Release 1.3 is commit ``dd0e75d`` (tag ``v1.3``), layout G8 with metal revision 0. It was checked
+Release 1.3 is commit ``dd0e75d``, layout G8 with metal revision 0. It was checked
 out into a new folder with an empty ``build/`` and an empty ``HOME``, and two targets ran there
 one after the other: ``make signoff`` from synthesis to G8's whole sign-off under the release
 bars, then ``make signoff-eco-a``, which builds ECO A from G8's final DEF and signs it off under
