@@ -21,6 +21,7 @@ PICTURE_DEF ?= $(PAC_BUILD)/6_final.def
 PICTURE_DIR ?= doc/images
 
 picture: $(PICTURE_DEF) doc/scripts/floorplan_picture.py doc/scripts/layout_picture.tcl
+	mkdir -p $(PICTURE_DIR)
 	$(PYTHON) doc/scripts/floorplan_picture.py $< --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	    --output $(PICTURE_DIR)/pac_floorplan.png --width 1200
 	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $(PICTURE_DIR)/pac_routed.png) PICTURE_WIDTH=800 \
@@ -132,6 +133,7 @@ pac2-sim:
 PAC2_PICTURE_DEF ?= $(PAC2_BUILD)/6_final.def
 
 pac2-picture: $(PAC2_PICTURE_DEF) doc/scripts/floorplan_picture.py doc/scripts/layout_picture.tcl
+	mkdir -p $(PICTURE_DIR)
 	$(PYTHON) doc/scripts/floorplan_picture.py $< --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	    --output $(PICTURE_DIR)/pac2_floorplan.png --width 1200
 	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $(PICTURE_DIR)/pac2_routed.png) PICTURE_WIDTH=800 \

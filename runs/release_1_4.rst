@@ -156,8 +156,10 @@ Later commits
 -------------
 
 The commits after ``342119b`` change the view checks (``tests/views``), add the drop analysis
-script ``flow/drop_by_macro.py``, and change documents and run records; none of them is an input
-of a layout or of a sign-off configuration. Trial P4 (``pac2_closure.rst``) was built beside
+script ``flow/drop_by_macro.py``, let the picture targets make their output folder (they had
+stopped on a folder that did not exist, which the release folder's first picture run met), and
+change documents and run records; none of them is an input of a layout or of a sign-off
+configuration. Trial P4 (``pac2_closure.rst``) was built beside
 the release run from a scratch grid script and is not part of the release.
 
 In the release folder, ``make picture`` and ``make pac2-picture`` drew the four pictures again,
