@@ -392,9 +392,13 @@ synthesis at 8 threads in ``build/pac2_P4`` and its drop judged by ``signoff run
 
 Twice the vias took 0.2 ohm off each small file, not half its resistance, so most of the rest
 lies above M6, and the drop stays just over the 0.60% aim. The grid change also moved the
-placement, and with it the clock tree: the root trim, whose aim was taken from P3's layouts,
-left the mean 12 to 13 ps late. A layout that adopts the denser grid needs its trim aim taken
-again from its own layout, and more grid above M6 over the south row to reach 0.60%. P4 was not
+placement, and with it the clock tree: before its trim the core tree's mean on placement wires
+came out at 298.9 ps, where P3's was 288.0 ps. The trim can only add latency (root sizes and a
+root delay buffer), so against its aim of 286 ps it kept 295.6 ps, and the final mean lay 12 to
+13 ps late. P3's untrimmed tree was only 2 ps over that aim, so any layout whose tree comes out
+later misses the balance point until the tree itself is made faster; a new trim aim alone does
+not mend it. A layout that adopts the denser grid needs that, and more grid above M6 over the
+south row to reach 0.60%. P4 was not
 signed off whole and is not released.
 
 
