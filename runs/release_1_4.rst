@@ -165,4 +165,10 @@ the release run from a scratch grid script and is not part of the release.
 In the release folder, ``make picture`` and ``make pac2-picture`` drew the four pictures again,
 and each came out identical to the committed one in ``doc/images``.
 
-CI_RESULT
+``bash .ci/run`` passed its 10 steps in 752 s (12.5 minutes) in a new checkout of commit
+``019c854`` with an empty ``HOME`` and ``build/``, its two lanes side by side, while pac2's view
+checks and the pictures of the release folder ran beside it for their first minutes. pac2's flow through global placement with its early sign-off (364 s) and pac's (292 s) in
+the layout lane, and the three-lane coverage and mutants (227 s), pac2's function step (211 s)
+and pac's (155 s) in the function lane took most of it. The commits after ``019c854`` change the
+picture targets, documents and run records, none of which CI runs. ``make model`` was not run
+again, since no protocol or model file has changed since release 1.0.
