@@ -377,12 +377,15 @@ synthesis at 8 threads in ``build/pac2_P4`` and its drop judged by ``signoff run
    * - Grid resistance at bank 0's files, north row
      - 1.20-1.41 ohm
      - 1.02-1.13 ohm
-   * - Mean ``clk`` arrival, SS / TT / FF (clock report)
+   * - Mean ``clk`` arrival, SS / TT / FF (clock report of the final layout)
      - 258.1 / 194.0 / 158.2 ps
-     - 273.2 / 206.4 / 169.3 ps, +12.0 / +12.5 / +13.2 ps from the balance point: fails
-   * - Input-port registers at FF
+     - 268.8 / 202.7 / 166.0 ps, +7.6 / +8.8 / +9.9 ps from the balance point: fails
+   * - Port registers from the mean at SS (clock report of the final layout)
+     - within 30 ps
+     - 86 of 1,447 over 30 ps (farthest -31.7 ps): fails
+   * - Input-port registers (clock report of the final layout)
      - all ahead of the mean
-     - 394 of 1,126 after it (latest +2.3 ps): fails
+     - all ahead of the mean (latest at FF -5.8 ps)
    * - Global-route overflow
      - 169 edges
      - 199 edges
@@ -394,8 +397,9 @@ Twice the vias took 0.2 ohm off each small file, not half its resistance, so mos
 lies above M6, and the drop stays just over the 0.60% aim. The grid change also moved the
 placement, and with it the clock tree: before its trim the core tree's mean on placement wires
 came out at 298.9 ps, where P3's was 288.0 ps. The trim can only add latency (root sizes and a
-root delay buffer), so against its aim of 286 ps it kept 295.6 ps, and the final mean lay 12 to
-13 ps late. P3's untrimmed tree was only 2 ps over that aim, so any layout whose tree comes out
+root delay buffer), so against its aim of 286 ps it kept 295.6 ps, and the final mean lay 7.6 to
+9.9 ps late. (The clock report first read for P4 was the tree step's, at 12.0 to 13.2 ps late on
+its wire estimate; the figures above are the final layout's.) P3's untrimmed tree was only 2 ps over that aim, so any layout whose tree comes out
 later misses the balance point until the tree itself is made faster; a new trim aim alone does
 not mend it. A layout that adopts the denser grid needs that, and more grid above M6 over the
 south row to reach 0.60%. P4 was not
