@@ -401,7 +401,17 @@ root delay buffer), so against its aim of 286 ps it kept 295.6 ps, and the final
 9.9 ps late. (The clock report first read for P4 was the tree step's, at 12.0 to 13.2 ps late on
 its wire estimate; the figures above are the final layout's.) P3's untrimmed tree was only 2 ps over that aim, so any layout whose tree comes out
 later misses the balance point until the tree itself is made faster; a new trim aim alone does
-not mend it. A layout that adopts the denser grid needs that, and more grid above M6 over the
+not mend it.
+
+``make clock-budget`` at the tree step (SS, flops' mean, placement wires) places P4's extra
+11.5 ps (296.0 against 284.5 ps) in the tree's top: the root wire +2.1 ps, the first branch
+level's wire +5.9 ps and its cells +3.0 ps, and 1,226 sinks on paths of eight cells where P3 has
+154; the gates and leaves are within 0.3 ps. The builder chose other places for its five
+first-level buffers on P4's placement, so the top of the tree, which no setting of the project
+holds, moves the mean by about 10 ps from one placement to the next. A trunk of the project's
+own, placed and kept, with the builder below its taps, would hold it. A trial on P3's placement
+with the tree's slew aim at 60 ps instead of 50 (trial T2, not recorded further) made the
+untrimmed tree slower, 292.1 against 288.0 ps, so a looser slew aim does not give the room. A layout that adopts the denser grid needs that, and more grid above M6 over the
 south row to reach 0.60%. P4 was not
 signed off whole and is not released.
 
