@@ -20,7 +20,7 @@ ROWS_TCL ?= flow/pac2_rows.tcl
 # rows beside its pins on the east edge
 PIN_ORDER_SETUP_SLOT ?= 0.192
 FLOORPLAN_INPUTS ?= flow/floorplan_setup.tcl flow/pac2_rows.tcl flow/pins.tcl flow/scan_swap.tcl \
-    flow/pac2_macros.tcl flow/tapcell.tcl flow/pdn.tcl
+    flow/pac2_macros.tcl flow/tapcell.tcl flow/pac2_pdn.tcl
 PLACE_INPUTS ?= flow/pac2_port_regions.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/wire_rc.tcl
 CHECK_DESIGN ?= pac2
 SPARE_TIES ?= by_input
@@ -374,6 +374,26 @@ $(PAC_BUILD)/power/%.lib: $(KIT_LIBS)/%.lib $(call stamp,flow/zero_macro_power.p
 
 .PHONY: power-views
 power-views: $(POWER_VIEWS)
+
+# Grid resistance by layer at each macro: the drop with the whole grid and its fall with each
+# level at a thousandth of its resistance, at the cell powers of a sign-off power table and the
+# specification's 2 mW a register file. GRID_PDN builds another grid script on the same layout.
+GRID_STAGE ?= 6_final
+GRID_POWER_TABLE ?= build/signoff/$(DESIGN_NAME)/power/instances.tsv
+GRID_LEVELS ?= M9 V8 M8 V7 M7 V6 M6 V5 M5 V4 M4
+GRID_PDN ?=
+GRID_DIR = $(PAC_BUILD)/grid
+
+.PHONY: grid-resistance
+grid-resistance: $(PAC_BUILD)/$(GRID_STAGE).odb
+	mkdir -p $(GRID_DIR)
+	cd $(GRID_DIR) && GRID_ODB=$(abspath $<) GRID_POWER=$(abspath $(GRID_POWER_TABLE)) GRID_LEVELS="$(GRID_LEVELS)" \
+	    GRID_LAYER_RC=$(PLATFORM_DIR)/setRC.tcl GRID_MACRO_WATTS=0.002 GRID_SUPPLY=0.7 GRID_REPORT=levels.tsv \
+	    GRID_PDN=$(if $(GRID_PDN),$(abspath $(GRID_PDN))) \
+	    $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_ROOT)/flow/grid_resistance.tcl > grid.log 2>&1 \
+	    || { tail -20 grid.log; exit 1; }
+	grep "grid_resistance.tcl:" $(GRID_DIR)/grid.log
+	column -t $(GRID_DIR)/levels.tsv
 
 # Hand-off views of the routed block
 VIEW_DIR = $(PAC_BUILD)/views

@@ -363,6 +363,33 @@ the diagnosis and the fix.
      - not run
      - 19,248 um2
      - ``pac2_closure.rst``
+   * - D1
+     - pac2: own grid (M6 and M7 at 2.7 um over the 32x46 files), to global route
+     - met (layout tool)
+     - 0
+     - met (layout tool)
+     - 305 units
+     - not run
+     - not measured
+     - ``pac2_grid_trunk.rst``
+   * - D2
+     - pac2: D1 with a placement aim of 0.85, to global route
+     - met (layout tool)
+     - 0
+     - met (layout tool)
+     - 215 units
+     - not run
+     - not measured
+     - ``pac2_grid_trunk.rst``
+   * - D3
+     - pac2: D1 with a placement aim of 0.75, to final layout; drop 0.38% (sign-off's ir check)
+     - +14.1 ps (layout tool)
+     - 0
+     - met (layout tool)
+     - 51 units
+     - 0 (router)
+     - 19,298 um2
+     - ``pac2_grid_trunk.rst``
 
 Trials of other lane counts stop at placement and are not closed; their cell area is the
 synthesized one.

@@ -1,0 +1,240 @@
+pac2 grid, congestion and clock trunk: runs D1 to D3 and K1 to K3
+==================================================================
+
+Release 1.4 signed off ``pac2`` on layout P3 with a static drop of 0.70%, 169 overflowed
+global-route edges in the clipper's core and a core tree that met ``pac``'s balance point with
+2 ps of trim room. This record measures P3 first, then gives ``pac2``'s own grid (run D1), the
+placement setting that clears the clipper's core (runs D2 and D3), and the clock trunk designs
+built on D3's placement (runs K1 to K3). The synthesized netlist is P3's (``758d4570...``)
+throughout, and every run used 8 threads.
+
+P3 measured
+-----------
+
+Sign-off's power check of release run R1.4 puts P3 at 101.7 mW on the workload at TT
+(``test=workload,seed=1``), of which the clock network takes 8.75 mW. That is the reference for
+the trunk's clock power.
+
+The grid resistance between the M9 straps and each register file was split by level with
+``flow/grid_resistance.tcl`` (``make pac2-grid-resistance``). It solves the drop of ``VDD`` on the
+final layout with the cell powers of sign-off's power table, the register files at the
+specification's 2 mW each, sources along every M9 strap, and each metal's sheet resistance from
+the platform's wire settings (M8 and M9 take M7's, which the platform leaves out). It then solves
+again with one level at a thousandth of its resistance, and the fall in a file's drop is that
+level's share. On P3 the whole-grid solution gives 5.00 mV at the worst file, where sign-off's ir
+check gives 4.92 mV. The shares do not add up to the whole, because a level made nearly ideal also
+carries current sideways.
+
+.. list-table:: Fall in drop with one level at a thousandth of its resistance, P3, mV
+   :header-rows: 1
+
+   * - Level
+     - Bank 1, worst file (4.99 mV)
+     - Bank 0, worst file (4.18 mV)
+     - Vertex cache file (1.04 mV)
+     - Standard cells (1.93 mV)
+   * - M9
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - V8 (M8 to M9)
+     - 0.03
+     - 0.03
+     - 0.01
+     - 0.01
+   * - M8
+     - 0.08
+     - 0.06
+     - 0.06
+     - 0.04
+   * - V7 (M7 to M8)
+     - 0.08
+     - 0.10
+     - 0.03
+     - 0.02
+   * - M7
+     - 1.02
+     - 1.14
+     - 0.32
+     - 0.21
+   * - V6 (M6 to M7)
+     - 0.14
+     - 0.17
+     - 0.04
+     - 0.03
+   * - M6
+     - 1.18
+     - 1.29
+     - 0.10
+     - 0.07
+   * - V5 (M5 to M6)
+     - 0.24
+     - 0.20
+     - 0.06
+     - 0.03
+   * - M5
+     - 2.92
+     - 1.88
+     - 0.33
+     - 0.10
+   * - V4 (M4 to M5)
+     - 0.39
+     - 0.40
+     - 0.08
+     - 0.11
+   * - M4
+     - 0.15
+     - 0.12
+     - 0.03
+     - 0.01
+
+The resistance lies in M5, M6 and M7 over the ``fakeregfile_32x46`` files, not in the vias or
+above M7. Each file's 2 mW enters its M4 rails through M5 straps that run up to 2.7 um to the
+nearest M6 strap, and the M6 straps run up to 2.7 um to the nearest M7 strap, since the core's
+M6 and M7 stand at a 5.4 um pitch. A file a third the size of a vertex cache file draws the same
+current through a third as many such paths. This also explains trial P4, whose doubled M5 straps
+and vias took 0.6 mV off: the M6 and M7 runs stayed as they were.
+
+Grid of its own: run D1
+-----------------------
+
+``flow/pac2_pdn.tcl``, named by ``pac2``'s settings, keeps ``pac``'s core grid (so the M9 supply
+pins stay 1.6 um every 10.8 um) and its macro grid for the larger files, and gives the 28 polygon
+buffer files a macro grid with M6 and M7 straps at half the core's pitch (2.7 um), joined to M5,
+to each other and to M8. Four ways of strengthening the three layers were built on P3's
+placement with the grid model above before the choice (same cell powers, grid rebuilt in place):
+
+.. list-table:: Worst register file drop on P3's placement, grid model, mV
+   :header-rows: 1
+
+   * - Grid over the 32x46 files
+     - Worst drop
+   * - As P3
+     - 5.00
+   * - M5 straps 0.216 um wide in place of 0.12 um
+     - 3.55
+   * - M6 at 2.7 um
+     - 3.37
+   * - M5 0.216 um and M6 at 2.7 um
+     - 2.82
+   * - M6 and M7 at 2.7 um (adopted)
+     - 2.52
+   * - M5 0.216 um, M6 and M7 at 2.7 um
+     - 1.95 (clip queue file; the cells 1.93)
+
+The adopted grid leaves M5 over the files as it was and needs no wider strap. Run D1 is the flow
+from synthesis with the new grid and nothing else changed. Its global route overflowed more than
+P3's (305 against 174 units of congestion summed over the edges), and the untrimmed tree came out
+at 296.1 ps on placement wires against P3's 288.0 ps: the grid moved the placement, as P4's did.
+
+Congestion: runs D2 and D3
+--------------------------
+
+On P3 and D1 the overflow sits in the clipper's core, x 150 to 200 um and y 90 to 120 um, almost
+all on horizontal layers (P3: M2 53, M4 76, M6 43). The cells there are no denser than elsewhere
+(55 to 60% of each 10 um bin, as in the rest of the core). Of the horizontal wire that global
+routing put in that box on D1, 21 mm belongs to nets shorter than 10 um, 28 mm to nets of 10 to
+40 um and 30 mm to longer ones, and 6.1 mm (8%) to clock nets. The placer's own route estimate at
+placement put the top 1% of that area at 0.944 of the capacity, under its default aim of 1.0, so it
+swelled no cells there; the clock tree and the repairs after it then took the last tracks.
+
+``pac2``'s settings now pass the placer an aim of 0.75 (``-routability_target_rc_metric``), so
+that cells swell where the placement's routes already pass 75% of the capacity. Two aims were
+built from D1's floorplan:
+
+.. list-table:: Global-route overflow by layer, units summed over the edges
+   :header-rows: 1
+
+   * - Run
+     - Placement aim
+     - M2
+     - M3
+     - M4
+     - M6
+     - Total
+     - Wire length
+     - Untrimmed tree
+   * - P3
+     - 1.0
+     - 53
+     - 1
+     - 76
+     - 43
+     - 174 (1 more on M5)
+     - 1,362,947 um
+     - 288.0 ps
+   * - D1
+     - 1.0
+     - 83
+     - 4
+     - 156
+     - 62
+     - 305
+     - 1,390,645 um
+     - 296.1 ps
+   * - D2
+     - 0.85
+     - 50
+     - 1
+     - 119
+     - 45
+     - 215
+     - 1,397,795 um
+     - 289.6 ps
+   * - D3
+     - 0.75 (adopted)
+     - 9
+     - 0
+     - 14
+     - 28
+     - 51
+     - 1,375,035 um
+     - 302.8 ps
+
+D3's remaining 51 units lie in two places. At x 70 to 90 um and y 137 to 160 um, 1 unit each on
+G-cells of capacity 6: the east end of the clip queue's row, where the macros block M1 to M4 and
+only M6 is left for horizontal wires over them. At x 190 to 200 um and y 90 to 100 um, 10 units
+in the clipper's core. The router clears both (D3 routed with no violation). D3 met setup and hold
+in the flow (worst setup slack +14.1 ps), with hold buffers at 3.53% of the cell area and SLVT at
+7.35% of the cells.
+
+Drop of D3
+----------
+
+``signoff run --only ir`` on D3's final layout (a temporary configuration pointing at D3's build,
+with its own ``--out``; 16 minutes, 2.9 GB peak):
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 946 s
+   drop/VDD 0.38257 % (at most 2), 2.68 mV at u_clipper.gen_second_bank.u_polygon_buffer.gen_bank[0].u_bank.u_macro
+   drop/VSS 0.29671 % (at most 2), 2.08 mV at u_clipper.u_polygon_buffer.gen_bank[6].u_bank.u_macro
+
+0.38% against P3's 0.70% and the aim of 0.60%, so a chip that holds both macros keeps 1.62% of
+its 2% for its own grid. The grid model gives 2.52 mV on D3 with sign-off's power table of D3.
+
+pac and ECO A after the grid
+----------------------------
+
+``pac``'s layout and ECO A's patched DEF were rebuilt in folders of their own from the working
+tree that carries the grid change (4 threads) and compared with release 1.4's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Release 1.4
+     - Rebuilt
+   * - ``pac`` synthesized netlist
+     - ``881fd408...``
+     - ``881fd4088af8e61b...``
+   * - ``pac`` final DEF
+     - ``3c98fe22...``
+     - ``3c98fe2261318fa9...``
+   * - ``pac`` final database
+     - ``1187182c...``
+     - ``1187182c79751d80...``
+   * - ECO A patched DEF
+     - ``90eea1e1...``
+     - ``90eea1e12ae6d5f4...``
