@@ -132,10 +132,11 @@ pac2-sim:
 .PHONY: pac2-picture
 PAC2_PICTURE_DEF ?= $(PAC2_BUILD)/6_final.def
 
-pac2-picture: $(PAC2_PICTURE_DEF) doc/scripts/floorplan_picture.py doc/scripts/layout_picture.tcl
+pac2-picture: $(PAC2_PICTURE_DEF) doc/scripts/floorplan_picture.py doc/scripts/layout_picture.tcl doc/scripts/trunk_picture.py
 	mkdir -p $(PICTURE_DIR)
 	$(PYTHON) doc/scripts/floorplan_picture.py $< --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	    --output $(PICTURE_DIR)/pac2_floorplan.png --width 1200
+	$(PYTHON) doc/scripts/trunk_picture.py $< --lef $(MACRO_LEFS) --output $(PICTURE_DIR)/pac2_trunk.png --width 1000
 	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $(PICTURE_DIR)/pac2_routed.png) PICTURE_WIDTH=800 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 4 -exit doc/scripts/layout_picture.tcl
 

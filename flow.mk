@@ -25,7 +25,7 @@ PLACE_INPUTS ?= flow/pac2_port_regions.tcl flow/spare_cells.tcl flow/scan_stitch
 CHECK_DESIGN ?= pac2
 SPARE_TIES ?= by_input
 SIGNOFF_CONFIG ?= signoff/pac2.toml
-CTS_INPUTS ?= flow/pac2_cts_setup.tcl flow/pac2_cts_repair.tcl
+CTS_INPUTS ?= flow/pac2_cts_setup.tcl flow/pac2_cts_repair.tcl flow/pac2_clock_trunk.tcl
 LAYOUT_CTS_OPTIONS := $(LAYOUT_CTS_OPTIONS_PAC2)
 endif
 

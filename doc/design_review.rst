@@ -9,7 +9,9 @@ of release 1.1, which adds clock gates by synthesis and derives the outline agai
 29 from the review of release 1.2, which makes the clip rate grow with the lane count, and rows 30
 to 34 from the review of release 1.3, which adds spare cells, an ID register with a metal revision
 and a rehearsed metal-only ECO. Rows 35 to 39 come from the review of the plan for the two-lane
-derivative ``pac2``.
+derivative ``pac2``, rows 40 to 44 from the review of the plan that closed ``pac2`` for release
+1.4, and rows 45 to 49 from the review of the plan that gives ``pac2`` a clock trunk and a power
+grid of its own.
 
 .. list-table::
    :header-rows: 1
@@ -399,3 +401,61 @@ derivative ``pac2``.
        steps in two lanes side by side.
      - CI step timings in a fresh clone with an empty ``HOME`` (``README.rst``, section Using
        the repository); the release run's record, when it is made
+   * - 45
+     - Equal delay from the root to each tap does not give equal arrival at the registers: the
+       units behind the taps hold very different register counts (on P3 8,854 in the clipper
+       outside its lanes, 3,973 in each lane, 476 in the reorder queue), so their trees differ by
+       about two levels, and a builder left to balance across taps pads every short tree and
+       erases the input-port lead. The register files are off the clock net while the builder
+       runs, so a bank's own tap would drive nothing.
+     - high
+     - Taps drawn by bisection into regions of equal register count, the clipper split and small
+       units merged; the builder builds below each tap, and each trunk branch's delay is set from
+       its region's measured mean arrival. The clock gates of 700 registers or more take branches
+       of their own. The register files hang on their region's leaves, and the port fences'
+       spines are attached after the builder.
+     - Region means at the tree step and the final clock reports of trunk runs K1 to K3 and K3c
+       (``runs/pac2_grid_trunk.rst``)
+   * - 46
+     - The setup link's fence would go after the mean at FF: it hangs on about 260 um of wide
+       net from the ``clk`` pin, and wire does not scale with the corner, so a trunk of cells puts
+       it after the mean at FF; more clock lead pushes its earliest register past the 30 ps port
+       limit at SS, and a window widened by clock lead breaks the same limit.
+     - high
+     - The setup fence's spine leaves the trunk at the tap nearest its corner, with its lead made
+       of cells, aimed at 15 to 20 ps at SS and checked at FF. The window's early side is widened
+       by data-path delay at the input ports (a hold margin at the inputs in pac2's repair), not by
+       clock lead.
+     - The final clock report's input-port and port-register checks at SS, TT and FF of each
+       trunk run; pac2's window beside pac's in the integration notes
+   * - 47
+     - The grid change would leak into pac and into the chip's grid plan: pac2 took pac's grid
+       script, so a change there moves pac's final DEF and ECO A's patched DEF, and a denser M9
+       would change pac2's supply pins, which the integration notes give as pac's.
+     - medium
+     - ``flow/pac2_pdn.tcl``, named in pac2's settings, keeps pac's core grid and M9 straps and
+       strengthens M6 and M7 over the polygon buffer's files. pac and ECO A are rebuilt and
+       compared after the grid and after the tree.
+     - Hashes of pac and ECO A after the grid (``runs/pac2_grid_trunk.rst``, section pac and ECO
+       A after the grid); pac2's LEF supply pins against pac's
+   * - 48
+     - The trunk would be qualified before the placement that it must survive exists: the grid
+       and the congestion fix both move the placement of the clipper's core, which with its lanes
+       holds 70% of the sinks.
+     - medium
+     - The grid (judged by sign-off's ir check) and the placement aim (judged at global route)
+       land first, run D3; the trunk is built on D3's placement and the same design again on
+       P3's.
+     - D3's drop and overflow; K3's design on both placements at the tree step, untrimmed means
+       1.6 ps apart (``runs/pac2_grid_trunk.rst``)
+   * - 49
+     - The plan does not fit one session: whole sign-offs of 45 to 67 minutes, layouts of 12 to 22
+       minutes and three attempts for each of several aims; the trim room was stated on placement
+       wires, and P3's clock-network power was never recorded.
+     - high
+     - Three attempts count per item. The release run has a session of its own after the
+       recorded sign-off has landed, and pending rows are cleared before the recorded run. Trim
+       room is stated on the extracted layout; P3's clock power is taken from its sign-off power
+       check.
+     - P3's clock power of 8.75 mW in ``runs/pac2_grid_trunk.rst``; the release record's times
+       and peaks

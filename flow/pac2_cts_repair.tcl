@@ -1,7 +1,7 @@
 # Clock tree completion and timing repair after the tree, for pac2
 
 # The procedures and steps follow cts_repair.tcl, which stays as pac's release built it. pac2 adds
-# the feed of its input-port registers from higher in the tree and its own trim aim.
+# its clock trunk, the feed of its input-port registers from the trunk and its own trim aim.
 # Cells that carry a clock on through the tree, and whether a master is one
 proc is_tree_cell {master} {
     return [regexp {^(BUF|INV|ICG)} [$master getName]]
@@ -112,6 +112,36 @@ foreach clock [all_clocks] {
     }
 }
 
+# The project's trunk above the builder's trees below the taps
+source [file join [file dirname [info script]] pac2_clock_trunk.tcl]
+
+# Trim the core tree's latency so that its mean flop arrival meets the chip's balance point,
+# 261.2 ps at SS in the clock report of the final layout, by moving the trunk's common target.
+# Every branch is balanced again on the new target, so the trim adds or takes out delay buffers
+# at the root end of each branch. A target below the latest region leaves the regions above it
+# late by the difference, up to trunk_skew_room. The aim comes from trunk layouts K3 and K3c: a
+# flops' mean here of 283.0 and 280.0 ps gave -0.6 to +5.1 ps from the point at SS, TT and FF in
+# the final clock report, FF 5 ps later than SS, so an aim of 278 ps centres the three corners on
+# it. K3c reached 280.0 ps at a room of 15 ps with a skew of 54.1 ps at SS against the limit of
+# 80 ps, so the room is 20 ps.
+set core_aim 278.0
+set trunk_skew_room 20.0
+set untrimmed [mean_flop_arrival clk]
+set mean $untrimmed
+for {set round 1} {$round <= 4 && abs($mean - $core_aim) > 1.0} {incr round} {
+    set target [expr {max($trunk_target + $core_aim - $mean, $trunk_latest - $trunk_skew_room)}]
+    if {abs($target - $trunk_target) < 0.5} {
+        break
+    }
+    set trunk_branches [balance_trunk $trunk_branches $target $trunk_delay_sizes]
+    set trunk_target $target
+    set mean [mean_flop_arrival clk]
+    puts "pac2_cts_repair.tcl: trim round $round: trunk target [format %.1f $trunk_target] ps, flop mean [format %.1f $mean] ps"
+}
+puts "pac2_cts_repair.tcl: core tree mean flop arrival [format %.1f $untrimmed] ps untrimmed,\
+    [format %.1f [mean_flop_arrival clk]] ps on a trunk target of [format %.1f $trunk_target] ps, aim [format %.1f $core_aim] ps;\
+    region means [join [lmap branch $trunk_branches { format %.1f [dict get $branch mean] }] {, }] ps"
+
 # Hang each register file's clock pins on a leaf buffer of its own beside the macro. The leaf
 # takes its input from the branch of the nearest register leaf, at the level of that leaf or the
 # one above, whichever clocks the macro nearer the flops' mean arrival.
@@ -193,19 +223,17 @@ foreach inst_name [lsort -dictionary [array names pins_of]] {
 global_connect
 estimate_parasitics -placement
 
-
 set core_port_net [[$block findBTerm clk] getNet]
-proc port_loads {net} {
-    return [lsearch -all -inline -not [lmap iterm [$net getITerms] { $iterm getInst }] NULL]
-}
 
 # Clock the input-port registers of each port fence from a spine of their own, so that they sit
 # ahead of the core tree's mean at every corner. The balanced tree reaches the fences at the
 # west and east edges last, so no branch of it is early there, and a leaf fed from higher up
-# trades cells for wire, which lands later at FF than at SS. A spine starts at the tree's root
-# with a BUFx24, runs to a BUFx24 beside the fence, which drives the fence's leaves, and takes
-# delay buffers beside the fence until its registers lie 22 ps ahead of the mean at SS. The
-# spine's lead is made of cells like the tree's delay, so it holds at TT and FF.
+# trades cells for wire, which lands later at FF than at SS. A spine leaves the trunk at the
+# input of the tap nearest its fence with a BUFx24, runs to a BUFx24 beside the fence, which
+# drives the fence's leaves, and takes delay buffers beside the fence until its registers reach
+# their aim at SS. The spine's lead is made of cells like the tree's delay, so it holds at TT and
+# FF. The spines are built after the trim, since a trim below the latest region moves the mean
+# and not every region with it.
 proc net_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -222,7 +250,6 @@ proc port_offset {pins mean} {
     }
     return [expr {$total / [llength $pins] - $mean}]
 }
-set core_root_net [[[lindex [net_loads $core_port_net] 0] findITerm Y] getNet]
 array set port_pins_of_group {}
 array set leaves_of_group {}
 set unfenced {}
@@ -268,8 +295,22 @@ foreach group_name [lsort [array names leaves_of_group]] {
         set x [expr {[$region_box xMin] - round(2.0 * $dbu)}]
     }
 
+    # The spine leaves the trunk at the input of the tap nearest the fence
+    set nearest ""
+    foreach branch $trunk_branches {
+        if {[dict get $branch kind] ne "tap"} {
+            continue
+        }
+        lassign [center_of [dict get $branch tap]] tap_x tap_y
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest [dict get $branch tap]
+            set nearest_distance $distance
+        }
+    }
+    lassign [center_of $nearest] tap_x tap_y
     set start [odb::dbInst_create $block $spine_master "port_clock_spine_$spine_index"]
-    $start setLocation [expr {$clk_x - round(2.0 * $dbu)}] [expr {$clk_y - round(3.0 * $dbu)}]
+    $start setLocation [expr {$tap_x + round(($tap_x < $x ? 1.5 : -3.0) * $dbu)}] $tap_y
     $start setPlacementStatus PLACED
     set driver [odb::dbInst_create $block $spine_master "port_clock_driver_$spine_index"]
     $driver setLocation $x $y
@@ -278,7 +319,7 @@ foreach group_name [lsort [array names leaves_of_group]] {
     $spine_net setSigType CLOCK
     set fence_net [odb::dbNet_create $block "port_clock_fence_$spine_index"]
     $fence_net setSigType CLOCK
-    [$start findITerm A] connect $core_root_net
+    [$start findITerm A] connect [[$nearest findITerm A] getNet]
     [$start findITerm Y] connect $spine_net
     [$driver findITerm A] connect $spine_net
     [$driver findITerm Y] connect $fence_net
@@ -332,11 +373,14 @@ foreach group_name [lsort [array names spine_of]] {
 }
 
 # Delay each spine beside its fence until its registers reach their aim at SS: add BUFx4 delay
-# buffers while the lead is more than 3 ps past the aim, then take the sizes that land nearest. The estimate here knows no wide rule, and on layouts B3 and C1 the
-# spines' extracted leads came out 0 to 11 ps larger than it, the longer the spine the more, so
-# each fence's aim at this step sits that much nearer the mean than the 24 ps lead wanted in the
-# final layout (20 ps for stage 1, whose leaves spread over 13 ps).
-set port_aims {attribute_stage1_fence -21.0 setup_port_fence -20.0 slot_port_fence -19.0 vertex_port_fence -18.0}
+# buffers while the lead is more than 3 ps past the aim, then take the sizes that land nearest.
+# The estimate here knows no wide rule, and on layouts B3 and C1 the spines' extracted leads came
+# out 0 to 11 ps larger than it, the longer the spine the more, so each fence's aim at this step
+# sits that much nearer the mean than the 24 ps lead wanted in the final layout (20 ps for stage
+# 1, whose leaves spread over 13 ps). On trunk layout K3c the setup link's fence came out 14.6 ps
+# ahead at SS and only 3.5 ps at FF from 11.6 ps here, so it aims at 18 ps, which keeps its
+# earliest register inside the port window of 30 ps at SS.
+set port_aims {attribute_stage1_fence -21.0 setup_port_fence -18.0 slot_port_fence -19.0 vertex_port_fence -18.0}
 set delay_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set driver_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 foreach group_name [lsort [array names spine_of]] {
@@ -475,59 +519,6 @@ puts "pac2_cts_repair.tcl: ring_clk: [llength $offsets] input-port leaves, [expr
     fed from higher up; leaf means from [format %+.1f [tcl::mathfunc::min {*}$offsets]] to\
     [format %+.1f [tcl::mathfunc::max {*}$offsets]] ps of the mean"
 
-# Trim the core tree's latency so that its mean flop arrival meets the chip's balance point,
-# 261.2 ps at SS in the clock report of the final layout, midway between the early and late edges.
-# Here the late edge is read on placement wires, which on pac2's layouts B3 and C1 lay 26.3 and
-# 26.7 ps above the final figure. pac2's tree lands TT and FF 2 to 3 ps later against the point
-# than SS, so the aim of 286 ps puts SS about 2 ps early. Each size of the root buffer is tried
-# alone and behind one delay buffer of each size, and the pair nearest the aim is kept.
-set core_aim 286.0
-lassign [[$block findBTerm clk] getFirstPinLocation] found root_x root_y
-set loads [port_loads $core_port_net]
-if {[llength $loads] != 1} {
-    error "pac2_cts_repair.tcl: the clk port drives [llength $loads] cells, not the tree's root alone"
-}
-set core_root [lindex $loads 0]
-set root_master [[$core_root getMaster] getName]
-set root_sizes {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set delay_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-    BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set unbuffered [mean_flop_arrival clk]
-proc try_roots {root delay_name sizes aim best} {
-    foreach size $sizes {
-        $root swapMaster [[ord::get_db] findMaster $size]
-        estimate_parasitics -placement
-        set mean [mean_flop_arrival clk]
-        if {![llength $best] || abs($mean - $aim) < abs([lindex $best 2] - $aim)} {
-            set best [list $delay_name $size $mean]
-        }
-    }
-    return $best
-}
-set best [try_roots $core_root none $root_sizes $core_aim {}]
-insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$core_port_net getName] \
-    -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu - 2.0}]] \
-    -buffer_name core_clock_delay -net_name core_clock_delay
-set loads [port_loads $core_port_net]
-if {[llength $loads] != 1} {
-    error "pac2_cts_repair.tcl: the clk port drives [llength $loads] cells after the root delay went in"
-}
-set root_delay [lindex $loads 0]
-foreach size $delay_sizes {
-    $root_delay swapMaster [[ord::get_db] findMaster $size]
-    set best [try_roots $core_root $size $root_sizes $core_aim $best]
-}
-lassign $best delay_size root_size best_mean
-$core_root swapMaster [[ord::get_db] findMaster $root_size]
-if {$delay_size eq "none"} {
-    remove_buffers [list [$root_delay getName]]
-} else {
-    $root_delay swapMaster [[ord::get_db] findMaster $delay_size]
-}
-estimate_parasitics -placement
-puts "pac2_cts_repair.tcl: core tree mean flop arrival [format %.1f $unbuffered] ps with a $root_master root,\
-    [format %.1f [mean_flop_arrival clk]] ps with a $root_size root and root delay $delay_size, aim [format %.1f $core_aim] ps"
-
 # Move an input-port register outside the fences that the tree clocks less than 19 ps ahead of
 # the mean at SS onto the nearest ungated leaf within 30 um that is at least 21 ps ahead, for the
 # reason above. The spines' registers stay on their leaves.
@@ -609,6 +600,20 @@ foreach inst $clock_cells {
     $inst setDoNotTouch 1
 }
 puts "pac2_cts_repair.tcl: [llength $clock_nets] clock nets and [llength $clock_cells] clock cells kept as built"
+
+# Hold margin at the input ports, so that pac2's clock window covers pac's. A neighbor may be
+# clocked as much earlier than this block as the chip's window allows (18.2 ps on the core links
+# and 23.5 ps on the ring in pac's window) and send at its earliest, so the repair sees the input
+# ports' minimum delay that far and a few ps more below zero, and adds the data-path delay. The
+# constraints that sign-off and the hand-off views read keep their minimum of zero, and this one
+# goes on to the later stages with the flow's own constraints. The input paths have the setup to
+# spare: 196 ps or more on the core links and 1,100 ps on the ring (run P3).
+set core_inputs [get_ports {vtx_valid vtx_data[*] slot_valid slot_data[*] setup_ready attr_in_data[*]}]
+set_input_delay {*}[at_mean_arrival clk] -min -10 $core_inputs
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}[at_mean_arrival ring_clk] -min -18 $ring_inputs
+puts "pac2_cts_repair.tcl: minimum input delay -10 ps on [llength $core_inputs] core inputs and -18 ps on\
+    [llength $ring_inputs] ring inputs for the repair"
 
 # Repair setup and hold
 estimate_parasitics -placement

@@ -23,7 +23,9 @@ the platform's wire settings (M8 and M9 take M7's, which the platform leaves out
 again with one level at a thousandth of its resistance, and the fall in a file's drop is that
 level's share. On P3 the whole-grid solution gives 5.00 mV at the worst file, where sign-off's ir
 check gives 4.92 mV. The shares do not add up to the whole, because a level made nearly ideal also
-carries current sideways.
+carries current sideways. The script was seen to fail on a table with other columns, on a table
+that names an instance missing from the layout, and on a table of two instances (the layout has
+416,344).
 
 .. list-table:: Fall in drop with one level at a thousandth of its resistance, P3, mV
    :header-rows: 1
@@ -238,3 +240,80 @@ tree that carries the grid change (4 threads) and compared with release 1.4's:
    * - ECO A patched DEF
      - ``90eea1e1...``
      - ``90eea1e12ae6d5f4...``
+
+Clock trunk: runs K1 to K3
+--------------------------
+
+On D3's placement the builder's own tree came out at 302.8 ps before its trim (aim 286 ps), and
+D3's final clock report put the mean 11.0 ps late at every corner, with 414 port registers more
+than 30 ps from it. The trunk replaces the top of that tree with cells at places that the project
+computes. ``flow/pac2_cts_setup.tcl`` splits the ``clk`` port's loads (registers, and clock gates
+weighted by the registers behind them) three times in two along the longer side at the weighted
+median, into eight regions of equal register count, and puts a tap buffer at each region's
+weighted centroid before the builder runs. The builder then builds below each tap, and
+``flow/pac2_clock_trunk.tcl`` takes out what it put above them and draws the trunk: a root at the
+``clk`` pin and a branch for each tap (a driver beside the root and a repeater at least every
+110 um, first south, then across). Each region's mean arrival is measured, and each branch gets
+delay buffers ahead of its driver, and a driver size, until its region lands on the common target.
+The register files hang on their region's leaves as before, and the four port fences' spines leave
+the trunk at the input of the tap nearest each fence.
+
+.. list-table:: Counted trunk designs: tree step (SS, placement wires, late edges, flops' mean)
+   against the final clock report (SS, TT and FF, from the balance point)
+   :header-rows: 1
+
+   * - Design
+     - Tree step, untrimmed
+     - Tree step, trimmed
+     - Final, SS / TT / FF
+     - Skew at SS
+     - Port registers over 30 ps at SS
+   * - K1: eight taps, one BUFx24 root, balanced on the latest region
+     - 294.6 ps
+     - 298.6 ps (no trim below the latest)
+     - +16.5 / +17.1 / +17.0 ps: miss
+     - 60.6 ps
+     - 13
+   * - K2: K1, with the clock gates of 700 registers or more on branches of their own, BUFx12f
+       roots, and a second root for the branches within 15 ps of the latest
+     - 291.1 ps
+     - 292.6 ps (no trim below the latest)
+     - +11.0 / +10.9 / +10.9 ps: miss
+     - 60.6 ps
+     - 78
+   * - K3: K2, with a trim that may set the target up to 15 ps below the latest region (the skew
+       room), aim 282 ps from K1 and K2
+     - 291.1 ps
+     - 283.0 ps
+     - +1.3 / +3.7 / +5.1 ps: miss (FF)
+     - 68.4 ps
+     - 440 (the setup link's fence 32 ps ahead)
+
+The tree step reads the flops' late mean on placement wires; the final report reads the mean of
+the early and late edges on the extracted layout. For these trunks the final mean at SS lay 20.4
+to 20.9 ps below the tree step's, and FF lay 3.8 ps later against the point than SS.
+
+K1 balanced every region on the latest, and the latest regions were the west and south-east
+ones, 145 to 221 um from the pin, and the region of the clipper's engine gate, whose gated tree
+is the deepest (168 ps below its tap on K1, against 123 ps for an ungated region). K2 fed the
+large gates from the trunk without a tap and gave the far branches the stage of their driver
+back, which took 5 ps off. Neither four nor sixteen regions (313.2 and 300.4 ps balanced at the
+tree step) nor all far branches on one root (304.0 ps) did better. Every remaining stage
+costs 20 to 40 ps at SS, so K3 spent part of the skew limit instead: the regions above the target
+keep no delay buffer, and the mean moves down while the skew grows by up to 15 ps. K3's setup link
+fence came out 32 ps ahead of the mean at SS, 440 port registers beyond the 30 ps window: its
+spine was set before the trim, and the trim moved the mean and not the region that the spine
+leaves from.
+
+The same trunk design built on P3's placement (tree step, D3's settings otherwise unchanged)
+balanced on 294.2 ps against 294.3 ps on D3, with untrimmed means of 289.5 and 291.1 ps: 1.6 ps
+apart, within the 3 ps aimed for. The builder's own tree moved 14.8 ps between the same two
+placements (288.0 and 302.8 ps).
+
+K3's design was then completed: the spines are built after the trim, and the trim's aim comes from
+K3's extracted layout. Built in ``build/pac2`` from the committed scripts (run K3c, aim 280 ps),
+the final clock report passes every check: the mean -0.6, +2.6 and +4.4 ps from the balance point
+at SS, TT and FF, skew 54.1, 40.1 and 36.4 ps, every port register within 30 ps (farthest
+-24.5 ps), every input-port register ahead of the mean (latest -14.6, -7.5 and -3.5 ps, the setup
+link's). The trim reached the target 15 ps below the latest region, the end of its room: it
+cannot go lower on this trunk, so the aim of 8 ps of trim room on either side is missed.
