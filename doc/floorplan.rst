@@ -1031,9 +1031,10 @@ Derivative pac2
 
 ``pac2`` is laid out by the same scripts as ``pac``, with its own outline, pin order, macro row
 plan and port fences (``flow/pac2_*``). Build it with ``make pac2-TARGET``, for example
-``make pac2-gds``, into ``build/pac2``. Its figures below come from run P3, the layout that
-closes pac2 (``runs/pac2_closure.rst``), built at eight and ten threads, except where a run is
-named.
+``make pac2-gds``, into ``build/pac2``. Its figures below come from run P3, the layout of
+release 1.4 (``runs/pac2_closure.rst``), built at eight and ten threads, except where a run is
+named; the grid, the placement aim and the clock tree are those of run P5
+(``runs/pac2_grid_trunk.rst``).
 
 Outline
 ~~~~~~~
@@ -1136,9 +1137,18 @@ region's placement put at -17.0 ps, and both placements met setup after the tree
 Supply grid
 ~~~~~~~~~~~
 
-The grid is pac's (section Power grid). Its macro grid takes every ``fakeregfile_*`` instance,
-so all 28 macros get M5 straps over their M4 rails, joined to the core's M6 straps. Sign-off's
-static drop on run P3 is given in the integration notes.
+pac2's grid is ``flow/pac2_pdn.tcl``. Its core grid and its M9 supply pins are pac's (section
+Power grid), and so is the macro grid of the vertex cache, clip queue and reorder queue files:
+M5 straps over their M4 rails, joined to the core's M6 straps. The 28 polygon buffer files
+(``fakeregfile_32x46``) draw the same 2 mW as the larger files from a third of the area, and on
+layout P3 most of their drop lay in M5, M6 and M7 (``runs/pac2_grid_trunk.rst``). Their macro
+grid therefore puts M6 and M7 straps at 2.7 um, half the core's pitch, so that each M5 strap runs
+at most 1.35 um to an M6 strap and each M6 strap at most 1.35 um to an M7 strap, joined on to M8.
+Sign-off's static drop fell from 0.70% on P3 to 0.38% on P5.
+
+The placer aims at 75% of the routing capacity where it swells cells
+(``GLOBAL_PLACEMENT_ARGS`` in ``flow/pac2_config.mk``), so that the clock tree and the repairs
+after placement still find tracks in the clipper's core.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1155,30 +1165,38 @@ Clock tree
 ~~~~~~~~~~
 
 pac2's tree has settings and scripts of its own (``flow/pac2_config.mk``,
-``flow/pac2_cts_setup.tcl`` and ``flow/pac2_cts_repair.tcl``), and pac's stay as they are. The
-tree builder uses pac's LVT buffers from ``BUFx4`` to ``BUFx24`` and sink clusters of 35, with
-these differences, each from a cause found in the delay budget of run P2's tree
-(``runs/pac2_closure.rst``).
+``flow/pac2_cts_setup.tcl``, ``flow/pac2_clock_trunk.tcl`` and ``flow/pac2_cts_repair.tcl``), and
+pac's stay as they are. Its top is a trunk that the project places, so that the mean does not
+move with the placement; the tree builder works below the trunk's taps.
 
-* It aims at a slew of 50 ps at the register clock pins at SS, in place of the libraries' 33 ps,
-  so that each level reaches farther across the wider die. The sign-off limit of 60 ps at TT is
-  kept with room (the largest slew at a register in the builder's estimate is 50.8 ps at SS).
-* No latency is asked of any register. Any ask made the builder build the whole core tree 17 to
-  27 ps later.
-* Every sink cluster is driven by a ``BUFx12f``, and every level above the registers gets the
-  tree's non-default rule, twice the width and spacing.
-* The input-port registers of each of the four input fences are clocked from a spine of their
-  own: a ``BUFx24`` at the root drives a wide net to a ``BUFx24`` beside the fence, which drives
-  the fence's leaves, with delay buffers beside the fence sized toward each fence's aim. The
-  spines' lead is made of cells, so it scales with the corner as the tree's own delay does.
-* The root trim aims at 286 ps on placement wires, which puts the final mean about 2 ps ahead of
-  the balance point at SS, because pac2's tree lands TT and FF 2 to 3 ps later against it.
+* Before the tree, the ``clk`` port's loads are split three times in two, along the longer side
+  at the median of their register count, into eight regions of equal register count (a clock gate
+  weighs the registers behind it). Each region's loads move to a ``BUFx24`` tap at their weighted
+  centroid. The clipper's nine clock gates of 700 registers or more stay apart, since a tap above
+  their deep trees would add a stage where the tree is already deepest.
+* The builder builds below each tap and each large gate with pac's LVT buffers from ``BUFx4`` to
+  ``BUFx24``, sink clusters of 35 driven by ``BUFx12f``, a slew aim of 50 ps at the register
+  clock pins at SS, the non-default rule of twice the width and spacing above the registers, and
+  no latency asked of any register.
+* The trunk replaces what the builder put above the taps: two ``BUFx12f`` roots beside the
+  ``clk`` pin, and for each tap and each group of large gates within 15 um of each other a branch
+  of its own, with a driver in a row under the first root and a repeater at least every 110 um,
+  first south and then across. The branches of the regions within 15 ps of the latest hang
+  without a driver on the second root, which saves them a stage.
+* Each branch's delay is set from its region's measured mean: ``BUFx4`` delay buffers ahead of
+  the driver and then each size of the last one and of the driver, toward a common target. The
+  trim moves that target toward an aim of 278 ps on placement wires and may set it up to 20 ps
+  below the latest region, which keeps those regions late within the skew limit.
+* The input-port registers of each of the four input fences are clocked from a spine that leaves
+  the trunk at the input of the tap nearest the fence: a ``BUFx24`` there drives a wide net to a
+  ``BUFx24`` beside the fence, which drives the fence's leaves, with delay buffers beside the
+  fence sized toward each fence's aim. The spines are built after the trim.
 
-The 56 macro clock pins hang on leaves of the register tree as in pac, and the ring's
+The 56 macro clock pins hang on leaves of their region's tree as in pac, and the ring's
 input-port leaves are fed from one level higher in the ring tree, whose root is delayed to the
 core tree's mean.
 
-.. list-table:: Core tree, run P3, clock report on the final layout
+.. list-table:: Core tree, run P5, clock report on the final layout
    :header-rows: 1
 
    * - Corner
@@ -1187,21 +1205,26 @@ core tree's mean.
      - Skew (limit 80 ps)
      - Latest input-port register
    * - SS
-     - 258.1 ps (261.2 ps)
-     - 317.1 ps
-     - 61.4 ps
-     - -18.4 ps
+     - 257.5 ps (261.2 ps)
+     - 309.7 ps
+     - 52.2 ps
+     - -13.0 ps
    * - TT
-     - 194.0 ps (193.9 ps)
-     - 235.5 ps
-     - 41.6 ps
-     - -7.4 ps
+     - 194.2 ps (193.9 ps)
+     - 231.2 ps
+     - 39.2 ps
+     - -6.8 ps
    * - FF
-     - 158.2 ps (156.1 ps)
-     - 192.0 ps
-     - 34.4 ps
-     - -0.6 ps
+     - 158.7 ps (156.1 ps)
+     - 192.9 ps
+     - 35.3 ps
+     - -3.2 ps
 
 Every port register lies within 30 ps of the mean at every corner, and every input-port register
-ahead of it. The lead of the setup link's registers falls to 0.6 ps at FF, because their spine is
-the longest and its wire does not scale with the corner.
+ahead of it. Built on the placement of run P3 instead, the same trunk design lands within 1.6 ps
+of its mean on P5's before the trim, where the builder's own tree moved 14.8 ps between the two.
+
+The input ports also get data-path delay for the clock window: pac2's repair sees their minimum
+input delay 10 ps (core links) and 18 ps (ring) below zero, so that input hold covers pac's
+window (integration notes, section pac2). The constraints of sign-off and of the views keep
+their minimum of zero.

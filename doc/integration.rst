@@ -644,9 +644,10 @@ The two-lane derivative pac2
 
 ``pac2`` is a second macro with pac's function, ports, pin edges, clocks, modes, port budgets and
 ring protocol, two clip lanes and a polygon buffer of two banks (the specification, section
-Derivative pac2). Its figures come from run P3 (``runs/pac2_closure.rst``), whose whole sign-off
-passed every check and wrote pac2's record. Everything above holds for pac2 except what this
-section lists.
+Derivative pac2). Its figures come from layout P5 of commit ``6b794b1``
+(``runs/pac2_grid_trunk.rst``), whose whole sign-off passed every check and wrote pac2's record.
+Release 1.4 shipped the earlier layout P3 (``runs/pac2_closure.rst``), with the same netlist,
+pins and outline. Everything above holds for pac2 except what this section lists.
 
 .. list-table:: What differs from pac
    :header-rows: 1
@@ -655,7 +656,7 @@ section lists.
    * - Item
      - pac2
    * - Die
-     - 262.278 x 163.890 um, 28 register files, 103,258 synthesized and 128,833 placed cells
+     - 262.278 x 163.890 um, 28 register files, 103,258 synthesized and 131,082 placed cells
    * - Block code in the ID register (ring address 0x005)
      - 0x50A2
    * - Views
@@ -673,9 +674,9 @@ section lists.
      - 8 cycles, the limit (pac: 7)
 
 pac2 meets pac's balance point, so one chip clock plan serves both macros. Its clock report of
-run P3 judges the mean against 261.2, 193.9 and 156.1 ps, as pac's does.
+run P5 judges the mean against 261.2, 193.9 and 156.1 ps, as pac's does.
 
-.. list-table:: Core clock of run P3, from the ``clk`` pin
+.. list-table:: Core clock of run P5, from the ``clk`` pin
    :header-rows: 1
 
    * - Corner
@@ -683,23 +684,99 @@ run P3 judges the mean against 261.2, 193.9 and 156.1 ps, as pac's does.
      - Latest late arrival
      - Skew over flops and macro clock pins
    * - SS
-     - 258.1 ps (-3.1 ps)
-     - 317.1 ps
-     - 61.4 ps
+     - 257.5 ps (-3.7 ps)
+     - 309.7 ps
+     - 52.2 ps
    * - TT
-     - 194.0 ps (+0.1 ps)
-     - 235.5 ps
-     - 41.6 ps
+     - 194.2 ps (+0.3 ps)
+     - 231.2 ps
+     - 39.2 ps
    * - FF
-     - 158.2 ps (+2.1 ps)
-     - 192.0 ps
-     - 34.4 ps
+     - 158.7 ps (+2.6 ps)
+     - 192.9 ps
+     - 35.3 ps
 
-The input-port registers are clocked from spines of their own, 18 to 27 ps before the mean at SS
-and at least 0.6 ps before it at FF (the setup link's). Sign-off's port slacks of run P3 leave
-this window (``make pac2-port-window``):
+The top of pac2's core tree is a trunk that the project places, so that its balance point does
+not move with the placement. Before the tree is built, the ``clk`` port's registers and smaller
+clock gates are split into eight regions of equal register count, each with a tap buffer at its
+registers' centroid, and the clipper's nine clock gates of 700 registers or more are kept apart.
+The tree builder builds below each tap and gate. From two BUFx12f roots beside the ``clk`` pin,
+each tap and each group of large gates is reached by a branch of its own: a driver, delay buffers
+ahead of it, and a repeater at least every 110 um. Each branch's delay was set from its region's
+measured mean; the trim then set a target up to 20 ps below the latest region, which the regions
+above it keep as skew. The trunk is drawn in ``doc/images/pac2_trunk.png`` (wires red, port
+fence spines blue, taps orange, large gates green).
 
-.. list-table:: Clock window at pac2's registers, run P3, worst of SS, TT and FF
+.. list-table:: Trunk branches of run P5
+   :header-rows: 1
+
+   * - Branch
+     - End (um)
+     - Registers
+     - Length, stages
+     - Root, delay buffers, driver
+   * - 0
+     - tap at 40.6, 55.1
+     - 1,993
+     - 181 um, 2
+     - second root, BUFx6f, none (first repeater BUFx12f)
+   * - 1
+     - tap at 45.8, 87.5
+     - 1,519
+     - 145 um, 2
+     - first root, none, BUFx12f
+   * - 2
+     - tap at 14.0, 111.5
+     - 1,737
+     - 155 um, 2
+     - first root, none, BUFx12f
+   * - 3
+     - tap at 66.2, 121.8
+     - 1,737
+     - 95 um, 1
+     - first root, BUFx4, BUFx24
+   * - 4
+     - tap at 145.4, 103.1
+     - 1,758
+     - 79 um, 1
+     - first root, none, BUFx16f
+   * - 5
+     - tap at 135.8, 144.5
+     - 1,757
+     - 25 um, 1
+     - first root, BUFx4 and BUFx3, BUFx24
+   * - 6
+     - tap at 232.4, 43.2
+     - 1,736
+     - 221 um, 3
+     - second root, none, none (repeaters BUFx12f and BUFx24)
+   * - 7
+     - tap at 213.4, 130.4
+     - 1,735
+     - 113 um, 2
+     - first root, none, BUFx24
+   * - 8
+     - engine gate and lane 1's slot 2 gate, at 166.4, 96.0
+     - 2,792
+     - 97 um, 1
+     - first root, BUFx8, BUFx24
+   * - 9
+     - both lanes' gates, at 162.2, 66.6
+     - 3,536
+     - 120 um, 2
+     - first root, none, BUFx16f
+   * - 10
+     - five slot gates of both lanes, at 182.7, 94.9
+     - 3,630
+     - 110 um, 2
+     - first root, none, BUFx24
+
+The input-port registers are clocked from spines of their own, which leave the trunk at the tap
+nearest each fence, 13.0 to 24.2 ps before the mean at SS and at least 3.2 ps before it at FF
+(the setup link's). Sign-off's port slacks of run P5 leave this window (``make
+pac2-port-window``):
+
+.. list-table:: Clock window at pac2's registers, run P5, worst of SS, TT and FF
    :header-rows: 1
 
    * - Interface
@@ -710,60 +787,61 @@ this window (``make pac2-port-window``):
      - Block clock may be later by
      - Block clock may be earlier by
    * - Vertex link
-     - 218.4 ps
-     - 22.3 ps
-     - 362.3 ps
-     - 54.1 ps
-     - 22.3 ps
-     - 54.1 ps
+     - 223.6 ps
+     - 26.8 ps
+     - 357.4 ps
+     - 53.1 ps
+     - 26.8 ps
+     - 53.1 ps
    * - Slot stream
-     - 328.7 ps
-     - 14.3 ps
-     - 446.9 ps
-     - 64.2 ps
-     - 14.3 ps
-     - 64.2 ps
+     - 145.7 ps
+     - 26.8 ps
+     - 433.5 ps
+     - 68.6 ps
+     - 26.8 ps
+     - 68.6 ps
    * - Setup link
-     - 195.9 ps
-     - 22.3 ps
-     - 496.1 ps
-     - 43.6 ps
-     - 22.3 ps
-     - 43.6 ps
+     - 162.1 ps
+     - 54.1 ps
+     - 500.5 ps
+     - 40.4 ps
+     - 54.1 ps
+     - 40.4 ps
    * - Attribute bus
-     - 267.7 ps
-     - 13.1 ps
-     - 413.5 ps
-     - 42.4 ps
-     - 13.1 ps
-     - 42.4 ps
+     - 294.7 ps
+     - 30.5 ps
+     - 408.4 ps
+     - 39.0 ps
+     - 30.5 ps
+     - 39.0 ps
    * - Ring (``ring_clk``)
-     - 1,100.0 ps
-     - 9.0 ps
-     - 2,840.1 ps
-     - 35.9 ps
-     - 9.0 ps
-     - 35.9 ps
+     - 1,104.2 ps
+     - 36.2 ps
+     - 2,834.6 ps
+     - 35.4 ps
+     - 36.2 ps
+     - 35.4 ps
 
-So pac2's neighbors must see their mean ``clk`` arrival no more than 13.1 ps before and no more
-than 42.4 ps after pac2's mean, and the ring's neighbors within 9.0 ps before and 35.9 ps after
-its ``ring_clk`` mean. The early side is narrower than pac's (18.2 ps) and the late side wider
-(31.0 ps): a chip that places both macros must keep the neighbors of each within that macro's
-own window.
+So pac2's neighbors must see their mean ``clk`` arrival no more than 26.8 ps before and no more
+than 39.0 ps after pac2's mean, and the ring's neighbors within 36.2 ps before and 35.4 ps after
+its ``ring_clk`` mean. Every side is at least as wide as pac's (18.2 and 31.0 ps, and 23.5 and
+34.5 ps on the ring), so pac's window serves both macros: a chip that keeps the neighbors of each
+within pac's window meets both. The early side comes from data-path delay at pac2's input ports,
+which its repair adds against a minimum input delay 10 ps (core) and 18 ps (ring) below zero, not
+from clock lead.
 
-Static drop: pac2 measured 4.9 mV, 0.70% (run P3, at 101.7 mW of workload power, 56.9 mW of it
-in the register files), over the aim of 0.60%. With pac2 the chip's own drop must stay within
-1.30% (9.1 mV), where pac leaves it 1.40% (9.8 mV), so a chip grid planned for pac alone does
-not serve pac2. pac2's power pins are pac's: ``VDD`` and ``VSS`` M9 straps 1.6 um wide, one of
-each every 10.8 um.
+Static drop: pac2 measures 2.68 mV, 0.38% (run P5, at 102.6 mW of workload power, 56.9 mW of it
+in the register files), within the aim of 0.60%. With pac2 the chip's own drop may take up to
+1.62% (11.3 mV), more than the 1.40% (9.8 mV) that pac leaves, so a chip grid planned for pac
+serves pac2 too. pac2's grid puts M6 and M7 straps at half the core's pitch over the polygon
+buffer's files, below M8, and its power pins are pac's: ``VDD`` and ``VSS`` M9 straps 1.6 um
+wide, one of each every 10.8 um.
 
 ``make pac2-check-views`` checks pac2's views as ``make check-views`` does pac's. On the views
-of the release run R1.4 (layout P3) all three checks pass: the timing model in the small top
-meets every budget and lies within 0.4 ps of sign-off for setup and 1.2 ps for hold at SS (0.2
-and 1.1 ps at FF) at every link pin, the netlist timed again agrees with sign-off within 5 ps,
-and the GDS's pins lie on the LEF's. The six findings of the first check of P3's views, up to
-7.5 ps at east-edge outputs, came from the check's choice of edge (section Checks of the views),
-not from the model.
+of layout P5, against its whole sign-off, all three checks pass: the timing model in the small
+top meets every budget and lies within 0.9 ps of sign-off at every link pin (0.8 ps at FF), the
+netlist timed again agrees with sign-off within 5 ps, and the GDS's 1,327 pins lie on the LEF's.
+On the views of the release run R1.4 (layout P3) the same checks passed, within 1.2 ps.
 
 Not yet verified
 ----------------

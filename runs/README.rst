@@ -390,6 +390,36 @@ the diagnosis and the fix.
      - 0 (router)
      - 19,298 um2
      - ``pac2_grid_trunk.rst``
+   * - K1, K2, K3
+     - pac2 trunk designs on D3's placement, to final layout; clock report misses (mean +16.5,
+       +11.0 and +1.3 to +5.1 ps)
+     - +24.5, +18.4, +25.4 ps (layout tool)
+     - 0
+     - met (layout tool)
+     - 52, 51, 59 units
+     - 0 (router)
+     - 19,428 to 19,471 um2
+     - ``pac2_grid_trunk.rst``
+   * - K3c
+     - pac2: K3 with the spines after the trim and its aim from K3, to final layout; clock report
+       passes
+     - +21.1 ps (layout tool)
+     - 0
+     - met (layout tool)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - ``pac2_grid_trunk.rst``
+   * - P5
+     - pac2: K3c with the trim's room at 20 ps and a hold margin at the inputs; whole sign-off
+       SIGNOFF PASS, recorded
+     - +25.5 ps
+     - 0
+     - +9.5 ps
+     - 47 units
+     - 0
+     - 19,475 um2
+     - ``pac2_grid_trunk.rst``
 
 Trials of other lane counts stop at placement and are not closed; their cell area is the
 synthesized one.

@@ -216,11 +216,12 @@ with its own ``--out``; 16 minutes, 2.9 GB peak):
 0.38% against P3's 0.70% and the aim of 0.60%, so a chip that holds both macros keeps 1.62% of
 its 2% for its own grid. The grid model gives 2.52 mV on D3 with sign-off's power table of D3.
 
-pac and ECO A after the grid
-----------------------------
+pac and ECO A after the grid and after the trunk
+------------------------------------------------
 
-``pac``'s layout and ECO A's patched DEF were rebuilt in folders of their own from the working
-tree that carries the grid change (4 threads) and compared with release 1.4's:
+``pac``'s layout and ECO A's patched DEF were rebuilt in folders of their own (4 threads), once
+from the working tree that carries the grid change and once from commit ``6b794b1``, which adds
+the trunk, and compared with release 1.4's. Both rebuilds gave the same four files:
 
 .. list-table::
    :header-rows: 1
@@ -317,3 +318,129 @@ at SS, TT and FF, skew 54.1, 40.1 and 36.4 ps, every port register within 30 ps 
 -24.5 ps), every input-port register ahead of the mean (latest -14.6, -7.5 and -3.5 ps, the setup
 link's). The trim reached the target 15 ps below the latest region, the end of its room: it
 cannot go lower on this trunk, so the aim of 8 ps of trim room on either side is missed.
+
+Layout P5
+---------
+
+P5 is the layout that the committed scripts build (commit ``6b794b1``): D3's grid and placement,
+K3's trunk with the spines built after the trim, the trim's aim moved to 278 ps to centre the
+three corners and its room to 20 ps (K3c reached its aim's floor at 15 ps with a skew of 54.1 ps
+at SS), and a hold margin at the input ports for the clock window. The repair sees the minimum
+input delay of the core links 10 ps below zero and the ring's 18 ps below zero, so that input hold
+is repaired to 20 and 28 ps in the flow's own view (its hold margin is 10 ps); sign-off's
+constraints keep the minimum of zero.
+
+.. list-table:: P5 against P3, project figures on the final layout
+   :header-rows: 1
+
+   * - Figure
+     - P3
+     - P5
+   * - Mean ``clk`` arrival, SS / TT / FF (clock report), from the balance point
+     - -3.1 / +0.1 / +2.1 ps
+     - -3.7 / +0.3 / +2.6 ps
+   * - Insertion at SS; skew at SS / TT / FF
+     - 317.1 ps; 61.4 / 41.6 / 34.4 ps
+     - 309.7 ps; 52.2 / 39.2 / 35.3 ps
+   * - Farthest port register from the mean at SS
+     - -27.4 ps
+     - -24.2 ps
+   * - Latest input-port register, SS / TT / FF
+     - -18.4 / -7.4 / -0.6 ps
+     - -13.0 / -6.8 / -3.2 ps
+   * - Global-route overflow, units (M2 / M3 / M4 / M6)
+     - 174 (53 / 1 / 76 / 43, and 1 on M5)
+     - 47 (8 / 2 / 16 / 21)
+   * - Hold buffers; of them at port inputs; SLVT cells
+     - 3.40%; not counted; 9.96%
+     - 4.27% (10,276); 1,463; 6.34%
+   * - Cells placed
+     - 128,833
+     - 131,082
+   * - Flow's own slack after the routed repair, SS setup / FF hold
+     - +25.1 ps / not recorded
+     - +17.1 / +8.2 ps
+
+The trim reached 277.2 ps against its aim of 278 ps, with the target 18.3 ps below the latest
+region. SS lies 0.7 ps outside the aim of 3 ps from the balance point: FF lands 6.3 ps later
+against the point than SS on this trunk, wider than the 6 ps that the aim allows across the three
+corners, so no trim meets it at all three. The setup link's fence took one delay buffer and came
+out at -11.3 ps at the tree step for an aim of -18 ps, the nearest that the spine's delay buffer
+sizes and driver sizes gave. Its latest register is 3.2 ps ahead of the mean at FF, short of the 5 ps
+aimed for. The project's final checks pass (cells, gating, spares, floorplan and the 16 chains,
+pins, clock report), and so do the scan shift simulation through all 16 chains (24,457 flops), the
+four-state reset simulation and the proof of the final netlist against the RTL (49 s). pac2's M9
+supply pins on P5 are P3's, 1.6 um wide, one of each every 10.8 um (the same 48 pin shapes).
+
+P5's whole sign-off, ``signoff run -j 10 signoff/pac2.toml --record`` in the development checkout
+(45.5 minutes, 28.0 GiB at its peak by ``flow/memory_peak.py``), wrote pac2's row to
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 831 s
+   PASS  ir           2 of 2 items passed, 1442 s
+   PASS  clocks       16 of 16 items passed, 2717 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS pac2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off's figures, P3 (release run R1.4) against P5
+   :header-rows: 1
+
+   * - Figure
+     - P3
+     - P5
+   * - Setup slack, func, SS / TT / FF
+     - +37.4 / +315.9 / +365.2 ps
+     - +25.5 / +286.1 / +361.9 ps
+   * - Hold slack, func, SS / TT / FF
+     - +32.4 / +18.8 / +9.0 ps
+     - +29.3 / +18.0 / +9.5 ps
+   * - Static drop, VDD
+     - 0.70% (4.92 mV)
+     - 0.38% (2.68 mV)
+   * - Power on the workload at TT; of it the clock network
+     - 101.7 mW; 8.75 mW
+     - 102.6 mW; 9.45 mW
+   * - Mean ``clk`` arrival at SS / TT / FF (clocks check)
+     - 256.7 / 193.2 / 157.9 ps
+     - 256.5 / 193.9 / 158.8 ps
+   * - Skew; port skew at SS
+     - 61.3 ps; 27.8 ps
+     - 51.1 ps; 27.5 ps
+
+The clock network's power rose by 0.70 mW (8%) over P3's, against the aim of no rise: the trunk's
+long branches and their repeaters, and the second root, add wire and cells that the builder's
+tree did not have.
+
+Sign-off's port slacks of P5 leave this clock window (``make pac2-port-window``, worst of SS, TT
+and FF). The early side, the block clock later than its neighbor's, is the input hold, and the
+late side the smaller of input setup and output hold:
+
+.. list-table:: Clock window, P3 and P5 against pac's (G8)
+   :header-rows: 1
+
+   * - Clock
+     - pac
+     - pac2, P3
+     - pac2, P5
+   * - ``clk``, neighbor before / after the block's mean
+     - 18.2 / 31.0 ps
+     - 13.1 / 42.4 ps
+     - 26.8 / 39.0 ps
+   * - ``ring_clk``, neighbor before / after
+     - 23.5 / 34.5 ps
+     - 9.0 / 35.9 ps
+     - 36.2 / 35.4 ps
+
+P5's window covers pac's on every side, so pac's window serves both macros. The input hold on the
+core links rose from 13.1 (attribute bus) to 26.8 ps (vertex link and slot stream), and on the
+ring from 9.0 to 36.2 ps, by 1,463 hold buffers at the input ports (133 um2); input setup kept at
+least 145.7 ps (slot stream) on the core links and 1,104 ps on the ring.
+
+``make pac2-check-views`` on P5's views against that sign-off passes all three checks: the timing
+model within 0.9 ps of sign-off at every link pin (``attr_out_data[314]``, hold at SS), the
+netlist view within 5 ps, and the GDS's 1,327 pins on the LEF's.
+
+Not done in this record: release 1.5's release run from a clean checkout, with its hashes, times
+and peaks (a session of its own), and CI on a clean checkout of the commit that carries P5.
