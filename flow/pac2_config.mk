@@ -26,10 +26,12 @@ export SPARE_PLACEMENT = firm
 # full capacity the clipper's core overflowed 117 edges in the final global route of layout P3.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.75
 
-# Clock tree: pac's buffers and clusters at a slew of 50 ps at the registers (the tree builder's
+# Clock tree: taps of eight regions and the largest clock gates set apart before the tree, then
+# the builder below them with pac's buffers and clusters at a slew of 50 ps at the registers (its
 # options in the tools' make include), BUFx12f over each sink cluster, a non-default rule on every
-# level above the registers, and no latency asked of any register. The input-port registers get
-# spines of their own after the tree, and the trim aims at pac2's own offset.
+# level above the registers and no latency asked of any register. After the tree the project's
+# trunk replaces the builder's top, the input-port registers get spines from the trunk, and the
+# trim aims at pac2's own offset.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pac2_cts_setup.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
     -root_buf BUFx24_ASAP7_75t_L -sink_clustering_size 35 -sink_clustering_buffer BUFx12f_ASAP7_75t_L \
