@@ -442,5 +442,11 @@ least 145.7 ps (slot stream) on the core links and 1,104 ps on the ring.
 model within 0.9 ps of sign-off at every link pin (``attr_out_data[314]``, hold at SS), the
 netlist view within 5 ps, and the GDS's 1,327 pins on the LEF's.
 
-Not done in this record: release 1.5's release run from a clean checkout, with its hashes, times
-and peaks (a session of its own), and CI on a clean checkout of the commit that carries P5.
+A new checkout of commit ``a8f252b`` (P5's scripts, with a comment changed in pac2's settings)
+with an empty ``HOME`` rebuilt P5 from synthesis to the final layout in 6 minutes at 8 threads,
+byte for byte: synthesized netlist ``758d4570a019e949...``, final DEF ``ceebadf321b78e67...`` and
+final database ``3cafd6636aad5f07...``. CI (``.ci/run``) passed its 10 steps in 750 s in a new
+checkout of commit ``c1c8220`` with an empty ``HOME``.
+
+Not done in this record: release 1.5's release run from a clean checkout, with its whole
+sign-offs, hashes, times and peaks, which has a session of its own.
