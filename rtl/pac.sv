@@ -164,7 +164,8 @@ module pac
     .vertex_valid  (vertex_valid),
     .vertex_ready  (vertex_ready),
     .vertex_data   (vertex_data),
-    .vtx_port_idle (vtx_port_idle)
+    .vtx_port_idle (vtx_port_idle),
+    .event_vertex  (event_vertex)
   );
 
   pac_slot_port u_slot_port (
@@ -177,7 +178,9 @@ module pac
     .slot_word_valid (slot_word_valid),
     .slot_word_ready (slot_word_ready),
     .slot_word_data  (slot_word_data),
-    .slot_port_idle  (slot_port_idle)
+    .slot_port_idle  (slot_port_idle),
+    .event_slot_word (event_slot_word),
+    .event_malformed (event_malformed)
   );
 
   // Intake and vertex cache
@@ -197,7 +200,6 @@ module pac
     .cache_write_enable    (cache_write_enable),
     .cache_write_slot      (cache_write_slot),
     .cache_write_data      (cache_write_data),
-    .event_vertex          (event_vertex),
     .intake_idle           (intake_idle)
   );
 
@@ -236,9 +238,7 @@ module pac
     .triangle_topology  (triangle_topology),
     .triangle_first     (triangle_first),
     .triangle_odd       (triangle_odd),
-    .event_slot_word    (event_slot_word),
     .event_triangle     (event_triangle),
-    .event_malformed    (event_malformed),
     .assembler_idle     (assembler_idle)
   );
 
@@ -331,8 +331,7 @@ module pac
     .fan_empty          (fan_empty),
     .output_valid       (output_valid),
     .output_ready       (output_ready),
-    .output_data        (output_data),
-    .event_output       (event_output)
+    .output_data        (output_data)
   );
 
   pac_setup_port u_setup_port (
@@ -344,7 +343,8 @@ module pac
     .setup_valid     (setup_valid),
     .setup_ready     (setup_ready),
     .setup_data      (setup_data),
-    .setup_port_idle (setup_port_idle)
+    .setup_port_idle (setup_port_idle),
+    .event_output    (event_output)
   );
 
   // Attribute pass-through

@@ -174,7 +174,8 @@ module pac2
     .vertex_ready  (vertex_ready),
     .vertex_data   (vertex_data),
     .vertex_w      (vertex_w),
-    .vtx_port_idle (vtx_port_idle)
+    .vtx_port_idle (vtx_port_idle),
+    .event_vertex  (event_vertex)
   );
 
   pac_slot_port u_slot_port (
@@ -187,7 +188,9 @@ module pac2
     .slot_word_valid (slot_word_valid),
     .slot_word_ready (slot_word_ready),
     .slot_word_data  (slot_word_data),
-    .slot_port_idle  (slot_port_idle)
+    .slot_port_idle  (slot_port_idle),
+    .event_slot_word (event_slot_word),
+    .event_malformed (event_malformed)
   );
 
   // Intake and vertex cache
@@ -208,7 +211,6 @@ module pac2
     .cache_write_enable    (cache_write_enable),
     .cache_write_slot      (cache_write_slot),
     .cache_write_data      (cache_write_data),
-    .event_vertex          (event_vertex),
     .intake_idle           (intake_idle)
   );
 
@@ -247,9 +249,7 @@ module pac2
     .triangle_topology  (triangle_topology),
     .triangle_first     (triangle_first),
     .triangle_odd       (triangle_odd),
-    .event_slot_word    (event_slot_word),
     .event_triangle     (event_triangle),
-    .event_malformed    (event_malformed),
     .assembler_idle     (assembler_idle)
   );
 
@@ -342,8 +342,7 @@ module pac2
     .fan_empty          (fan_empty),
     .output_valid       (output_valid),
     .output_ready       (output_ready),
-    .output_data        (output_data),
-    .event_output       (event_output)
+    .output_data        (output_data)
   );
 
   pac_setup_port u_setup_port (
@@ -355,7 +354,8 @@ module pac2
     .setup_valid     (setup_valid),
     .setup_ready     (setup_ready),
     .setup_data      (setup_data),
-    .setup_port_idle (setup_port_idle)
+    .setup_port_idle (setup_port_idle),
+    .event_output    (event_output)
   );
 
   // Attribute pass-through

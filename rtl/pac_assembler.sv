@@ -37,9 +37,7 @@ module pac_assembler
   output logic                      triangle_first,
   output logic                      triangle_odd,
 
-  output logic                      event_slot_word,
   output logic                      event_triangle,
-  output logic                      event_malformed,
   output logic                      assembler_idle
 );
 
@@ -109,12 +107,10 @@ module pac_assembler
   logic take_word;
   logic word_restart;
   logic [1:0] word_topology;
-  logic word_malformed;
 
   assign slot_word_ready = !pending_valid || issue;
   assign take_word = slot_word_valid && slot_word_ready;
   assign word_restart = slot_word_data[8];
-  assign word_malformed = (|slot_word_data[31:11]) || (word_restart && (slot_word_data[10:9] == 2'd3));
   assign word_topology = (slot_word_data[10:9] == 2'd3) ? TOPOLOGY_LIST : slot_word_data[10:9];
 
   always_ff @(posedge clk) begin
@@ -265,12 +261,8 @@ module pac_assembler
   // Events
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      event_slot_word <= 1'b0;
-      event_malformed <= 1'b0;
       event_triangle <= 1'b0;
     end else begin
-      event_slot_word <= take_word;
-      event_malformed <= take_word && word_malformed;
       event_triangle <= completes && triangle_ready;
     end
   end

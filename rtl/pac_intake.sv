@@ -30,7 +30,6 @@ module pac_intake
   output logic [SLOT_BITS-1:0]   cache_write_slot,
   output logic [319:0]           cache_write_data,
 
-  output logic                   event_vertex,
   output logic                   intake_idle
 );
 
@@ -102,13 +101,11 @@ module pac_intake
       stage_b_valid <= 1'b0;
       stage_c_valid <= 1'b0;
       stage_d_valid <= 1'b0;
-      event_vertex <= 1'b0;
     end else begin
       stage_a_valid <= enter;
       stage_b_valid <= stage_a_valid;
       stage_c_valid <= stage_b_valid;
       stage_d_valid <= stage_c_valid;
-      event_vertex <= enter;
     end
   end
 

@@ -18,9 +18,7 @@ module pac_output
   // To the setup port
   output logic                   output_valid,
   input  logic                   output_ready,
-  output logic [OUTPUT_BITS-1:0] output_data,
-
-  output logic                   event_output
+  output logic [OUTPUT_BITS-1:0] output_data
 );
 
   logic head_token;
@@ -41,6 +39,5 @@ module pac_output
   // Send one vertex a cycle
   assign output_valid = fan_turn ? fan_vertex : reorder_read_valid;
   assign output_data = fan_turn ? fan_data : reorder_read_data[OUTPUT_BITS-1:0];
-  assign event_output = output_valid & output_ready;
 
 endmodule

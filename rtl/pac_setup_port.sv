@@ -16,7 +16,10 @@ module pac_setup_port
   input  logic                   setup_ready,
   output logic [OUTPUT_BITS-1:0] setup_data,
 
-  output logic                   setup_port_idle
+  output logic                   setup_port_idle,
+
+  // Transfers on the link, for the event counters
+  output logic                   event_output
 );
 
   logic                   skid_valid;
@@ -65,5 +68,14 @@ module pac_setup_port
   end
 
   assign setup_port_idle = ~setup_valid & ~skid_valid;
+
+  // Count vertices as setup takes them
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      event_output <= 1'b0;
+    end else begin
+      event_output <= setup_valid & setup_ready;
+    end
+  end
 
 endmodule

@@ -17,7 +17,11 @@ module pac_slot_port
   input  logic                      slot_word_ready,
   output logic [SLOT_WORD_BITS-1:0] slot_word_data,
 
-  output logic                      slot_port_idle
+  output logic                      slot_port_idle,
+
+  // Transfers on the link, for the event counters
+  output logic                      event_slot_word,
+  output logic                      event_malformed
 );
 
   logic [1:0] count;
@@ -29,6 +33,7 @@ module pac_slot_port
   logic head_from_tail;
   logic head_from_link;
   logic tail_from_link;
+  logic link_malformed;
 
   // Transfers on both sides
   assign push = slot_valid && slot_ready;
@@ -71,6 +76,19 @@ module pac_slot_port
   always_ff @(posedge clk) begin
     if (tail_from_link) begin
       tail_data <= slot_data;
+    end
+  end
+
+  // Count words as the link transfers them
+  assign link_malformed = (|slot_data[31:11]) || (slot_data[8] && (slot_data[10:9] == 2'd3));
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      event_slot_word <= 1'b0;
+      event_malformed <= 1'b0;
+    end else begin
+      event_slot_word <= push;
+      event_malformed <= push && link_malformed;
     end
   end
 

@@ -18,7 +18,10 @@ module pac_vtx_arrival
   output logic [VERTEX_BITS-1:0] vertex_data,
   output pac_float_t             vertex_w,
 
-  output logic                   vtx_port_idle
+  output logic                   vtx_port_idle,
+
+  // Transfers on the link, for the event counters
+  output logic                   event_vertex
 );
 
   logic arrival_valid;
@@ -37,6 +40,7 @@ module pac_vtx_arrival
   logic head_from_tail;
   logic head_from_arrival;
   logic tail_from_arrival;
+  logic link_offered;
 
   // The link's valid drives the arrival flag alone, and the arrival bank loads on registered
   // state, so that the valid's load before its first register stays one gate.
@@ -110,6 +114,19 @@ module pac_vtx_arrival
       tail_w <= arrival_w;
     end
   end
+
+  // Count vertices from registered state, so that the link's valid takes no second load. While
+  // ready is high the arrival register always moves on, so it is full after such an edge only
+  // when the link transferred a vertex on that edge.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      link_offered <= 1'b0;
+    end else begin
+      link_offered <= vtx_ready;
+    end
+  end
+
+  assign event_vertex = arrival_valid && link_offered;
 
   assign vertex_valid = count != 2'd0;
   assign vertex_data = head_data;

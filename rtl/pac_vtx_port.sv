@@ -17,7 +17,10 @@ module pac_vtx_port
   input  logic                   vertex_ready,
   output logic [VERTEX_BITS-1:0] vertex_data,
 
-  output logic                   vtx_port_idle
+  output logic                   vtx_port_idle,
+
+  // Transfers on the link, for the event counters
+  output logic                   event_vertex
 );
 
   logic [1:0] count;
@@ -71,6 +74,15 @@ module pac_vtx_port
   always_ff @(posedge clk) begin
     if (tail_from_link) begin
       tail_data <= vtx_data;
+    end
+  end
+
+  // Count vertices as the link transfers them
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      event_vertex <= 1'b0;
+    end else begin
+      event_vertex <= push;
     end
   end
 

@@ -61,8 +61,7 @@ module tb_back_chain;
     .fan_empty          (fan_empty),
     .output_valid       (output_valid),
     .output_ready       (output_ready),
-    .output_data        (output_data),
-    .event_output       (event_output)
+    .output_data        (output_data)
   );
 
   pac_setup_port u_setup_port (
@@ -74,7 +73,8 @@ module tb_back_chain;
     .setup_valid     (setup_valid),
     .setup_ready     (setup_ready),
     .setup_data      (setup_data),
-    .setup_port_idle (setup_port_idle)
+    .setup_port_idle (setup_port_idle),
+    .event_output    (event_output)
   );
 
   always #5 clk = ~clk;
