@@ -96,7 +96,7 @@ grid of its own.
      - Channels carry routing only, under hard placement blockages.
      - Early sign-off in CI (tap rule) and the floorplan check
    * - 13
-     - The limits allow 150,000 cells and bind neither insertion delay nor skew.
+     - The limits allow 100,000 cells and bind neither insertion delay nor skew.
      - medium
      - None in the limits. The design is sized by ``LANES``, and a project script reports
        insertion and skew over flops and macro clock pins.

@@ -187,7 +187,8 @@ Output vertex
 
 Codes 5 to 7 are never sent.
 
-Accepted triangles leave as strips, with the codes above. An accepted list triangle leaves as a
+Accepted list and strip triangles leave as strips, and accepted fan triangles as fans, with the
+codes above. An accepted list triangle leaves as a
 three-vertex strip. A clipped triangle leaves as a fan of three or more vertices with the clipped
 flag set on every vertex.
 
@@ -204,7 +205,7 @@ set on accepted vertices. The stale flag is set on every vertex of a clipped fan
 triangle used a vertex cached before the last configuration commit.
 
 Corner weights of accepted vertices are (0, 0), (1, 0) and (0, 1) for the first, second and
-third vertex of a strip start, and (0, 1) for every continuation vertex.
+third vertex of a strip or fan start, and (0, 1) for every continuation vertex.
 
 Primitive assembly
 ------------------
@@ -449,7 +450,7 @@ writes while a commit is pending change nothing.
 
 When the core sees the request, it lowers ``vtx_ready`` and ``slot_ready``, waits until every unit
 inside is empty, applies the new values, marks every valid cache slot and the assembler's
-retained strip and fan vertices stale, and opens both links again. Triangles that use a stale
+retained vertices (of strips, fans and incomplete list triangles) stale, and opens both links again. Triangles that use a stale
 vertex are clipped against every enabled plane under the new values. A slot's stale mark clears
 when shader export writes the slot again. The core does not wait for any slot to be released, so
 a commit inside a draw splits the draw between the two configurations and cannot hang.
@@ -463,7 +464,8 @@ Snapshot
 A write to SNAPSHOT while no snapshot is in progress starts one. The core copies its ten counters
 in one cycle, and the ring side takes the copy once it sees the acknowledge. Bit 1 of SNAPSHOT is
 set from the first completed snapshot until a ring reset. COUNT0 to COUNT9 hold the last
-completed snapshot. A write while a snapshot is in progress is ignored.
+completed snapshot. A write while a snapshot is in progress is ignored. Bit 0 stays set until the
+handshake is idle again, a few ``ring_clk`` cycles after COUNT0 to COUNT9 and bit 1 are updated.
 
 Resets
 ------
@@ -485,17 +487,20 @@ specification, section Resets, derives this length.
        in progress completes after the reset ends.
    * - ``ring_rst_n`` alone
      - Clears the shadow registers, the COMMIT and SNAPSHOT state and the snapshot.
-       ``ring_out_valid`` is low and ``ring_in_valid`` is ignored from the third rising
-       ``ring_clk`` edge after ``ring_rst_n`` falls until the third after it rises. The core
+       ``ring_out_valid`` is low from the third rising ``ring_clk`` edge after ``ring_rst_n``
+       falls, and ``ring_in_valid`` is ignored on every edge from that one to the second after
+       ``ring_rst_n`` rises. A packet on the third edge after the rise is handled. The core
        keeps its configuration. A commit that the core had already applied stands, and one that
        it was still draining for is dropped, after which the core reopens both links. A snapshot
        that had not completed on the ring side is dropped.
    * - Both
      - Both of the above
 
-Two outcomes depend on the exact cycle of a reset. A core reset in the cycle in which the core
+Three outcomes depend on the exact cycle of a reset. A core reset in the cycle in which the core
 applies a commit leaves either the committed or the reset configuration, never a mixture. A core
 reset before the ring side has taken a snapshot gives either the counts from before the reset or
-zeros, never a mixture.
+zeros, never a mixture. A core reset after the core has applied a commit that COMMIT still shows
+in progress leaves either the committed or the reset configuration. Commit again after a core
+reset.
 
 The attribute pass-through keeps running through either reset.
