@@ -8,7 +8,6 @@ SIGNOFF_CONFIG ?= signoff/pac.toml
 include flow.mk
 include tools/tests.mk
 include tests/views/views.mk
-include flow/eco.mk
 
 .PHONY: all picture test model model-test unit-test cases bench mutants coverage lanes lanes-mutants ci ci-signoff signoff
 .PHONY: pac2-bench pac2-coverage pac2-mutants pac2-unit pac2-ci-signoff pac2-flow-ci pac2-equivalence pac2-sim pac2-ci signoff-pac2
@@ -166,12 +165,3 @@ signoff-pac2:
 	$(PAC2_MAKE) scan-sim reset-sim
 	$(PAC2_MAKE) equivalence EQUIVALENCE_STAGE=6_final EQUIVALENCE_DIR=$(PAC2_BUILD)/test/equivalence_final
 	$(SIGNOFF) run $(PAC2_CONFIG) -j $(PAC2_RELEASE_JOBS) --release
-
-# ECO A on the final layout: the patched layout and its views, then every check of it and its own
-# whole sign-off
-.PHONY: eco-a signoff-eco-a
-eco-a:
-	$(MAKE) --no-print-directory ECO=eco_a eco
-
-signoff-eco-a:
-	$(MAKE) --no-print-directory ECO=eco_a signoff-eco
