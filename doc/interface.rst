@@ -440,6 +440,9 @@ of the last completed commit, or its reset values (those in the table) after a c
    * - 9
      - Commits applied
 
+Counters 0, 1, 7 and 8 count transfers on the links, so a snapshot includes the words and
+vertices that are still held in the port registers.
+
 Commit
 ~~~~~~
 

@@ -517,7 +517,9 @@ Reorder queue entry (256 bits)
      - units to ``pac_regs``
      - One-cycle pulses that increment the event counters: ``event_slot_word``,
        ``event_vertex``, ``event_triangle``, ``event_accept``, ``event_reject``,
-       ``event_nonfinite``, ``event_clip``, ``event_output``, ``event_malformed``.
+       ``event_nonfinite``, ``event_clip``, ``event_output``, ``event_malformed``. The port
+       units raise ``event_slot_word``, ``event_malformed``, ``event_vertex`` and
+       ``event_output`` for the transfers on their links, one cycle after each.
    * - ``reorder_write_valid``, ``reorder_write_ready``, ``reorder_write_data[255:0]``
      - classifier to reorder queue
      - One entry a transfer
