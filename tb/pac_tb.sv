@@ -706,6 +706,35 @@ module pac_tb;
     ring_wait(id, data);
   endtask
 
+  // Link transfers since the last core reset, indexed by event counter
+  int link_count [COUNTERS];
+
+  function automatic logic malformed(input logic [SLOT_WORD_BITS-1:0] word);
+    return (|word[31:11]) || (word[8] && word[10:9] == 2'd3);
+  endfunction
+
+  // Count transfers at the ports, where valid and ready are high on a rising edge
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      foreach (link_count[i]) begin
+        link_count[i] = 0;
+      end
+    end else begin
+      if (slot_valid === 1'b1 && slot_ready === 1'b1) begin
+        link_count[0] = link_count[0] + 1;
+        if (malformed(slot_data)) begin
+          link_count[8] = link_count[8] + 1;
+        end
+      end
+      if (vtx_valid === 1'b1 && vtx_ready === 1'b1) begin
+        link_count[1] = link_count[1] + 1;
+      end
+      if (setup_valid === 1'b1 && setup_ready === 1'b1) begin
+        link_count[7] = link_count[7] + 1;
+      end
+    end
+  end
+
   // Poll a status register
   task automatic wait_status_clear(input logic [9:0] address, input logic [31:0] busy_bits);
     logic [31:0] value;
@@ -854,35 +883,52 @@ module pac_tb;
     sequencer_ring_busy = 1'b0;
   endtask
 
-  // Counter check
+  // Take a snapshot and read COUNT0 to COUNT9 into snapshot_count
+  logic [31:0] snapshot_count [COUNTERS];
+
+  task automatic take_snapshot(input int writes);
+    logic [31:0] value;
+    int id;
+    int first_id;
+    sequencer_ring_busy = 1'b1;
+    for (int i = 0; i < writes; i++) begin
+      ring_queue(RING_WRITE, ADDRESS_SNAPSHOT, 32'h1, 0, id);
+    end
+    ring_wait(id, value);
+    wait_status_clear(ADDRESS_SNAPSHOT, 32'h1);
+    ring_read(ADDRESS_SNAPSHOT, value);
+    if (value[1] !== 1'b1) begin
+      report($sformatf("SNAPSHOT reads %h after a completed snapshot", value));
+    end
+    snapshot_valid = 1'b1;
+    snapshot_valid_known = 1'b1;
+    first_id = next_id;
+    for (int i = 0; i < COUNTERS; i++) begin
+      ring_queue(RING_READ, ADDRESS_COUNT0 + 10'(i), 32'h0, 0, id);
+    end
+    ring_wait(id, value);
+    sequencer_ring_busy = 1'b0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      snapshot_count[i] = response_data[(first_id + i) % RING_QUEUE];
+      count_mirror[i] = snapshot_count[i];
+    end
+    count_known = 1'b1;
+  endtask
+
+  function automatic logic link_counter(input int index);
+    return index == 0 || index == 1 || index == 7 || index == 8;
+  endfunction
+
+  // Counter check, against the model and, for the link counters, the transfers
   task automatic check_counters(input int record);
     logic [31:0] value;
     logic [31:0] expected;
-    int id;
-    int first_id;
     int bad;
     for (int attempt = 0; attempt < 6; attempt++) begin
-      sequencer_ring_busy = 1'b1;
-      ring_queue(RING_WRITE, ADDRESS_SNAPSHOT, 32'h1, 0, id);
-      ring_queue(RING_WRITE, ADDRESS_SNAPSHOT, 32'h1, 0, id);
-      ring_wait(id, value);
-      wait_status_clear(ADDRESS_SNAPSHOT, 32'h1);
-      ring_read(ADDRESS_SNAPSHOT, value);
-      if (value[1] !== 1'b1) begin
-        report($sformatf("SNAPSHOT reads %h after a completed snapshot", value));
-      end
-      snapshot_valid = 1'b1;
-      snapshot_valid_known = 1'b1;
-      first_id = next_id;
-      for (int i = 0; i < COUNTERS; i++) begin
-        ring_queue(RING_READ, ADDRESS_COUNT0 + 10'(i), 32'h0, 0, id);
-      end
-      ring_wait(id, value);
-      sequencer_ring_busy = 1'b0;
+      take_snapshot(2);
       bad = 0;
       for (int i = 0; i < COUNTERS; i++) begin
-        value = response_data[(first_id + i) % RING_QUEUE];
-        count_mirror[i] = value;
+        value = snapshot_count[i];
         expected = counter_memory[record][32 * i +: 32];
         if (i == COUNTERS - 1) begin
           expected = expected + commit_offset;
@@ -897,8 +943,13 @@ module pac_tb;
             report($sformatf("check %0d: COUNT%0d is %0d, model %0d", record, i, value, expected));
           end
         end
+        if (link_counter(i) && value !== 32'(link_count[i])) begin
+          bad = bad + 1;
+          if (attempt == 5) begin
+            report($sformatf("check %0d: COUNT%0d is %0d, link transfers %0d", record, i, value, link_count[i]));
+          end
+        end
       end
-      count_known = 1'b1;
       if (bad == 0) begin
         commit_slack = 0;
         break;
@@ -1519,6 +1570,8 @@ module pac_tb;
              test_name, vertex_index, word_index, output_index, check_count, reset_count);
     $display("%s: %0d ring cycles and %0d pass-through cycles checked, %0d shared cuts compared",
              test_name, ring_checked, attr_checked, same_count);
+    $display("%s: link transfers since the last core reset: %0d words, %0d vertices, %0d outputs, %0d malformed words",
+             test_name, link_count[0], link_count[1], link_count[7], link_count[8]);
     $display("%s: %0d ID reads checked by field, %0d ID responses checked in ring traffic",
              test_name, id_checked, id_ring_checked);
     if (same_errors > 0) begin
