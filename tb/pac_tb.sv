@@ -472,6 +472,8 @@ module pac_tb;
   logic snapshot_valid_known = 1'b1;
   logic snapshot_valid = 1'b0;
   logic junk_ring = 1'b0;
+  int snapshot_write_id = 0;
+  logic snapshot_write_sent = 1'b0;
 
   // Expected ring output
   logic expect_valid = 1'b0;
@@ -645,6 +647,9 @@ module pac_tb;
       value = queue_packet[queue_head % RING_QUEUE];
       expect_id = queue_id[queue_head % RING_QUEUE];
       sent_edge[expect_id % RING_QUEUE] = ring_cycle + 1;
+      if (expect_id == snapshot_write_id) begin
+        snapshot_write_sent = 1'b1;
+      end
       queue_head = queue_head + 1;
       idle_count = 0;
     end else begin
@@ -708,6 +713,8 @@ module pac_tb;
 
   // Link transfers since the last core reset, indexed by event counter
   int link_count [COUNTERS];
+  int write_taken_count [COUNTERS];
+  int snapshot_done_count [COUNTERS];
 
   function automatic logic malformed(input logic [SLOT_WORD_BITS-1:0] word);
     return (|word[31:11]) || (word[8] && word[10:9] == 2'd3);
@@ -732,6 +739,15 @@ module pac_tb;
       if (setup_valid === 1'b1 && setup_ready === 1'b1) begin
         link_count[7] = link_count[7] + 1;
       end
+    end
+  end
+
+  // Keep the transfers up to the ring edge that takes a snapshot write, before which no copy can
+  // have been made
+  always @(posedge ring_clk) begin
+    if (snapshot_write_sent) begin
+      write_taken_count = link_count;
+      snapshot_write_sent = 1'b0;
     end
   end
 
@@ -810,13 +826,14 @@ module pac_tb;
     end
     return kind == EVENT_COMMIT || kind == EVENT_CHECK || kind == EVENT_IDLE || kind == EVENT_RACE
            || kind == EVENT_PAIR || kind == EVENT_JUNK || kind == EVENT_HELD || kind == EVENT_FILL
-           || kind == EVENT_CLIP_FILL;
+           || kind == EVENT_CLIP_FILL || kind == EVENT_HELD_COUNTERS;
   endfunction
 
   function automatic logic clears_core(input int index);
     int kind;
     kind = field(index, 0);
-    return kind == EVENT_JUNK || (kind == EVENT_RESET && field(index, 4) != RESET_RING);
+    return kind == EVENT_JUNK || (kind == EVENT_RESET && field(index, 4) != RESET_RING)
+           || (kind == EVENT_HELD_COUNTERS && field(index, 9) != 0);
   endfunction
 
   // Link limits and segment end
@@ -853,6 +870,10 @@ module pac_tb;
     last_progress = cycle;
     while (vertex_index < vertices || word_index < words || output_index < outputs) begin
       @(posedge clk);
+      if (live_period > 0 && cycle >= live_next) begin
+        live_snapshot();
+        live_next = cycle + live_period;
+      end
       if (cycle - last_progress > 20000) begin
         report($sformatf("hang before %s: vertex %0d of %0d, word %0d of %0d, output %0d of %0d",
                          what, vertex_index, vertices, word_index, words, output_index, outputs));
@@ -893,9 +914,13 @@ module pac_tb;
     sequencer_ring_busy = 1'b1;
     for (int i = 0; i < writes; i++) begin
       ring_queue(RING_WRITE, ADDRESS_SNAPSHOT, 32'h1, 0, id);
+      if (i == 0) begin
+        snapshot_write_id = id;
+      end
     end
     ring_wait(id, value);
     wait_status_clear(ADDRESS_SNAPSHOT, 32'h1);
+    snapshot_done_count = link_count;
     ring_read(ADDRESS_SNAPSHOT, value);
     if (value[1] !== 1'b1) begin
       report($sformatf("SNAPSHOT reads %h after a completed snapshot", value));
@@ -957,6 +982,101 @@ module pac_tb;
       wait_cycles(500);
     end
     check_count = check_count + 1;
+  endtask
+
+  // Counters with setup_ready held low. Words, vertices and malformed words count when the
+  // links transfer them, and setup has taken no vertex, however long they wait inside.
+  int held_count = 0;
+
+  task automatic held_counters(input int index);
+    logic [31:0] expected;
+    int record;
+    int mode;
+    wait_links(field(index, 1), field(index, 2), field(index, 3), "held counter check");
+    hold_setup = 1'b1;
+    if (field(index, 9) != 0) begin
+      prepare_jump(index);
+      pulse_resets(1'b1, 1'b0);
+      commit_offset = 0;
+      commit_slack = 0;
+    end else begin
+      set_limits(index + 1);
+    end
+
+    // Run the segment until it ends or the slot stream stays stopped
+    last_progress = cycle;
+    while (cycle - last_progress < 400 && (vertex_index < field(index, 4) || word_index < field(index, 5))) begin
+      @(posedge clk);
+    end
+    mode = field(index, 8);
+    if (mode == HELD_ALL_TAKEN && (vertex_index < field(index, 4) || word_index < field(index, 5))) begin
+      report($sformatf("held counters: only %0d of %0d vertices and %0d of %0d words taken", vertex_index,
+                       field(index, 4), word_index, field(index, 5)));
+    end
+    if (mode == HELD_STREAM_STOPS && word_index >= field(index, 5)) begin
+      report($sformatf("held counters: the slot stream took all %0d words with setup_ready low", word_index));
+    end
+    wait_cycles(field(index, 6));
+
+    // Compare with the transfers and, where the case gives it, the model
+    take_snapshot(1);
+    $display("[%0t] %s: event %0d of %0d, setup_ready low, %0d cycles after the links stopped: COUNT0 %0d (link %0d), COUNT1 %0d (link %0d), COUNT7 %0d (link %0d), COUNT8 %0d (link %0d)",
+             $time, test_name, index + 1, event_total, field(index, 6), snapshot_count[0], link_count[0],
+             snapshot_count[1], link_count[1], snapshot_count[7], link_count[7], snapshot_count[8], link_count[8]);
+    if (link_count[7] != 0) begin
+      report($sformatf("held counters: setup took %0d vertices with setup_ready low", link_count[7]));
+    end
+    record = field(index, 7) - 1;
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (link_counter(i) && snapshot_count[i] !== 32'(link_count[i])) begin
+        report($sformatf("held counters: COUNT%0d is %0d, link transfers %0d", i, snapshot_count[i], link_count[i]));
+      end
+      if (record >= 0) begin
+        expected = counter_memory[record][32 * i +: 32];
+        if (snapshot_count[i] !== expected) begin
+          report($sformatf("held counters: COUNT%0d is %0d, model %0d", i, snapshot_count[i], expected));
+        end
+      end
+    end
+    held_count = held_count + 1;
+    hold_setup = 1'b0;
+  endtask
+
+  // Snapshots under moving traffic. The copy falls between the ring edge that takes the write and
+  // the read that shows the snapshot done, so each link counter must lie between the transfers
+  // at those two points.
+  int live_period = 0;
+  int live_next = 0;
+  int live_count = 0;
+  int live_stopped = 0;
+  int live_failed = 0;
+
+  task automatic live_snapshot();
+    logic stopped;
+    logic outside;
+    take_snapshot(1);
+    live_count = live_count + 1;
+    stopped = 1'b0;
+    outside = 1'b0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (!link_counter(i)) begin
+        continue;
+      end
+      if (write_taken_count[i] == snapshot_done_count[i] && i != 8) begin
+        stopped = 1'b1;
+      end
+      if (snapshot_count[i] < 32'(write_taken_count[i]) || snapshot_count[i] > 32'(snapshot_done_count[i])) begin
+        outside = 1'b1;
+        report($sformatf("live snapshot %0d: COUNT%0d is %0d, link transfers %0d when the write was taken and %0d when the snapshot was done",
+                         live_count, i, snapshot_count[i], write_taken_count[i], snapshot_done_count[i]));
+      end
+    end
+    if (stopped) begin
+      live_stopped = live_stopped + 1;
+    end
+    if (outside) begin
+      live_failed = live_failed + 1;
+    end
   endtask
 
   // Register access rules
@@ -1457,6 +1577,14 @@ module pac_tb;
         EVENT_CLIP_FILL: begin
           fill_clip_queue(event_index);
         end
+        EVENT_HELD_COUNTERS: begin
+          held_counters(event_index);
+        end
+        EVENT_LIVE_SNAPSHOTS: begin
+          live_period = field(event_index, 4);
+          live_next = cycle + live_period;
+          $display("[%0t] %s: snapshots every %0d cycles under traffic", $time, test_name, live_period);
+        end
         default: begin
           report($sformatf("unknown event kind %0d at event %0d", kind, event_index));
         end
@@ -1572,6 +1700,10 @@ module pac_tb;
              test_name, ring_checked, attr_checked, same_count);
     $display("%s: link transfers since the last core reset: %0d words, %0d vertices, %0d outputs, %0d malformed words",
              test_name, link_count[0], link_count[1], link_count[7], link_count[8]);
+    if (held_count > 0 || live_count > 0) begin
+      $display("%s: %0d held counter checks, %0d snapshots under traffic (%0d with a link stopped throughout, %0d outside the transfers)",
+               test_name, held_count, live_count, live_stopped, live_failed);
+    end
     $display("%s: %0d ID reads checked by field, %0d ID responses checked in ring traffic",
              test_name, id_checked, id_ring_checked);
     if (same_errors > 0) begin
@@ -1640,6 +1772,9 @@ module pac_tb;
     void'($value$plusargs("seed=%d", seed));
     if (test_name != "revision") begin
       load_case();
+
+      // Hold setup_ready low from the reset on when the case opens with a held counter check
+      hold_setup = event_total > 0 && field(0, 0) == EVENT_HELD_COUNTERS;
     end
     $display("%s: seed %0d, clk period %0.3f ns, ring_clk period %0.3f ns, %0d lanes, %0d events",
              test_name, seed, clk_period, ring_period, LANES, event_total);

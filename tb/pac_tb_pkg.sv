@@ -40,6 +40,12 @@ package pac_tb_pkg;
   parameter int EVENT_HELD = 12;
   parameter int EVENT_FILL = 13;
   parameter int EVENT_CLIP_FILL = 14;
+  parameter int EVENT_HELD_COUNTERS = 15;
+  parameter int EVENT_LIVE_SNAPSHOTS = 16;
+
+  // Held counter checks: every vertex and word of the segment taken, or the slot stream stopped
+  parameter int HELD_ALL_TAKEN = 1;
+  parameter int HELD_STREAM_STOPS = 2;
 
   // Figure phases
   parameter int FIGURE_STRIP = 1;
