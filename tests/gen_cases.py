@@ -14,8 +14,8 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from pac_fp import float_bits, is_inside  # noqa: E402
 from pac_model import (  # noqa: E402
-    COUNT_COMMITS, COUNT_MALFORMED, Config, Unit, clip_pass, compute_outcode, pack_slot_word, pack_vertex,
-    source_polygon, vertex_distance, SLOTS, TOPOLOGY_FAN, TOPOLOGY_LIST, TOPOLOGY_STRIP,
+    COUNT_COMMITS, COUNT_MALFORMED, COUNT_OUTPUTS, Config, Unit, clip_pass, compute_outcode, pack_slot_word,
+    pack_vertex, source_polygon, vertex_distance, SLOTS, TOPOLOGY_FAN, TOPOLOGY_LIST, TOPOLOGY_STRIP,
 )
 
 CASES = ROOT / "tests" / "cases"
@@ -36,6 +36,12 @@ EVENT_REGISTERS = 11
 EVENT_HELD = 12
 EVENT_FILL = 13
 EVENT_CLIP_FILL = 14
+EVENT_HELD_COUNTERS = 15
+EVENT_LIVE_SNAPSHOTS = 16
+
+# Held counter checks
+HELD_ALL_TAKEN = 1
+HELD_STREAM_STOPS = 2
 
 # Figure phases
 FIGURE_STRIP = 1
@@ -1092,6 +1098,55 @@ def random_commits(case, rounds, triangles, wild=0.3, malformed=0.02):
     case.check()
 
 
+def held_counters(case):
+    """Snapshots with setup_ready low from a reset on, while words and vertices wait inside."""
+
+    # Draw from a generator of its own, apart from the random traffic that follows
+    rng = random.Random(1103)
+    case.full_speed = True
+
+    # One accepted list triangle right after the first reset, under the reset configuration
+    held = case.event(EVENT_HELD_COUNTERS)
+    first = case.vertex(make_vertex(0.0, 0.2, 0.3, 1.0), slot=0)
+    second = case.vertex(make_vertex(0.1, 0.2, 0.3, 1.0), slot=1)
+    case.raw_word(0x180)
+    third = case.vertex(make_vertex(0.2, 0.2, 0.3, 1.0), slot=2)
+    case.raw_word(0x081)
+    case.raw_word(0x082)
+    assert (first, second, third) == (0, 1, 2) and case.unit.triangles[-1].kind == "accept"
+    counters = list(case.unit.counters)
+    counters[COUNT_OUTPUTS] = 0
+    held[4:10] = [len(case.vertices), len(case.words), 200, len(case.counter_records) + 1,
+                  HELD_ALL_TAKEN, 0]
+    case.counter_records.append(counters)
+    case.check()
+
+    # After a core reset, accepted lists, strips and fans until the full reorder queue stops the
+    # slot stream. Every other word is malformed, so that some wait in the slot port.
+    held = case.event(EVENT_HELD_COUNTERS)
+    case.new_unit()
+    held[10:13] = [len(case.vertices), len(case.words), len(case.outputs)]
+    start = len(case.words)
+    index = 0
+    while len(case.words) - start < 360:
+        topology = rng.choice((TOPOLOGY_LIST, TOPOLOGY_STRIP, TOPOLOGY_FAN))
+        for corner in range(rng.randint(3, 12)):
+            slot = case.vertex(inside_vertex(rng))
+            word_topology = topology
+            reserved = 0
+            if index % 2 == 1:
+                if corner == 0:
+                    word_topology = 3
+                else:
+                    reserved = 1 << rng.randrange(21)
+            case.word(slot, release=True, restart=corner == 0, topology=word_topology, reserved=reserved)
+            index += 1
+    assert {record.kind for record in case.unit.triangles} == {"accept"}
+    held[4:10] = [len(case.vertices), len(case.words), 2000, 0, HELD_STREAM_STOPS, 1]
+    case.check()
+    case.full_speed = False
+
+
 # Runs
 
 def build_workload():
@@ -1143,6 +1198,8 @@ def build_stalls():
     case = Case("stalls", 103, dict(vertex_gap=50, slot_gap=50, setup_stall=65, ring_traffic=40,
                                     setup_burst=4, timeout_us=800))
     case.policy = "mru"
+    held_counters(case)
+    case.event(EVENT_LIVE_SNAPSHOTS, 600)
     random_commits(case, 30, 40, wild=0.4, malformed=0.02)
     return case
 
