@@ -50,7 +50,20 @@ Checks
    * - Event counters
      - At each check point the testbench writes SNAPSHOT (twice, so the second write meets a
        snapshot in progress), polls it until bit 0 clears and bit 1 is set, reads COUNT0 to
-       COUNT9 and compares them with the model.
+       COUNT9 and compares them with the model. COUNT0, COUNT1, COUNT7 and COUNT8 must also equal
+       the slot words, vertices, output vertices and malformed slot words that the links
+       transferred since the last core reset, which the testbench counts at the ports on every
+       rising edge with valid and ready high.
+   * - Counters with ``setup_ready`` low
+     - ``setup_ready`` is held low from a reset on while the links run at full rate, and a
+       snapshot is taken after they stop. COUNT0, COUNT1 and COUNT8 must equal the transfers, and
+       COUNT7 must be 0, although words and vertices wait in the port buffers. After one accepted
+       triangle the other counters must also equal the model's. Once ``setup_ready`` rises and the
+       unit drains, the next check expects every counter to have caught up.
+   * - Snapshots under traffic
+     - While traffic moves, a snapshot is taken every 600 cycles. Each of COUNT0, COUNT1, COUNT7
+       and COUNT8 must lie between the transfers counted up to the ring edge that takes the
+       SNAPSHOT write and those counted when SNAPSHOT reads done.
    * - Ring packets
      - Every ``ring_clk`` cycle is checked against the packet table: forwarding with the hop
        count decremented, responses to writes and reads at hop count zero, unchanged no-operation
@@ -114,8 +127,13 @@ Runs
        odd-triangle strip restarts, reserved topology and reserved bits, and a first word
        without a restart after reset.
    * - ``+test=stalls +seed=3`` and ``+test=stalls +seed=10``
-     - Random traffic with half of all cycles idle on both input links, ``setup_ready`` low in
-       two of three cycles and in long stretches, and slots reused as soon as they are released.
+     - Two counter checks with ``setup_ready`` low first. One accepted list triangle right after
+       the first reset (vertices for slots 0, 1 and 2 a cycle apart, slot words 0x180, 0x081 and
+       0x082), checked 200 cycles after its last word. Then, after a core reset, accepted lists,
+       strips and fans with every other word malformed, until the full reorder queue stops the
+       slot stream, checked 2,000 cycles later. Random traffic follows with half of all cycles
+       idle on both input links, ``setup_ready`` low in two of three cycles and in long stretches,
+       slots reused as soon as they are released, and snapshots under traffic.
    * - ``+test=clip +seed=4``
      - The near-plane precision edge (a vertex at 1048576 against one just behind the plane),
        equal, zero and tiny distances, shared strip edges, accepted fans beside clipped fans,
@@ -249,6 +267,10 @@ Where the interface leaves a choice
   reset rises.
 * A vertex that rewrites a slot may be handshaken in the same cycle as the word that releases
   the slot, as the protocol model allows.
+* The interface gives no delay between a transfer and its count. A snapshot must include every
+  transfer before the ring edge that takes the SNAPSHOT write and none after SNAPSHOT reads
+  done. The copy itself is not visible at the ports, so a snapshot under traffic is checked
+  against that range only.
 * The figure phases of the clip and list figures also run with inputs always valid and
   ``setup_ready`` high.
 * The clipping rate of 5 lane-cycles an interpolated vertex is held as a failing check on a
