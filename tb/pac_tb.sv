@@ -1487,6 +1487,9 @@ module pac_tb;
                              CLIP_LANE_CYCLES_LIMIT));
           end
         end
+        FIGURE_CLIP_MIX: begin
+          print_clip_mix(p);
+        end
         FIGURE_LATENCY: begin
           worst = 0;
           for (int i = 0; i < latency_count; i++) begin
@@ -1500,6 +1503,34 @@ module pac_tb;
         default: begin
         end
       endcase
+    end
+  endtask
+
+  // Clip rate of a many-plane mix, from the phase's first slot word to its last output vertex
+  task automatic print_clip_mix(input int p);
+    int first_word;
+    int mix;
+    int cycles;
+    real rate;
+    first_word = -1;
+    for (int i = 0; i < event_total; i++) begin
+      if (field(i, 0) == EVENT_PHASE && field(i, 4) == FIGURE_CLIP_MIX) begin
+        first_word = field(i, 2);
+        mix = field(i, 7);
+      end
+    end
+    if (first_word < 0 || phase_interpolated[p] == 0) begin
+      report("clip mix phase without its first word or interpolated vertices");
+      return;
+    end
+    cycles = output_cycle[phase_end[p] - 1] - word_cycle[first_word];
+    rate = real'(cycles * LANES) / real'(phase_interpolated[p]);
+    $display("%s: %0d cycles from the first slot word to the last output vertex, %0d lanes, %0d interpolated vertices",
+             test_name, cycles, LANES, phase_interpolated[p]);
+    $display("FIGURE clip_mix%0d_lane_cycles_per_vertex %0.4f", mix, rate);
+    if (rate > CLIP_LANE_CYCLES_LIMIT) begin
+      report($sformatf("clipping mix %0d takes %0.4f lane-cycles an interpolated vertex, above %0.1f", mix, rate,
+                       CLIP_LANE_CYCLES_LIMIT));
     end
   endtask
 

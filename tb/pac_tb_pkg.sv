@@ -48,6 +48,7 @@ package pac_tb_pkg;
   parameter int FIGURE_LATENCY = 4;
   parameter int FIGURE_RESTART = 5;
   parameter int FIGURE_LONG_CLIP = 6;
+  parameter int FIGURE_CLIP_MIX = 7;
 
   // Lane-cycles an interpolated vertex may take at most
   parameter real CLIP_LANE_CYCLES_LIMIT = 5.0;

@@ -44,6 +44,7 @@ FIGURE_CLIP = 3
 FIGURE_LATENCY = 4
 FIGURE_RESTART = 5
 FIGURE_LONG_CLIP = 6
+FIGURE_CLIP_MIX = 7
 
 # Reset selections and timings
 RESET_CORE = 1
@@ -1306,6 +1307,63 @@ BUILDERS = {
     "clipfill": build_clipfill,
     "clipload": build_clipload,
 }
+
+
+# Clip mixes of many planes, one run each, measured and held to the clip rate in the lane check
+
+CLIP_MIX_CONTROL = (0x03F, 0x3FF, 0x3FF)
+
+
+def clip_mix_vertex(rng, mix, planes):
+    """A vertex in a box of 1.3 w on each axis, with user distances by the mix."""
+    w = rng.uniform(0.25, 6.0)
+    x, y, z = (rng.uniform(-1.3, 1.3) * w for _ in range(3))
+    if mix == 0:
+        distances = [1.0] * 4
+    elif mix == 1:
+        distances = [a * x + b * y + c * z + e * w for a, b, c, e in planes]
+    else:
+        distances = [rng.uniform(-0.3, 1.0) for _ in range(4)]
+    return make_vertex(x, y, z, w, distances)
+
+
+def build_clip_mix(mix, seed, triangles=800):
+    """Clipped list triangles at full speed under all enabled planes and guard bands of 1.0.
+    Mix 0 has the frustum planes alone, mix 1 four fixed user planes through the volume, and
+    mix 2 user distances drawn for each vertex."""
+    case = Case(f"clipmix{mix}", seed, dict(ring_traffic=10, timeout_us=150))
+    rng = case.rng
+    config = Config(plane_enable=CLIP_MIX_CONTROL[mix], guard_x=float_bits(1.0), guard_y=float_bits(1.0))
+    planes = [(rng.uniform(-0.6, 0.6), rng.uniform(-0.6, 0.6), rng.uniform(-0.6, 0.6), rng.uniform(0.6, 1.2))
+              for _ in range(4)]
+    case.commit(config)
+    case.idle(24)
+
+    # Send only the triangles that clip
+    case.full_speed = True
+    phase = case.event(EVENT_PHASE, FIGURE_CLIP_MIX)
+    before = case.unit.interpolated
+    sent = 0
+    while sent < triangles:
+        vertices = [clip_mix_vertex(rng, mix, planes) for _ in range(3)]
+        if not clip_mask(vertices, config):
+            continue
+        for corner, bits in enumerate(vertices):
+            slot = case.vertex(bits)
+            case.word(slot, release=True, restart=sent == 0 and corner == 0, topology=TOPOLOGY_LIST)
+        assert case.unit.triangles[-1].kind == "clip"
+        sent += 1
+    phase[5] = len(case.outputs)
+    phase[6] = case.unit.interpolated - before
+    phase[7] = mix
+    case.full_speed = False
+    case.check()
+    planes = sum(bin(record.mask).count("1") for record in case.unit.triangles) / triangles
+    print(f"clipmix{mix}: {phase[6]} interpolated vertices, {planes:.2f} planes a triangle")
+    return case
+
+
+BUILDERS.update({f"clipmix{mix}": (lambda mix=mix: build_clip_mix(mix, 113 + mix)) for mix in range(3)})
 
 
 def main():
