@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Testbench at two and three lanes and clipper unit bench at one to three lanes, against the
-listed misses: check_lanes.py [--misses FILE] [--signoff COMMAND]"""
+"""Testbench at two and three lanes, clip mixes of many planes on pac, pac2 and three lanes, and
+clipper unit bench at one to three lanes, against the listed misses: check_lanes.py [--misses FILE]
+[--signoff COMMAND]"""
 
 import argparse
 import concurrent.futures
@@ -13,6 +14,8 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 BENCH_LANES = (2, 3)
 UNIT_LANES = (1, 2, 3)
+CLIP_MIX_DESIGNS = (("LANES 1", "pac_clipmix"), ("pac2", "pac2_clipmix"), ("LANES 3", "pac_lanes3_clipmix"))
+CLIP_MIXES = 3
 
 
 def run(command, log, env=None):
@@ -60,12 +63,53 @@ def figure_only(out, name):
     log = os.path.join(out, "bench", f"run.{name[len('run/'):]}.log")
     if not name.startswith("run/") or not os.path.exists(log):
         return ""
+    match = re.match(r"run/test=(\w+)", name)
+    test = match.group(1) if match else ""
+    if test == "workload":
+        message = r"workload: clipping takes"
+    elif re.fullmatch(r"clipmix\d", test):
+        message = rf"{test}: clipping mix {test[-1]} takes"
+    else:
+        return ""
     errors = [line for line in open(log) if re.search(r"error|BENCH FAIL|assert", line, re.IGNORECASE)]
     figure = [line for line in errors
-              if re.search(r"ERROR \[\d+\] workload: clipping takes [0-9.]+ lane-cycles an interpolated vertex, above 5\.0", line)]
-    count = [line for line in errors if re.match(rf"workload: {len(figure)} errors$", line.strip())]
+              if re.search(rf"ERROR \[\d+\] {message} [0-9.]+ lane-cycles an interpolated vertex, above 5\.0", line)]
+    count = [line for line in errors if re.match(rf"{test}: {len(figure)} errors$", line.strip())]
     others = [line for line in errors if line not in figure and line not in count and not line.startswith("BENCH FAIL")]
     return " clip figure" if figure and not others else ""
+
+
+def clip_mix(label, design, signoff):
+    """The clip mix runs of one macro or lane count, through the sign-off command. Every run must
+    print its figure, so that a run that stops early cannot pass."""
+    out = os.path.join(ROOT, "build", "signoff", design)
+    log = os.path.join(ROOT, "build", "lanes", f"{design}.log")
+    run([signoff, "run", "signoff/clipmix.toml", "-D", f"design={design}", "--only", "design,bench", "--out", out], log)
+    failures = []
+    figures = {}
+    report = os.path.join(out, "report.json")
+    if not os.path.exists(report):
+        return [f"{label} clipmix report"], figures
+    checks = json.load(open(report)).get("checks", {})
+    for group in ("design", "bench"):
+        if group not in checks:
+            failures.append(f"{label} clipmix {group} missing")
+            continue
+        for item in checks[group].get("items", []):
+            if item.get("status") != "pass":
+                name = item.get("name", "")
+                failures.append(f"{label} clipmix {name}" + figure_only(out, name))
+    logs = os.path.join(out, "bench")
+    for name in sorted(os.listdir(logs)) if os.path.isdir(logs) else []:
+        if name.startswith("run.test=clipmix") and name.endswith(".log"):
+            for line in open(os.path.join(logs, name)):
+                match = re.match(r"FIGURE (clip_mix\d_lane_cycles_per_vertex) ([0-9.]+)", line)
+                if match:
+                    figures[match.group(1)] = float(match.group(2))
+    for mix in range(CLIP_MIXES):
+        if f"clip_mix{mix}_lane_cycles_per_vertex" not in figures:
+            failures.append(f"{label} clipmix figure of mix {mix} missing")
+    return failures, figures
 
 
 def unit(lanes):
@@ -120,14 +164,21 @@ def main():
 
     failures = []
     figures = {}
-    print("check_lanes: testbench at LANES 2 and 3, clipper unit bench at LANES 1 to 3")
+    print("check_lanes: testbench at LANES 2 and 3, clip mixes on LANES 1, pac2 and LANES 3, "
+          "clipper unit bench at LANES 1 to 3")
     with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
         units = {lanes: pool.submit(unit, lanes) for lanes in UNIT_LANES}
+        mixes = {label: pool.submit(clip_mix, label, design, args.signoff) for label, design in CLIP_MIX_DESIGNS}
         for lanes in BENCH_LANES:
             found, values = bench(lanes, args.signoff)
             failures += found
             figures.update({f"LANES {lanes} testbench {k}": v for k, v in values.items()})
             print(f"check_lanes: testbench at LANES {lanes} done, {len(found)} failing items")
+        for label, future in mixes.items():
+            found, values = future.result()
+            failures += found
+            figures.update({f"{label} clip mix {k}": v for k, v in values.items()})
+            print(f"check_lanes: clip mixes on {label} done, {len(found)} failing items")
         for lanes, future in units.items():
             found, values = future.result()
             failures += found
