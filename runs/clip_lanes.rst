@@ -314,3 +314,75 @@ picoseconds with the placement. The first two-lane trial failed by 96.0 ps in th
 buffer rule's room (sixteen minimum comparisons in a row), which the sums and minima over
 doubling spans removed. Three lanes exceed the limits' 100,000 cells, and neither two nor three
 lanes fits the released outline.
+
+Clip mixes of many planes
+-------------------------
+
+The clip and long-clip phases cross the near plane and at most one other plane, with only user
+plane 0 enabled. The runs ``clipmix0`` to ``clipmix2`` measure the clip rate on triangles that
+cross several planes. Each commits CONTROL 0x3FF (0x03F for mix 0) and guard bands of 1.0 through
+the ring, then sends 800 clipped list triangles at full speed, each vertex one cycle ahead of its
+slot word, with ``setup_ready`` high. Positions have w from 0.25 to 6 and x, y and z within 1.3 w.
+Mix 0 has d0 to d3 at 1.0, mix 1 four user planes through the view volume (each dk a fixed
+combination of x, y, z and w), and mix 2 user distances drawn for each vertex from -0.3 to 1.0.
+The figure ``clip_mixN_lane_cycles_per_vertex`` counts the cycles from the first slot word to the
+last output vertex, times ``LANES``, over every vertex that the reference model interpolates, and
+the run fails above 5.0. The committed cases hold 2,998, 3,200 and 5,578 interpolated vertices
+over 2.04, 2.38 and 4.07 planes a triangle.
+
+The runs stay out of both macros' bench lists. ``make lanes`` runs them on pac at one lane, on pac2
+and on pac at three lanes through ``signoff/clipmix.toml``, with the failing mixes listed in
+``tests/lanes/misses.txt``. They add about 12 s to the check (49 s against 37 s), because they share
+the unit benches' workers.
+
+The table gives the figures over four draws: the committed cases (generator seeds 113 to 115) and
+three more drawn with seeds 213 to 215, 313 to 315 and 413 to 415 and run from a scratch folder with ``+cases``. The clip
+phase of the workload run is given for comparison.
+
+.. list-table:: Lane-cycles an interpolated vertex, lowest to highest of four draws (committed draw)
+   :header-rows: 1
+
+   * - Macro
+     - Clip phase
+     - Mix 0
+     - Mix 1
+     - Mix 2
+   * - pac, LANES 1
+     - 4.165
+     - 4.896 to 4.954 (4.954)
+     - 5.715 to 6.267 (5.993)
+     - 6.761 to 6.889 (6.889)
+   * - pac2
+     - 4.025
+     - 4.174 to 4.223 (4.220)
+     - 4.706 to 5.068 (4.958)
+     - 5.214 to 5.305 (5.289)
+   * - pac, LANES 3
+     - 7.704
+     - 9.734 to 10.149 (9.901)
+     - 11.245 to 12.613 (11.789)
+     - 11.965 to 12.366 (12.129)
+
+On the committed draw, mixes 1 and 2 miss at one lane, mix 2 on pac2 and every mix at three
+lanes. Mix 1 on pac2 passes at 4.958, but two of the four draws exceed 5.0, so that result
+depends on the draw.
+
+At one lane, a probe bound into the testbench for this measurement alone (not kept, since the
+testbench reads no internal signal) counted the lane's interpolator and the clipper's admission
+over the same span on the committed draws. In mix 2 the lane starts exactly the 5,578 jobs that
+the model counts, 1,296 of them short, and is busy in 65.8% of the cycles, which is 4.5
+lane-cycles a vertex of its own work. The pass engine reads in 42% of the cycles and has no ready
+context in 48%, and the next triangle waits for its buffer reservation in 93%, with all eight
+contexts taken in none. Mix 1 gives 58.8% and 84%. A triangle of four planes or more reserves 9 to 17 of the 32
+entries, so few are in flight, and a triangle's next pass waits until its cuts are written. The lane is not
+what binds. Mix 0 has only short jobs (no user plane enabled) and keeps the lane busy in 60.6% of
+the cycles.
+
+The check was seen to fail three ways. A misses list without the row of mix 1 at one lane and with
+a row for mix 0 at one lane failed with ``failure that is not a listed miss: LANES 1 clipmix
+run/test=clipmix1,seed=14 clip figure`` and ``listed miss now passes, take it off the list: LANES
+1 clipmix run/test=clipmix0,seed=13 clip figure``. A testbench limit of 4.5 in place of 5.0 failed
+every figure run as an unlisted failure, since a run counts as a listed miss only on the message
+for 5.0, and listed each figure miss as passing. One changed expected output of ``clipmix1`` made that run
+fail with a mismatch besides its figure, which the check reported as ``LANES 1 clipmix
+run/test=clipmix1,seed=14``, not a listed miss.
