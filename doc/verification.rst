@@ -216,6 +216,13 @@ fail the run. A triangle completes when its last output vertex is handshaken on 
      - 200 list triangles crossing the near plane and user plane 0, so that the near-plane cuts
        still carry d0 to d3
      - As ``clip_lane_cycles_per_vertex``. The run fails above 5.0 (see Checks).
+   * - ``clip_mixN_lane_cycles_per_vertex``
+     - Runs ``clipmix0`` to ``clipmix2`` only: 800 clipped list triangles with x, y and z within
+       1.3 w, under guard bands of 1.0 and CONTROL 0x03F (mix 0) or 0x3FF. User distances are 1.0
+       (mix 0), four fixed planes through the view volume (mix 1) or drawn for each vertex from
+       -0.3 to 1.0 (mix 2)
+     - Cycles from the phase's first slot word to its last output vertex, times ``LANES``, over
+       every vertex that the model interpolates. The run fails above 5.0.
 
 Running the testbench
 ---------------------
@@ -265,6 +272,11 @@ bench at ``LANES`` 1 to 3, prints every clip figure, and compares what fails wit
 error is its only error, and a unit case only when every fan matched the model, so any other
 failure at any lane count fails the check, and so does a listed miss that passes. At two and
 three lanes the workload run fails on its clip figure, which stands as a listed miss.
+The same check runs ``clipmix0`` to ``clipmix2`` on pac at one lane, on pac2 and on pac at three
+lanes (``signoff/clipmix.toml`` with ``-D design=pac_clipmix``, ``pac2_clipmix`` or
+``pac_lanes3_clipmix``). These runs stay out of both macros' bench lists, because mixes 1 and 2 at
+one lane, mix 2 on pac2 and every mix at three lanes miss the clip rate and stand as listed misses.
+Mix 0 at one lane and mixes 0 and 1 on pac2 pass and must keep passing.
 ``make lanes-mutants`` runs coverage and mutants with ``LANES`` of 3 on the eleven runs other
 than the workload run. Both run in CI.
 
