@@ -332,8 +332,8 @@ over 2.04, 2.38 and 4.07 planes a triangle.
 
 The runs stay out of both macros' bench lists. ``make lanes`` runs them on pac at one lane, on pac2
 and on pac at three lanes through ``signoff/clipmix.toml``, with the failing mixes listed in
-``tests/lanes/misses.txt``. They add about 12 s to the check (49 s against 37 s), because they share
-the unit benches' workers.
+``tests/lanes/misses.txt``. They share the unit benches' three workers and add 2 to 12 s to the check
+(39 and 49 s in two runs, against 37 s without them).
 
 The table gives the figures over four draws: the committed cases (generator seeds 113 to 115) and
 three more drawn with seeds 213 to 215, 313 to 315 and 413 to 415 and run from a scratch folder with ``+cases``. The clip
