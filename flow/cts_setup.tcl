@@ -93,3 +93,14 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "cts_setup.tcl: $kept port buffers kept, $added of them added"
+
+# Hold the spare clusters where they were built. The legalizer after the root trim's buffers
+# otherwise moved a spare flop 3.2 um out of its cluster, past the clusters' 4 um height.
+set held 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        incr held
+    }
+}
+puts "cts_setup.tcl: $held spare cells held in place"
