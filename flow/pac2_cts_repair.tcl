@@ -123,9 +123,11 @@ source [file join [file dirname [info script]] pac2_clock_trunk.tcl]
 # flops' mean here of 283.0 and 280.0 ps gave -0.6 to +5.1 ps from the point at SS, TT and FF in
 # the final clock report, FF 5 ps later than SS, so an aim of 278 ps centres the three corners on
 # it. K3c reached 280.0 ps at a room of 15 ps with a skew of 54.1 ps at SS against the limit of
-# 80 ps, so the room is 20 ps.
+# 80 ps. Once the counters moved to the port registers, the latest region lay at 300.2 ps, and
+# rooms of 20 and 24 ps stopped the trim 3.6 and 1.8 ps above its aim, with final skews of 60.0
+# and 64.0 ps at SS and FF 5.0 ps past the point, so the room is 28 ps.
 set core_aim 278.0
-set trunk_skew_room 20.0
+set trunk_skew_room 28.0
 set untrimmed [mean_flop_arrival clk]
 set mean $untrimmed
 for {set round 1} {$round <= 4 && abs($mean - $core_aim) > 1.0} {incr round} {
