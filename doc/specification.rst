@@ -555,13 +555,53 @@ Throughput and latency
      - 1 triangle in 3 cycles
      - Three slot words and three cache reads a triangle
    * - Clipping
-     - 5 lane-cycles an interpolated vertex
-     - Each lane interpolates two components a cycle, so a cut vertex takes at most five
-       cycles, and three when no user plane is left. Kept vertices bypass the lanes, and several
-       triangles are in flight at once.
+     - 5 lane-cycles an interpolated vertex, met on the clip figure's mix only (below)
+     - Each lane interpolates two components a cycle, so a lane spends at most five cycles on a
+       cut vertex, and three when no user plane is left. Kept vertices bypass the lanes, and
+       several triangles are in flight at once.
    * - Latency
      - 8 cycles
      - Last slot word to first output vertex, with the last vertex one cycle ahead of the word
+
+The clip target holds on the mix of the clip figure, in which half of the triangles cross the
+near plane alone and half the near plane and one guard-band or user plane, and on the long-clip
+mix (the near plane and user plane 0). On triangles that cross several planes it is missed. At
+one lane a triangle that crosses four planes or more reserves 9 to 17 of the 32 polygon buffer
+entries (Admission, above), so only two or three such triangles are in flight, and each pass
+waits for the cuts of the one before it. On mix 2 below the lane stands idle in a third of the
+cycles. At two and three lanes the buffer rule admits more triangles, and the misses there were
+measured but not analysed further. The clip mix runs measure three such mixes with all ten planes
+enabled and guard bands of 1.0: mix 0 with the frustum and guard-band planes alone, mix 1 with
+four fixed user planes through the view volume, and mix 2 with user distances drawn for each
+vertex. The table gives lane-cycles an interpolated vertex, over four draws for the mixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mix
+     - ``pac``, one lane
+     - ``pac2``, two lanes
+     - Three lanes
+   * - Clip figure's mix
+     - 4.165
+     - 4.025
+     - 7.704 (missed)
+   * - Long-clip mix
+     - 4.721
+     - 4.626
+     - 7.665 (missed)
+   * - Mix 0, frustum and guard-band planes
+     - 4.90 to 4.95
+     - 4.17 to 4.22
+     - 9.73 to 10.15 (missed)
+   * - Mix 1, four fixed user planes
+     - 5.72 to 6.27 (missed)
+     - 4.71 to 5.07 (missed on two of four draws)
+     - 11.25 to 12.61 (missed)
+   * - Mix 2, user distances drawn for each vertex
+     - 6.76 to 6.89 (missed)
+     - 5.21 to 5.31 (missed)
+     - 11.97 to 12.37 (missed)
 
 The accepted path is short enough for the latency target. The intake writes a vertex to the cache
 five cycles after its handshake and forwards it to a waiting assembler in that cycle. The
