@@ -420,6 +420,54 @@ the diagnosis and the fix.
      - 0
      - 19,475 um2
      - ``pac2_grid_trunk.rst``
+   * - G9
+     - pac with the event counters at the port units, to final layout; clock report misses (mean
+       +16.2, +14.8 and +13.5 ps)
+     - +20.9 ps (layout tool)
+     - 0
+     - met (layout tool)
+     - 554 units
+     - 0 (router)
+     - not recorded
+     - ``layout_g10_p8.rst``
+   * - C1 to C4
+     - pac tree step alone on G9's placement, four sink clusterings
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``layout_g10_p8.rst``
+   * - G10a, G10b
+     - pac with C4's clusters, to final layout; a spare cluster moved (G10a), and with spares held
+       from placement the clock report misses (G10b, mean +5.5 to +6.5 ps)
+     - met (layout tool)
+     - 0
+     - met (layout tool)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - ``layout_g10_p8.rst``
+   * - P6, P7
+     - pac2 with the event counters, trim rooms of 20 and 24 ps, to final layout; the clock report
+       misses at FF (+5.9 ps) on P6 and passes at +5.0 ps on P7
+     - +29.9, +23.2 ps (layout tool)
+     - 0
+     - met (layout tool)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - ``layout_g10_p8.rst``
+   * - G10c
+     - pac with spare cells held from the tree step; whole sign-off SIGNOFF PASS, recorded
+     - +38.5 ps
+     - 0
+     - +9.7 ps
+     - 554 units
+     - 0
+     - 12,544 um2
+     - ``layout_g10_p8.rst``
 
 Trials of other lane counts stop at placement and are not closed; their cell area is the
 synthesized one.
