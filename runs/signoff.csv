@@ -24,19 +24,19 @@ pac2,bench_list_triangles_per_cycle,0.3333
 pac2,bench_long_clip_lane_cycles_per_vertex,4.6261
 pac2,bench_restart_triangles_per_cycle,0.3362
 pac2,bench_strip_triangles_per_cycle,1
-pac2,cell_area_um2,19475.2
+pac2,cell_area_um2,19472.7
 pac2,core_area_um2,41859.3
 pac2,die_area_um2,42984.7
 pac2,excepted_endpoints,860
 pac2,exceptions,11
-pac2,hold_slack_ns,0.009534
+pac2,hold_slack_ns,0.009353
 pac2,max_delays_ns,1.176
 pac2,period_ns,1.176
-pac2,power_mw,102.569
-pac2,setup_slack_ns,0.02549
-pac2,synth_cells,103258
-pac2,timed_endpoints,126861
-pac2,wire_length_um,1.11693e+06
+pac2,power_mw,102.048
+pac2,setup_slack_ns,0.039475
+pac2,synth_cells,102859
+pac2,timed_endpoints,126656
+pac2,wire_length_um,1.12459e+06
 pac_eco_a,bench_accept_latency_cycles,7
 pac_eco_a,bench_clip_lane_cycles_per_vertex,4.1649
 pac_eco_a,bench_list_triangles_per_cycle,0.3333
