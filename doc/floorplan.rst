@@ -17,11 +17,13 @@ netlist's cell area, scan flops included::
     python3 doc/scripts/plan_figures.py --cell-area 10945.4 --cell-power POWER
 
 Figures that depend on the register files' timing rest on a typical-only view and are
-estimates. A figure measured on the layout names its run. Run G7 is the layout of releases 1.1
-and 1.2: the RTL of release 1.0 with the clock gates of section Clock gates, on the outline
-derived again from that netlist, with the port registers fenced beside their pins, built through
-routing, GDS and the hand-off views. Release 1.2's RTL gives the same netlist at one lane. Its figures come from the flow's own reports, the project's
-final checks and the sign-off checks that the text names. Run F9 was the layout of release 1.0.
+estimates. A figure measured on the layout names its run. Run G10c is the current layout: the
+design with event counters 0, 1, 7 and 8 at the link transfers, on release 1.1's outline, pins
+and macro rows, with the spare cells of section Spare cells, and with its whole sign-off passed
+(``runs/layout_g10_p8.rst``). Its figures come from the flow's own reports, the project's final
+checks and that sign-off. Run G8 was the layout of releases 1.3 and 1.4, and run G7, the first
+with the clock gates of section Clock gates, that of releases 1.1 and 1.2. Run F9 was the layout
+of release 1.0.
 
 Outline
 -------
@@ -203,8 +205,8 @@ The channels take 3,360 um2 of the core.
 Every register file pin shares the one M5 track in front of its pin row. Where a neighbor's via
 has taken that track, the router falls back on the track behind the pins, and a via there reaches
 the macro's M4 supply rails with its enclosure. The detailed route set-up therefore blocks the M5
-track behind each macro's pins with a strip one track wide. Runs F7, F9 and G7 routed with no
-violation left by the router.
+track behind each macro's pins with a strip one track wide. Runs F7, F9, G7, G8 and G10c routed
+with no violation left by the router.
 
 Pins
 ----
@@ -277,7 +279,7 @@ node, and keep all other cells out of the strips. Without them, in run F7, the t
 placer pulled the pass-through stages up to 199 um into the block. The floorplan check measures
 each group's farthest register from its edge.
 
-.. list-table:: Port register fences in die coordinates
+.. list-table:: Port register fences in die coordinates, registers of run G10c
    :header-rows: 1
 
    * - Fence
@@ -285,7 +287,7 @@ each group's farthest register from its edge.
      - x
      - y
    * - Vertex port
-     - 579
+     - 580
      - 1.73 to 10.00 um
      - 1.08 to 40.58 um
    * - Pass-through stage 1
@@ -293,11 +295,11 @@ each group's farthest register from its edge.
      - 1.73 to 10.00 um
      - 40.58 to 102.02 um
    * - Slot port
-     - 67
+     - 27
      - 1.73 to 10.00 um
      - 102.02 to 115.19 um
    * - Setup port
-     - 450
+     - 451
      - 209.08 to 217.35 um
      - 1.08 to 40.58 um
    * - Pass-through stage 2
@@ -483,11 +485,11 @@ from the bumps to the block's M9 pins is long and its M9 straps are thin, while 
 grid spans less than 225 um with dense straps. Sign-off feeds the block at its M9 pins, so its
 figure is the block's share alone.
 
-The measured drop is 4.05 mV, 0.58% of the supply (run G7, sign-off checks power and ir, at
-67.4 mW of workload power, of which the macros take 42.2 mW). That is above the block's share of
-0.5% by 0.08 points, so the chip must hold its own drop from the bumps to the block's pins within
-1.40% (9.8 mV), against the 1.5% that the plan left it, as for release 1.0 (4.16 mV, 0.59%). The
-2% limit is met when it does.
+The measured drop is 4.05 mV, 0.58% of the supply (run G10c, sign-off checks power and ir, at
+67.2 mW of workload power, of which the macros take 42.2 mW), as on G7 and G8. That is above the
+block's share of 0.5% by 0.08 points, so the chip must hold its own drop from the bumps to the
+block's pins within 1.40% (9.8 mV), against the 1.5% that the plan left it, as for release 1.0
+(4.16 mV, 0.59%). The 2% limit is met when it does.
 
 Each macro counts exactly 2 mW, which the power and drop runs get from copies of the three
 macro views with their internal power set to zero. The plan estimate treats each strap as a line
@@ -518,7 +520,10 @@ placement and before the scan stitch (``flow/spare_cells.tcl``), so that the spa
 the clock tree and the chains like any register. A cluster holds the cells below, all LVT.
 Gate inputs and flop D pins are tied to the cluster's TIELO, gate outputs are open, and gates and
 tie cells are kept from repair by dont_touch. The flops stay free of it, because the tree
-builder must be able to give them leaves.
+builder must be able to give them leaves. From the start of the clock tree step every spare cell
+is held in place (``flow/cts_setup.tcl``), because the legalizer after the tree's trim otherwise
+moves them: on layout G10a it moved one spare flop 3.2 um and left its cluster 5.67 um tall
+against the 4 um that the check allows.
 
 .. list-table::
    :header-rows: 1
@@ -554,19 +559,18 @@ builder must be able to give them leaves.
 Cluster centres lie on a staggered lattice, 32 um apart along a row of clusters and 16 um between
 rows of clusters. A lattice point that falls on a macro, a pin channel or a port fence moves to the
 nearest free place within 8 um or is dropped, and clusters are then added wherever a row point
-is still over 18.5 um (Manhattan) from a cluster's centre. Layout G8 has 65 clusters, 46 on the
-lattice and 19 added, most of them beside the port fences and the macro rows. Four more
-``SDFHx1`` on ``ring_clk`` and their tie cell lie just south of the ring node's fence. No spare lies
-in a port fence. In all, 1,760 spare cells take 239.4 um2, 1.91% of the cell area, and every
-standard cell lies within 19.3 um of a full cluster's centre, measured as the Manhattan distance
+is still over 18.5 um (Manhattan) from a cluster's centre. Layout G10c has 65 clusters, as G8
+had, 46 on the lattice and 19 added, most of them beside the port fences and the macro rows. Four
+more ``SDFHx1`` on ``ring_clk`` and their tie cell lie just south of the ring node's fence. No spare
+lies in a port fence. In all, 1,760 spare cells take 239.4 um2, 1.91% of the cell area, and every
+standard cell lies within 18.93 um of a full cluster's centre, measured as the Manhattan distance
 between centres (``make check-spares``).
 
-The spares do not change the outline. Release 1.3's synthesized netlist (64,797 cells of
-10,938.3 um2 with scan flops) fills 52.84% of the core by the outline rule, which gives the same
-outline, and the floorplan check counts the floorplan database, which holds no spare yet, at
-53.05%. On the final layout G8 the standard cells and the
-macros fill 58.27% of the core with the spares (12,515.1 um2 of cells) and 57.45% without them
-(12,275.7 um2), taps and fill not counted.
+The spares do not change the outline. G10c's synthesized netlist (64,634 cells of 10,900.5 um2
+with scan flops) fills 52.71% of the core by the outline rule, which gives the same outline, and
+the floorplan check counts the floorplan database, which holds no spare yet, at 52.92%. On the
+final layout G10c the standard cells and the macros fill 58.37% of the core with the spares
+(12,544.4 um2 of cells) and 57.55% without them (12,305.0 um2), taps and fill not counted.
 
 The metal revision bits of the ID register come from tie cells that the floorplan stage keeps by
 dont_touch, together with their nets. The spare hook fixes each unused tie cell one site beside
@@ -611,10 +615,15 @@ does not gather them on a tree of their own. The leaf of each macro is fed from 
 nearest register leaf, at that leaf's level or the one above, whichever clocks the macro nearer
 the flops' mean arrival.
 
+The tree builder takes the LVT buffers from ``BUFx4`` to ``BUFx24`` and sink clusters of up to
+35 registers and 100 um across (``flow/cts.mk``). On one placement its natural latency moved by up
+to 23 ps with the cluster size and diameter alone, in no order that a trend could be read from,
+and clusters 100 um across gave the tree nearest the balance point (``runs/layout_g10_p8.rst``).
+
 The project's clock report measures every flop and macro clock pin on the extracted wires of the
 final layout, at the arrival midway between the early and late derated edges.
 
-.. list-table:: Core tree, run G7, clock report on the final layout
+.. list-table:: Core tree, run G10c, clock report on the final layout
    :header-rows: 1
 
    * - Corner
@@ -623,28 +632,30 @@ final layout, at the arrival midway between the early and late derated edges.
      - Skew
      - Macro shapes' means from the flop mean
    * - SS
-     - 261.7 ps
-     - 297.7 ps
-     - 37.1 ps
-     - -0.3 to +1.1 ps
+     - 262.6 ps
+     - 303.4 ps
+     - 43.9 ps
+     - +10.2 to +18.0 ps
    * - TT
-     - 193.0 ps
-     - 220.7 ps
-     - 28.7 ps
-     - -0.3 to +1.1 ps
+     - 197.3 ps
+     - 227.7 ps
+     - 29.3 ps
+     - +6.8 to +13.5 ps
    * - FF
-     - 154.4 ps
-     - 178.3 ps
-     - 25.7 ps
-     - -0.7 to +1.3 ps
+     - 160.7 ps
+     - 187.0 ps
+     - 23.8 ps
+     - +4.2 to +11.0 ps
 
 The chip balances its eight instances to the mean ``clk`` arrival of release 1.0 (261.2, 193.9 and
 156.1 ps at SS, TT and FF), so the mean must stay within 5 ps of it, which the clock report
 checks. The tree builder's own mean moved by up to 30 ps between placements of the same netlist,
 so the clock tree stage trims it. It tries every size of the tree's root buffer, alone and behind
 one delay buffer of each size, and keeps the pair whose late arrival on placement wires lies
-nearest 287 ps. On one tree that figure lay 26.9 ps above the final report's mean, and a delay at
-the root counted 1.3 times in the final figure. Run G7 kept a ``BUFx8`` root without a delay.
+nearest 287 ps. That figure lay 25.7 ps above the final report's mean at SS on G10c, and a delay
+at the root counted 1.3 times in the final figure. Run G10c kept a ``BUFx12f`` root without a
+delay (288.3 ps on placement wires), and its mean at FF lies 4.6 ps after the balance point, 0.4
+ps inside the limit.
 
 Hold at the macro inputs sets how close a macro's clock must stay to the flops that drive it.
 Each macro input needs 50 ps of hold at every corner, and the hold buffer is ``BUFx2`` (18.2 ps at
@@ -672,8 +683,8 @@ inputs.
      - 6.1%
 
 Keep that local skew within 30 ps, or the macro inputs alone take a large part of the 10% that
-hold buffers may use. In run G7 all hold buffers together, at the macros, the ports and the
-shift paths, take 466.8 um2, 3.83% of the 12,176.5 um2 of cells.
+hold buffers may use. In run G10c all hold buffers together, at the macros, the ports and the
+shift paths, take 671.2 um2 (8,284 buffers), 5.35% of the 12,544.4 um2 of cells.
 
 Clock gates
 ~~~~~~~~~~~
@@ -718,8 +729,8 @@ release 1.0's 975.5 um2 of hold buffers would be 7.8% of what is left, which lea
 the skew that the gated branches add under the 10% limit. The first gated
 layout (run G1), with the scan chains stitched by location alone, used 9.61%, and 9,807 of its
 15,279 hold buffers sat on scan paths that jumped between branches of the tree. Each strip of a
-chain is now stitched clock net by clock net, so that a scan path stays inside one branch, and the
-released layout (run G7) uses 3.83%.
+chain is now stitched clock net by clock net, so that a scan path stays inside one branch. Run G7
+of release 1.1 used 3.83%, and run G10c uses 5.35%.
 
 .. list-table:: Release 1.0 (run F9) against release 1.1 (run G7)
    :header-rows: 1
@@ -757,7 +768,7 @@ final layout, and fails on two gates in series, on a listed register behind an i
 on a gate that drives ten flops or fewer without a buffer. It fails on a list that also names the
 reorder queue.
 
-.. list-table:: Flops behind a gate, run G7
+.. list-table:: Flops behind a gate, run G10c
    :header-rows: 1
 
    * - Unit
@@ -766,20 +777,20 @@ reorder queue.
      - Inferred gate
      - Share
    * - ``u_vtx_port``, ``u_slot_port``, ``u_setup_port``, ``u_ring_node``, ``u_attr_pipe``
-     - 1,785
+     - 1,747
      - 0
      - 0
      - 0%
    * - ``u_intake``
-     - 1,662
+     - 1,661
      - 1,152
      - 492
-     - 98.9%
+     - 99.0%
    * - ``u_assembler``
-     - 1,173
+     - 1,171
      - 296
      - 0
-     - 25.2%
+     - 25.3%
    * - ``u_classifier``
      - 584
      - 576
@@ -825,11 +836,16 @@ reorder queue.
      - 0
      - 0
      - 0%
+   * - Spare flops
+     - 264
+     - 0
+     - 0
+     - 0%
    * - Total
-     - 16,410
+     - 16,633
      - 8,321
      - 3,248
-     - 70.5%
+     - 69.6%
 
 The assembler keeps most of its registers without a gate because its retained vertices and
 pending slot are launch registers of the vertex cache's and clip queue's inputs.
@@ -849,7 +865,7 @@ set-up asks the tree for every register that captures an input port 20 ps ahead 
 and the tree builds that as skew, landing within about 10 ps of it. After the tree is built, each
 input-port register that it clocks less than 9 ps ahead of the mean at SS moves to the nearest
 ungated leaf at least 11 ps ahead, because an offset of 6 ps at SS shrank to none at FF on one
-layout. Run G7 moved 17.
+layout. Run G7 moved 17, and run G10c none.
 
 The plan put output-port registers between the mean and 30 ps after it, so that they keep hold
 at the neighbor. Stage 2 of the attribute bus is the only group of registers that drives an output
@@ -857,7 +873,7 @@ port and captures no input. The registers of ``setup_valid``, ``setup_data``, ``
 ``slot_ready`` and the ring outputs also capture an input path (``setup_ready``, a link's valid
 or the ring input), so the tree clocks them early with the inputs.
 
-.. list-table:: Port register groups from the mean arrival at SS, run G7, clock report
+.. list-table:: Port register groups from the mean arrival at SS, run G10c, clock report
    :header-rows: 1
 
    * - Registers
@@ -866,39 +882,39 @@ or the ring input), so the tree clocks them early with the inputs.
      - Mean
      - Latest
    * - Vertex port, ``clk``
-     - 579
-     - -21.1 ps
-     - -16.8 ps
-     - -7.4 ps
+     - 580
+     - -16.2 ps
+     - -13.9 ps
+     - -11.9 ps
    * - Slot port, ``clk``
-     - 67
-     - -21.3 ps
-     - -18.8 ps
-     - -13.3 ps
+     - 27
+     - -16.3 ps
+     - -15.6 ps
+     - -14.4 ps
    * - Setup port, ``clk``
-     - 450
-     - -21.3 ps
-     - -18.0 ps
-     - -15.0 ps
+     - 451
+     - -23.1 ps
+     - -21.1 ps
+     - -18.3 ps
    * - Pass-through stage 1, ``clk``
      - 320
-     - -20.7 ps
-     - -12.9 ps
-     - -6.9 ps
+     - -17.2 ps
+     - -15.2 ps
+     - -12.6 ps
    * - Pass-through stage 2 (output only), ``clk``
      - 320
-     - +5.0 ps
-     - +8.3 ps
-     - +13.0 ps
+     - +1.0 ps
+     - +5.6 ps
+     - +11.2 ps
    * - Ring node, ``ring_clk``
      - 49
-     - -16.2 ps
-     - -15.3 ps
-     - -14.5 ps
+     - -15.9 ps
+     - -15.4 ps
+     - -14.8 ps
 
 Every port register lies within 30 ps of its mean. The early output registers give up hold
 margin at the neighbor, which the block's own clock-to-output path covers: sign-off's hold
-check at every output, with a minimum output delay of zero, passes in run G7 at every corner.
+check at every output, with a minimum output delay of zero, passes in run G10c at every corner.
 
 Ring tree
 ~~~~~~~~~
@@ -908,9 +924,9 @@ shadow registers and the ring side of the crossings. Its insertion delay matches
 within 80 ps. Delay buffers at its root bring its mean arrival to the core tree's. In mode
 ``shift`` both clocks are one tester clock and are timed together, so a matched ring tree keeps
 hold on the paths between the two domains within what the core tree already needs. Lockup latches
-cover the scan chains where they change clock. In run G7 the delay buffers at the root left the
-ring tree's mean 2.5 ps before the core tree's at SS, with 286.3 ps of insertion and 25.1 ps of
-skew.
+cover the scan chains where they change clock. In run G10c four delay buffers at the root left
+the ring tree's mean 0.8 ps before the core tree's at SS, with 286.2 ps of insertion and 22.0 ps
+of skew.
 
 Timing budget
 -------------
@@ -994,14 +1010,14 @@ three paths has several hundred picoseconds to spare, so the bus needs neither a
 third stage.
 
 Sign-off times the routed block in both modes at SS, TT and FF, on its own extraction of the
-final layout. Its checks slack, electrical, clocks and constrained pass on run G7. Mode
-``shift`` times ``scan_en`` to every scan flop and clock gate test enable, with the shift port
-budget, and the clock gates' enables get setup and hold checks against their clock in both
+final layout. Its checks slack, electrical, clocks and constrained pass on runs G7, G8 and G10c.
+Mode ``shift`` times ``scan_en`` to every scan flop and clock gate test enable, with the shift
+port budget, and the clock gates' enables get setup and hold checks against their clock in both
 modes. In run G7 the worst gate enable has 210.4 ps of setup slack at SS
 (``u_clipper.gen_lane[0].u_lane.gen_slot[2].u_slot_gate``, an RTL gate) and 56.7 ps of hold
 slack at FF (``u_clipper.clockgate$_40``, an inferred gate).
 
-.. list-table:: Worst slack, run G7, sign-off checks slack and electrical
+.. list-table:: Worst slack, run G10c, sign-off checks slack and electrical
    :header-rows: 1
 
    * - Mode
@@ -1012,19 +1028,19 @@ slack at FF (``u_clipper.clockgate$_40``, an inferred gate).
      - Hold TT
      - Hold FF
    * - ``func``
-     - +28.5 ps
-     - +219.0 ps
-     - +281.8 ps
-     - +27.8 ps
-     - +17.6 ps
-     - +9.6 ps
+     - +38.5 ps
+     - +214.3 ps
+     - +285.0 ps
+     - +26.3 ps
+     - +17.4 ps
+     - +9.7 ps
    * - ``shift``
-     - +1,102.5 ps
-     - +1,124.0 ps
-     - +1,139.4 ps
-     - +27.8 ps
-     - +17.6 ps
-     - +9.6 ps
+     - +1,098.9 ps
+     - +1,122.9 ps
+     - +1,137.2 ps
+     - +26.3 ps
+     - +17.4 ps
+     - +9.7 ps
 
 Derivative pac2
 ---------------

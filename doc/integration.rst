@@ -7,18 +7,17 @@ the west edge, setup and attribute outputs on the east edge, clocks, resets and 
 on the north edge and the scan ports on the south edge. Signals use M1 to M7, and the power pins
 are on M9. The floorplan and clocking document derives the outline and the plan figures, and the
 interface document states what is seen at each port. Figures measured on the layout name their
-run. Run G8 is the layout of release 1.3: release 1.2's design with a read-only ID register and
-spare cell clusters for metal-only changes, on release 1.1's outline, pin order and macro
-placement. Run G7 is the layout of releases 1.1 and 1.2: the RTL of release 1.0 with clock gates
-inferred by synthesis, on the outline derived again from that netlist, with the port registers
-fenced beside their pins. Release 1.0 (run F9, commit ``904aeb4``) had a die of 222.534 x 139.050 um.
-Release 1.1 changes the die, the pin positions and the views, and keeps the pin order, the port
-budgets and the mean clock arrival, so a chip built for release 1.0 takes the new LEF, pin
-positions and views. Release 1.2 changes only what the clipper does with two or three lanes. At
-the released lane count its netlist is layout G7's, so its layout, pins and views are release
-1.1's and a chip built for release 1.1 takes it unchanged. Release 1.3 keeps the die, the pins and
-the port budgets and places the block again, so a chip built for release 1.2 takes its new views
-and the narrower late side of the clock window in section Clocks.
+run. Run G10c is pac's current layout: the design in which event counters 0, 1, 7 and 8 count the
+link transfers at the port units, synthesized and placed again on release 1.1's outline, pin
+order and macro placement, with release 1.3's spare cell clusters (``runs/layout_g10_p8.rst``).
+Its whole sign-off (``signoff run signoff/pac.toml --record``) passed with 28 checks, and pac's
+figures below come from it unless another run is named. Releases 1.3 and 1.4 shipped layout G8,
+releases 1.1 and 1.2 layout G7, and release 1.0 layout F9 (commit ``904aeb4``), whose die was
+222.534 x 139.050 um. Release 1.1 changed the die, the pin positions and the views, and kept the
+pin order, the port budgets and the mean clock arrival. Every layout since keeps the die, the
+pins, the port budgets and the balance point, so a chip built for release 1.1 or later takes
+G10c's views, provided that it meets the clock window in section Clocks, whose early side is
+1.7 ps narrower on G10c than on G8.
 
 Hand-off views
 --------------
@@ -168,7 +167,7 @@ registers coincide. Balance the chip's clock so that they do. A difference betwe
 off the setup budget on one side of a link and off the hold margin on the other. The Liberty views
 include the insertion delay in their arcs from ``clk``.
 
-.. list-table:: Insertion delay of run G8, from the ``clk`` and ``ring_clk`` pins
+.. list-table:: Insertion delay of run G10c, from the ``clk`` and ``ring_clk`` pins
    :header-rows: 1
 
    * - Corner
@@ -177,39 +176,40 @@ include the insertion delay in their arcs from ``clk``.
      - Skew over flops and macro clock pins
      - ``ring_clk`` mean at the flops
    * - SS
-     - 256.4 ps
-     - 302.8 ps
-     - 44.3 ps
-     - 262.9 ps
+     - 262.6 ps
+     - 303.4 ps
+     - 43.9 ps
+     - 261.8 ps
    * - TT
-     - 192.1 ps
-     - 223.7 ps
-     - 30.2 ps
-     - 195.8 ps
+     - 197.3 ps
+     - 227.7 ps
+     - 29.3 ps
+     - 194.2 ps
    * - FF
-     - 156.4 ps
-     - 179.9 ps
-     - 22.2 ps
-     - 156.8 ps
+     - 160.7 ps
+     - 187.0 ps
+     - 23.8 ps
+     - 155.1 ps
 
 Balance the chip's clock to release 1.0's mean ``clk`` arrival at the block's flops: 261.2 ps at
-SS, 193.9 ps at TT and 156.1 ps at FF after the ``clk`` pin. Releases 1.1 to 1.3 hold their mean
-within 5 ps of those figures, and the clock report checks it (-4.8, -1.8 and +0.3 ps in run G8 of
-release 1.3), so a chip balanced for release 1.0 needs no change of its tree.
+SS, 193.9 ps at TT and 156.1 ps at FF after the ``clk`` pin. Every layout since holds its mean
+within 5 ps of those figures, and the clock report checks it (+1.4, +3.4 and +4.6 ps in run
+G10c), so a chip balanced for release 1.0 needs no change of its tree. Note that G10c's mean at
+FF lies only 0.4 ps inside that limit.
 
 The table comes from the Paikauhale-PAC clock report, sections "corner slow", "corner typical"
 and "corner fast", which also give every macro shape (``rclk`` and ``wclk`` apart) and every flop
 group, against the insertion limit of 350 ps and the skew limit of 80 ps. The report reads the
 flow's own extraction, and sign-off's clocks check of the same layout agrees with its mean
-arrivals within 1.0 ps (257.4, 193.1 and 157.4 ps for ``clk`` at SS, TT and FF in run G8).
+arrivals within 0.4 ps (262.2, 197.3 and 160.9 ps for ``clk`` at SS, TT and FF in run G10c).
 
-The window below is what sign-off's port slacks of run G8 leave for a difference between the
+The window below is what sign-off's port slacks of run G10c leave for a difference between the
 block's mean arrival and its neighbor's, after the specification's uncertainty of 35 ps (setup)
 and 8 ps (hold). A block clock later than the neighbor's eats the input hold and output setup
 slack, and an earlier one the input setup and output hold slack. ``make -f flow.mk port-window``
 prints it from sign-off's tables.
 
-.. list-table:: Clock window at the block's registers, run G8, worst of SS, TT and FF
+.. list-table:: Clock window at the block's registers, run G10c, worst of SS, TT and FF
    :header-rows: 1
 
    * - Interface
@@ -220,59 +220,62 @@ prints it from sign-off's tables.
      - Block clock may be later by
      - Block clock may be earlier by
    * - Vertex link
-     - 31.0 ps
-     - 20.4 ps
-     - 370.0 ps
-     - 55.7 ps
-     - 20.4 ps
-     - 31.0 ps
+     - 87.9 ps
+     - 16.5 ps
+     - 366.3 ps
+     - 53.8 ps
+     - 16.5 ps
+     - 53.8 ps
    * - Slot stream
-     - 227.0 ps
-     - 23.6 ps
-     - 508.3 ps
-     - 39.1 ps
-     - 23.6 ps
-     - 39.1 ps
+     - 138.8 ps
+     - 23.3 ps
+     - 505.0 ps
+     - 41.8 ps
+     - 23.3 ps
+     - 41.8 ps
    * - Setup link
-     - 244.5 ps
-     - 18.2 ps
-     - 504.1 ps
-     - 38.8 ps
-     - 18.2 ps
-     - 38.8 ps
+     - 195.3 ps
+     - 33.0 ps
+     - 509.4 ps
+     - 39.5 ps
+     - 33.0 ps
+     - 39.5 ps
    * - Attribute bus
-     - 301.6 ps
-     - 21.0 ps
-     - 401.6 ps
-     - 41.9 ps
-     - 21.0 ps
-     - 41.9 ps
+     - 313.1 ps
+     - 19.0 ps
+     - 414.3 ps
+     - 43.7 ps
+     - 19.0 ps
+     - 43.7 ps
    * - Ring (``ring_clk``)
-     - 1,097.4 ps
-     - 23.5 ps
-     - 2,828.0 ps
-     - 34.5 ps
-     - 23.5 ps
-     - 34.5 ps
+     - 1,098.9 ps
+     - 19.9 ps
+     - 2,823.2 ps
+     - 33.5 ps
+     - 19.9 ps
+     - 33.5 ps
 
-So the neighbors' registers must see their mean ``clk`` arrival no more than 18.2 ps before and
-no more than 31.0 ps after the block's mean (256.4 ps after the ``clk`` pin at SS, 156.4 ps at
-FF), and the ring's neighbors within 23.5 ps before and 34.5 ps after the block's ``ring_clk``
+So the neighbors' registers must see their mean ``clk`` arrival no more than 16.5 ps before and
+no more than 39.5 ps after the block's mean (262.6 ps after the ``clk`` pin at SS, 160.7 ps at
+FF), and the ring's neighbors within 19.9 ps before and 33.5 ps after the block's ``ring_clk``
 mean. The window is narrow on the early side because an input register of the block meets hold
-against a neighbor that sends at its earliest (a minimum delay of zero).
+against a neighbor that sends at its earliest (a minimum delay of zero). The early side is the
+vertex link's input hold at FF. A neighbor clocked exactly at the balance point at FF lies 4.6
+ps before the block's mean there, which leaves 11.9 ps of that side.
 
-Against release 1.2's window (9.6 ps before and 40.0 ps after), this one is 8.6 ps wider on the
-early side and 9.0 ps narrower on the late side. The input hold of every link rose with the tree
-of release 1.3, and the vertex link's input setup at SS fell from 96.2 to 31.0 ps, on the paths
-from ``vtx_valid`` to the skid buffer's tail registers, whose fanout is buffered differently on
-layout G8. A chip that kept its neighbors
-within release 1.2's window must now keep them no more than 31.0 ps after the block's mean.
+Against G8's window (18.2 ps before and 31.0 ps after), G10c's is 1.7 ps narrower on the early
+side and 8.5 ps wider on the late side, and the ring's is narrower on both sides (G8: 23.5 and
+34.5 ps). The vertex link's input setup at SS rose from 31.0 to 87.9 ps, and its input hold at
+FF fell from 20.4 to 16.5 ps. A chip that kept its neighbors within G8's window must now keep
+them no more than 16.5 ps before the block's mean, and its ring neighbors no more than 19.9 ps
+before and 33.5 ps after.
 
-The block's input-port registers are clocked before its mean arrival (9.6 ps or more before at
-SS in run G8), so a neighbor that sends data at the earliest meets hold without help from the
-chip. The stage 2 registers of the attribute bus are clocked after the mean (5.0 to 13.0 ps at
-SS). The registers that drive ``setup_valid``, ``setup_data``, ``vtx_ready``, ``slot_ready`` and
-the ring outputs also capture an input, so they are clocked with the input registers.
+The block's input-port registers are clocked before its mean arrival (11.9 ps or more before at
+SS and 2.7 ps or more at FF in run G10c), so a neighbor that sends data at the earliest meets
+hold without help from the chip. The stage 2 registers of the attribute bus are clocked after the
+mean (1.0 to 11.2 ps at SS). The registers that drive ``setup_valid``, ``setup_data``,
+``vtx_ready``, ``slot_ready`` and the ring outputs also capture an input, so they are clocked
+with the input registers.
 
 Port budgets
 ------------
@@ -384,11 +387,11 @@ clocks must arrive together within the chip's own skew.
 
 ``scan_en`` is held at 0 in mode ``func``. In mode ``shift`` it is timed like every other port,
 with an input delay of at most 4.0 ns and at least 0 from the mean clock arrival, to each of the
-16,674 scan flops of run G8 (16,410 registers and 264 spares) and 129 clock gate test enables
+16,633 scan flops of run G10c (16,369 registers and 264 spares) and 129 clock gate test enables
 through its buffer tree. In run G7 its setup slack was at least 4.99 ns at SS and its hold slack
 at least 55 ps at FF (``u_classifier.held_third[214]``). These paths were not measured apart on
-run G8, where sign-off's mode ``shift`` passed with setup slack of 1,097.4 ps and hold slack of
-10.7 ps over all paths. So ``scan_en`` may change from the mean clock arrival up to
+run G10c, where sign-off's mode ``shift`` passed with setup slack of 1,098.9 ps and hold slack of
+9.7 ps over all paths. So ``scan_en`` may change from the mean clock arrival up to
 4.0 ns after it, in any tester cycle, with both clocks running.
 
 Each ``scan_out`` is the AND of its chain's last flop and ``scan_en``. Most chains end on data
@@ -400,42 +403,47 @@ The kit's scan flops have only an inverted output, so each flop inverts, and a c
 length returns its pattern inverted. The chain lengths follow from the flop count, so they stay
 the same when the block is placed again, while the lockup latches follow the placement.
 
-.. list-table:: Chains in run G8, spare flops included
+.. list-table:: Chains in run G10c, spare flops included
    :header-rows: 1
 
    * - Chains
      - Flops
      - Data at ``scan_out``
      - Lockup latches
-   * - 0 to 7
-     - 1,042 each
+   * - 0 to 6
+     - 1,039 each
+     - Inverted
+     - None
+   * - 7
+     - 1,040
      - Not inverted
      - None
    * - 8 to 13
-     - 1,042 each
+     - 1,040 each
      - Not inverted
      - Two each
    * - 14, 15
-     - 1,043 each
-     - Inverted
+     - 1,040 each
+     - Not inverted
      - None
 
-A pattern takes 1,043 shift cycles to fill every chain. The 264 spare flops are on the chains
+A pattern takes 1,040 shift cycles to fill every chain. The 264 spare flops are on the chains
 like any other, so a metal-only change that uses one changes no chain. The order of the flops in each chain is
 written with the layout (``build/pac/scan_chains.txt``).
 
 Metal-only changes
 ------------------
 
-Release 1.3 can take a late logic fix in metal and vias alone. Its base layers hold 65 clusters
-of spare cells and four spare ``ring_clk`` flops (the floorplan and clocking document, section
-Spare cells, gives the mix and the pattern), and every standard cell lies within 20 um of a full
-cluster. Spare gate inputs are tied to their cluster's TIELO and their outputs are open. The
-spare flops are leaves of the clock tree, with their scan enable on ``scan_en`` and their scan
-input on a chain, so a fix that uses one changes neither the tree nor the chains.
+Layout G10c can take a late logic fix in metal and vias alone. Its base layers hold the same 65
+clusters of spare cells as G8 (1,760 spare cells with the four spare ``ring_clk`` flops, 1.91% of
+the cell area; the floorplan and clocking document, section Spare cells, gives the mix and the
+pattern), and every standard cell lies within 20 um of a full cluster (18.93 um at most in run
+G10c). Spare gate inputs are tied to their cluster's TIELO and their outputs are open. The spare
+flops are leaves of the clock tree, with their scan enable on ``scan_en`` and their scan input on
+a chain, so a fix that uses one changes neither the tree nor the chains.
 
 A fix is made as an ECO on the frozen layout's database, and its RTL and test changes are patches
-in ``eco/`` that make applies to a copy. The ECO's definition names the registers and the
+in ``eco/`` that the ECO flow (``flow/eco.mk``) applies to a copy. The ECO's definition names the registers and the
 next-state logic to rebuild, and ``flow/eco_plan.tcl`` maps that logic onto the free spares
 nearest its loads, with a spare buffer where an existing net must be tapped. A spare gate cannot
 be buffered once the base layers are held, so the plan refuses a path with less than 300 ps of
@@ -451,13 +459,17 @@ masks for M2 to M5 and V1 to V4, and for M1 only where a fix draws there.
 
 Software tells a stepping from the base by reading the ID register at ring address 0x005 (the
 interface document, section Registers). Bits 31:16 read the block code 0x50AC and bits 15:8 the
-major revision, 1, which change only with new base layers. Bits 3:0 read the metal revision: 0 in
-release 1.3. Each bit is a net that a TIELO drives, with a TIEHI placed beside it, and a stepping
-sets the bit by moving the net to the TIEHI with a short M2 wire and its V1 vias (0.32 um of M2
-for bit 0 in ECO A).
+major revision, 1. Bits 3:0 read the metal revision, 0 on G10c. Each bit is a net that a TIELO
+drives, with a TIEHI placed beside it, and a stepping sets the bit by moving the net to the TIEHI
+with a short M2 wire and its V1 vias (0.32 um of M2 for bit 0 in ECO A). Note that G10c reads the
+same major revision as G8, so the register does not tell G10c's counters 0, 1, 7 and 8, which
+count link transfers, from G8's.
 
-The rehearsal ECO A sets the metal revision to 1 and rebuilds one register of clip lane 0 on
-spare cells with the same function. It is recorded in ``runs/eco_a.rst`` and is not shipped.
+ECO A was a rehearsal on layout G8. It sets the metal revision to 1 and rebuilds one register of
+clip lane 0 on spare cells with the same function, and it was never shipped (``runs/eco_a.rst``).
+Its frozen start is G8's final DEF, which the current RTL no longer builds, so the Makefile no
+longer includes its flow. Its scripts, patches and sign-off configuration stay in the tree and
+run at commit ``4d7372c``. No ECO has been made on G10c.
 
 Power
 -----
@@ -468,11 +480,11 @@ the chip's may run on M1 to M8 over the block.
 
 The static drop limit of 2% a rail covers the chip and the block together. The plan gave the
 block 0.5% (3.5 mV at 0.70 V) from its M9 pins to its cells and left 1.5% (10.5 mV) to the chip,
-from the bumps to the block's pins. The block measured 4.05 mV, 0.58% (run G8, at 68.0 mW of
-workload power, as in run G7), which is 0.08 points over that share and within release 1.0's 0.59%. Keep the
-chip's own drop within 1.40% (9.8 mV), as for release 1.0, so that the two together stay within
-2%. The floorplan and clocking document, section
-Power grid, gives the reason and the estimate. Each register file counts 2 mW.
+from the bumps to the block's pins. The block measured 4.05 mV, 0.58% (run G10c, at 67.2 mW of
+workload power, 42.2 mW of it in the register files), as G7 and G8 did. That is 0.08 points over
+its share and within release 1.0's 0.59%. Keep the chip's own drop within 1.40% (9.8 mV), as for
+release 1.0, so that the two together stay within 2%. The floorplan and clocking document,
+section Power grid, gives the reason and the estimate. Each register file counts 2 mW.
 
 Checks of the views
 -------------------
@@ -482,9 +494,8 @@ with sign-off's for the same layout. It reads the views in ``build/pac/views/`` 
 of the last whole sign-off run in ``build/signoff/pac/``, so run it after ``make signoff``
 (``VIEW_DIR`` and ``VIEW_SIGNOFF_DIR`` name other folders). Times must agree within 5 ps and pin
 shapes within 0.005 um. Use ``make -k check-views`` to see all three checks when one fails. The
-figures below are those of layout G8's views from the release run R1.4 against that run's
-sign-off, with the checks as they judge each link pin at its worse edge, and all three checks
-pass.
+figures below are those of layout G10c's views (``build/pac/views/``) against its whole sign-off,
+with the checks as they judge each link pin at its worse edge, and all three checks pass.
 
 .. list-table::
    :header-rows: 1
@@ -519,7 +530,7 @@ A setup margin is the part of the period that the interface's budget and the blo
 and a hold margin is the hold slack with a minimum external delay of zero. The model is the
 Liberty and LEF in the top, and the netlist view is the netlist with its SPEF.
 
-.. list-table:: Port margins of layout G8, in ps: setup at SS as model / netlist view, hold as model / netlist view / sign-off
+.. list-table:: Port margins of layout G10c, in ps: setup at SS as model / netlist view, hold as model / netlist view / sign-off
    :header-rows: 1
 
    * - Interface
@@ -532,50 +543,50 @@ Liberty and LEF in the top, and the netlist view is the netlist with its SPEF.
      - Hold FF, output
    * - Vertex link
      - 640
-     - 31.0 / 31.0
-     - 368.3 / 370.0
-     - 65.4 / 65.8 / 65.8
-     - 106.5 / 105.7 / 105.7
-     - 19.6 / 20.4 / 20.4
-     - 56.5 / 55.7 / 55.7
+     - 88.0 / 87.9
+     - 364.9 / 366.3
+     - 58.2 / 59.2 / 59.2
+     - 107.5 / 106.9 / 106.9
+     - 15.4 / 16.5 / 16.5
+     - 54.4 / 53.8 / 53.8
    * - Slot stream
      - 530
-     - 226.9 / 227.0
-     - 506.5 / 508.3
-     - 58.5 / 59.5 / 59.5
-     - 80.8 / 80.0 / 80.0
-     - 19.5 / 23.6 / 23.6
-     - 39.9 / 39.1 / 39.1
+     - 138.4 / 138.8
+     - 503.5 / 505.0
+     - 66.3 / 66.9 / 66.9
+     - 85.1 / 84.4 / 84.4
+     - 22.9 / 23.3 / 23.3
+     - 42.5 / 41.8 / 41.8
    * - Setup link
      - 470
-     - 238.3 / 244.5
-     - 502.2 / 504.1
-     - 51.4 / 52.3 / 52.4
-     - 79.4 / 78.5 / 78.5
-     - 17.6 / 18.2 / 18.2
-     - 39.6 / 38.8 / 38.8
+     - 189.7 / 195.3
+     - 507.9 / 509.4
+     - 82.4 / 83.0 / 83.0
+     - 80.3 / 79.6 / 79.6
+     - 32.5 / 33.0 / 33.0
+     - 40.2 / 39.5 / 39.5
    * - Attribute bus
      - 590
-     - 301.5 / 301.6
-     - 399.6 / 401.6
-     - 67.9 / 68.5 / 68.5
-     - 85.3 / 84.4 / 84.4
-     - 20.4 / 21.0 / 21.0
-     - 42.7 / 41.9 / 41.9
+     - 313.0 / 313.1
+     - 412.8 / 414.3
+     - 64.9 / 65.2 / 65.2
+     - 91.8 / 91.1 / 91.1
+     - 18.7 / 19.0 / 19.0
+     - 44.5 / 43.7 / 43.7
    * - Ring
      - 2,000
-     - 1,870.8 / 1,871.1
-     - 2,826.6 / 2,828.0
-     - 44.3 / 44.5 / 44.5
-     - 77.0 / 76.4 / 76.4
-     - 23.3 / 23.5 / 23.5
-     - 35.0 / 34.5 / 34.5
+     - 1,916.4 / 1,916.6
+     - 2,821.7 / 2,823.2
+     - 44.0 / 44.2 / 44.2
+     - 72.4 / 71.8 / 71.8
+     - 19.7 / 19.9 / 19.9
+     - 34.0 / 33.5 / 33.5
 
-The model and the netlist view are at most 6.2 ps apart (the setup link's input setup, where the
+The model and the netlist view are at most 5.6 ps apart (the setup link's input setup, where the
 model's driver meets ``setup_ready`` earlier), and no link pin's margin in the model lies more
-than 2.3 ps above sign-off's own figure for that port.
+than 2.0 ps above sign-off's own figure for that port.
 
-.. list-table:: Worst slack timed again on the views, layout G8, in ps, as views / sign-off
+.. list-table:: Worst slack timed again on the views, layout G10c, in ps, as views / sign-off
    :header-rows: 1
 
    * - Mode
@@ -586,28 +597,28 @@ than 2.3 ps above sign-off's own figure for that port.
      - Output hold
    * - ``func``
      - SS
-     - 25.5 / 25.5
-     - 32.0 / 32.0
-     - 370.0 / 370.0
-     - 76.4 / 76.4
+     - 38.5 / 38.5
+     - 26.3 / 26.3
+     - 366.3 / 366.3
+     - 71.8 / 71.8
    * - ``func``
      - FF
-     - 254.4 / 254.4
-     - 10.7 / 10.7
-     - 428.6 / 428.6
-     - 34.5 / 34.5
+     - 285.0 / 285.0
+     - 9.7 / 9.7
+     - 429.3 / 429.3
+     - 33.5 / 33.5
    * - ``shift``
      - SS
-     - 1,097.4 / 1,097.4
-     - 32.0 / 32.0
-     - 1,414.7 / 1,414.7
-     - 76.4 / 76.4
+     - 1,098.9 / 1,098.9
+     - 26.3 / 26.3
+     - 1,240.5 / 1,240.5
+     - 71.8 / 71.8
    * - ``shift``
      - FF
-     - 1,136.5 / 1,136.5
-     - 10.7 / 10.7
-     - 1,624.6 / 1,624.6
-     - 34.5 / 34.5
+     - 1,137.2 / 1,137.2
+     - 9.7 / 9.7
+     - 1,591.0 / 1,591.0
+     - 33.5 / 33.5
 
 The views give sign-off's figures in both modes. In release 1.0 the shift SDC counted its port
 delays from another register than sign-off's, because ``scan_en`` was held at 1 there and the
@@ -624,7 +635,7 @@ Note these points when you time with the views:
   the setup and hold arcs already hold the block's own derated clock paths. Without the derate,
   every output margin of the model was 18 to 19 ps better than the netlist view's at SS.
 * Propagate the clocks at the top. The Liberty carries the block's own clock tree path (on
-  ``clk`` at SS, about 270 ps late and 215 ps early in run G8), and with ideal clocks the timer moves the
+  ``clk`` at SS, about 270 ps late and 215 ps early in run G10c), and with ideal clocks the timer moves the
   block's clock edge back by that much, which takes the insertion delay out of every arc.
 * The Liberty views are of mode ``func`` only. Time mode ``shift`` with the netlist, the SPEF and
   the shift SDC of the corner.
@@ -824,11 +835,13 @@ pac2-port-window``):
 
 So pac2's neighbors must see their mean ``clk`` arrival no more than 26.8 ps before and no more
 than 39.0 ps after pac2's mean, and the ring's neighbors within 36.2 ps before and 35.4 ps after
-its ``ring_clk`` mean. Every side is at least as wide as pac's (18.2 and 31.0 ps, and 23.5 and
-34.5 ps on the ring), so pac's window serves both macros: a chip that keeps the neighbors of each
-within pac's window meets both. The early side comes from data-path delay at pac2's input ports,
-which its repair adds against a minimum input delay 10 ps (core) and 18 ps (ring) below zero, not
-from clock lead.
+its ``ring_clk`` mean. Against pac's window of run G10c (16.5 and 39.5 ps, and 19.9 and 33.5 ps
+on the ring), every side is at least as wide except the late side of ``clk``, where pac2 (run P5)
+allows 39.0 ps and pac 39.5 ps. So pac's window no longer serves both macros. A chip that places
+the neighbors of both in one window must keep them no more than 16.5 ps before and 39.0 ps after
+the mean, and the ring's neighbors within 19.9 ps before and 33.5 ps after. The early side comes
+from data-path delay at pac2's input ports, which its repair adds against a minimum input delay
+10 ps (core) and 18 ps (ring) below zero, not from clock lead.
 
 Static drop: pac2 measures 2.68 mV, 0.38% (run P5, at 102.6 mW of workload power, 56.9 mW of it
 in the register files), within the aim of 0.60%. With pac2 the chip's own drop may take up to
@@ -846,8 +859,8 @@ On the views of the release run R1.4 (layout P3) the same checks passed, within 
 Not yet verified
 ----------------
 
-The outline is frozen, and run G8 measured the clock tree, the port-register offsets, the hold
-buffers (4.75% of cell area) and the routing (no violation left by the router). These figures
+The outline is frozen, and run G10c measured the clock tree, the port-register offsets, the hold
+buffers (5.35% of cell area) and the routing (no violation left by the router). These figures
 still rest on estimates.
 
 * Every register-file path, whose timing comes from a typical-only view.
