@@ -1585,6 +1585,14 @@ module pac_tb;
           live_next = cycle + live_period;
           $display("[%0t] %s: snapshots every %0d cycles under traffic", $time, test_name, live_period);
         end
+        EVENT_TRAFFIC: begin
+          vertex_gap = field(event_index, 4);
+          slot_gap = field(event_index, 5);
+          setup_stall = field(event_index, 6);
+          setup_burst = field(event_index, 7);
+          $display("[%0t] %s: link gaps %0d%% and %0d%%, setup stalls %0d%% and long stalls %0d in 1000 from here",
+                   $time, test_name, vertex_gap, slot_gap, setup_stall, setup_burst);
+        end
         default: begin
           report($sformatf("unknown event kind %0d at event %0d", kind, event_index));
         end

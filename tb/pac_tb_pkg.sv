@@ -42,6 +42,7 @@ package pac_tb_pkg;
   parameter int EVENT_CLIP_FILL = 14;
   parameter int EVENT_HELD_COUNTERS = 15;
   parameter int EVENT_LIVE_SNAPSHOTS = 16;
+  parameter int EVENT_TRAFFIC = 17;
 
   // Held counter checks: every vertex and word of the segment taken, or the slot stream stopped
   parameter int HELD_ALL_TAKEN = 1;

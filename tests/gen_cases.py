@@ -38,6 +38,7 @@ EVENT_FILL = 13
 EVENT_CLIP_FILL = 14
 EVENT_HELD_COUNTERS = 15
 EVENT_LIVE_SNAPSHOTS = 16
+EVENT_TRAFFIC = 17
 
 # Held counter checks
 HELD_ALL_TAKEN = 1
@@ -1307,7 +1308,8 @@ LARGEST_POLYGON = [
 def build_clipload():
     """The workload's clip phases at full speed without their figures, 13-vertex fans among
     other clipped and accepted triangles, and setup stalls, so that runs at two and three lanes
-    load the clipper as the workload does while the clip figure is measured apart."""
+    load the clipper as the workload does while the clip figure is measured apart. A heavy clip
+    phase under long setup stalls follows."""
     case = Case("clipload", 112, dict(vertex_gap=10, slot_gap=10, setup_stall=15, ring_traffic=10,
                                       timeout_us=200))
     rng = case.rng
@@ -1348,7 +1350,30 @@ def build_clipload():
             slot = case.vertex(bits)
             case.word(slot, release=True, restart=index == 0 and corner == 0, topology=TOPOLOGY_LIST)
     case.check()
+
+    heavy_clip_phase(case)
     return case
+
+
+def heavy_clip_phase(case, triangles=400):
+    """Clipped list triangles under every plane, every fourth the 13-vertex triangle and the rest
+    crossing one to four random planes, with long setup stalls."""
+    rng = case.rng
+    wide = Config(plane_enable=0x3FF, guard_x=float_bits(2.0), guard_y=float_bits(2.0))
+    case.commit(wide)
+
+    # Hold fans back in long stalls, so that the buffer fills as far as its rule allows
+    case.event(EVENT_TRAFFIC, 3, 3, 30, 40)
+    largest = [make_vertex(x, y, z, w, distances) for x, y, z, w, distances in LARGEST_POLYGON]
+    for index in range(triangles):
+        if index % 4 == 0:
+            vertices = largest
+        else:
+            vertices = crossing_triangle(rng, wide, sorted(rng.sample(range(10), rng.randint(1, 4))))
+        for corner, bits in enumerate(vertices):
+            slot = case.vertex(bits)
+            case.word(slot, release=True, restart=index == 0 and corner == 0, topology=TOPOLOGY_LIST)
+    case.check()
 
 
 BUILDERS = {
