@@ -32,7 +32,8 @@ Commits, counter checks and resets happen at fixed points of the list. The testb
 links after the given numbers of vertices and words, performs the ring accesses, waits until
 the COMMIT or SNAPSHOT status bits clear, and lets the links run on. The model applies the
 commit at the same point, so the stale marks match. A core reset starts a new model, and the
-testbench then jumps to that segment of the list.
+testbench then jumps to that segment of the list. A run can also change its link gaps and
+``setup_ready`` stalls at such a point.
 
 Checks
 ------
@@ -183,6 +184,11 @@ Runs
        accepted triangles, and 60 near-plane crossings whose other components differ by a few
        units in the last place, with ``setup_ready`` stalls throughout. It loads the clipper at
        two and three lanes as the workload does, where the workload run fails on its figure.
+       A heavy clip phase follows: 400 list triangles under CONTROL 0x3FF and guard bands of
+       2.0, every fourth the 13-vertex triangle and the others crossing one to four random
+       planes, with gaps of 3% on both input links and ``setup_ready`` low in 30% of cycles,
+       and a stall of 50 to 449 cycles starts in 4% of the cycles outside one. The stalls hold
+       fans back, so the polygon buffer fills as far as the buffer rule allows.
 
 The expected metal revision is one line of ``tb/pac_tb_pkg.sv``
 (``EXPECTED_METAL_REVISION``), so a stepping's testbench changes that line alone. Every run reads
@@ -315,9 +321,12 @@ model test holds the testbench's expected ID fields to the reference model's val
 macro.
 
 The last mutant draw on ``pac2`` catches 26 of 30 mutants over all modules and 19 of 20 in control
-logic, which meets both bars. Five survive. By the reasoning below none of them changes a port
-under traffic that keeps the interface's rules, so no run that keeps those rules is expected to
-catch them. The reasoning is not a proof, and each stands as a listed miss:
+logic, which meets both bars. Its row 28, which writes the buffer rule's room for the eighth-oldest
+context into another context's place, is caught by the heavy clip phase of the ``clipload`` run,
+where the polygon buffer overruns and the fans differ from the model. Five survive. By the
+reasoning below none of them changes a port under traffic that keeps the interface's rules, so no
+run that keeps those rules is expected to catch them. The reasoning is not a proof, and each
+stands as a listed miss:
 
 .. list-table::
    :header-rows: 1
