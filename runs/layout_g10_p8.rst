@@ -195,3 +195,47 @@ with the layout of ``e0647e6`` (23 minutes)::
 
 The scan shift simulation through all 16 chains, the four-state reset simulation and the proof of
 the final netlist against the RTL (34 s) pass on G10c.
+
+P8's whole sign-off, ``signoff run -j 10 signoff/pac2.toml --record`` at commit ``ce070c4`` (42
+minutes), passed every check but one::
+
+   FAIL  mutants      1 of 2 items passed, 1514 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   SIGNOFF FAIL pac2 (not signed off): 27 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The new RTL moved the draw. Four survivors are those of P5's draw (rows 11, 14, 20 and 29,
+argued in ``doc/verification.rst``), and row 28 is new: the write of the buffer rule's room for
+the eighth-oldest context (``allowance[7]`` in ``pac_clipper.sv``) goes to the sixth's. The
+draw's simulations start from all ones, so that context's room stays at 127 and it is admitted
+without the rule. No run of the bench overran the buffer with it, and no clip rate moved, so it
+survived. Applied by hand, it overran the buffer and sent wrong fans once a quarter of the
+clipped triangles were 13-vertex polygons among triangles crossing one to four planes, with
+``setup_ready`` low 30% of the time and in stretches of 50 to 449 cycles, which fill the buffer
+as far as the rule allows. The RTL matched the reference model on the same traffic. The clipload
+run gained that traffic as a phase of its own, and the draw then caught row 28 there (``signoff
+run -j 6 signoff/pac2.toml --only mutants``: 26 of 30 caught, 86.7%).
+
+.. list-table:: pac2, sign-off's figures
+   :header-rows: 1
+
+   * - Figure
+     - P5
+     - P8
+   * - Setup slack, func, SS / TT / FF; shift, SS
+     - +25.5 / +286.1 / +361.9 ps; +1,104.2 ps
+     - +39.5 / +302.9 / +370.7 ps; +1,095.4 ps
+   * - Hold slack, SS / TT / FF
+     - +29.3 / +18.0 / +9.5 ps
+     - +23.3 / +17.6 / +9.4 ps
+   * - Static drop; power at the workload; clock network
+     - 0.38%; 102.6 mW; 9.45 mW
+     - 0.38% (2.69 mV); 102.0 mW; 9.22 mW
+   * - Cells synthesized, placed
+     - 103,258, 131,082
+     - 102,859, 130,615
+   * - Lines and branches covered; control mutants caught
+     - 99.84%, 98.62%; 19 of 20
+     - 99.84%, 98.64%; 19 of 20
+
+The scan shift simulation through all 16 chains (1,526 flops each), the four-state reset
+simulation and the proof of the final netlist against the RTL (75 s) pass on P8.
