@@ -468,6 +468,16 @@ the diagnosis and the fix.
      - 0
      - 12,544 um2
      - ``layout_g10_p8.rst``
+   * - P8
+     - pac2 with the trim's room at 28 ps; whole sign-off recorded, 27 checks passed and the mutant
+       draw failed (25 of 30), mended by the clipload run's heavy clip phase (26 of 30)
+     - +39.5 ps
+     - 0
+     - +9.4 ps
+     - 20 units
+     - 0
+     - 19,473 um2
+     - ``layout_g10_p8.rst``
 
 Trials of other lane counts stop at placement and are not closed; their cell area is the
 synthesized one.
