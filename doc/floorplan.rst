@@ -1047,10 +1047,11 @@ Derivative pac2
 
 ``pac2`` is laid out by the same scripts as ``pac``, with its own outline, pin order, macro row
 plan and port fences (``flow/pac2_*``). Build it with ``make pac2-TARGET``, for example
-``make pac2-gds``, into ``build/pac2``. Its figures below come from run P3, the layout of
-release 1.4 (``runs/pac2_closure.rst``), built at eight and ten threads, except where a run is
-named; the grid, the placement aim and the clock tree are those of run P5
-(``runs/pac2_grid_trunk.rst``).
+``make pac2-gds``, into ``build/pac2``. Its figures below come from run P8
+(``runs/layout_g10_p8.rst``), built at eight threads, except where a run is named. P8 is the
+design with event counters 0, 1, 7 and 8 at the link transfers, laid out with the grid, the
+placement aim and the clock trunk of run P5 (``runs/pac2_grid_trunk.rst``) and a trim room of
+28 ps. Run P3 was the layout of release 1.4 (``runs/pac2_closure.rst``).
 
 Outline
 ~~~~~~~
@@ -1061,7 +1062,8 @@ core of 258.822 x 161.730 um (4,793 sites by 599 rows) at 52.95%, and a die of 2
 um. pac2's first netlist, before the decode of w moved into the vertex port, gave the same core,
 so the pin order written for it (``flow/pac2_pin_order.tsv``) stands, and ``make pac2-pin-order``
 writes the same file. The outline is kept in ``flow/pac2_outline.mk`` with the netlist's hash.
-The floorplan check counts 17,120.7 um2 of cells after the scan swap and reads 53.15%.
+The floorplan check counted 17,120.7 um2 of cells after the scan swap and read 53.15% on that
+netlist. On run P8's netlist (102,859 cells) it counts 17,078.3 um2 and reads 53.05%.
 
 Macro rows
 ~~~~~~~~~~
@@ -1160,7 +1162,7 @@ M5 straps over their M4 rails, joined to the core's M6 straps. The 28 polygon bu
 layout P3 most of their drop lay in M5, M6 and M7 (``runs/pac2_grid_trunk.rst``). Their macro
 grid therefore puts M6 and M7 straps at 2.7 um, half the core's pitch, so that each M5 strap runs
 at most 1.35 um to an M6 strap and each M6 strap at most 1.35 um to an M7 strap, joined on to M8.
-Sign-off's static drop fell from 0.70% on P3 to 0.38% on P5.
+Sign-off's static drop fell from 0.70% on P3 to 0.38% on P5, and P8 measures 0.38% (2.69 mV).
 
 The placer aims at 75% of the routing capacity where it swells cells
 (``GLOBAL_PLACEMENT_ARGS`` in ``flow/pac2_config.mk``), so that the clock tree and the repairs
@@ -1174,8 +1176,9 @@ Each spare input that a low level leaves free to switch (NOR2, AOI22, OAI22 and 
 the flops' data inputs) gets a tie cell of its own, and the other inputs share the cluster's
 tie cell. Timing repair would otherwise ask for a tie cell for each such input, which it cannot
 give under dont_touch. The clusters are placed firm, so the legalizer after the tree cannot
-spread them. Run P3 has 95 clusters and the ring clock's group, 5,613 spare cells of 482.3 um2
-(2.50% of the cell area), and every cell lies within 18.68 um of a full cluster.
+spread them. Run P8 has 95 clusters and the ring clock's group, 5,613 spare cells of 482.3 um2
+(2.48% of the 19,472.7 um2 of cells), and every cell lies within 19.06 um of a full cluster
+(``make pac2-check-spares``), against 18.68 um on P3.
 
 Clock tree
 ~~~~~~~~~~
@@ -1201,7 +1204,7 @@ move with the placement; the tree builder works below the trunk's taps.
   without a driver on the second root, which saves them a stage.
 * Each branch's delay is set from its region's measured mean: ``BUFx4`` delay buffers ahead of
   the driver and then each size of the last one and of the driver, toward a common target. The
-  trim moves that target toward an aim of 278 ps on placement wires and may set it up to 20 ps
+  trim moves that target toward an aim of 278 ps on placement wires and may set it up to 28 ps
   below the latest region, which keeps those regions late within the skew limit.
 * The input-port registers of each of the four input fences are clocked from a spine that leaves
   the trunk at the input of the tap nearest the fence: a ``BUFx24`` there drives a wide net to a
@@ -1212,7 +1215,7 @@ The 56 macro clock pins hang on leaves of their region's tree as in pac, and the
 input-port leaves are fed from one level higher in the ring tree, whose root is delayed to the
 core tree's mean.
 
-.. list-table:: Core tree, run P5, clock report on the final layout
+.. list-table:: Core tree, run P8, clock report on the final layout
    :header-rows: 1
 
    * - Corner
@@ -1221,24 +1224,28 @@ core tree's mean.
      - Skew (limit 80 ps)
      - Latest input-port register
    * - SS
-     - 257.5 ps (261.2 ps)
-     - 309.7 ps
-     - 52.2 ps
-     - -13.0 ps
+     - 260.1 ps (261.2 ps)
+     - 318.2 ps
+     - 64.2 ps
+     - -11.8 ps
    * - TT
-     - 194.2 ps (193.9 ps)
-     - 231.2 ps
-     - 39.2 ps
-     - -6.8 ps
+     - 196.1 ps (193.9 ps)
+     - 234.4 ps
+     - 42.2 ps
+     - -5.7 ps
    * - FF
-     - 158.7 ps (156.1 ps)
-     - 192.9 ps
-     - 35.3 ps
-     - -3.2 ps
+     - 160.2 ps (156.1 ps)
+     - 197.4 ps
+     - 38.4 ps
+     - -1.7 ps
 
 Every port register lies within 30 ps of the mean at every corner, and every input-port register
-ahead of it. Built on the placement of run P3 instead, the same trunk design lands within 1.6 ps
-of its mean on P5's before the trim, where the builder's own tree moved 14.8 ps between the two.
+ahead of it. The farthest is a vertex port register 28.9 ps ahead at SS, 1.1 ps inside the limit,
+and the latest input-port register at FF lies 1.7 ps ahead (stage 1 of the attribute bus). On P8
+the latest trunk region lay at 300.2 ps, and a room of 28 ps let the trim reach 278.9 ps, at the
+cost of skew: 64.2 ps at SS against P5's 52.2 ps. On run P5 the same trunk design, built on the
+placement of run P3 instead, landed within 1.6 ps of its mean on P5's before the trim, where the
+builder's own tree moved 14.8 ps between the two.
 
 The input ports also get data-path delay for the clock window: pac2's repair sees their minimum
 input delay 10 ps (core links) and 18 ps (ring) below zero, so that input hold covers pac's

@@ -655,10 +655,17 @@ The two-lane derivative pac2
 
 ``pac2`` is a second macro with pac's function, ports, pin edges, clocks, modes, port budgets and
 ring protocol, two clip lanes and a polygon buffer of two banks (the specification, section
-Derivative pac2). Its figures come from layout P5 of commit ``6b794b1``
-(``runs/pac2_grid_trunk.rst``), whose whole sign-off passed every check and wrote pac2's record.
-Release 1.4 shipped the earlier layout P3 (``runs/pac2_closure.rst``), with the same netlist,
-pins and outline. Everything above holds for pac2 except what this section lists.
+Derivative pac2). Its figures come from layout P8 of commit ``e0647e6``
+(``runs/layout_g10_p8.rst``): the design in which event counters 0, 1, 7 and 8 count the link
+transfers at the port units, synthesized and placed again with P5's grid, placement aim and clock
+trunk, and a trim room of 28 ps. Its whole sign-off (``signoff run -j 10 signoff/pac2.toml
+--record``) passed 27 checks and failed one, mutants, with 25 of 30 caught where 26 are needed.
+That check judges the testbench, not the layout. The testbench has since caught the new survivor
+(26 of 30 in a mutants run of its own), and the layout and every timing, power and drop figure
+below are P8's. Release 1.4 shipped layout P3 (``runs/pac2_closure.rst``), and P5
+(``runs/pac2_grid_trunk.rst``) placed the same netlist again. P8 keeps their pins and outline. As
+on pac, the ID register reads the same revision on P8 as on P5, so it does not tell P8's
+counters 0, 1, 7 and 8 from P5's. Everything above holds for pac2 except what this section lists.
 
 .. list-table:: What differs from pac
    :header-rows: 1
@@ -667,7 +674,8 @@ pins and outline. Everything above holds for pac2 except what this section lists
    * - Item
      - pac2
    * - Die
-     - 262.278 x 163.890 um, 28 register files, 103,258 synthesized and 131,082 placed cells
+     - 262.278 x 163.890 um, 28 register files, 102,859 synthesized and 130,615 placed cells
+       (run P8)
    * - Block code in the ID register (ring address 0x005)
      - 0x50A2
    * - Views
@@ -679,15 +687,21 @@ pins and outline. Everything above holds for pac2 except what this section lists
      - ``flow/pac2_pin_order.tsv``: pac's pins and order, placed for pac2's die. The setup link's
        pins stand 0.192 um apart, from 54.0 down to 10.6 um on the east edge, and the scan pins in
        the south row's gap from 94.5 to 97.6 um
+   * - Scan chains
+     - 16 chains of 1,526 flops each in run P8 (24,032 registers and 384 spare flops), so a
+       pattern takes 1,526 shift cycles. No chain returns its pattern inverted. Chain 8 has one
+       lockup latch, chains 9 to 15 two each, and chains 0 to 7 none. The order is written with
+       the layout (``build/pac2/scan_chains.txt``)
    * - Clock report
      - ``doc/pac2_clock_report.txt``
    * - Accept latency
      - 8 cycles, the limit (pac: 7)
 
 pac2 meets pac's balance point, so one chip clock plan serves both macros. Its clock report of
-run P5 judges the mean against 261.2, 193.9 and 156.1 ps, as pac's does.
+run P8 judges the mean against 261.2, 193.9 and 156.1 ps, as pac's does, and passes at every
+corner. Note that the mean at FF lies only 0.9 ps inside the 5 ps limit.
 
-.. list-table:: Core clock of run P5, from the ``clk`` pin
+.. list-table:: Core clock of run P8, from the ``clk`` pin
    :header-rows: 1
 
    * - Corner
@@ -695,17 +709,17 @@ run P5 judges the mean against 261.2, 193.9 and 156.1 ps, as pac's does.
      - Latest late arrival
      - Skew over flops and macro clock pins
    * - SS
-     - 257.5 ps (-3.7 ps)
-     - 309.7 ps
-     - 52.2 ps
+     - 260.1 ps (-1.1 ps)
+     - 318.2 ps
+     - 64.2 ps
    * - TT
-     - 194.2 ps (+0.3 ps)
-     - 231.2 ps
-     - 39.2 ps
+     - 196.1 ps (+2.2 ps)
+     - 234.4 ps
+     - 42.2 ps
    * - FF
-     - 158.7 ps (+2.6 ps)
-     - 192.9 ps
-     - 35.3 ps
+     - 160.2 ps (+4.1 ps)
+     - 197.4 ps
+     - 38.4 ps
 
 The top of pac2's core tree is a trunk that the project places, so that its balance point does
 not move with the placement. Before the tree is built, the ``clk`` port's registers and smaller
@@ -714,11 +728,16 @@ registers' centroid, and the clipper's nine clock gates of 700 registers or more
 The tree builder builds below each tap and gate. From two BUFx12f roots beside the ``clk`` pin,
 each tap and each group of large gates is reached by a branch of its own: a driver, delay buffers
 ahead of it, and a repeater at least every 110 um. Each branch's delay was set from its region's
-measured mean; the trim then set a target up to 20 ps below the latest region, which the regions
+measured mean; the trim then set a target up to 28 ps below the latest region, which the regions
 above it keep as skew. The trunk is drawn in ``doc/images/pac2_trunk.png`` (wires red, port
 fence spines blue, taps orange, large gates green).
 
-.. list-table:: Trunk branches of run P5
+On P8 the latest region lay at 300.2 ps, and the trim reached a flop mean of 278.9 ps on placement
+wires in three rounds, against its aim of 278 ps, with a trunk target of 274.2 ps. The table
+gives the tree step's branches (``build/pac2/logs/4_1_cts.log``) and their cells, which the repair
+after the tree keeps as built.
+
+.. list-table:: Trunk branches of run P8
    :header-rows: 1
 
    * - Branch
@@ -727,67 +746,72 @@ fence spines blue, taps orange, large gates green).
      - Length, stages
      - Root, delay buffers, driver
    * - 0
-     - tap at 40.6, 55.1
-     - 1,993
-     - 181 um, 2
-     - second root, BUFx6f, none (first repeater BUFx12f)
+     - tap at 36.8, 53.3
+     - 1,751
+     - 186 um, 2
+     - second root, none, none (first repeater BUFx16f)
    * - 1
-     - tap at 45.8, 87.5
-     - 1,519
-     - 145 um, 2
+     - tap at 48.5, 82.5
+     - 1,750
+     - 147 um, 2
      - first root, none, BUFx12f
    * - 2
-     - tap at 14.0, 111.5
-     - 1,737
-     - 155 um, 2
+     - tap at 14.9, 108.4
+     - 1,732
+     - 157 um, 2
      - first root, none, BUFx12f
    * - 3
-     - tap at 66.2, 121.8
-     - 1,737
-     - 95 um, 1
-     - first root, BUFx4, BUFx24
-   * - 4
-     - tap at 145.4, 103.1
-     - 1,758
-     - 79 um, 1
-     - first root, none, BUFx16f
-   * - 5
-     - tap at 135.8, 144.5
-     - 1,757
-     - 25 um, 1
-     - first root, BUFx4 and BUFx3, BUFx24
-   * - 6
-     - tap at 232.4, 43.2
-     - 1,736
-     - 221 um, 3
-     - second root, none, none (repeaters BUFx12f and BUFx24)
-   * - 7
-     - tap at 213.4, 130.4
-     - 1,735
+     - tap at 60.7, 109.5
+     - 1,732
      - 113 um, 2
      - first root, none, BUFx24
+   * - 4
+     - tap at 108.3, 91.1
+     - 1,742
+     - 86 um, 1
+     - first root, BUFx5, BUFx12f
+   * - 5
+     - tap at 117.8, 141.6
+     - 1,741
+     - 28 um, 1
+     - first root, three BUFx4, BUFx24
+   * - 6
+     - tap at 229.1, 40.4
+     - 1,741
+     - 221 um, 3
+     - second root, none, none (repeaters BUFx16f and BUFx24)
+   * - 7
+     - tap at 201.8, 120.0
+     - 1,741
+     - 112 um, 2
+     - first root, none, BUFx12f
    * - 8
-     - engine gate and lane 1's slot 2 gate, at 166.4, 96.0
-     - 2,792
-     - 97 um, 1
-     - first root, BUFx8, BUFx24
+     - lane 1's gate, at 180.6, 73.3
+     - 1,768
+     - 135 um, 2
+     - first root, none, BUFx12f
    * - 9
-     - both lanes' gates, at 162.2, 66.6
-     - 3,536
-     - 120 um, 2
-     - first root, none, BUFx16f
+     - lane 0's gate, at 154.5, 83.6
+     - 1,768
+     - 97 um, 1
+     - first root, BUFx2, BUFx16f
    * - 10
-     - five slot gates of both lanes, at 182.7, 94.9
-     - 3,630
-     - 110 um, 2
-     - first root, none, BUFx24
+     - six slot gates of both lanes, at 194.6, 96.0
+     - 4,357
+     - 122 um, 2
+     - first root, none, BUFx12f
+   * - 11
+     - engine gate, at 186.3, 110.3
+     - 2,066
+     - 97 um, 1
+     - first root, BUFx6f, BUFx12f
 
 The input-port registers are clocked from spines of their own, which leave the trunk at the tap
-nearest each fence, 13.0 to 24.2 ps before the mean at SS and at least 3.2 ps before it at FF
-(the setup link's). Sign-off's port slacks of run P5 leave this window (``make
+nearest each fence, 11.8 to 28.9 ps before the mean at SS and at least 1.7 ps before it at FF
+(stage 1 of the attribute bus). Sign-off's port slacks of run P8 leave this window (``make
 pac2-port-window``):
 
-.. list-table:: Clock window at pac2's registers, run P5, worst of SS, TT and FF
+.. list-table:: Clock window at pac2's registers, run P8, worst of SS, TT and FF
    :header-rows: 1
 
    * - Interface
@@ -798,63 +822,71 @@ pac2-port-window``):
      - Block clock may be later by
      - Block clock may be earlier by
    * - Vertex link
-     - 223.6 ps
-     - 26.8 ps
-     - 357.4 ps
-     - 53.1 ps
-     - 26.8 ps
-     - 53.1 ps
+     - 232.2 ps
+     - 23.4 ps
+     - 345.1 ps
+     - 57.6 ps
+     - 23.4 ps
+     - 57.6 ps
    * - Slot stream
-     - 145.7 ps
-     - 26.8 ps
-     - 433.5 ps
-     - 68.6 ps
-     - 26.8 ps
-     - 68.6 ps
+     - 148.9 ps
+     - 31.1 ps
+     - 487.6 ps
+     - 45.5 ps
+     - 31.1 ps
+     - 45.5 ps
    * - Setup link
-     - 162.1 ps
-     - 54.1 ps
-     - 500.5 ps
+     - 138.8 ps
+     - 54.4 ps
+     - 518.5 ps
      - 40.4 ps
-     - 54.1 ps
+     - 54.4 ps
      - 40.4 ps
    * - Attribute bus
-     - 294.7 ps
-     - 30.5 ps
-     - 408.4 ps
-     - 39.0 ps
-     - 30.5 ps
-     - 39.0 ps
+     - 284.5 ps
+     - 23.4 ps
+     - 383.4 ps
+     - 40.5 ps
+     - 23.4 ps
+     - 40.5 ps
    * - Ring (``ring_clk``)
-     - 1,104.2 ps
-     - 36.2 ps
-     - 2,834.6 ps
-     - 35.4 ps
-     - 36.2 ps
-     - 35.4 ps
+     - 1,095.4 ps
+     - 32.8 ps
+     - 2,805.7 ps
+     - 44.8 ps
+     - 32.8 ps
+     - 44.8 ps
 
-So pac2's neighbors must see their mean ``clk`` arrival no more than 26.8 ps before and no more
-than 39.0 ps after pac2's mean, and the ring's neighbors within 36.2 ps before and 35.4 ps after
-its ``ring_clk`` mean. Against pac's window of run G10c (16.5 and 39.5 ps, and 19.9 and 33.5 ps
-on the ring), every side is at least as wide except the late side of ``clk``, where pac2 (run P5)
-allows 39.0 ps and pac 39.5 ps. So pac's window no longer serves both macros. A chip that places
-the neighbors of both in one window must keep them no more than 16.5 ps before and 39.0 ps after
-the mean, and the ring's neighbors within 19.9 ps before and 33.5 ps after. The early side comes
-from data-path delay at pac2's input ports, which its repair adds against a minimum input delay
-10 ps (core) and 18 ps (ring) below zero, not from clock lead.
+So pac2's neighbors must see their mean ``clk`` arrival no more than 23.4 ps before and no more
+than 40.4 ps after pac2's mean, and the ring's neighbors within 32.8 ps before and 44.8 ps after
+its ``ring_clk`` mean. Every side is at least as wide as pac's window of run G10c (16.5 and 39.5
+ps, and 19.9 and 33.5 ps on the ring), so pac's window serves both macros again. A chip that
+places the neighbors of both in one window keeps them no more than 16.5 ps before and 39.5 ps
+after the mean, and the ring's neighbors within 19.9 ps before and 33.5 ps after. Against P5's
+window (26.8 and 39.0 ps), P8's is 3.4 ps narrower on the early side, where the vertex link and
+the attribute bus now set it, and 1.4 ps wider on the late side. The early side comes from
+data-path delay at pac2's input ports, which its repair adds against a minimum input delay 10 ps
+(core) and 18 ps (ring) below zero, not from clock lead.
 
-Static drop: pac2 measures 2.68 mV, 0.38% (run P5, at 102.6 mW of workload power, 56.9 mW of it
-in the register files), within the aim of 0.60%. With pac2 the chip's own drop may take up to
-1.62% (11.3 mV), more than the 1.40% (9.8 mV) that pac leaves, so a chip grid planned for pac
-serves pac2 too. pac2's grid puts M6 and M7 straps at half the core's pitch over the polygon
-buffer's files, below M8, and its power pins are pac's: ``VDD`` and ``VSS`` M9 straps 1.6 um
-wide, one of each every 10.8 um.
+Static drop: pac2 measures 2.69 mV, 0.38% (run P8, at 102.0 mW of workload power, 56.9 mW of it
+in the register files and 9.22 mW in the clock network), within the aim of 0.60%. With pac2 the
+chip's own drop may take up to 1.62% (11.3 mV), more than the 1.40% (9.8 mV) that pac leaves, so
+a chip grid planned for pac serves pac2 too. pac2's grid puts M6 and M7 straps at half the core's
+pitch over the polygon buffer's files, below M8, and its power pins are pac's: ``VDD`` and
+``VSS`` M9 straps 1.6 um wide, one of each every 10.8 um.
 
-``make pac2-check-views`` checks pac2's views as ``make check-views`` does pac's. On the views
-of layout P5, against its whole sign-off, all three checks pass: the timing model in the small
-top meets every budget and lies within 0.9 ps of sign-off at every link pin (0.8 ps at FF), the
-netlist timed again agrees with sign-off within 5 ps, and the GDS's 1,327 pins lie on the LEF's.
-On the views of the release run R1.4 (layout P3) the same checks passed, within 1.2 ps.
+``make pac2-check-views`` checks pac2's views as ``make check-views`` does pac's. On the views of
+layout P8, against its whole sign-off, two of the three checks pass and one fails. The netlist
+timed again agrees with sign-off within 0.1 ps in both modes at SS and FF, and the GDS's 1,327 pins
+lie on the LEF's. The timing model in the small top meets every budget, and no link pin's margin in
+the model lies more than 1.6 ps above sign-off's own figure for that port (1.3 ps at FF). That check
+fails on one interface figure: at FF the model gives the slot stream's input hold as 24.9 ps
+(``slot_data[9]``) and the netlist view as 31.1 ps (``slot_data[0]``), 6.2 ps apart against the
+check's 5 ps. The model is the more pessimistic of the two there, so a chip timed with the Liberty
+views sees less hold margin at that pin than the layout has, not more. The check stays failed until
+the two agree. With the Liberty views the early side of pac2's window reads 22.6 ps (the vertex
+link's input hold at FF), still wider than pac's 16.5 ps. On the views of layout P5 all three
+checks passed, and on those of the release run R1.4 (layout P3) too, within 1.2 ps.
 
 Not yet verified
 ----------------
