@@ -75,7 +75,8 @@ synthesized netlist from 69,520 to 65,228 cells, so the planned size of this spe
 about 65,000 synthesized cells, and about 80,000 once the layout has added its clock tree, hold
 buffers and repair (79,530 in run G7). Release 1.3 synthesizes to 64,797 cells with the ID
 register, and its layout adds 1,760 spare cells: 81,844 placed cells in run G8, 80,084 without
-the spares.
+the spares. Release 1.5, with the event counters at the port units, synthesizes to 64,634 cells
+and places 82,801 in run G10c, 81,041 without the spares.
 
 .. list-table:: Synthesized cells by lane count (release 1.2, with scan flops counted as plain flops)
    :header-rows: 1
@@ -828,7 +829,8 @@ Size
 Synthesis of pac2 counts 103,258 cells of 15,280 um2, of which 24,073 are registers, and the
 clipper holds 76,120 of them: the second lane, the 16 contexts and the second bank's ports.
 That is 3% above the 100,000 cells that pac2's limits plan, and the design was neither padded
-nor cut to reach a count.
+nor cut to reach a count. With the event counters at the port units (release 1.5), synthesis
+gives 102,859 cells and layout P8 places 130,615.
 
 Identification
 ~~~~~~~~~~~~~~
