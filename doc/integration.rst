@@ -660,9 +660,9 @@ Derivative pac2). Its figures come from layout P8 of commit ``e0647e6``
 transfers at the port units, synthesized and placed again with P5's grid, placement aim and clock
 trunk, and a trim room of 28 ps. Its whole sign-off (``signoff run -j 10 signoff/pac2.toml
 --record``) passed 27 checks and failed one, mutants, with 25 of 30 caught where 26 are needed.
-That check judges the testbench, not the layout. The testbench has since caught the new survivor
-(26 of 30 in a mutants run of its own), and the layout and every timing, power and drop figure
-below are P8's. Release 1.4 shipped layout P3 (``runs/pac2_closure.rst``), and P5
+That check judges the testbench, not the layout. The testbench has since caught the new survivor,
+and the release run's whole sign-off of P8 passed with 28 checks and 26 of 30 mutants caught
+(``runs/release_1_5.rst``). The layout and every timing, power and drop figure below are P8's. Release 1.4 shipped layout P3 (``runs/pac2_closure.rst``), and P5
 (``runs/pac2_grid_trunk.rst``) placed the same netlist again. P8 keeps their pins and outline. As
 on pac, the ID register reads the same revision on P8 as on P5, so it does not tell P8's
 counters 0, 1, 7 and 8 from P5's. Everything above holds for pac2 except what this section lists.

@@ -478,6 +478,16 @@ the diagnosis and the fix.
      - 0
      - 19,473 um2
      - ``layout_g10_p8.rst``
+   * - R1.5
+     - release: make signoff and make signoff-pac2 from a clean checkout, the same layouts as G10c
+       and P8; both SIGNOFF PASS under the release bars
+     - +38.5 / +39.5 ps
+     - 0
+     - +9.7 / +9.4 ps
+     - 554 / 20 units
+     - 0
+     - 12,544 / 19,473 um2
+     - ``release_1_5.rst``
 
 Trials of other lane counts stop at placement and are not closed; their cell area is the
 synthesized one.

@@ -88,7 +88,7 @@ is judged poorly there.
 G10c holds the spare cells from the start of the tree step (``cts_setup.tcl``), so placement is
 G10a's and the legalizer cannot move them. The tree came out at 295.2 ps with nine levels, and the
 trim reached 288.3 ps by resizing the root alone. Its final clock report passes, and a second
-build from the same commit gave the same final DEF (``6a2750340b7cb23a``).
+build from the same commit gave the same final DEF (SHA-256 ``ed46bfa0...``).
 
 pac2: the trim's room
 ---------------------
@@ -148,11 +148,11 @@ Figures of the layout tool and the project's checks, before the whole sign-off:
      - 554
      - 47
      - 20
-   * - Final DEF
+   * - Final DEF (SHA-256)
      - ``3c98fe22``
-     - ``6a275034``
+     - ``ed46bfa0``
      - ``ceebadf3``
-     - ``d8e9d033``
+     - ``2e690ec2``
 
 Both layouts keep FF within 1 ps of the 5 ps limit: pac at +4.6 ps and pac2 at +4.1 ps. pac's
 trim stopped 1.3 ps above its aim, and pac2's 0.9 ps above.
