@@ -32,10 +32,11 @@ module pac_clipper
   output logic         clipper_idle
 );
 
-  // Two or more lanes need more triangles in flight, and a buffer rule that lets a younger
-  // triangle use the entries that an older one has not yet taken
-  localparam bit AGE_ORDER_RULE = LANES > 1;
-  localparam int CONTEXTS = AGE_ORDER_RULE ? 16 : 8;
+  // Triangles take polygon buffer entries by a rule in age order at every lane count. Two lanes
+  // or more need more triangles in flight to keep them busy, and passes, fan readout and lanes
+  // that overlap further.
+  localparam bit OVERLAP = LANES > 1;
+  localparam int CONTEXTS = OVERLAP ? 16 : 8;
   localparam int CONTEXT_BITS = $clog2(CONTEXTS);
   localparam int ENTRIES = 32 * BANKS;
   localparam int ENTRY_BITS = $clog2(ENTRIES);
@@ -114,13 +115,11 @@ module pac_clipper
   logic [9:0] context_mask [CONTEXTS];
   logic [3:0] context_outstanding [CONTEXTS];
   logic [3:0] context_length [CONTEXTS];
-  logic [5:0] context_need [CONTEXTS];
   logic [24:0] context_handle [CONTEXTS][3];
   logic [ENTRY_BITS-1:0] context_list [CONTEXTS][2][LIST_LENGTH];
   logic [CONTEXT_BITS-1:0] head_context;
   logic [CONTEXT_BITS-1:0] tail_context;
   logic [CONTEXT_BITS:0] context_count;
-  logic [5:0] reserved;
 
   // Pipeline control shared by the pass engine
   logic engine_enable;
@@ -175,8 +174,7 @@ module pac_clipper
   assign queue_port_free = !issue_queue && !(x_valid && x_source_queue && !engine_enable);
   assign peek_issue = !pending_valid && !peek_waiting && available && queue_port_free;
   assign pending_need = buffer_need(pending_mask);
-  assign admit = pending_valid && (32'(context_count) < CONTEXTS)
-                 && (AGE_ORDER_RULE || ({1'b0, reserved} + {1'b0, pending_need} <= 7'd32));
+  assign admit = pending_valid && (32'(context_count) < CONTEXTS);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -204,10 +202,12 @@ module pac_clipper
     end
   end
 
-  // Clip queue port
+  // Clip queue port, which frees a triangle's entries when its first pass is taken
+  logic first_accept;
+
   assign clip_read_enable = issue_queue || peek_issue;
   assign clip_read_address = issue_queue ? (issue_base + {2'd0, issue_index}) : fetch_address;
-  assign clip_read_release = AGE_ORDER_RULE ? first_accept : (issue_queue && issue_final);
+  assign clip_read_release = first_accept;
 
   // Pick the oldest context ready for a pass
   logic [CONTEXTS-1:0] context_ready;
@@ -219,7 +219,6 @@ module pac_clipper
   logic [ENTRIES-1:0] entry_pending;
   logic walker_squash;
   logic pass_reject;
-  logic first_accept;
 
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
@@ -728,7 +727,7 @@ module pac_clipper
   // queue vertex that meets a lane result at the write port waits in a holding register, which
   // takes the port in the next cycle, instead of stopping the engine. Its entry stays marked
   // until then, so that no read passes the write.
-  if (AGE_ORDER_RULE && (BANKS == 1)) begin : gen_keep_hold
+  if (OVERLAP && (BANKS == 1)) begin : gen_keep_hold
     logic keep_hold_valid;
     logic [4:0] keep_hold_entry;
     logic [321:0] keep_hold_data;
@@ -778,7 +777,7 @@ module pac_clipper
         keep_hold_data <= previous_data;
       end
     end
-  end else if (AGE_ORDER_RULE) begin : gen_keep_hold_banks
+  end else if (OVERLAP) begin : gen_keep_hold_banks
     logic keep_hold_valid;
     logic [ENTRY_BITS-1:0] keep_hold_entry;
     logic [321:0] keep_hold_data;
@@ -940,7 +939,7 @@ module pac_clipper
   assign fan_free_entry = fan_read_entry;
 
   // With two lanes or more, the next fan's first read follows the last read of the one before
-  if (AGE_ORDER_RULE && (BANKS == 1)) begin : gen_fan_overlap
+  if (OVERLAP && (BANKS == 1)) begin : gen_fan_overlap
     assign fan_active = context_valid[fan_context] && context_done[fan_context]
                         && (!fan_is_empty || (context_outstanding[fan_context] == 4'd0));
     assign fan_start = 1'b0;
@@ -980,7 +979,7 @@ module pac_clipper
         fan_index <= fan_index + 4'd1;
       end
     end
-  end else if (AGE_ORDER_RULE) begin : gen_fan_overlap_banks
+  end else if (OVERLAP) begin : gen_fan_overlap_banks
     assign fan_active = context_valid[fan_context] && context_done[fan_context]
                         && (!fan_is_empty || (context_outstanding[fan_context] == 4'd0));
     assign fan_start = 1'b0;
@@ -1090,11 +1089,9 @@ module pac_clipper
   // Context bookkeeping
   logic pass_end;
   logic pass_final;
-  logic [5:0] need_drop;
 
   assign pass_end = edge_valid && closing_pending;
   assign pass_final = (count_after < 4'd3) || (mask_after == 10'd0);
-  assign need_drop = (pass_end && pass_final) ? (context_need[pass_context] - {2'd0, count_after}) : 6'd0;
   assign mask_after = (pass_plane == PLANE_NONE) ? 10'd0 : (context_mask[pass_context] & ~(10'd1 << pass_plane));
 
   always_ff @(posedge clk) begin
@@ -1104,7 +1101,6 @@ module pac_clipper
       head_context <= '0;
       tail_context <= '0;
       context_count <= '0;
-      reserved <= 6'd0;
       for (int i = 0; i < CONTEXTS; i++) begin
         context_outstanding[i] <= 4'd0;
       end
@@ -1118,7 +1114,6 @@ module pac_clipper
         head_context <= head_context + 1'b1;
       end
       context_count <= context_count + {{CONTEXT_BITS{1'b0}}, admit} - {{CONTEXT_BITS{1'b0}}, fan_finish};
-      reserved <= reserved + (admit ? pending_need : 6'd0) - (fan_finish ? context_need[head_context] : 6'd0) - need_drop;
       if (start_pass) begin
         context_busy[pick_context] <= 1'b1;
       end
@@ -1146,7 +1141,6 @@ module pac_clipper
       context_base[tail_context] <= pending_base;
       context_mask[tail_context] <= pending_mask;
       context_length[tail_context] <= 4'd3;
-      context_need[tail_context] <= pending_need;
     end
     if (engine_enable && x_valid && x_source_queue) begin
       context_handle[x_context][x_index[1:0]] <= clip_read_data[280:256];
@@ -1163,9 +1157,6 @@ module pac_clipper
       context_length[pass_context] <= count_after;
       context_mask[pass_context] <= mask_after;
       context_done[pass_context] <= pass_final;
-      if (pass_final) begin
-        context_need[pass_context] <= {2'd0, count_after};
-      end
       context_empty[pass_context] <= count_after < 4'd3;
     end
   end
@@ -1196,8 +1187,9 @@ module pac_clipper
     end
   end
 
-  // Buffer rule in age order, for two lanes or more
-  if (AGE_ORDER_RULE) begin : gen_age_order
+  // Buffer rule in age order. Its state stands in a block of its own, so that it keeps one name
+  // in the netlist and the timing reports group its paths.
+  if (1) begin : gen_age_order
     logic [4:0] context_hold [CONTEXTS];
     logic [4:0] context_worst [CONTEXTS];
     logic [ROOM_BITS-1:0] margin [CONTEXTS];
@@ -1280,7 +1272,7 @@ module pac_clipper
     end
 
     // Find the room left for each context: the entries less its worst and what the younger ones hold. The
-    // sums over the younger contexts double their spans, in four steps.
+    // sums over the younger contexts double their spans, in one step for each bit of a context number.
     always_ff @(posedge clk) begin
       logic [8:0] younger [CONTEXTS];
       logic [8:0] wider [CONTEXTS];
@@ -1307,8 +1299,8 @@ module pac_clipper
       margin_head <= head_context;
     end
 
-    // Take the least room over the older contexts, by doubling spans so that the depth is four
-    // comparisons and not sixteen
+    // Take the least room over the older contexts, by doubling spans so that the depth is one
+    // comparison for each bit of a context number and not one for each context
     always_ff @(posedge clk) begin
       logic [ROOM_BITS-1:0] least [CONTEXTS];
       logic [ROOM_BITS-1:0] wider [CONTEXTS];
@@ -1380,7 +1372,9 @@ module pac_clipper
       end
     end
 
-    if (BANKS == 1) begin : gen_pending_one
+    if (!OVERLAP) begin : gen_pending_none
+      assign entry_pending = '0;
+    end else if (BANKS == 1) begin : gen_pending_one
       // Mark cut entries until their lane result is written. A context may start its next pass
       // with one cut outstanding, and a fan readout may begin before its last cuts are written.
       // A read of a marked entry waits, and the fan readout takes the vertex as it is written.
@@ -1422,17 +1416,9 @@ module pac_clipper
       end
     end
 
-    assign early_start = 1'b1;
+    assign early_start = OVERLAP;
     assign issue_wait = issue_active && !issue_source_queue
                         && entry_pending[context_list[issue_context][issue_select][list_index(issue_index)]];
-  end else begin : gen_disjoint
-    assign pass_allowed = 1'b1;
-    assign entry_pending = '0;
-    assign early_start = 1'b0;
-    assign issue_wait = 1'b0;
-    assign walker_squash = 1'b0;
-    assign pass_reject = 1'b0;
-    assign first_accept = 1'b0;
   end
 
   assign clipper_idle = (clip_read_count == 7'd0) && (context_count == '0) && !pending_valid && !peek_waiting
@@ -1443,20 +1429,16 @@ module pac_clipper
   // younger ones may hold fit within the buffer
   logic rule_holds;
 
-  if (AGE_ORDER_RULE) begin : gen_rule_check
-    always_comb begin
-      logic [8:0] younger;
-      logic [CONTEXT_BITS-1:0] index;
-      rule_holds = 1'b1;
-      younger = 9'd0;
-      for (int d = CONTEXTS - 1; d >= 0; d--) begin
-        index = CONTEXT_BITS'(head_context + CONTEXT_BITS'(d));
-        rule_holds = rule_holds && !(context_valid[index] && (younger + {4'd0, gen_age_order.context_worst[index]} > 9'(ENTRIES)));
-        younger = younger + (context_valid[index] ? {4'd0, gen_age_order.context_hold[index]} : 9'd0);
-      end
+  always_comb begin
+    logic [8:0] younger;
+    logic [CONTEXT_BITS-1:0] index;
+    rule_holds = 1'b1;
+    younger = 9'd0;
+    for (int d = CONTEXTS - 1; d >= 0; d--) begin
+      index = CONTEXT_BITS'(head_context + CONTEXT_BITS'(d));
+      rule_holds = rule_holds && !(context_valid[index] && (younger + {4'd0, gen_age_order.context_worst[index]} > 9'(ENTRIES)));
+      younger = younger + (context_valid[index] ? {4'd0, gen_age_order.context_hold[index]} : 9'd0);
     end
-  end else begin : gen_rule_none
-    assign rule_holds = 1'b1;
   end
 
   // Check that every polygon position that is read lies inside the list, once a reset has set
@@ -1481,7 +1463,7 @@ module pac_clipper
         else $error("pac_clipper: lane result written to a free entry");
       assert (!bank1_lane_write || !entry_free[ENTRIES - 32 + 32'(bank1_write_address)])
         else $error("pac_clipper: lane result written to a free entry of the second bank");
-      assert (!AGE_ORDER_RULE || rule_holds)
+      assert (rule_holds)
         else $error("pac_clipper: a context's worst need no longer fits beside the younger ones");
     end
   end

@@ -235,8 +235,8 @@ class Case:
 
     # Files
 
-    def write(self):
-        folder = CASES / self.name
+    def write(self, cases=None):
+        folder = (cases or CASES) / self.name
         folder.mkdir(parents=True, exist_ok=True)
         header = [len(self.vertices), len(self.words), len(self.outputs), len(self.events),
                   len(self.counter_records), self.knobs.get("vertex_gap", 0),
@@ -831,11 +831,12 @@ def queue_fill(case, triangles=90):
     case.check()
 
 
-# Clip queue capacity in triangles and the clipper's contexts
+# Clip queue capacity in triangles, the clipper's contexts at one lane, its polygon buffer, and a
+# triangle's worst need of buffer entries by plane count
 CLIP_QUEUE_TRIANGLES = 64 // 3
 CLIP_CONTEXTS = 8
 CLIP_BUFFER_ENTRIES = 32
-CLIP_RESERVATION = (3, 4, 6, 8, 9, 10, 12, 13, 14, 16, 17)
+CLIP_WORST_NEED = (3, 4, 6, 8, 9, 10, 12, 13, 14, 16, 17)
 
 
 def clip_fill(case, draws, trickle_period, trickle_cycles):
@@ -852,13 +853,13 @@ def clip_fill(case, draws, trickle_period, trickle_cycles):
     assert all(record.kind == "clip" for record in records), "clip fill stream holds a triangle that does not clip"
     case.full_speed = False
 
-    # Count the words that the clipper's contexts and a full clip queue hold at least. The
-    # contexts are admitted by the oldest triangles' buffer reservations, which may shrink later
-    # and let more in, so this is a lower bound.
+    # Count the words that the clipper's contexts and a full clip queue hold at least. The buffer
+    # rule takes the first passes of the oldest triangles at least while their worst needs fit in
+    # the buffer together, and may take more, so this is a lower bound.
     reserved = 0
     contexts = 0
     for record in records:
-        need = CLIP_RESERVATION[bin(record.mask).count("1")]
+        need = CLIP_WORST_NEED[bin(record.mask).count("1")]
         if contexts == CLIP_CONTEXTS or reserved + need > CLIP_BUFFER_ENTRIES:
             break
         reserved += need
@@ -1445,7 +1446,12 @@ def build_clip_mix(mix, seed, triangles=800):
     return case
 
 
-BUILDERS.update({f"clipmix{mix}": (lambda mix=mix: build_clip_mix(mix, 113 + mix)) for mix in range(3)})
+# The draw of each mix. Mix 0's is the slowest of the 200 draws at one lane (runs/clip_draws.txt),
+# and takes 5.08 lane-cycles a vertex at one lane when each triangle reserves its worst need of the
+# polygon buffer on entry, so its run fails on that scheme.
+CLIP_MIX_SEEDS = (125, 114, 115)
+
+BUILDERS.update({f"clipmix{mix}": (lambda mix=mix: build_clip_mix(mix, CLIP_MIX_SEEDS[mix])) for mix in range(3)})
 
 
 def main():

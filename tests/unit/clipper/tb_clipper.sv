@@ -200,15 +200,11 @@ module tb_clipper;
   int reserved_now;
 
   // Sum the entries that the buffer rule counts, where the rule counts them by context
-  if (LANES > 1) begin : gen_rule_probe
-    always_comb begin
-      reserved_now = 0;
-      for (int i = 0; i < u_clipper.CONTEXTS; i++) begin
-        reserved_now += 32'(u_clipper.gen_age_order.context_hold[i]);
-      end
+  always_comb begin
+    reserved_now = 0;
+    for (int i = 0; i < u_clipper.CONTEXTS; i++) begin
+      reserved_now += 32'(u_clipper.gen_age_order.context_hold[i]);
     end
-  end else begin : gen_reserved_probe
-    assign reserved_now = 32'(u_clipper.reserved);
   end
   logic probe_on;
 
