@@ -72,3 +72,15 @@ equivalence: $(EQUIVALENCE_NETLIST)
 	    EQUIVALENCE_TOP=$(EQUIVALENCE_TOP) EQUIVALENCE_DEFINES="$(RTL_DEFINES)" \
 	    EQUIVALENCE_THREADS=$(TEST_THREADS) SYNTHESIS_TOOL=$(SYNTHESIS_TOOL) EQUIVALENCE_TOOL=$(EQUIVALENCE_TOOL) \
 	    $(PROJECT_ROOT)/tools/equivalence.sh
+
+# Clip rate of the clip mixes over many draws on pac, pac2 and three lanes, each draw a run of the
+# simulator (tests/lanes/clip_draws.py writes the table)
+CLIP_DRAWS ?= 200
+CLIP_DRAWS_JOBS ?= 12
+CLIP_DRAWS_DIR ?= $(PROJECT_ROOT)/build/lanes/draws
+CLIP_DRAWS_TABLE ?= $(PROJECT_ROOT)/runs/clip_draws.txt
+
+.PHONY: clip-draws
+clip-draws:
+	$(PYTHON) $(PROJECT_ROOT)/tests/lanes/clip_draws.py --draws $(CLIP_DRAWS) --jobs $(CLIP_DRAWS_JOBS) \
+	    --out $(CLIP_DRAWS_DIR) --simulate "sh $(PROJECT_ROOT)/tools/clip_draws_sim.sh" --table $(CLIP_DRAWS_TABLE)
