@@ -10,8 +10,9 @@ of release 1.1, which adds clock gates by synthesis and derives the outline agai
 to 34 from the review of release 1.3, which adds spare cells, an ID register with a metal revision
 and a rehearsed metal-only ECO. Rows 35 to 39 come from the review of the plan for the two-lane
 derivative ``pac2``, rows 40 to 44 from the review of the plan that closed ``pac2`` for release
-1.4, and rows 45 to 49 from the review of the plan that gives ``pac2`` a clock trunk and a power
-grid of its own.
+1.4, rows 45 to 49 from the review of the plan that gives ``pac2`` a clock trunk and a power
+grid of its own, and rows 50 to 52 from the review of release 1.6, which takes the buffer rule in
+age order to one lane.
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +221,7 @@ grid of its own.
        4, 4, 4, 4, 4 and 3, one entry stays free, the oldest's next pass can need 6, and no
        younger fan can leave before its own.
      - high
-     - The rule of the specification's section Two and three lanes, checked in age order when a
+     - The rule of the specification's section Buffer rule and overlap, checked in age order when a
        pass is taken: every older context's worst need and the younger contexts' holds fit in
        32. An assertion checks that invariant in every cycle.
      - Clipper unit bench, case ``buffer_stall`` at LANES 1 to 3, which stops with the
@@ -459,3 +460,35 @@ grid of its own.
        check.
      - P3's clock power of 8.75 mW in ``runs/pac2_grid_trunk.rst``; the release record's times
        and peaks
+   * - 50
+     - Reserving each triangle's worst need of the polygon buffer on entry keeps too few
+       triangles in flight at one lane: a draw of 800 triangles under the frustum and guard-band
+       planes alone (clip mix 0, generator seed 125) takes 5.08 lane-cycles an interpolated
+       vertex, and 17 of 200 such draws exceed 5.0, while the lane's own work there is three
+       cycles a vertex.
+     - high
+     - The buffer rule in age order holds at every lane count, with 8 contexts at one lane. The
+       clip queue releases a triangle's entries when its first pass is taken, as the rule needs.
+     - The ``clipmix0`` run on the seed 125 draw, which fails above 5.0 on the worst-need scheme
+       and passes on the rule; ``make clip-draws`` over 200 draws (``runs/clip_draws.txt``)
+   * - 51
+     - The rule with the overlap of two lanes (early passes, fan readout before the last cut,
+       the holding register and the fan's forwarding path, about 550 registers) does not fit
+       the frozen outline at one lane: its synthesized cells with scan flops take 11,514.8 um2,
+       55.0% of the core against the outline rule's 53 +- 1%, and an outline derived again, 222.966
+       x 139.320 um (31,063.6 um2), exceeds the locked die ceiling of 30,943.7 um2.
+     - high
+     - The overlap stays at two lanes or more. One lane takes the rule alone: 11,081.9 um2 of
+       cells with scan flops, 53.55% of the core in the floorplan check, and 4.535 lane-cycles a
+       vertex on the slowest mix 0 draw, against 4.405 with early passes added and 3.887 with
+       the whole overlap.
+     - Floorplan check in CI and in the final checks; ``runs/clip_draws.rst``
+   * - 52
+     - A first pass that the rule drops at the walker is read from the clip queue again. Were the
+       queue to release the triangle's entries when the third read is issued, as with reserved
+       entries, the classifier could overwrite entries that the retried pass still reads.
+     - high
+     - The queue releases a triangle's entries only when its first pass is taken at the walker,
+       at every lane count.
+     - Clipper unit bench at LANES 1 to 3 (random cases with stalls, ``buffer_stall``), and the
+       testbench's ``clip``, ``clipfill`` and ``clipload`` runs at one lane against the model

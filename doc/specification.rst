@@ -62,23 +62,17 @@ Data flow
 Size
 ~~~~
 
-The plan estimated 50,000 cells at two lanes. The first synthesis counted 98,525 cells at two
-lanes, and 69,080 at one, so ``LANES`` is 1, the count nearest the estimate, and the planned
-size of this specification is about 69,000 cells. Each lane takes about 19,000 cells against the
-12,000 planned, the clipper's pass engine, buffer lists and fan path about 20,000 against 3,000,
-and the intake about 9,000 against 6,000, mostly in its two multipliers and six adders of the
-wider-exponent arithmetic. The design was neither padded nor cut to reach a count. The
-per-unit counts are in the run records.
+The plan estimated 50,000 cells at two lanes. At one lane the design synthesizes to 66,213 cells,
+with scan flops counted as plain flops and clock gates on 70% of the registers, so ``LANES`` is 1,
+the count nearest the estimate, and the planned size of this specification is about 66,000
+synthesized cells, and about 84,000 once the layout has added its clock tree, hold buffers, repair
+and 1,760 spare cells (83,660 in run G11b). A lane takes about 19,000 cells against the 12,000
+planned, the clipper's pass engine, buffer rule, buffer lists and fan path about 22,000 against
+3,000, and the intake about 8,000 against 6,000, mostly in its two multipliers and six adders of
+the wider-exponent arithmetic. The design was neither padded nor cut to reach a count. The per-unit
+counts are in the run records.
 
-Release 1.1 replaces the enable multiplexers of register banks by clock gates, which takes the
-synthesized netlist from 69,520 to 65,228 cells, so the planned size of this specification is
-about 65,000 synthesized cells, and about 80,000 once the layout has added its clock tree, hold
-buffers and repair (79,530 in run G7). Release 1.3 synthesizes to 64,797 cells with the ID
-register, and its layout adds 1,760 spare cells: 81,844 placed cells in run G8, 80,084 without
-the spares. Release 1.5, with the event counters at the port units, synthesizes to 64,634 cells
-and places 82,801 in run G10c, 81,041 without the spares.
-
-.. list-table:: Synthesized cells by lane count (release 1.2, with scan flops counted as plain flops)
+.. list-table:: Synthesized cells by lane count (release 1.6, scan flops counted as plain flops)
    :header-rows: 1
 
    * - ``LANES``
@@ -86,22 +80,23 @@ and places 82,801 in run G10c, 81,041 without the spares.
      - Clipper
      - Outline by the freeze rule
    * - 1
-     - 65,228
-     - 39,486
-     - 219.078 x 136.890 um
+     - 66,213
+     - 40,645
+     - 222.966 x 139.320 um (the released outline is 219.078 x 136.890 um)
    * - 2
-     - 97,680
-     - 70,677
+     - 97,389
+     - 71,325
      - 253.206 x 158.220 um
    * - 3
-     - 118,415
-     - 92,293
-     - 272.646 x 170.370 um
+     - 116,997
+     - 89,464
+     - 271.782 x 169.830 um
 
-The third lane adds about 21,600 cells. The second lane also brings the buffer rule, 16 contexts
-and the overlap of the section Two and three lanes, about 9,600 cells more than a lane.
-Three lanes exceed the
+The third lane adds about 19,600 cells. The second lane adds about 31,200, since it also brings
+16 contexts and the overlap of the section Buffer rule and overlap. Three lanes exceed the
 100,000-cell ceiling of the limits, and neither two nor three lanes fits the released outline.
+The one-lane netlist fills 53.55% of the released outline's core in the floorplan check, within
+the outline rule's 53 +- 1%, and the outline stays as frozen (``doc/floorplan.rst``).
 
 Arithmetic
 ----------
@@ -244,7 +239,8 @@ A polygon has at most 13 vertices.
 Clipper structure
 ~~~~~~~~~~~~~~~~~
 
-The clipper keeps up to eight clipped triangles in flight, each in a context, and runs their
+The clipper keeps clipped triangles in flight, each in a context, 8 of them at one lane and 16
+with two lanes or more, since more lanes need more triangles to keep them busy. It runs their
 passes through one pass engine that takes one polygon vertex a cycle. Cut vertices are computed
 by the interpolation lanes, and kept vertices never enter a lane. Fans leave strictly in the
 order in which the triangles left the clip queue.
@@ -265,34 +261,25 @@ Pass engine
   list to the output list and costs no buffer write. A kept vertex of the first pass is written
   to a newly allocated entry, with the corner weights and the edge flag set. A dropped vertex
   frees its entry. A cut vertex gets a new entry at once, so the output list is in polygon order
-  before the lanes have finished, and the job goes straight to the first lane with a free job
-  slot. The whole engine stops while no lane has a free slot.
+  before the lanes have finished, and the job goes straight to a lane with a free job slot. At
+  one lane the whole engine stops while the lane has no free slot, and with two lanes or more
+  only for an edge with a cut that finds no lane slot (section Overlap).
 
 Scheduling
   A context is ready for its next pass when no pass of it is running and all its cut vertices
-  have been written. The oldest ready context starts next. The first passes therefore run in the
-  order of the clip queue, which frees each triangle's three entries when its third read is
-  issued. The fan of the oldest context is read out once its last pass has ended and its cut
-  vertices are written.
+  have been written, or with two lanes or more all but one (section Overlap). The oldest ready
+  context starts next, and the buffer rule below decides whether its pass is taken. The first
+  passes run in the order of the clip queue. A triangle enters a context whenever one is free,
+  and the rule alone limits what it may then hold. At one lane the fan of the oldest context is
+  read out once its last pass has ended and its cut vertices are written.
 
-Admission
-  A triangle enters a context only when the buffer entries reserved by all contexts, plus its
-  own reservation, stay within 32. The reservation is the most entries that the triangle can
-  hold at any time, including the moment within a pass when a cut entry has been allocated and
-  a dropped entry is not yet free. When the last pass of a triangle ends, its reservation
-  shrinks to the length of its output list, because from then on it allocates nothing and its
-  fan readout only frees entries.
+Worst need
+  A triangle's worst need is the most buffer entries that it can hold at any time, including
+  the moment within a pass when a cut entry has been allocated and a dropped entry is not yet
+  free. On entry it is given by the number of planes in the clip mask (table below), and the
+  buffer rule narrows it as the passes run.
 
-  The buffer cannot deadlock. The reservations are disjoint and sum to at most 32, and every
-  context holds at most its own reservation at any time, so a context that needs an entry
-  always finds one free. Its passes need nothing else that a younger context can hold: a job
-  slot frees itself within a few cycles, the write port serves every lane result, and the
-  engine picks the oldest ready context first. The oldest context therefore always completes,
-  whatever the younger ones do, and its fan readout then frees its entries and its reservation.
-  Fixed shares of the buffer, such as halves, do not have this property, because a younger
-  triangle can fill the share that the oldest one needs.
-
-.. list-table:: Buffer reservation by the number of planes in the clip mask
+.. list-table:: Worst need on entry, by the number of planes in the clip mask
    :header-rows: 1
 
    * - Planes
@@ -334,19 +321,22 @@ Lanes
   buffer entry keeps whatever they held. A lane writes its cut vertex to the buffer 17 cycles
   after the job starts, or 15 for a short job.
 
-  Lane results have priority on the buffer write port. A kept vertex of a first pass that meets
-  a lane result stops the pass engine for that cycle, which costs nothing while the lanes are
-  busy. With two or three lanes, a lane whose result waits for the port stops. Each lane, each
-  job slot and the pass engine run on their own clock gate, open only while they hold work.
+  Lane results have priority on the buffer write port. At one lane a kept vertex of a first pass
+  that meets a lane result stops the pass engine for that cycle, which costs nothing while the
+  lane is busy, and with two lanes or more it waits in a holding register (section Overlap).
+  With two or three lanes, a lane whose result waits for the port stops. Each lane, each job slot and the pass engine run on
+  their own clock gate, open only while they hold work.
 
-Two and three lanes
-~~~~~~~~~~~~~~~~~~~
+Buffer rule and overlap
+~~~~~~~~~~~~~~~~~~~~~~~
 
-With ``LANES`` of 2 or 3 the lanes alone would allow the clip rate, but the disjoint
-reservations above keep too few triangles in the buffer. So with two lanes or more the clipper
-keeps 16 contexts and takes buffer entries by a rule in age order, and the passes, the fan
-readout and the lanes overlap more, as described below. All of it is switched off at one lane,
-where the lanes bind and the structure above stands as it is, netlist included.
+The clipper takes polygon buffer entries by a rule in age order at every lane count, which lets
+a younger triangle use the entries that an older one has not yet taken, so far as every older
+triangle's worst need still fits. With two lanes or more the passes, the fan readout and the
+lanes also overlap (section Overlap, below). Reserving each triangle's worst need on entry would
+also be free of deadlock, but it keeps fewer triangles in flight, and on the slowest draw of clip
+mix 0 it left the one lane idle in about 40% of the cycles (``runs/clip_draws.rst``). The overlap
+is left out at one lane because its registers would take the netlist past the outline rule.
 
 Buffer rule
   Each context k has a hold H(k), the most entries that it can hold until its next update, and
@@ -355,7 +345,7 @@ Buffer rule
 
       W(k) + (H(j) summed over every context j younger than k) <= 32
 
-  A triangle enters with H = 0 and W from the reservation table above. A pass is taken when its
+  A triangle enters with H = 0 and W from the worst need table above. A pass is taken when its
   first vertex reaches the walker, and only if its growth fits the room of every older context
   k, which is 32 less W(k) and the holds of the contexts younger than k. The growth of a first
   pass is 4 (H becomes 4). A later pass over n vertices can hold at most P(n) entries at once
@@ -390,7 +380,7 @@ Buffer rule
      - 16
      - 17
 
-Admission with two lanes or more
+Admission
   The rule holds at every step. A new context has H = 0 and W at most 17, and adds nothing to
   any older context's sum. Taking a pass is checked against every older context, and it leaves
   the taking context's own sum and those of the younger contexts as they were. Every other
@@ -400,14 +390,16 @@ Admission with two lanes or more
   may hold. So every entry that the oldest context allocates is free, it completes, its fan
   frees its entries, and the next context becomes the oldest. Every triangle therefore
   completes. The rule lets a younger triangle use entries that an older one has not yet taken,
-  but only so far as every older triangle's worst need still fits.
+  but only so far as every older triangle's worst need still fits. Fixed shares of the buffer,
+  such as halves, do not have this property, because a younger triangle can fill the share that
+  the oldest one needs.
 
   Reserving only each context's current length and the running pass deadlocks. The oldest
   context holds 4 entries between passes, seven near-only triangles enter (4 + 7 x 4 = 32) and
   end with fans of 4, 4, 4, 4, 4, 4 and 3, one entry stays free, the oldest's next pass can need
-  6, and no younger fan can leave before the oldest's. Under the rule above the seventh triangle
-  waits instead, since the oldest's W of 6 and the younger holds would exceed 32. The clipper
-  unit bench runs this sequence from an idle clipper at every lane count.
+  6, and no younger fan can leave before the oldest's. Under the rule above the seventh
+  triangle's first pass waits instead, since the oldest's W of 6 and the younger holds would
+  exceed 32. The clipper unit bench runs this sequence from an idle clipper at every lane count.
 
 Passes taken at the walker
   A pass starts when the room as it stands would take it, and a first pass also leaves room
@@ -422,12 +414,12 @@ Passes taken at the walker
   so the clipper keeps making progress.
 
 Overlap
-  Cut entries are marked until their lane result is written. A context may start its next pass
-  with one cut still in a lane, and a read of a marked entry waits. The oldest context's fan
-  readout begins when its last pass ends, waits at a marked entry, and takes that vertex from
-  the buffer's write port in the cycle in which it is written, which also saves the read port a
-  read. Each fan's first read follows the last read of the one before, and cut jobs go to the
-  lanes in turn. The engine stops only for an edge with a cut that finds no lane slot, and a
+  With two lanes or more, cut entries are marked until their lane result is written. A context
+  may start its next pass with one cut still in a lane, and a read of a marked entry waits. The
+  oldest context's fan readout begins when its last pass ends, waits at a marked entry, and
+  takes that vertex from the buffer's write port in the cycle in which it is written, which also
+  saves the read port a read. Each fan's first read follows the last read of the one before, and
+  cut jobs go to the lanes in turn. The engine stops only for an edge with a cut that finds no lane slot, and a
   kept first-pass vertex that meets a lane result at the write port waits one cycle in a
   holding register, its entry marked, while the engine runs on.
 
@@ -556,7 +548,8 @@ Throughput and latency
      - 1 triangle in 3 cycles
      - Three slot words and three cache reads a triangle
    * - Clipping
-     - 5 lane-cycles an interpolated vertex, met on the clip figure's mix only (below)
+     - 5 lane-cycles an interpolated vertex, met at one and two lanes on the clip figure's,
+       long-clip and frustum-plane mixes only (below)
      - Each lane interpolates two components a cycle, so a lane spends at most five cycles on a
        cut vertex, and three when no user plane is left. Kept vertices bypass the lanes, and
        several triangles are in flight at once.
@@ -564,45 +557,46 @@ Throughput and latency
      - 8 cycles
      - Last slot word to first output vertex, with the last vertex one cycle ahead of the word
 
-The clip target holds on the mix of the clip figure, in which half of the triangles cross the
-near plane alone and half the near plane and one guard-band or user plane, and on the long-clip
-mix (the near plane and user plane 0). On triangles that cross several planes it is missed. At
-one lane a triangle that crosses four planes or more reserves 9 to 17 of the 32 polygon buffer
-entries (Admission, above), so only two or three such triangles are in flight, and each pass
-waits for the cuts of the one before it. On mix 2 below the lane stands idle in a third of the
-cycles. At two and three lanes the buffer rule admits more triangles, and the misses there were
-measured but not analysed further. The clip mix runs measure three such mixes with all ten planes
-enabled and guard bands of 1.0: mix 0 with the frustum and guard-band planes alone, mix 1 with
-four fixed user planes through the view volume, and mix 2 with user distances drawn for each
-vertex. The table gives lane-cycles an interpolated vertex, over four draws for the mixes.
+The clip target holds at one and two lanes on the workload run's clip and long-clip phases, one
+draw each of the clip figure's mix (half of the triangles cross the near plane alone and half the
+near plane and one guard-band or user plane) and of the long-clip mix (the near plane and user
+plane 0), and on every draw of mix 0 below. It is missed on mixes with user planes through the
+view volume, and at three lanes on every mix. The clip mix runs measure three mixes with all ten
+planes enabled and guard bands of 1.0: mix 0 with the frustum and guard-band planes alone, mix 1
+with four fixed user planes through the view volume, and mix 2 with user distances drawn for each
+vertex. Each mix was drawn 200 times, each draw with its own planes and positions, and run on each
+design (``make clip-draws``, which writes ``runs/clip_draws.txt``). For those mixes the table
+gives the lowest and highest of the 200 draws and a bound that every draw met, the highest
+rounded up to the next tenth. A mix counts as met only if every draw met 5.0. The misses were
+measured but not analysed further.
 
-.. list-table::
+.. list-table:: Lane-cycles an interpolated vertex
    :header-rows: 1
 
    * - Mix
      - ``pac``, one lane
      - ``pac2``, two lanes
      - Three lanes
-   * - Clip figure's mix
-     - 4.165
+   * - Clip figure's mix, workload run
+     - 3.841
      - 4.025
      - 7.704 (missed)
-   * - Long-clip mix
-     - 4.721
+   * - Long-clip mix, workload run
+     - 4.461
      - 4.626
      - 7.665 (missed)
-   * - Mix 0, frustum and guard-band planes
-     - 4.90 to 4.95
-     - 4.17 to 4.22
-     - 9.73 to 10.15 (missed)
-   * - Mix 1, four fixed user planes
-     - 5.72 to 6.27 (missed)
-     - 4.71 to 5.07 (missed on two of four draws)
-     - 11.25 to 12.61 (missed)
-   * - Mix 2, user distances drawn for each vertex
-     - 6.76 to 6.89 (missed)
-     - 5.21 to 5.31 (missed)
-     - 11.97 to 12.37 (missed)
+   * - Mix 0, frustum and guard-band planes, 200 draws
+     - 4.284 to 4.535, bound 4.6
+     - 4.100 to 4.332, bound 4.4
+     - 9.653 to 10.640, bound 10.7 (missed on every draw)
+   * - Mix 1, four fixed user planes, 200 draws
+     - 4.377 to 5.877, bound 5.9 (missed on 130 draws)
+     - 4.164 to 5.408, bound 5.5 (missed on 29 draws)
+     - 9.801 to 13.345, bound 13.4 (missed on every draw)
+   * - Mix 2, user distances drawn for each vertex, 200 draws
+     - 5.454 to 5.705, bound 5.8 (missed on every draw)
+     - 5.151 to 5.368, bound 5.4 (missed on every draw)
+     - 11.690 to 12.660, bound 12.7 (missed on every draw)
 
 The accepted path is short enough for the latency target. The intake writes a vertex to the cache
 five cycles after its handshake and forwards it to a waiting assembler in that cycle. The
@@ -721,9 +715,9 @@ order. Its settings reach the RTL only through its top (``rtl/pac2.sv``) and its
    * - ``LANES``
      - 1
      - 2
-   * - Contexts and buffer rule
-     - 8, disjoint reservations
-     - 16, the rule in age order (section Two and three lanes)
+   * - Contexts
+     - 8
+     - 16
    * - Polygon buffer
      - 32 entries, one read and one write port
      - 64 entries in two banks of 32, each with its own read and write port
@@ -799,7 +793,7 @@ Reads
   cut's bank in the cycle of its write.
 
 Buffer rule
-  The rule of section Two and three lanes holds with 64 in place of 32, over both banks
+  The rule of section Buffer rule and overlap holds with 64 in place of 32, over both banks
   together. A context may therefore hold entries in either bank, and the fallback to the other
   bank keeps every allocation that the rule allows possible, so the argument that every
   triangle completes stands unchanged.

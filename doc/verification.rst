@@ -303,8 +303,16 @@ three lanes the workload run fails on its clip figure, which stands as a listed 
 The same check runs ``clipmix0`` to ``clipmix2`` on pac at one lane, on pac2 and on pac at three
 lanes (``signoff/clipmix.toml`` with ``-D design=pac_clipmix``, ``pac2_clipmix`` or
 ``pac_lanes3_clipmix``). These runs stay out of both macros' bench lists, because mixes 1 and 2 at
-one lane, mix 2 on pac2 and every mix at three lanes miss the clip rate and stand as listed misses.
-Mix 0 at one lane and mixes 0 and 1 on pac2 pass and must keep passing.
+one lane, mix 2 on pac2 and every mix at three lanes miss the clip rate on their committed draws
+and stand as listed misses. Mix 0 at one lane and mixes 0 and 1 on pac2 pass on their committed
+draws and must keep passing. Of the three, only mix 0 counts as met, at one and two lanes, since
+mix 1 on pac2 exceeds 5.0 on 29 of 200 other draws (the specification's section Throughput and
+latency). Mix 0's committed draw is the slowest of the 200 at one lane, and a clipper that reserves
+each triangle's worst need of the polygon buffer on entry takes 5.08 lane-cycles a vertex on it,
+so the run fails on that scheme. ``make clip-draws`` (outside CI, about six minutes at six jobs)
+runs 200 draws of each mix on pac, pac2 and three lanes through the simulator and writes
+``runs/clip_draws.txt``. It fails on any run whose log lacks the figure, shows an error other
+than the figure's own, or passes without it, and on any mix with fewer draws counted than run.
 ``make lanes-mutants`` runs coverage and mutants with ``LANES`` of 3 on the eleven runs other
 than the workload run. Both run in CI.
 
@@ -409,8 +417,7 @@ and taking fans with random back-pressure where a stall is given.
    * - ``buffer_stall``
      - Groups of eight from an idle clipper: an oldest triangle that holds four entries
        between its second and third passes, then seven near-only triangles with fans of 4, 4,
-       4, 4, 4, 4 and 3 (the deadlock case of the specification's Admission with two lanes or
-       more)
+       4, 4, 4, 4 and 3 (the deadlock case of the specification's section Admission)
    * - ``largest_polygon``
      - A triangle that every plane cuts at a corner, giving a fan of 13 vertices, between
        random triangles
