@@ -1,23 +1,23 @@
 name,figure,value
 pac,bench_accept_latency_cycles,7
-pac,bench_clip_lane_cycles_per_vertex,4.1649
+pac,bench_clip_lane_cycles_per_vertex,3.8405
 pac,bench_list_triangles_per_cycle,0.3333
-pac,bench_long_clip_lane_cycles_per_vertex,4.7211
+pac,bench_long_clip_lane_cycles_per_vertex,4.4614
 pac,bench_restart_triangles_per_cycle,0.3362
 pac,bench_strip_triangles_per_cycle,1
-pac,cell_area_um2,12544.4
+pac,cell_area_um2,12698.9
 pac,core_area_um2,29050.8
 pac,die_area_um2,29989.6
 pac,excepted_endpoints,862
 pac,exceptions,11
-pac,hold_slack_ns,0.009725
+pac,hold_slack_ns,0.010474
 pac,max_delays_ns,1.176
 pac,period_ns,1.176
-pac,power_mw,67.2322
-pac,setup_slack_ns,0.038468
-pac,synth_cells,64634
-pac,timed_endpoints,87012
-pac,wire_length_um,667464
+pac,power_mw,68.5511
+pac,setup_slack_ns,0.04108
+pac,synth_cells,66213
+pac,timed_endpoints,87665
+pac,wire_length_um,667311
 pac2,bench_accept_latency_cycles,8
 pac2,bench_clip_lane_cycles_per_vertex,4.0251
 pac2,bench_list_triangles_per_cycle,0.3333
