@@ -193,11 +193,11 @@ estimate_parasitics -placement
 
 # Trim the core tree's latency so that its mean flop arrival stays where the chip balances its
 # instances: 261.2, 193.9 and 156.1 ps at SS, TT and FF in the clock report of the final layout,
-# within 5 ps at each. Here the late edge is read at SS on placement wires, which lay 20.9 to
-# 26.9 ps above the final figure on layouts G10c and G11a, and the final mean at FF lay 1.8 to
-# 3.2 ps further from its point than at SS, so the aim of 283 ps puts the final SS mean about a
-# picosecond ahead of its point. A delay added at the root counts 1.3 times in the final figure
-# at SS, and about 0.6 times that at FF. Each size of the tree's root buffer is tried alone and
+# within 5 ps at each. Here the late edge is read at SS on placement wires. On layouts G10c and
+# G11a it lay 25.7 and 20.9 ps above the final SS mean, and the final FF mean lay 3.2 and 1.8 ps
+# further from its point than the SS mean, so the aim of 283 ps puts the final SS mean near its
+# point and leaves FF room. A delay added at the root counts 1.3 times in the final figure at
+# SS, and about 0.6 times that at FF. Each size of the tree's root buffer is tried alone and
 # behind one delay buffer of each size, and the pair nearest the aim is kept.
 set core_aim 283.0
 set core_port_net [[$block findBTerm clk] getNet]
