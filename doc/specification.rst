@@ -82,7 +82,7 @@ counts are in the run records.
    * - 1
      - 66,213
      - 40,645
-     - 222.966 x 139.320 um (the released outline is 219.078 x 136.890 um)
+     - 219.942 x 137.430 um (the released outline is 219.078 x 136.890 um)
    * - 2
      - 97,389
      - 71,325
