@@ -17,13 +17,14 @@ netlist's cell area, scan flops included::
     python3 doc/scripts/plan_figures.py --cell-area 10945.4 --cell-power POWER
 
 Figures that depend on the register files' timing rest on a typical-only view and are
-estimates. A figure measured on the layout names its run. Run G10c is the current layout: the
-design with event counters 0, 1, 7 and 8 at the link transfers, on release 1.1's outline, pins
-and macro rows, with the spare cells of section Spare cells, and with its whole sign-off passed
-(``runs/layout_g10_p8.rst``). Its figures come from the flow's own reports, the project's final
-checks and that sign-off. Run G8 was the layout of releases 1.3 and 1.4, and run G7, the first
-with the clock gates of section Clock gates, that of releases 1.1 and 1.2. Run F9 was the layout
-of release 1.0.
+estimates. A figure measured on the layout names its run. Run G11b is the current layout, that of
+release 1.6: the design whose clipper takes polygon buffer entries by the buffer rule in age
+order at one lane too (the specification, section Buffer rule and overlap), on release 1.1's
+outline, pins and macro rows, with the spare cells of section Spare cells, and with its whole
+sign-off passed (``runs/clip_draws.rst``). Its figures come from the flow's own reports, the
+project's final checks and that sign-off. Run G10c was the layout of release 1.5, run G8 that of
+releases 1.3 and 1.4, and run G7, the first with the clock gates of section Clock gates, that of
+releases 1.1 and 1.2. Run F9 was the layout of release 1.0.
 
 Outline
 -------
@@ -66,12 +67,12 @@ writes the outline of the current netlist, for you to compare with the frozen on
    * - Die area
      - 29,989.6 um2
 
-The utilization figures count different cells. The 52.87% of the table and of the README counts
-the synthesized netlist's cells with every flop as its scan twin (10,945.4 um2), as the outline
-rule does. The floorplan check (``make check-floorplan``, in CI) counts the cells of the
-floorplan database without taps: the same netlist after the scan swap, plus the 1,354 tie cells
-that the floorplan stage adds, one for each tied input, about 61 um2, so it reads 53.08%
-(11,006.4 um2) on the same core. Both lie within the check's 1-point tolerance of 53%.
+The utilization figures count different cells. The 52.87% of the table counts the synthesized
+netlist's cells with every flop as its scan twin (10,945.4 um2), as the outline rule does. The
+floorplan check (``make check-floorplan``, in CI) counts the cells of the floorplan database
+without taps: the same netlist after the scan swap, plus the 1,354 tie cells that the floorplan
+stage adds, one for each tied input, about 61 um2, so it reads 53.08% (11,006.4 um2) on the same
+core. Both lie within the check's 1-point tolerance of 53%.
 
 The plan estimated 7,000 um2 of cells before synthesis, which gave a core of 185.814 x 116.100
 um (plan value). The frozen core is 16% wider and taller. The placeable area is 21,277 um2 once
@@ -205,8 +206,8 @@ The channels take 3,360 um2 of the core.
 Every register file pin shares the one M5 track in front of its pin row. Where a neighbor's via
 has taken that track, the router falls back on the track behind the pins, and a via there reaches
 the macro's M4 supply rails with its enclosure. The detailed route set-up therefore blocks the M5
-track behind each macro's pins with a strip one track wide. Runs F7, F9, G7, G8 and G10c routed
-with no violation left by the router.
+track behind each macro's pins with a strip one track wide. Runs F7, F9, G7, G8, G10c and G11b
+routed with no violation left by the router.
 
 Pins
 ----
@@ -279,7 +280,7 @@ node, and keep all other cells out of the strips. Without them, in run F7, the t
 placer pulled the pass-through stages up to 199 um into the block. The floorplan check measures
 each group's farthest register from its edge.
 
-.. list-table:: Port register fences in die coordinates, registers of run G10c
+.. list-table:: Port register fences in die coordinates, registers of run G11b
    :header-rows: 1
 
    * - Fence
@@ -485,11 +486,11 @@ from the bumps to the block's M9 pins is long and its M9 straps are thin, while 
 grid spans less than 225 um with dense straps. Sign-off feeds the block at its M9 pins, so its
 figure is the block's share alone.
 
-The measured drop is 4.05 mV, 0.58% of the supply (run G10c, sign-off checks power and ir, at
-67.2 mW of workload power, of which the macros take 42.2 mW), as on G7 and G8. That is above the
-block's share of 0.5% by 0.08 points, so the chip must hold its own drop from the bumps to the
-block's pins within 1.40% (9.8 mV), against the 1.5% that the plan left it, as for release 1.0
-(4.16 mV, 0.59%). The 2% limit is met when it does.
+The measured drop is 4.06 mV, 0.58% of the supply (run G11b, sign-off checks power and ir, at
+68.6 mW of workload power, of which the macros take 42.3 mW). That is above the block's share of
+0.5% by 0.08 points, so the chip must hold its own drop from the bumps to the block's pins within
+1.40% (9.8 mV), against the 1.5% that the plan left it, as for release 1.0 (4.16 mV, 0.59%). The
+2% limit is met when it does.
 
 Each macro counts exactly 2 mW, which the power and drop runs get from copies of the three
 macro views with their internal power set to zero. The plan estimate treats each strap as a line
@@ -558,19 +559,20 @@ against the 4 um that the check allows.
 
 Cluster centres lie on a staggered lattice, 32 um apart along a row of clusters and 16 um between
 rows of clusters. A lattice point that falls on a macro, a pin channel or a port fence moves to the
-nearest free place within 8 um or is dropped, and clusters are then added wherever a row point
-is still over 18.5 um (Manhattan) from a cluster's centre. Layout G10c has 65 clusters, as G8
-had, 46 on the lattice and 19 added, most of them beside the port fences and the macro rows. Four
-more ``SDFHx1`` on ``ring_clk`` and their tie cell lie just south of the ring node's fence. No spare
-lies in a port fence. In all, 1,760 spare cells take 239.4 um2, 1.91% of the cell area, and every
-standard cell lies within 18.93 um of a full cluster's centre, measured as the Manhattan distance
-between centres (``make check-spares``).
+nearest free place within 8 um or is dropped, and clusters are then added wherever a row point is
+still over 18.5 um (Manhattan) from a cluster's centre. Layout G11b has 65 clusters, 46 on the
+lattice and 19 added, most of them beside the port fences and the macro rows. Four more ``SDFHx1``
+on ``ring_clk`` and their tie cell lie just south of the ring node's fence. No spare lies in a port
+fence. In all, 1,760 spare cells take 239.4 um2, 1.89% of the cell area, and every standard cell
+lies within 19.22 um of a full cluster's centre, measured as the Manhattan distance between centres
+(``make check-spares``).
 
-The spares do not change the outline. G10c's synthesized netlist (64,634 cells of 10,900.5 um2
-with scan flops) fills 52.71% of the core by the outline rule, which gives the same outline, and
-the floorplan check counts the floorplan database, which holds no spare yet, at 52.92%. On the
-final layout G10c the standard cells and the macros fill 58.37% of the core with the spares
-(12,544.4 um2 of cells) and 57.55% without them (12,305.0 um2), taps and fill not counted.
+The spares do not change the outline. G11b's synthesized netlist (66,213 cells of 11,081.9 um2
+with scan flops) fills 53.34% of the frozen core by the outline rule, and the floorplan check
+counts the floorplan database, which holds no spare yet, at 53.55%. Both lie within the check's
+1-point tolerance of 53%, and the layout keeps the frozen outline. On the final layout G11b the
+standard cells and the macros fill 58.91% of the core with the spares (12,698.9 um2 of cells) and
+58.08% without them (12,459.5 um2), taps and fill not counted.
 
 The metal revision bits of the ID register come from tie cells that the floorplan stage keeps by
 dont_touch, together with their nets. The spare hook fixes each unused tie cell one site beside
@@ -623,7 +625,7 @@ and clusters 100 um across gave the tree nearest the balance point (``runs/layou
 The project's clock report measures every flop and macro clock pin on the extracted wires of the
 final layout, at the arrival midway between the early and late derated edges.
 
-.. list-table:: Core tree, run G10c, clock report on the final layout
+.. list-table:: Core tree, run G11b, clock report on the final layout
    :header-rows: 1
 
    * - Corner
@@ -632,30 +634,34 @@ final layout, at the arrival midway between the early and late derated edges.
      - Skew
      - Macro shapes' means from the flop mean
    * - SS
-     - 262.6 ps
-     - 303.4 ps
-     - 43.9 ps
-     - +10.2 to +18.0 ps
+     - 261.5 ps
+     - 302.6 ps
+     - 45.4 ps
+     - +6.5 to +18.6 ps
    * - TT
-     - 197.3 ps
-     - 227.7 ps
-     - 29.3 ps
-     - +6.8 to +13.5 ps
+     - 196.4 ps
+     - 230.6 ps
+     - 34.7 ps
+     - +4.6 to +17.0 ps
    * - FF
-     - 160.7 ps
-     - 187.0 ps
-     - 23.8 ps
-     - +4.2 to +11.0 ps
+     - 159.9 ps
+     - 190.7 ps
+     - 31.1 ps
+     - +3.5 to +16.0 ps
 
 The chip balances its eight instances to the mean ``clk`` arrival of release 1.0 (261.2, 193.9 and
-156.1 ps at SS, TT and FF), so the mean must stay within 5 ps of it, which the clock report
-checks. The tree builder's own mean moved by up to 30 ps between placements of the same netlist,
-so the clock tree stage trims it. It tries every size of the tree's root buffer, alone and behind
-one delay buffer of each size, and keeps the pair whose late arrival on placement wires lies
-nearest 287 ps. That figure lay 25.7 ps above the final report's mean at SS on G10c, and a delay
-at the root counted 1.3 times in the final figure. Run G10c kept a ``BUFx12f`` root without a
-delay (288.3 ps on placement wires), and its mean at FF lies 4.6 ps after the balance point, 0.4
-ps inside the limit.
+156.1 ps at SS, TT and FF), so the mean must stay within 5 ps of it at each corner, which the clock
+report checks. The tree builder's own mean moved by up to 30 ps between placements of the same
+netlist, so the clock tree stage trims it. It tries every size of the tree's root buffer, alone and
+behind one delay buffer of each size, and keeps the pair whose late arrival at SS on placement
+wires lies nearest 283 ps. Placement wires read that figure 20.9 ps above the final report's SS
+mean on layout G11a, of the same netlist as G11b, and up to 28.9 ps above it on earlier layouts,
+and the final FF mean lay 1.8 to 3.2 ps further from its balance point than the SS mean on G11a and
+G10c. The aim of 283 ps therefore puts the final SS mean about a picosecond after its point, so
+that the FF mean stays inside the limit. A delay at the root counts about 1.3 times in the final
+figure at SS and about 0.6 times as much at FF. Run G11b kept a ``BUFx16f`` root behind a
+``BUFx6f`` delay (282.9 ps on placement wires, 21.4 ps above the final SS mean), and its means lie
+0.3, 2.5 and 3.8 ps after the balance point at SS, TT and FF.
 
 Hold at the macro inputs sets how close a macro's clock must stay to the flops that drive it.
 Each macro input needs 50 ps of hold at every corner, and the hold buffer is ``BUFx2`` (18.2 ps at
@@ -683,8 +689,8 @@ inputs.
      - 6.1%
 
 Keep that local skew within 30 ps, or the macro inputs alone take a large part of the 10% that
-hold buffers may use. In run G10c all hold buffers together, at the macros, the ports and the
-shift paths, take 671.2 um2 (8,284 buffers), 5.35% of the 12,544.4 um2 of cells.
+hold buffers may use. In run G11b all hold buffers together, at the macros, the ports and the
+shift paths, take 632.3 um2 (7,711 buffers), 4.98% of the 12,698.9 um2 of cells.
 
 Clock gates
 ~~~~~~~~~~~
@@ -730,7 +736,7 @@ the skew that the gated branches add under the 10% limit. The first gated
 layout (run G1), with the scan chains stitched by location alone, used 9.61%, and 9,807 of its
 15,279 hold buffers sat on scan paths that jumped between branches of the tree. Each strip of a
 chain is now stitched clock net by clock net, so that a scan path stays inside one branch. Run G7
-of release 1.1 used 3.83%, and run G10c uses 5.35%.
+of release 1.1 used 3.83%, and run G11b uses 4.98%.
 
 .. list-table:: Release 1.0 (run F9) against release 1.1 (run G7)
    :header-rows: 1
@@ -768,7 +774,7 @@ final layout, and fails on two gates in series, on a listed register behind an i
 on a gate that drives ten flops or fewer without a buffer. It fails on a list that also names the
 reorder queue.
 
-.. list-table:: Flops behind a gate, run G10c
+.. list-table:: Flops behind a gate, run G11b
    :header-rows: 1
 
    * - Unit
@@ -802,10 +808,10 @@ reorder queue.
      - 0
      - 0%
    * - ``u_clipper`` (pass engine and its own registers)
-     - 4,518
+     - 4,651
      - 1,704
      - 1,144
-     - 63.0%
+     - 61.2%
    * - ``u_clipper.gen_lane[0]``
      - 3,951
      - 3,924
@@ -842,10 +848,10 @@ reorder queue.
      - 0
      - 0%
    * - Total
-     - 16,633
+     - 16,766
      - 8,321
      - 3,248
-     - 69.6%
+     - 69.0%
 
 The assembler keeps most of its registers without a gate because its retained vertices and
 pending slot are launch registers of the vertex cache's and clip queue's inputs.
@@ -865,7 +871,7 @@ set-up asks the tree for every register that captures an input port 20 ps ahead 
 and the tree builds that as skew, landing within about 10 ps of it. After the tree is built, each
 input-port register that it clocks less than 9 ps ahead of the mean at SS moves to the nearest
 ungated leaf at least 11 ps ahead, because an offset of 6 ps at SS shrank to none at FF on one
-layout. Run G7 moved 17, and run G10c none.
+layout. Run G7 moved 17, and run G11b none.
 
 The plan put output-port registers between the mean and 30 ps after it, so that they keep hold
 at the neighbor. Stage 2 of the attribute bus is the only group of registers that drives an output
@@ -873,7 +879,7 @@ port and captures no input. The registers of ``setup_valid``, ``setup_data``, ``
 ``slot_ready`` and the ring outputs also capture an input path (``setup_ready``, a link's valid
 or the ring input), so the tree clocks them early with the inputs.
 
-.. list-table:: Port register groups from the mean arrival at SS, run G10c, clock report
+.. list-table:: Port register groups from the mean arrival at SS, run G11b, clock report
    :header-rows: 1
 
    * - Registers
@@ -883,38 +889,38 @@ or the ring input), so the tree clocks them early with the inputs.
      - Latest
    * - Vertex port, ``clk``
      - 580
-     - -16.2 ps
-     - -13.9 ps
-     - -11.9 ps
+     - -18.3 ps
+     - -15.0 ps
+     - -12.0 ps
    * - Slot port, ``clk``
      - 27
-     - -16.3 ps
-     - -15.6 ps
-     - -14.4 ps
+     - -18.1 ps
+     - -17.5 ps
+     - -16.0 ps
    * - Setup port, ``clk``
      - 451
-     - -23.1 ps
-     - -21.1 ps
-     - -18.3 ps
+     - -24.6 ps
+     - -21.3 ps
+     - -18.5 ps
    * - Pass-through stage 1, ``clk``
      - 320
-     - -17.2 ps
-     - -15.2 ps
-     - -12.6 ps
+     - -19.8 ps
+     - -17.1 ps
+     - -13.2 ps
    * - Pass-through stage 2 (output only), ``clk``
      - 320
-     - +1.0 ps
-     - +5.6 ps
-     - +11.2 ps
+     - +3.1 ps
+     - +5.8 ps
+     - +8.9 ps
    * - Ring node, ``ring_clk``
      - 49
-     - -15.9 ps
-     - -15.4 ps
+     - -15.6 ps
      - -14.8 ps
+     - -14.3 ps
 
 Every port register lies within 30 ps of its mean. The early output registers give up hold
 margin at the neighbor, which the block's own clock-to-output path covers: sign-off's hold
-check at every output, with a minimum output delay of zero, passes in run G10c at every corner.
+check at every output, with a minimum output delay of zero, passes in run G11b at every corner.
 
 Ring tree
 ~~~~~~~~~
@@ -924,8 +930,8 @@ shadow registers and the ring side of the crossings. Its insertion delay matches
 within 80 ps. Delay buffers at its root bring its mean arrival to the core tree's. In mode
 ``shift`` both clocks are one tester clock and are timed together, so a matched ring tree keeps
 hold on the paths between the two domains within what the core tree already needs. Lockup latches
-cover the scan chains where they change clock. In run G10c four delay buffers at the root left
-the ring tree's mean 0.8 ps before the core tree's at SS, with 286.2 ps of insertion and 22.0 ps
+cover the scan chains where they change clock. In run G11b four delay buffers at the root left
+the ring tree's mean 2.8 ps after the core tree's at SS, with 290.0 ps of insertion and 21.9 ps
 of skew.
 
 Timing budget
@@ -1009,15 +1015,15 @@ the late clock of the output register. The crossing takes exactly two cycles, an
 three paths has several hundred picoseconds to spare, so the bus needs neither a repeater nor a
 third stage.
 
-Sign-off times the routed block in both modes at SS, TT and FF, on its own extraction of the
-final layout. Its checks slack, electrical, clocks and constrained pass on runs G7, G8 and G10c.
-Mode ``shift`` times ``scan_en`` to every scan flop and clock gate test enable, with the shift
-port budget, and the clock gates' enables get setup and hold checks against their clock in both
-modes. In run G7 the worst gate enable has 210.4 ps of setup slack at SS
-(``u_clipper.gen_lane[0].u_lane.gen_slot[2].u_slot_gate``, an RTL gate) and 56.7 ps of hold
-slack at FF (``u_clipper.clockgate$_40``, an inferred gate).
+Sign-off times the routed block in both modes at SS, TT and FF, on its own extraction of the final
+layout. Its checks slack, electrical, clocks and constrained pass on runs G7, G8, G10c and G11b.
+Mode ``shift`` times ``scan_en`` to every scan flop and clock gate test enable, with the shift port
+budget, and the clock gates' enables get setup and hold checks against their clock in both modes.
+In run G7 the worst gate enable has 210.4 ps of setup slack at SS
+(``u_clipper.gen_lane[0].u_lane.gen_slot[2].u_slot_gate``, an RTL gate) and 56.7 ps of hold slack
+at FF (``u_clipper.clockgate$_40``, an inferred gate).
 
-.. list-table:: Worst slack, run G10c, sign-off checks slack and electrical
+.. list-table:: Worst slack, run G11b, sign-off checks slack and electrical
    :header-rows: 1
 
    * - Mode
@@ -1028,19 +1034,19 @@ slack at FF (``u_clipper.clockgate$_40``, an inferred gate).
      - Hold TT
      - Hold FF
    * - ``func``
-     - +38.5 ps
-     - +214.3 ps
-     - +285.0 ps
-     - +26.3 ps
-     - +17.4 ps
-     - +9.7 ps
+     - +41.1 ps
+     - +209.6 ps
+     - +279.9 ps
+     - +33.0 ps
+     - +18.7 ps
+     - +10.5 ps
    * - ``shift``
-     - +1,098.9 ps
-     - +1,122.9 ps
-     - +1,137.2 ps
-     - +26.3 ps
-     - +17.4 ps
-     - +9.7 ps
+     - +1,099.4 ps
+     - +1,125.4 ps
+     - +1,138.4 ps
+     - +33.0 ps
+     - +18.7 ps
+     - +10.5 ps
 
 Derivative pac2
 ---------------

@@ -7,17 +7,18 @@ the west edge, setup and attribute outputs on the east edge, clocks, resets and 
 on the north edge and the scan ports on the south edge. Signals use M1 to M7, and the power pins
 are on M9. The floorplan and clocking document derives the outline and the plan figures, and the
 interface document states what is seen at each port. Figures measured on the layout name their
-run. Run G10c is pac's current layout: the design in which event counters 0, 1, 7 and 8 count the
-link transfers at the port units, synthesized and placed again on release 1.1's outline, pin
-order and macro placement, with release 1.3's spare cell clusters (``runs/layout_g10_p8.rst``).
-Its whole sign-off (``signoff run signoff/pac.toml --record``) passed with 28 checks, and pac's
-figures below come from it unless another run is named. Releases 1.3 and 1.4 shipped layout G8,
-releases 1.1 and 1.2 layout G7, and release 1.0 layout F9 (commit ``904aeb4``), whose die was
-222.534 x 139.050 um. Release 1.1 changed the die, the pin positions and the views, and kept the
-pin order, the port budgets and the mean clock arrival. Every layout since keeps the die, the
-pins, the port budgets and the balance point, so a chip built for release 1.1 or later takes
-G10c's views, provided that it meets the clock window in section Clocks, whose early side is
-1.7 ps narrower on G10c than on G8.
+run. Run G11b is pac's current layout, shipped in release 1.6: the design whose clipper takes
+polygon buffer entries by the buffer rule in age order at one lane too (the specification,
+section Buffer rule and overlap), synthesized and placed again on release 1.1's outline, pin
+order and macro placement, with release 1.3's spare cell clusters (``runs/clip_draws.rst``). Its
+whole sign-off (``signoff run signoff/pac.toml --record``) passed with 28 checks, and pac's
+figures below come from it unless another run is named. Release 1.5 shipped layout G10c,
+releases 1.3 and 1.4 layout G8, releases 1.1 and 1.2 layout G7, and release 1.0 layout F9
+(commit ``904aeb4``), whose die was 222.534 x 139.050 um. Release 1.1 changed the die, the pin
+positions and the views, and kept the pin order, the port budgets and the mean clock arrival.
+Every layout since keeps the die, the pins, the port budgets and the balance point, so a chip
+built for release 1.1 or later takes G11b's views, provided that it meets the clock window in
+section Clocks, which is narrower on G11b than on G10c.
 
 Hand-off views
 --------------
@@ -167,7 +168,7 @@ registers coincide. Balance the chip's clock so that they do. A difference betwe
 off the setup budget on one side of a link and off the hold margin on the other. The Liberty views
 include the insertion delay in their arcs from ``clk``.
 
-.. list-table:: Insertion delay of run G10c, from the ``clk`` and ``ring_clk`` pins
+.. list-table:: Insertion delay of run G11b, from the ``clk`` and ``ring_clk`` pins
    :header-rows: 1
 
    * - Corner
@@ -176,40 +177,40 @@ include the insertion delay in their arcs from ``clk``.
      - Skew over flops and macro clock pins
      - ``ring_clk`` mean at the flops
    * - SS
-     - 262.6 ps
-     - 303.4 ps
-     - 43.9 ps
-     - 261.8 ps
+     - 261.5 ps
+     - 302.6 ps
+     - 45.4 ps
+     - 264.3 ps
    * - TT
-     - 197.3 ps
-     - 227.7 ps
-     - 29.3 ps
-     - 194.2 ps
+     - 196.4 ps
+     - 230.6 ps
+     - 34.7 ps
+     - 196.2 ps
    * - FF
-     - 160.7 ps
-     - 187.0 ps
-     - 23.8 ps
-     - 155.1 ps
+     - 159.9 ps
+     - 190.7 ps
+     - 31.1 ps
+     - 156.9 ps
 
 Balance the chip's clock to release 1.0's mean ``clk`` arrival at the block's flops: 261.2 ps at
 SS, 193.9 ps at TT and 156.1 ps at FF after the ``clk`` pin. Every layout since holds its mean
-within 5 ps of those figures, and the clock report checks it (+1.4, +3.4 and +4.6 ps in run
-G10c), so a chip balanced for release 1.0 needs no change of its tree. Note that G10c's mean at
-FF lies only 0.4 ps inside that limit.
+within 5 ps of those figures, and the clock report checks it (+0.3, +2.5 and +3.8 ps in run
+G11b), so a chip balanced for release 1.0 needs no change of its tree. Note that G11b's mean at
+FF lies only 1.2 ps inside that limit.
 
 The table comes from the Paikauhale-PAC clock report, sections "corner slow", "corner typical"
 and "corner fast", which also give every macro shape (``rclk`` and ``wclk`` apart) and every flop
 group, against the insertion limit of 350 ps and the skew limit of 80 ps. The report reads the
 flow's own extraction, and sign-off's clocks check of the same layout agrees with its mean
-arrivals within 0.4 ps (262.2, 197.3 and 160.9 ps for ``clk`` at SS, TT and FF in run G10c).
+arrivals within 1.3 ps (260.3, 195.7 and 159.6 ps for ``clk`` at SS, TT and FF in run G11b).
 
-The window below is what sign-off's port slacks of run G10c leave for a difference between the
+The window below is what sign-off's port slacks of run G11b leave for a difference between the
 block's mean arrival and its neighbor's, after the specification's uncertainty of 35 ps (setup)
 and 8 ps (hold). A block clock later than the neighbor's eats the input hold and output setup
 slack, and an earlier one the input setup and output hold slack. ``make -f flow.mk port-window``
 prints it from sign-off's tables.
 
-.. list-table:: Clock window at the block's registers, run G10c, worst of SS, TT and FF
+.. list-table:: Clock window at the block's registers, run G11b, worst of SS, TT and FF
    :header-rows: 1
 
    * - Interface
@@ -220,62 +221,61 @@ prints it from sign-off's tables.
      - Block clock may be later by
      - Block clock may be earlier by
    * - Vertex link
-     - 87.9 ps
-     - 16.5 ps
-     - 366.3 ps
-     - 53.8 ps
-     - 16.5 ps
-     - 53.8 ps
+     - 81.6 ps
+     - 15.6 ps
+     - 366.7 ps
+     - 50.4 ps
+     - 15.6 ps
+     - 50.4 ps
    * - Slot stream
-     - 138.8 ps
-     - 23.3 ps
-     - 505.0 ps
-     - 41.8 ps
-     - 23.3 ps
-     - 41.8 ps
+     - 217.1 ps
+     - 17.7 ps
+     - 506.4 ps
+     - 38.5 ps
+     - 17.7 ps
+     - 38.5 ps
    * - Setup link
-     - 195.3 ps
-     - 33.0 ps
-     - 509.4 ps
-     - 39.5 ps
-     - 33.0 ps
-     - 39.5 ps
+     - 120.9 ps
+     - 35.5 ps
+     - 510.0 ps
+     - 39.4 ps
+     - 35.5 ps
+     - 39.4 ps
    * - Attribute bus
-     - 313.1 ps
-     - 19.0 ps
-     - 414.3 ps
-     - 43.7 ps
-     - 19.0 ps
-     - 43.7 ps
+     - 339.8 ps
+     - 12.3 ps
+     - 415.0 ps
+     - 47.1 ps
+     - 12.3 ps
+     - 47.1 ps
    * - Ring (``ring_clk``)
-     - 1,098.9 ps
-     - 19.9 ps
-     - 2,823.2 ps
-     - 33.5 ps
-     - 19.9 ps
-     - 33.5 ps
+     - 1,102.2 ps
+     - 18.3 ps
+     - 2,800.0 ps
+     - 35.8 ps
+     - 18.3 ps
+     - 35.8 ps
 
-So the neighbors' registers must see their mean ``clk`` arrival no more than 16.5 ps before and
-no more than 39.5 ps after the block's mean (262.6 ps after the ``clk`` pin at SS, 160.7 ps at
-FF), and the ring's neighbors within 19.9 ps before and 33.5 ps after the block's ``ring_clk``
+So the neighbors' registers must see their mean ``clk`` arrival no more than 12.3 ps before and
+no more than 38.5 ps after the block's mean (261.5 ps after the ``clk`` pin at SS, 159.9 ps at
+FF), and the ring's neighbors within 18.3 ps before and 35.8 ps after the block's ``ring_clk``
 mean. The window is narrow on the early side because an input register of the block meets hold
 against a neighbor that sends at its earliest (a minimum delay of zero). The early side is the
-vertex link's input hold at FF. A neighbor clocked exactly at the balance point at FF lies 4.6
-ps before the block's mean there, which leaves 11.9 ps of that side.
+attribute bus's input hold at FF, and the late side the slot stream's output hold at FF. A
+neighbor clocked exactly at the balance point at FF lies 3.8 ps before the block's mean there,
+which leaves 8.5 ps of the early side.
 
-Against G8's window (18.2 ps before and 31.0 ps after), G10c's is 1.7 ps narrower on the early
-side and 8.5 ps wider on the late side, and the ring's is narrower on both sides (G8: 23.5 and
-34.5 ps). The vertex link's input setup at SS rose from 31.0 to 87.9 ps, and its input hold at
-FF fell from 20.4 to 16.5 ps. A chip that kept its neighbors within G8's window must now keep
-them no more than 16.5 ps before the block's mean, and its ring neighbors no more than 19.9 ps
-before and 33.5 ps after.
+G11b's window is narrower than G10c's, which was 16.5 ps before and 39.5 ps after the mean on
+``clk`` and 19.9 and 33.5 ps on the ring. On ``clk`` it has lost 4.2 ps on the early side and
+1.0 ps on the late side, and on the ring 1.6 ps on the early side. A chip that placed its
+neighbors within G10c's window must check them against the figures above.
 
-The block's input-port registers are clocked before its mean arrival (11.9 ps or more before at
-SS and 2.7 ps or more at FF in run G10c), so a neighbor that sends data at the earliest meets
-hold without help from the chip. The stage 2 registers of the attribute bus are clocked after the
-mean (1.0 to 11.2 ps at SS). The registers that drive ``setup_valid``, ``setup_data``,
-``vtx_ready``, ``slot_ready`` and the ring outputs also capture an input, so they are clocked
-with the input registers.
+The block's input-port registers are clocked before its mean arrival (on ``clk`` 12.0 ps or more
+before at SS and 6.3 ps or more at FF, on ``ring_clk`` 13.9 and 5.2 ps, in run G11b), so a
+neighbor that sends data at the earliest meets hold without help from the chip. The stage 2
+registers of the attribute bus are clocked after the mean (3.1 to 8.9 ps at SS). The registers
+that drive ``setup_valid``, ``setup_data``, ``vtx_ready``, ``slot_ready`` and the ring outputs
+also capture an input, so they are clocked with the input registers.
 
 Port budgets
 ------------
@@ -387,11 +387,11 @@ clocks must arrive together within the chip's own skew.
 
 ``scan_en`` is held at 0 in mode ``func``. In mode ``shift`` it is timed like every other port,
 with an input delay of at most 4.0 ns and at least 0 from the mean clock arrival, to each of the
-16,633 scan flops of run G10c (16,369 registers and 264 spares) and 129 clock gate test enables
+16,766 scan flops of run G11b (16,502 registers and 264 spares) and 129 clock gate test enables
 through its buffer tree. In run G7 its setup slack was at least 4.99 ns at SS and its hold slack
 at least 55 ps at FF (``u_classifier.held_third[214]``). These paths were not measured apart on
-run G10c, where sign-off's mode ``shift`` passed with setup slack of 1,098.9 ps and hold slack of
-9.7 ps over all paths. So ``scan_en`` may change from the mean clock arrival up to
+run G11b, where sign-off's mode ``shift`` passed with setup slack of 1,099.4 ps and hold slack of
+10.5 ps over all paths. So ``scan_en`` may change from the mean clock arrival up to
 4.0 ns after it, in any tester cycle, with both clocks running.
 
 Each ``scan_out`` is the AND of its chain's last flop and ``scan_en``. Most chains end on data
@@ -403,44 +403,44 @@ The kit's scan flops have only an inverted output, so each flop inverts, and a c
 length returns its pattern inverted. The chain lengths follow from the flop count, so they stay
 the same when the block is placed again, while the lockup latches follow the placement.
 
-.. list-table:: Chains in run G10c, spare flops included
+.. list-table:: Chains in run G11b, spare flops included
    :header-rows: 1
 
    * - Chains
      - Flops
      - Data at ``scan_out``
      - Lockup latches
-   * - 0 to 6
-     - 1,039 each
+   * - 0, 1
+     - 1,047 each
      - Inverted
      - None
-   * - 7
-     - 1,040
+   * - 2 to 7
+     - 1,048 each
      - Not inverted
      - None
    * - 8 to 13
-     - 1,040 each
+     - 1,048 each
      - Not inverted
      - Two each
    * - 14, 15
-     - 1,040 each
+     - 1,048 each
      - Not inverted
      - None
 
-A pattern takes 1,040 shift cycles to fill every chain. The 264 spare flops are on the chains
+A pattern takes 1,048 shift cycles to fill every chain. The 264 spare flops are on the chains
 like any other, so a metal-only change that uses one changes no chain. The order of the flops in each chain is
 written with the layout (``build/pac/scan_chains.txt``).
 
 Metal-only changes
 ------------------
 
-Layout G10c can take a late logic fix in metal and vias alone. Its base layers hold the same 65
-clusters of spare cells as G8 (1,760 spare cells with the four spare ``ring_clk`` flops, 1.91% of
-the cell area; the floorplan and clocking document, section Spare cells, gives the mix and the
-pattern), and every standard cell lies within 20 um of a full cluster (18.93 um at most in run
-G10c). Spare gate inputs are tied to their cluster's TIELO and their outputs are open. The spare
-flops are leaves of the clock tree, with their scan enable on ``scan_en`` and their scan input on
-a chain, so a fix that uses one changes neither the tree nor the chains.
+Layout G11b can take a late logic fix in metal and vias alone. Its base layers hold 65 clusters of
+spare cells (1,760 spare cells with the four spare ``ring_clk`` flops, 1.89% of the cell area; the
+floorplan and clocking document, section Spare cells, gives the mix and the pattern), and every
+standard cell lies within 20 um of a full cluster (19.22 um at most in run G11b). Spare gate
+inputs are tied to their cluster's TIELO and their outputs are open. The spare flops are leaves of
+the clock tree, with their scan enable on ``scan_en`` and their scan input on a chain, so a fix
+that uses one changes neither the tree nor the chains.
 
 A fix is made as an ECO on the frozen layout's database, and its RTL and test changes are patches
 in ``eco/`` that the ECO flow (``flow/eco.mk``) applies to a copy. The ECO's definition names the registers and the
@@ -459,17 +459,18 @@ masks for M2 to M5 and V1 to V4, and for M1 only where a fix draws there.
 
 Software tells a stepping from the base by reading the ID register at ring address 0x005 (the
 interface document, section Registers). Bits 31:16 read the block code 0x50AC and bits 15:8 the
-major revision, 1. Bits 3:0 read the metal revision, 0 on G10c. Each bit is a net that a TIELO
+major revision, 1. Bits 3:0 read the metal revision, 0 on G11b. Each bit is a net that a TIELO
 drives, with a TIEHI placed beside it, and a stepping sets the bit by moving the net to the TIEHI
-with a short M2 wire and its V1 vias (0.32 um of M2 for bit 0 in ECO A). Note that G10c reads the
-same major revision as G8, so the register does not tell G10c's counters 0, 1, 7 and 8, which
-count link transfers, from G8's.
+with a short M2 wire and its V1 vias (0.32 um of M2 for bit 0 in ECO A). Note that G11b reads the
+same major revision as G10c and G8, so the register does not tell G11b's clipper, which takes
+buffer entries by the rule in age order, from G10c's, nor its counters 0, 1, 7 and 8, which count
+link transfers, from G8's.
 
 ECO A was a rehearsal on layout G8. It sets the metal revision to 1 and rebuilds one register of
 clip lane 0 on spare cells with the same function, and it was never shipped (``runs/eco_a.rst``).
 Its frozen start is G8's final DEF, which the current RTL no longer builds, so the Makefile no
 longer includes its flow. Its scripts, patches and sign-off configuration stay in the tree and
-run at commit ``4d7372c``. No ECO has been made on G10c.
+run at commit ``4d7372c``. No ECO has been made on G11b.
 
 Power
 -----
@@ -478,13 +479,13 @@ Power
 the block. Connect to them from the chip's M9 straps on the same tracks or from above. Nothing of
 the chip's may run on M1 to M8 over the block.
 
-The static drop limit of 2% a rail covers the chip and the block together. The plan gave the
-block 0.5% (3.5 mV at 0.70 V) from its M9 pins to its cells and left 1.5% (10.5 mV) to the chip,
-from the bumps to the block's pins. The block measured 4.05 mV, 0.58% (run G10c, at 67.2 mW of
-workload power, 42.2 mW of it in the register files), as G7 and G8 did. That is 0.08 points over
-its share and within release 1.0's 0.59%. Keep the chip's own drop within 1.40% (9.8 mV), as for
-release 1.0, so that the two together stay within 2%. The floorplan and clocking document,
-section Power grid, gives the reason and the estimate. Each register file counts 2 mW.
+The static drop limit of 2% a rail covers the chip and the block together. The plan gave the block
+0.5% (3.5 mV at 0.70 V) from its M9 pins to its cells and left 1.5% (10.5 mV) to the chip, from
+the bumps to the block's pins. The block measured 4.06 mV, 0.58% (run G11b, at 68.6 mW of workload
+power, 42.3 mW of it in the register files). That is 0.08 points over its share and within release
+1.0's 0.59%. Keep the chip's own drop within 1.40% (9.8 mV), as for release 1.0, so that the two
+together stay within 2%. The floorplan and clocking document, section Power grid, gives the reason
+and the estimate. Each register file counts 2 mW.
 
 Checks of the views
 -------------------
@@ -494,7 +495,7 @@ with sign-off's for the same layout. It reads the views in ``build/pac/views/`` 
 of the last whole sign-off run in ``build/signoff/pac/``, so run it after ``make signoff``
 (``VIEW_DIR`` and ``VIEW_SIGNOFF_DIR`` name other folders). Times must agree within 5 ps and pin
 shapes within 0.005 um. Use ``make -k check-views`` to see all three checks when one fails. The
-figures below are those of layout G10c's views (``build/pac/views/``) against its whole sign-off,
+figures below are those of layout G11b's views (``build/pac/views/``) against its whole sign-off,
 with the checks as they judge each link pin at its worse edge, and all three checks pass.
 
 .. list-table::
@@ -530,7 +531,7 @@ A setup margin is the part of the period that the interface's budget and the blo
 and a hold margin is the hold slack with a minimum external delay of zero. The model is the
 Liberty and LEF in the top, and the netlist view is the netlist with its SPEF.
 
-.. list-table:: Port margins of layout G10c, in ps: setup at SS as model / netlist view, hold as model / netlist view / sign-off
+.. list-table:: Port margins of layout G11b, in ps: setup at SS as model / netlist view, hold as model / netlist view / sign-off
    :header-rows: 1
 
    * - Interface
@@ -543,50 +544,50 @@ Liberty and LEF in the top, and the netlist view is the netlist with its SPEF.
      - Hold FF, output
    * - Vertex link
      - 640
-     - 88.0 / 87.9
-     - 364.9 / 366.3
-     - 58.2 / 59.2 / 59.2
-     - 107.5 / 106.9 / 106.9
-     - 15.4 / 16.5 / 16.5
-     - 54.4 / 53.8 / 53.8
+     - 81.3 / 81.6
+     - 365.4 / 366.7
+     - 44.5 / 47.2 / 47.2
+     - 107.7 / 107.1 / 107.1
+     - 13.6 / 15.6 / 15.6
+     - 50.8 / 50.4 / 50.4
    * - Slot stream
      - 530
-     - 138.4 / 138.8
-     - 503.5 / 505.0
-     - 66.3 / 66.9 / 66.9
-     - 85.1 / 84.4 / 84.4
-     - 22.9 / 23.3 / 23.3
-     - 42.5 / 41.8 / 41.8
+     - 203.9 / 204.4
+     - 505.1 / 506.4
+     - 45.7 / 46.2 / 46.2
+     - 82.4 / 81.8 / 81.8
+     - 17.5 / 17.7 / 17.7
+     - 39.0 / 38.5 / 38.5
    * - Setup link
      - 470
-     - 189.7 / 195.3
-     - 507.9 / 509.4
-     - 82.4 / 83.0 / 83.0
-     - 80.3 / 79.6 / 79.6
-     - 32.5 / 33.0 / 33.0
-     - 40.2 / 39.5 / 39.5
+     - 119.8 / 120.9
+     - 508.4 / 510.0
+     - 88.3 / 88.8 / 88.8
+     - 78.1 / 77.5 / 77.5
+     - 35.3 / 35.5 / 35.5
+     - 39.9 / 39.3 / 39.4
    * - Attribute bus
      - 590
-     - 313.0 / 313.1
-     - 412.8 / 414.3
-     - 64.9 / 65.2 / 65.2
-     - 91.8 / 91.1 / 91.1
-     - 18.7 / 19.0 / 19.0
-     - 44.5 / 43.7 / 43.7
+     - 339.4 / 339.8
+     - 413.8 / 415.0
+     - 42.6 / 42.9 / 42.9
+     - 91.3 / 90.8 / 90.8
+     - 12.0 / 12.3 / 12.3
+     - 47.7 / 47.0 / 47.1
    * - Ring
      - 2,000
-     - 1,916.4 / 1,916.6
-     - 2,821.7 / 2,823.2
-     - 44.0 / 44.2 / 44.2
-     - 72.4 / 71.8 / 71.8
-     - 19.7 / 19.9 / 19.9
-     - 34.0 / 33.5 / 33.5
+     - 1,907.7 / 1,908.2
+     - 2,798.7 / 2,800.0
+     - 48.0 / 48.3 / 48.3
+     - 73.2 / 72.5 / 72.5
+     - 18.1 / 18.3 / 18.3
+     - 36.2 / 35.8 / 35.8
 
-The model and the netlist view are at most 5.6 ps apart (the setup link's input setup, where the
-model's driver meets ``setup_ready`` earlier), and no link pin's margin in the model lies more
-than 2.0 ps above sign-off's own figure for that port.
+The model and the netlist view are at most 2.7 ps apart (the vertex link's input hold at SS, where
+the model's worst pin is ``vtx_data[105]`` and the netlist view's ``vtx_valid``), and no link
+pin's margin in the model lies more than 2.1 ps above sign-off's own figure for that port.
 
-.. list-table:: Worst slack timed again on the views, layout G10c, in ps, as views / sign-off
+.. list-table:: Worst slack timed again on the views, layout G11b, in ps, as views / sign-off
    :header-rows: 1
 
    * - Mode
@@ -597,28 +598,28 @@ than 2.0 ps above sign-off's own figure for that port.
      - Output hold
    * - ``func``
      - SS
-     - 38.5 / 38.5
-     - 26.3 / 26.3
-     - 366.3 / 366.3
-     - 71.8 / 71.8
+     - 41.1 / 41.1
+     - 33.0 / 33.0
+     - 366.7 / 366.7
+     - 72.5 / 72.5
    * - ``func``
      - FF
-     - 285.0 / 285.0
-     - 9.7 / 9.7
-     - 429.3 / 429.3
-     - 33.5 / 33.5
+     - 279.9 / 279.9
+     - 10.5 / 10.5
+     - 433.9 / 433.9
+     - 35.8 / 35.8
    * - ``shift``
      - SS
-     - 1,098.9 / 1,098.9
-     - 26.3 / 26.3
-     - 1,240.5 / 1,240.5
-     - 71.8 / 71.8
+     - 1,099.4 / 1,099.4
+     - 33.0 / 33.0
+     - 1,294.1 / 1,294.1
+     - 72.5 / 72.5
    * - ``shift``
      - FF
-     - 1,137.2 / 1,137.2
-     - 9.7 / 9.7
-     - 1,591.0 / 1,591.0
-     - 33.5 / 33.5
+     - 1,138.4 / 1,138.4
+     - 10.5 / 10.5
+     - 1,622.0 / 1,622.0
+     - 35.8 / 35.8
 
 The views give sign-off's figures in both modes. In release 1.0 the shift SDC counted its port
 delays from another register than sign-off's, because ``scan_en`` was held at 1 there and the
@@ -859,10 +860,10 @@ pac2-port-window``):
 
 So pac2's neighbors must see their mean ``clk`` arrival no more than 23.4 ps before and no more
 than 40.4 ps after pac2's mean, and the ring's neighbors within 32.8 ps before and 44.8 ps after
-its ``ring_clk`` mean. Every side is at least as wide as pac's window of run G10c (16.5 and 39.5
-ps, and 19.9 and 33.5 ps on the ring), so pac's window serves both macros again. A chip that
-places the neighbors of both in one window keeps them no more than 16.5 ps before and 39.5 ps
-after the mean, and the ring's neighbors within 19.9 ps before and 33.5 ps after. Against P5's
+its ``ring_clk`` mean. Every side is at least as wide as pac's window of run G11b (12.3 and 38.5
+ps, and 18.3 and 35.8 ps on the ring), so pac's window serves both macros again. A chip that
+places the neighbors of both in one window keeps them no more than 12.3 ps before and 38.5 ps
+after the mean, and the ring's neighbors within 18.3 ps before and 35.8 ps after. Against P5's
 window (26.8 and 39.0 ps), P8's is 3.4 ps narrower on the early side, where the vertex link and
 the attribute bus now set it, and 1.4 ps wider on the late side. The early side comes from
 data-path delay at pac2's input ports, which its repair adds against a minimum input delay 10 ps
@@ -885,14 +886,14 @@ fails on one interface figure: at FF the model gives the slot stream's input hol
 check's 5 ps. The model is the more pessimistic of the two there, so a chip timed with the Liberty
 views sees less hold margin at that pin than the layout has, not more. The check stays failed until
 the two agree. With the Liberty views the early side of pac2's window reads 22.6 ps (the vertex
-link's input hold at FF), still wider than pac's 16.5 ps. On the views of layout P5 all three
+link's input hold at FF), still wider than pac's 12.3 ps. On the views of layout P5 all three
 checks passed, and on those of the release run R1.4 (layout P3) too, within 1.2 ps.
 
 Not yet verified
 ----------------
 
-The outline is frozen, and run G10c measured the clock tree, the port-register offsets, the hold
-buffers (5.35% of cell area) and the routing (no violation left by the router). These figures
+The outline is frozen, and run G11b measured the clock tree, the port-register offsets, the hold
+buffers (4.98% of cell area) and the routing (no violation left by the router). These figures
 still rest on estimates.
 
 * Every register-file path, whose timing comes from a typical-only view.

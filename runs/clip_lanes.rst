@@ -386,3 +386,7 @@ every figure run as an unlisted failure, since a run counts as a listed miss onl
 for 5.0, and listed each figure miss as passing. One changed expected output of ``clipmix1`` made that run
 fail with a mismatch besides its figure, which the check reported as ``LANES 1 clipmix
 run/test=clipmix1,seed=14``, not a listed miss.
+
+Four draws did not show the spread of these mixes. ``runs/clip_draws.rst`` measures them over 200
+draws, on which mix 0 at one lane exceeded 5.0 on 17 draws with this clipper, and records the
+change of release 1.6 that meets it.
