@@ -381,8 +381,8 @@ Sign-off times mode ``shift`` with both clocks as one tester clock. The scan pat
 two clocks pass a lockup latch, and their smallest setup or hold slack in run G7 was 4.83 ns
 (``scan_lockup_13_1`` to ``u_regs.hold_count[32]``, setup at SS), so ``clk`` and ``ring_clk``
 may arrive at the block's pins up to 4.8 ns apart in either direction while you shift. The
-capture paths between the two clocks meet hold at the same tester edge with as little as 29 ps
-(``u_regs.event_count[32]`` to ``u_regs.hold_count[32]``, FF), so in a capture cycle the two
+capture paths between the two clocks meet hold at the same tester edge with as little as 29 ps in
+run G7 (``u_regs.event_count[32]`` to ``u_regs.hold_count[32]``, FF), so in a capture cycle the two
 clocks must arrive together within the chip's own skew.
 
 ``scan_en`` is held at 0 in mode ``func``. In mode ``shift`` it is timed like every other port,
@@ -636,8 +636,9 @@ Note these points when you time with the views:
   the setup and hold arcs already hold the block's own derated clock paths. Without the derate,
   every output margin of the model was 18 to 19 ps better than the netlist view's at SS.
 * Propagate the clocks at the top. The Liberty carries the block's own clock tree path (on
-  ``clk`` at SS, about 270 ps late and 215 ps early in run G10c), and with ideal clocks the timer moves the
-  block's clock edge back by that much, which takes the insertion delay out of every arc.
+  ``clk`` at SS, about 275 ps late and 220 ps early in run G11b), and with ideal clocks the timer
+  moves the block's clock edge back by that much, which takes the insertion delay out of every
+  arc.
 * The Liberty views are of mode ``func`` only. Time mode ``shift`` with the netlist, the SPEF and
   the shift SDC of the corner.
 * With the kit's sequential Liberty, OpenSTA finds no path to a register behind a clock gate
