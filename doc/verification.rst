@@ -312,7 +312,8 @@ each triangle's worst need of the polygon buffer on entry takes 5.08 lane-cycles
 so the run fails on that scheme. ``make clip-draws`` (outside CI, about six minutes at six jobs)
 runs 200 draws of each mix on pac, pac2 and three lanes through the simulator and writes
 ``runs/clip_draws.txt``. It fails on any run whose log lacks the figure, shows an error other
-than the figure's own, or passes without it, and on any mix with fewer draws counted than run.
+than the figure's own, or gives a verdict that disagrees with its figure, and on any mix with
+fewer draws counted than run.
 ``make lanes-mutants`` runs coverage and mutants with ``LANES`` of 3 on the eleven runs other
 than the workload run. Both run in CI.
 

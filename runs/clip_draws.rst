@@ -17,7 +17,9 @@ planes enabled and guard bands of 1.0, and for mix 1 four planes drawn for each 
 testbench's clip mix run on each draw on pac at one lane, pac2 and pac at three lanes, and writes
 ``runs/clip_draws.txt``. A run counts only if its log gives the figure and has no error other
 than the figure's own; the first version of the script failed every run above 5.0 on the
-simulator's own error format, which it did not yet read, and was corrected.
+simulator's own error format, which it did not yet read, and was corrected. Its log reader was
+then given a passing log of draw 1 with a mismatch error added, the same log without its figure
+line, and a missing log, and refused all three (the error line, ``no figure``, ``no log``).
 
 The same draws were first run on release 1.5's RTL (the testbench binaries of its clip mix runs,
 with the draws given as case folders):
@@ -108,7 +110,7 @@ Layouts
 -------
 
 G11x
-  The rule with the whole overlap, to final layout: setup +22.9 ps and hold +8.0 ps at FF on the
+  The rule with the whole overlap, to final layout: setup +22.8 ps and hold +8.6 ps at FF on the
   flow's own extraction after the routed repair. The floorplan check failed: 11,574.2 um2 of cells
   with scan flops and 4,413.5 um2 of macros fill 55.03% of the core, for 53 +- 1%. Not kept.
 
