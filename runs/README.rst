@@ -489,6 +489,47 @@ the diagnosis and the fix.
      - 12,544 / 19,473 um2
      - ``release_1_5.rst``
 
+   * - G11x
+     - pac with the buffer rule and the whole overlap at one lane, to final layout; the floorplan
+       check fails at 55.03% of the core, for 53 +- 1%, so the overlap stays at two lanes or more
+     - +22.8 ps (layout tool)
+     - 0
+     - +8.6 ps (layout tool)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - ``clip_draws.rst``
+   * - G11a
+     - pac with the buffer rule alone at one lane, to final layout; floorplan check 53.55%, the
+       clock report misses at TT and FF (mean +6.1 and +6.7 ps)
+     - +22.9 ps (layout tool)
+     - 0
+     - +8.0 ps (layout tool)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - ``clip_draws.rst``
+   * - G11b
+     - G11a with the root trim aimed at 283 ps; every final check passes, whole sign-off SIGNOFF
+       PASS, recorded
+     - +41.1 ps
+     - 0
+     - +10.5 ps
+     - 425 units
+     - 0
+     - 12,699 um2
+     - ``clip_draws.rst``
+   * - R1.6
+     - release: make signoff and make signoff-pac2 from a clean checkout, the same layouts as G11b
+       and P8; both SIGNOFF PASS under the release bars
+     - +41.1 / +39.5 ps
+     - 0
+     - +10.5 / +9.4 ps
+     - 425 / 20 units
+     - 0
+     - 12,699 / 19,473 um2
+     - ``release_1_6.rst``
+
 Trials of other lane counts stop at placement and are not closed; their cell area is the
 synthesized one.
 
