@@ -140,5 +140,6 @@ run's views of P8 equal those of release 1.5 byte for byte, the SPEF but for its
 (``make clip-draws``) ran in the development checkout. ``make model`` was not run, since no
 protocol or model file has changed since release 1.0.
 
-``bash .ci/run`` ran after this record in a new checkout with an empty ``HOME`` and ``build/``; the
-README gives its result.
+``bash .ci/run`` passed its 10 steps in 658 s (11.0 minutes) in a new checkout of commit
+``8080512`` with an empty ``HOME`` and ``build/``, its two lanes side by side. The commits between
+``a3aec0b`` and ``8080512`` change documents, run records and the tools guide only.
