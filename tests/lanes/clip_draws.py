@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
 """Clip rate of the three clip mixes over many draws, on pac, pac2 and three lanes.
 
-clip_draws.py --draws N --out DIR --simulate COMMAND [--jobs J] [--table FILE]
+clip_draws.py --draws N [--check-draws M] [--margin F] --out DIR --simulate COMMAND [--jobs J]
+              [--table FILE]
 
 Writes N draws of each mix (generator seeds 1 to N, each with its own planes and positions, built
 as the testbench's clip mix cases are), runs the testbench's clip mix run on each draw and each
 design through COMMAND, and writes a table of the lowest, median and highest figure of each design
-and mix, the draws above 5.0 lane-cycles an interpolated vertex, and the bound that every draw
-meets: the highest figure rounded up to the next tenth.
+and mix, the draws above 5.0 lane-cycles an interpolated vertex, and a bound: the highest figure
+of the N draws times 1 + F (F = 0.05 unless given), rounded up to the next tenth. M further draws
+(seeds N + 1 to N + M) then test the bound: the table gives their highest figure and how many of
+them exceed the bound, and the study fails if any does.
 
 COMMAND is called as: COMMAND CACHE LOG DEFINES FILES -- PLUSARGS, with DEFINES a comma-separated
 list (or '-') and FILES a file that lists the sources. A run counts only if its log gives the
@@ -52,15 +55,21 @@ def design_sources(path):
     return files, defines
 
 
-def generate(draws, cases):
-    """Write every draw of every mix, one folder a draw."""
-    for seed in range(1, draws + 1):
-        for mix in MIXES:
-            folder = os.path.join(cases, f"draw_{seed}")
-            if not os.path.exists(os.path.join(folder, f"clipmix{mix}", "header.hex")):
-                with contextlib.redirect_stdout(io.StringIO()):
-                    case = gen_cases.build_clip_mix(mix, seed)
+def generate_draw(cases, seed):
+    """Write every mix of one draw into its folder."""
+    folder = os.path.join(cases, f"draw_{seed}")
+    for mix in MIXES:
+        if not os.path.exists(os.path.join(folder, f"clipmix{mix}", "header.hex")):
+            with contextlib.redirect_stdout(io.StringIO()):
+                case = gen_cases.build_clip_mix(mix, seed)
                 case.write(gen_cases.Path(folder))
+    return seed
+
+
+def generate(seeds, cases, jobs):
+    """Write every draw of every mix, one folder a draw, in side-by-side processes."""
+    with concurrent.futures.ProcessPoolExecutor(jobs) as pool:
+        list(pool.map(generate_draw, [cases] * len(seeds), seeds, chunksize=8))
 
 
 FIGURE = re.compile(r"^FIGURE clip_mix(\d)_lane_cycles_per_vertex ([0-9.]+)$")
@@ -109,20 +118,29 @@ def read_run(log, mix):
     return figure, problems
 
 
+def bound_of(highest, margin):
+    """The bound of a highest figure: times 1 + margin, rounded up to the next tenth."""
+    return math.ceil(round(highest * (1 + margin) * 10, 6)) / 10
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--draws", type=int, default=200)
+    parser.add_argument("--draws", type=int, default=2000, help="draws that set the bound")
+    parser.add_argument("--check-draws", type=int, default=0, help="further draws that test it")
+    parser.add_argument("--margin", type=float, default=0.05, help="the bound's margin over the highest")
     parser.add_argument("--out", required=True)
     parser.add_argument("--simulate", required=True, help="command that runs one simulation")
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--table", help="write the table here as well")
     arguments = parser.parse_args()
-    if arguments.draws < 1:
-        sys.exit("clip_draws.py: --draws must be at least 1")
+    if arguments.draws < 1 or arguments.check_draws < 0 or arguments.margin < 0:
+        sys.exit("clip_draws.py: --draws must be at least 1, --check-draws and --margin at least 0")
 
     out = os.path.abspath(arguments.out)
     cases = os.path.join(out, "cases")
-    generate(arguments.draws, cases)
+    total = arguments.draws + arguments.check_draws
+    seeds = list(range(1, total + 1))
+    generate(seeds, cases, arguments.jobs)
 
     jobs = []
     for index, (label, path) in enumerate(DESIGNS):
@@ -132,7 +150,7 @@ def main():
         filelist = os.path.join(folder, "files.f")
         with open(filelist, "w") as handle:
             handle.write("\n".join(files) + "\n")
-        for seed in range(1, arguments.draws + 1):
+        for seed in seeds:
             for mix in MIXES:
                 log = os.path.join(folder, f"draw_{seed}_clipmix{mix}.log")
                 if os.path.exists(log):
@@ -162,27 +180,43 @@ def main():
         if problems:
             failures.append(f"{DESIGNS[index][0]}, mix {mix}, draw {seed}: {'; '.join(problems)} ({log})")
         else:
-            figures.setdefault((index, mix), []).append((figure, seed))
+            figures.setdefault((index, mix, seed > arguments.draws), []).append((figure, seed))
 
+    check = arguments.check_draws
     lines = [
         f"Clip rate over {arguments.draws} draws of each clip mix (generator seeds 1 to {arguments.draws}), in",
-        "lane-cycles an interpolated vertex. Written by tests/lanes/clip_draws.py; do not edit.",
+        "lane-cycles an interpolated vertex, and the bound that they set: the highest figure times",
+        f"{1 + arguments.margin:g}, rounded up to the next tenth.",
+    ]
+    if check:
+        lines.append(f"Then {check} further draws (seeds {arguments.draws + 1} to {total}): their highest figure and "
+                     "the draws above the bound.")
+    lines += [
+        "Written by tests/lanes/clip_draws.py; do not edit.",
         "",
         f"{'Design':<17} {'Mix':>3} {'Draws':>5} {'Lowest':>7} {'Median':>7} {'Highest':>7} {'Seed':>5} "
-        f"{'Above 5.0':>9} {'Bound':>5}",
+        f"{'Above 5.0':>9} {'Bound':>5}" + (f" {'Further':>7} {'Highest':>7} {'Seed':>5} {'Above':>5}" if check else ""),
     ]
+    exceeded = []
     for index, (label, _) in enumerate(DESIGNS):
         for mix in MIXES:
-            values = sorted(figures.get((index, mix), []))
-            if len(values) != arguments.draws:
-                failures.append(f"{label}, mix {mix}: {len(values)} of {arguments.draws} draws counted")
+            values = sorted(figures.get((index, mix, False), []))
+            further = sorted(figures.get((index, mix, True), []))
+            if len(values) != arguments.draws or len(further) != check:
+                failures.append(f"{label}, mix {mix}: {len(values) + len(further)} of {total} draws counted")
                 continue
             highest, seed = values[-1]
-            bound = math.ceil(round(highest * 10, 6)) / 10
+            bound = bound_of(highest, arguments.margin)
             above = sum(1 for value, _ in values if value > TARGET)
-            lines.append(f"{label:<17} {mix:>3} {len(values):>5} {values[0][0]:>7.3f} "
-                         f"{statistics.median(v for v, _ in values):>7.3f} {highest:>7.3f} {seed:>5} "
-                         f"{above:>9} {bound:>5.1f}")
+            line = (f"{label:<17} {mix:>3} {len(values):>5} {values[0][0]:>7.3f} "
+                    f"{statistics.median(v for v, _ in values):>7.3f} {highest:>7.3f} {seed:>5} "
+                    f"{above:>9} {bound:>5.1f}")
+            if check:
+                over = [(value, seed) for value, seed in further if value > bound]
+                line += f" {len(further):>7} {further[-1][0]:>7.3f} {further[-1][1]:>5} {len(over):>5}"
+                exceeded += [f"{label}, mix {mix}, draw {seed}: {value:.3f} above the bound {bound:.1f}"
+                             for value, seed in over]
+            lines.append(line)
     text = "\n".join(lines) + "\n"
     print(text, end="")
     for failure in failures:
@@ -193,6 +227,11 @@ def main():
     if arguments.table:
         with open(arguments.table, "w") as handle:
             handle.write(text)
+    for line in exceeded:
+        print(f"clip_draws.py: {line}")
+    if exceeded:
+        print(f"CLIP DRAWS FAIL: {len(exceeded)} further draws above their bound")
+        return 1
     print("CLIP DRAWS DONE")
     return 0
 
