@@ -74,13 +74,15 @@ equivalence: $(EQUIVALENCE_NETLIST)
 	    $(PROJECT_ROOT)/tools/equivalence.sh
 
 # Clip rate of the clip mixes over many draws on pac, pac2 and three lanes, each draw a run of the
-# simulator (tests/lanes/clip_draws.py writes the table)
-CLIP_DRAWS ?= 200
-CLIP_DRAWS_JOBS ?= 12
+# simulator: CLIP_DRAWS draws set each mix's bound and CLIP_CHECK_DRAWS further draws test it
+# (tests/lanes/clip_draws.py writes the table)
+CLIP_DRAWS ?= 2000
+CLIP_CHECK_DRAWS ?= 4000
+CLIP_DRAWS_JOBS ?= 14
 CLIP_DRAWS_DIR ?= $(PROJECT_ROOT)/build/lanes/draws
 CLIP_DRAWS_TABLE ?= $(PROJECT_ROOT)/runs/clip_draws.txt
 
 .PHONY: clip-draws
 clip-draws:
-	$(PYTHON) $(PROJECT_ROOT)/tests/lanes/clip_draws.py --draws $(CLIP_DRAWS) --jobs $(CLIP_DRAWS_JOBS) \
+	$(PYTHON) $(PROJECT_ROOT)/tests/lanes/clip_draws.py --draws $(CLIP_DRAWS) --check-draws $(CLIP_CHECK_DRAWS) --jobs $(CLIP_DRAWS_JOBS) \
 	    --out $(CLIP_DRAWS_DIR) --simulate "sh $(PROJECT_ROOT)/tools/clip_draws_sim.sh" --table $(CLIP_DRAWS_TABLE)
