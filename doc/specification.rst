@@ -548,8 +548,8 @@ Throughput and latency
      - 1 triangle in 3 cycles
      - Three slot words and three cache reads a triangle
    * - Clipping
-     - 5 lane-cycles an interpolated vertex, met at one and two lanes on the clip figure's,
-       long-clip and frustum-plane mixes only (below)
+     - 5 lane-cycles an interpolated vertex, met on ``pac`` at one lane and on ``pac2`` on the
+       clip figure's, long-clip and frustum-plane mixes only (below)
      - Each lane interpolates two components a cycle, so a lane spends at most five cycles on a
        cut vertex, and three when no user plane is left. Kept vertices bypass the lanes, and
        several triangles are in flight at once.
@@ -557,18 +557,23 @@ Throughput and latency
      - 8 cycles
      - Last slot word to first output vertex, with the last vertex one cycle ahead of the word
 
-The clip target holds at one and two lanes on the workload run's clip and long-clip phases, one
-draw each of the clip figure's mix (half of the triangles cross the near plane alone and half the
-near plane and one guard-band or user plane) and of the long-clip mix (the near plane and user
-plane 0), and on every draw of mix 0 below. It is missed on mixes with user planes through the
-view volume, and at three lanes on every mix. The clip mix runs measure three mixes with all ten
-planes enabled and guard bands of 1.0: mix 0 with the frustum and guard-band planes alone, mix 1
-with four fixed user planes through the view volume, and mix 2 with user distances drawn for each
-vertex. Each mix was drawn 200 times, each draw with its own planes and positions, and run on each
-design (``make clip-draws``, which writes ``runs/clip_draws.txt``). For those mixes the table
-gives the lowest and highest of the 200 draws and a bound that every draw met, the highest
-rounded up to the next tenth. A mix counts as met only if every draw met 5.0. The misses were
-measured but not analysed further.
+The clip target holds on ``pac`` at one lane and on ``pac2`` on the workload run's clip and
+long-clip phases, one draw each of the clip figure's mix (half of the triangles cross the near
+plane alone and half the near plane and one guard-band or user plane) and of the long-clip mix
+(the near plane and user plane 0), and on every draw of mix 0 below. It is missed on mixes with
+user planes through the view volume, at three lanes on every mix, and by ``pac`` built with two
+lanes, whose polygon buffer has one bank, on the workload run's clip and long-clip phases (5.287
+and 5.131, ``make lanes``). The clip mix runs measure three mixes with all ten planes enabled and
+guard bands of 1.0: mix 0 with the frustum and guard-band planes alone, mix 1 with four fixed user
+planes through the view volume, and mix 2 with user distances drawn for each vertex. Each mix was
+drawn 6,000 times, each draw with its own planes and positions, and run on each design (``make
+clip-draws``, which writes ``runs/clip_draws.txt``). For those mixes the table gives the lowest
+and highest of the first 2,000 draws (generator seeds 1 to 2,000), how many of them miss 5.0, and
+a bound that they set: their highest times 1.05, rounded up to the next tenth. The 4,000 further
+draws of each mix (seeds 2,001 to 6,000) test the bound: none exceeds it, and their highest lies
+less than 0.5% above the first 2,000's and at least 4.8% below the bound. A bound is thus a figure
+that the design met on every draw run, with a margin of 5% for the draws not run. A mix counts as
+met only if every draw met 5.0. The misses were measured but not analysed further.
 
 .. list-table:: Lane-cycles an interpolated vertex
    :header-rows: 1
@@ -585,18 +590,18 @@ measured but not analysed further.
      - 4.461
      - 4.626
      - 7.665 (missed)
-   * - Mix 0, frustum and guard-band planes, 200 draws
-     - 4.284 to 4.535, bound 4.6
-     - 4.100 to 4.332, bound 4.4
-     - 9.653 to 10.640, bound 10.7 (missed on every draw)
-   * - Mix 1, four fixed user planes, 200 draws
-     - 4.377 to 5.877, bound 5.9 (missed on 130 draws)
-     - 4.164 to 5.408, bound 5.5 (missed on 29 draws)
-     - 9.801 to 13.345, bound 13.4 (missed on every draw)
-   * - Mix 2, user distances drawn for each vertex, 200 draws
-     - 5.454 to 5.705, bound 5.8 (missed on every draw)
-     - 5.151 to 5.368, bound 5.4 (missed on every draw)
-     - 11.690 to 12.660, bound 12.7 (missed on every draw)
+   * - Mix 0, frustum and guard-band planes, 2,000 draws
+     - 4.255 to 4.582, bound 4.9
+     - 4.085 to 4.332, bound 4.6
+     - 9.462 to 10.640, bound 11.2 (missed on all 2,000)
+   * - Mix 1, four fixed user planes, 2,000 draws
+     - 4.333 to 6.095, bound 6.4 (missed on 1,307)
+     - 4.133 to 5.766, bound 6.1 (missed on 291)
+     - 9.791 to 14.171, bound 14.9 (missed on all 2,000)
+   * - Mix 2, user distances drawn for each vertex, 2,000 draws
+     - 5.438 to 5.776, bound 6.1 (missed on all 2,000)
+     - 5.151 to 5.394, bound 5.7 (missed on all 2,000)
+     - 11.485 to 12.804, bound 13.5 (missed on all 2,000)
 
 The accepted path is short enough for the latency target. The intake writes a vertex to the cache
 five cycles after its handshake and forwards it to a waiting assembler in that cycle. The

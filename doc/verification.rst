@@ -305,15 +305,18 @@ lanes (``signoff/clipmix.toml`` with ``-D design=pac_clipmix``, ``pac2_clipmix``
 ``pac_lanes3_clipmix``). These runs stay out of both macros' bench lists, because mixes 1 and 2 at
 one lane, mix 2 on pac2 and every mix at three lanes miss the clip rate on their committed draws
 and stand as listed misses. Mix 0 at one lane and mixes 0 and 1 on pac2 pass on their committed
-draws and must keep passing. Of the three, only mix 0 counts as met, at one and two lanes, since
-mix 1 on pac2 exceeds 5.0 on 29 of 200 other draws (the specification's section Throughput and
-latency). Mix 0's committed draw is the slowest of the 200 at one lane, and a clipper that reserves
-each triangle's worst need of the polygon buffer on entry takes 5.08 lane-cycles a vertex on it,
-so the run fails on that scheme. ``make clip-draws`` (outside CI, about six minutes at six jobs)
-runs 200 draws of each mix on pac, pac2 and three lanes through the simulator and writes
-``runs/clip_draws.txt``. It fails on any run whose log lacks the figure, shows an error other
-than the figure's own, or gives a verdict that disagrees with its figure, and on any mix with
-fewer draws counted than run.
+draws and must keep passing. Of the three, only mix 0 counts as met, on pac at one lane and on
+pac2, since mix 1 on pac2 exceeds 5.0 on 291 of 2,000 draws (the specification's section
+Throughput and latency). Mix 0's committed draw, generator seed 125, is the slowest of seeds 1 to
+200 at one lane, and a clipper that reserves each triangle's worst need of the polygon buffer on
+entry takes 5.08 lane-cycles a vertex on it, so the run fails on that scheme. ``make clip-draws``
+(outside CI, 60 minutes at 14 jobs) runs 6,000 draws of each mix on pac, pac2 and three lanes
+through the simulator and writes ``runs/clip_draws.txt``. The first 2,000 set each mix's bound,
+their highest times 1.05 rounded up to the next tenth, and the 4,000 further draws test it. The
+study fails on any run whose log lacks the figure, shows an error other than the figure's own, or
+gives a verdict that disagrees with its figure, on any mix with fewer draws counted than run, and
+on any further draw above its mix's bound; with no margin and three draws to set each bound, it
+failed on nine further draws above their bounds.
 ``make lanes-mutants`` runs coverage and mutants with ``LANES`` of 3 on the eleven runs other
 than the workload run. Both run in CI.
 

@@ -533,5 +533,10 @@ the diagnosis and the fix.
 Trials of other lane counts stop at placement and are not closed; their cell area is the
 synthesized one.
 
+The clip draw study runs in the simulator and has no row here (``clip_draws.rst``,
+``clip_draws.txt``). Its last run, with the study of commit ``3341039`` and the RTL of release
+1.6, set each clip mix's bound from 2,000 draws, the highest times 1.05 rounded up to the next
+tenth, and none of 4,000 further draws of each mix exceeded it.
+
 The cell areas of F2 and F3 are counted with the hold buffers and tap cells, and the later ones
 as sign-off counts them, without taps and fill.

@@ -5,12 +5,12 @@ Release 1.5 gave the clip rate of the three clip mixes over four draws each. Thi
 them over 200 draws, finds that mix 0 at one lane, which release 1.5 gave as met, exceeds 5.0
 lane-cycles an interpolated vertex on 17 of them, and records the clipper change of release 1.6
 that meets 5.0 on every draw of mix 0 at one lane, and the layouts G11x, G11a and G11b that
-followed it.
+followed it. Its last section gives each mix's bound over 2,000 draws, tested by 4,000 more.
 
 Study
 -----
 
-``make clip-draws`` (``tests/lanes/clip_draws.py``) draws each mix with generator seeds 1 to 200,
+``make clip-draws`` (``tests/lanes/clip_draws.py``) drew each mix with generator seeds 1 to 200,
 built as the testbench's clip mix cases are (``build_clip_mix`` of ``tests/gen_cases.py``): 800
 clipped list triangles back to back, w uniform in 0.25 to 6, x, y and z within 1.3 w, all ten
 planes enabled and guard bands of 1.0, and for mix 1 four planes drawn for each draw. It runs the
@@ -131,3 +131,72 @@ G11b
   +8.6 ps at FF after the routed repair (flow), shift hold +33.7 and +11.1 ps; every final check
   passes (``make check-final``). Final DEF SHA-256 ``b73f9a32``, synthesized netlist ``6053646d``,
   final database ``93add43e``.
+
+Bounds over 2,000 draws
+-----------------------
+
+The bound first given for each mix was the highest of the 200 draws rounded up to the next tenth,
+which left less than a tenth for draws not run. Other draws of the same mixes exceeded three of
+them: mix 1 on pac at one lane (bound 5.9) and mixes 1 and 2 at three lanes (13.4 and 12.7). The
+study now sets each bound from the first 2,000 draws, their highest times 1.05 (``--margin``)
+rounded up to the next tenth, and runs 4,000 further draws (``--check-draws``, seeds 2,001 to
+6,000) that fail it if any exceeds its mix's bound. Given no margin, three draws to set each bound
+and nine further draws, it failed as it should: nine further draws above their bounds, ``CLIP
+DRAWS FAIL``.
+
+``make clip-draws`` ran with the RTL of release 1.6 and the study of commit ``3341039``: 54,000
+runs in 60 minutes at 14 jobs (cases generated in 14 processes first, peak resident memory of one
+process 180 MB). Every run counted, no further draw exceeded its bound, and the study ended ``CLIP
+DRAWS DONE`` (``runs/clip_draws.txt``):
+
+.. list-table:: Release 1.6, lane-cycles an interpolated vertex: first 2,000 draws (lowest, median, highest; draws above 5.0), bound, and the highest of 4,000 further draws
+   :header-rows: 1
+
+   * - Design, mix
+     - First 2,000 draws
+     - Bound
+     - Further 4,000 draws, highest
+   * - pac, one lane, mix 0
+     - 4.255, 4.408, 4.582; 0
+     - 4.9
+     - 4.574
+   * - pac, one lane, mix 1
+     - 4.333, 5.115, 6.095; 1,307
+     - 6.4
+     - 5.904
+   * - pac, one lane, mix 2
+     - 5.438, 5.587, 5.776; 2,000
+     - 6.1
+     - 5.775
+   * - pac2, mix 0
+     - 4.085, 4.205, 4.332; 0
+     - 4.6
+     - 4.350
+   * - pac2, mix 1
+     - 4.133, 4.765, 5.766; 291
+     - 6.1
+     - 5.573
+   * - pac2, mix 2
+     - 5.151, 5.269, 5.394; 2,000
+     - 5.7
+     - 5.405
+   * - Three lanes, mix 0
+     - 9.462, 10.027, 10.640; 2,000
+     - 11.2
+     - 10.599
+   * - Three lanes, mix 1
+     - 9.791, 11.457, 14.171; 2,000
+     - 14.9
+     - 14.175
+   * - Three lanes, mix 2
+     - 11.485, 12.159, 12.804; 2,000
+     - 13.5
+     - 12.812
+
+The further draws' highest lies at most 0.42% above the first 2,000's (pac2, mix 0) and at least
+4.8% below its bound (three lanes, mix 1: 14.175 against 14.9, 4.87%). Mix 1's tail comes from
+its planes, which are drawn once for each draw: its highest draw is the same on all three designs
+in both sets (seed 925 of the first 2,000, seed 4,421 of the further draws), and pac2's highest
+over 2,000 draws, 5.766, lies 0.36 above its highest of the first 200. The medians agree with the
+200-draw study within 0.02, and mix 1 at one lane misses 5.0 on 65% of the draws in both.
+Mix 0 meets 5.0 on all 6,000 draws on pac at one lane and on pac2, with bounds of 4.9 and 4.6.

@@ -1446,7 +1446,7 @@ def build_clip_mix(mix, seed, triangles=800):
     return case
 
 
-# The draw of each mix. Mix 0's is the slowest of the 200 draws at one lane (runs/clip_draws.txt),
+# The draw of each mix. Mix 0's is the slowest of seeds 1 to 200 at one lane (runs/clip_draws.rst),
 # and takes 5.08 lane-cycles a vertex at one lane when each triangle reserves its worst need of the
 # polygon buffer on entry, so its run fails on that scheme.
 CLIP_MIX_SEEDS = (125, 114, 115)
